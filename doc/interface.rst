@@ -303,7 +303,8 @@ passes a multiple of 2^30. A row last written more than 2^31 ticks before is
 therefore taken as full, which is correct since ``BURST`` is below 2^16 ticks.
 
 With an invalid profile the descriptor fails that table's check (reason 2 or 3), and
-the access writes nothing, so the row keeps its credit and time for valid profiles.
+the access writes nothing, so the row keeps its credit and time for valid profiles. An
+access that writes nothing counts no collision.
 
 The destination check is made only for its debit: a descriptor that failed an earlier
 check still refreshes the destination row (steps 1, 4 and 5) without a debit.
@@ -471,8 +472,9 @@ names a memory that read a wrong word. ``fail[8p + j]`` belongs to pipe ``p``, w
 destination bucket table, and 7 the destination profiles. Fail flags read 0 while a
 run is in progress. A run takes under 1,700 core cycles.
 
-An abort (``MBIST_CTRL`` bit 1, Test-Logic-Reset, ``trst_n``, or a core reset) ends
-the run at once, leaves ``done`` clear and the fail flags as they were.
+An abort (``MBIST_CTRL`` bit 1, Test-Logic-Reset or ``trst_n``) ends the run at once,
+and leaves ``done`` clear and the fail flags as they were. A core reset also ends a run,
+and clears ``done`` and every fail flag.
 
 While MBIST runs and for the drain after it, each partition denies every descriptor
 with reason 7 and changes no state for it. MBIST owns the memories from the edge it

@@ -1,0 +1,144 @@
+Solvang-IRL design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases through it.
+Each row gives the failing case, its severity, the fix taken into the plan and the
+interface, and the testbench run (``+test=NAME``) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Sketch bypass against decay. A word at age 1 is hit on lane 0 and, one cycle
+       later, on lane 1. With a bypass that matched word and lane, the second access
+       misses the first one's decayed word and either loses the decay or the first
+       increment.
+     - high
+     - Every access writes the whole word. The bypass holds three whole words, matched
+       on the word address alone, youngest first. A bypassed word takes its age from
+       the bypass, and a tick on the write edge leaves age 1.
+     - ``sketch``: pairs and triples on one word, same and other lanes, gaps 1 to 6,
+       ages 0 to 3 and a tick between, against the reference model; flood with a short
+       decay period.
+   * - Bucket collisions. Two keys on one row with different tags: if a mismatch starts
+       a full bucket, alternating keys get a fresh burst each time; with the tag
+       compared on stale data, a second key within five cycles sees a hit that an
+       in-flight write has replaced.
+     - high
+     - All keys of a row share its credit and time. A tag mismatch only counts a
+       collision. Only an entry of age 3 starts full. The loop bypasses on the row
+       alone, matched off the loop.
+     - ``buckets``: colliding pairs on both tables, 1:1 and 1:10, gaps 1 to 6, each
+       key's allows held to the model.
+   * - Profile port steal. After 256 busy cycles a profile write takes the port; a
+       descriptor of the same row one cycle later bypassed the unrefilled entry and
+       ended with no credit after a long idle time.
+     - medium
+     - The descriptor of the steal cycle gets reason 6, its access to that table writes
+       nothing and is not offered to the bypass.
+     - ``profile``: flood over 256 cycles, one profile write, a long-idle key in the
+       steal cycle and 1 to 5 cycles after.
+   * - Ring bridge across one reset alone. A write taken while the core is in reset is
+       either executed after reset or waits forever; after a ring reset during a stalled
+       write, a new request is completed by the old acknowledge.
+     - medium
+     - Core-ready and ring-ready flags cross through synchronisers; while the core is
+       not ready the node answers ERROR at once; after a reset the ring half waits for
+       the acknowledge to be low and the core half drops a transfer whose request falls.
+     - ``resets``: ``rst_n`` alone with ring accesses before, during and in the first
+       ring cycle after release; ``ring_rst_n`` alone during a stalled profile write,
+       then a read in the first ring cycle after release.
+   * - Leaving MBIST. A TAP reset past address 64 ended MBIST with ages cleared to 0, so
+       all-ones words read as counters of 65,535; in-flight writes could revalidate test
+       patterns.
+     - medium
+     - Leaving MBIST, by completion or abort, sets every age to 3 and makes every
+       profile invalid, held for a drain of 16 cycles after the memories are released;
+       descriptors in that time get reason 7.
+     - ``mbist_abort``: abort by ``trst_n`` and by TMS through Test-Logic-Reset past
+       address 64; ``mbist``: a complete run; both followed by traffic against a model
+       that starts empty.
+   * - IR share of the top. About 3.2 W/mm2 against a kit case of 1.3% at 1.6 W/mm2
+       scales to 2.6%, over the top's share, with M8 and M9 capped at 2.0 um.
+     - high
+     - 0.4% for the partitions and 2.0% for the top; dense M8 and M9 straps at full
+       width, M7 straps over every partition, each bump fed at points spread over its
+       pad.
+     - Static IR run of the top grid alone at 1.25 x 320 mW spread by area, before the
+       top's placement; then the IR check at both levels.
+   * - Sizing rule and hold cells. The units give about 201,000 cells at synthesis, so
+       the nearest count at synthesis would be five rows; the memory inputs and scan
+       shift also need hold delay.
+     - high
+     - Project the synthesis count to the placed count, keep four rows unless the
+       placed total misses 220,000 by more than one row; clock each memory about 50 ps
+       early; budget the hold cells.
+     - One partition through placement, tree and hold repair with cells counted by kind.
+   * - Die edge. Partitions touching the die edges leave no rows for port buffers and no
+       way to reach a partition's outer M4 pins.
+     - medium
+     - A strip of top rows, no wider than 8 um, along the west and east edges.
+     - Top floorplan with pins, port buffers and a global route at one partition edge,
+       then the early sign-off run on the placed top.
+   * - Aggregate stage depth. Counting requests per class and updating the level in one
+       cycle comes to about 1,100 ps against 833.
+     - medium
+     - The per-class count is formed in the AI cycle, after the wire, and registered
+       with the requests.
+     - Synthesis of the aggregate unit alone at SS and 833 ps.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Two keys on one row, alternating 1 ms apart with a refill of several tokens per
+       ms, are denied forever if a tag mismatch discards the elapsed time.
+     - high
+     - Every access refills by the elapsed time whatever the tag; the tag feeds only the
+       collision counter.
+     - ``buckets``: alternating colliding keys with idle gaps.
+   * - A fast profile refills a shared row for a slow one, so the slow limit is exceeded
+       without end.
+     - high
+     - Rows hold time credit: each access adds the elapsed ticks, caps at its own
+       profile's burst and debits its own cost.
+     - ``buckets``: fast and slow profiles on one row, one source on two classes.
+   * - A second ring request that arrives while the node is busy is lost.
+     - medium
+     - A request that arrives while another is in progress is answered BUSY in its own
+       slot, and the master repeats it.
+     - ``resets`` and ``registers``: back-to-back requests to this node.
+   * - A synchronised release of ``trst_n`` makes the TAP miss the first TMS bits after
+       reset.
+     - medium
+     - ``trst_n`` resets the controller directly; TMS is held high while ``trst_n``
+       rises.
+     - ``mbist``: Shift-IR reached straight after ``trst_n`` rises.
+   * - An idle bucket looks empty after its 32-bit timestamp wraps.
+     - medium
+     - A 2-bit age per row, cleared on write and stepped each time the tick count
+       passes a multiple of 2^30; at age 3 the row is full. Bursts stay below 2^16
+       ticks, far below half the range.
+     - Not reachable in simulation (2^31 ticks); the age stepping is covered by the
+       RTL review of the bucket table, and the full-at-age-3 rule by every first access
+       after reset.
+   * - A descriptor with an unwritten profile writes a row with a zero burst, and so
+       empties the bucket that a valid profile uses.
+     - medium
+     - An unwritten profile fails that table's check (reason 2 or 3), and its access
+       writes nothing and is not offered to the bypass.
+     - ``buckets``: a written and an unwritten class alternating on one source.

@@ -1,0 +1,321 @@
+Solvang-IRL plan
+================
+
+Solvang-IRL is the ICMP rate limiter of one half of the router chip. Each of its eight
+packet pipes sends one descriptor per cycle of the 1.2 GHz core clock, and gets back,
+13 cycles later, a verdict that gates the ICMP reply. The block is built as eight
+hardened partitions (``irl_pipe``, instances ``u_pipe0`` to ``u_pipe7``) and a top
+level (``irl_top``) that holds what the pipes share.
+
+This plan is the specification of the implementation. The behaviour at the ports and
+registers is specified in the Solvang-IRL interface and the Solvang-IRL register map,
+and the review of this plan in the Solvang-IRL design review.
+
+Checks
+------
+
+A descriptor passes five checks in order. The first failing check gives the reason of
+the verdict, and a bucket is debited only when the descriptor passes it and all checks
+before it.
+
+#. Offender filter: a count-min sketch of four rows over the source prefix and VRF,
+   with periodic decay.
+#. Source bucket: a time-credit bucket per hashed source prefix and VRF.
+#. Destination bucket: the same per hashed destination prefix and VRF.
+#. Class bucket of the partition, one of eight, in flops.
+#. Aggregate class bucket at the top, shared by all eight pipes.
+
+We keep the bucket level as time credit (ticks) rather than tokens. Each profile gives
+the credit one packet costs and the most credit a row may hold. All keys and profiles
+that hash to one row share its credit, and since every access adds only the elapsed
+time, no profile can refill a row faster than time passes. A tag mismatch is only
+counted. This replaces the token buckets of the first plan, which let a fast profile
+refill a row for a slow one (see the design review).
+
+Partition pipeline
+------------------
+
+Edges are counted from the edge that registers the descriptor (edge 0). Every
+partition input is registered at its pin and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - descriptor and its cycle count registered
+   * - 1
+     - H1
+     - first half of the H3 hash trees, ICMP type group lookup
+   * - 2
+     - H2
+     - sketch, bucket and profile addresses registered
+   * - 3
+     - RD
+     - sketch, source bucket and source profile memories sample their read addresses
+   * - 4
+     - RQ
+     - read data registered; destination memories sample their addresses
+   * - 5
+     - SK
+     - sketch word updated with its bypass and registered for the write; bucket
+       credit refill and row matches against in-flight entries
+   * - 6
+     - MN
+     - minimum over the rows and offender flag; sketch write lands
+   * - 7
+     - SB
+     - source bucket loop
+   * - 8
+     - DB
+     - destination bucket loop
+   * - 9
+     - CB
+     - class bucket loop, aggregate request registered at the partition edge
+   * - 10
+     - AI
+     - request and per-class request count registered at the top
+   * - 11
+     - AG
+     - aggregate loop, grant registered
+   * - 12
+     - GI
+     - grant registered at the partition edge
+   * - 13
+     - VO
+     - verdict and statistics registered
+
+The latency is 13 cycles against the limit of 17. The four spare cycles are kept for
+timing repair, and every pipe has the same latency.
+
+Bypass depths
+~~~~~~~~~~~~~
+
+A sketch row samples its read address at edge 3 and its updated word is written at
+edge 6. The three descriptors behind one therefore read the memory before its write
+lands, and the sketch bypass holds three whole words: the write register and two older
+copies, matched on the word address alone, youngest first. Read during write returns
+the old word, which the bypass covers.
+
+The source table reads at edge 3 and writes at edge 8, and the destination table reads
+at edge 4 and writes at edge 9. Both give five descriptors that read before the write
+lands, so each bucket bypass is five entries deep. The row matches are computed at SK
+and MN, off the loop, so the loop itself only selects, refills by a few ticks, compares
+and debits.
+
+Decay and ages
+~~~~~~~~~~~~~~
+
+Each sketch word and each bucket row has a 2-bit age in flops. Age 3 means that the
+memory content is not to be trusted: it is set by a core reset and when MBIST ends, so
+the memories need no initialisation. Sketch ages step on decay ticks. Bucket ages step
+each time the tick count passes a multiple of 2^30, so a 32-bit timestamp cannot wrap
+unseen.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - ``clk``
+     - ``clk``
+     - 833 ps
+     - func, capture, mbist
+   * - ``clk``
+     - ``clk``
+     - 10 ns
+     - shift
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - all
+   * - ``tck``
+     - ``tck``
+     - 40 ns
+     - all
+
+The three clocks are asynchronous to each other. Every crossing goes through the
+synchroniser wrapper and is bounded with ``set_max_delay -ignore_clock_latency``, never
+with clock groups. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through their own synchronisers. ``trst_n`` resets the TAP controller directly, because
+IEEE 1149.1 requires the controller to follow TMS from the first rising TCK edge after
+TRST rises. The core reset reaches every partition and the top's own logic through a
+tree of equal depth, so all pipes and the aggregate buckets leave reset on one edge.
+Inside the partitions the reset is synchronous, since ASAP7 scan flops have no
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - MBIST
+     - Notes
+   * - func
+     - 0
+     - 0
+     - idle
+     -
+   * - shift
+     - 1
+     - 1
+     - idle
+     - ``clk`` and ``ring_clk`` at 100 MHz
+   * - capture
+     - 0
+     - 1
+     - idle
+     - at-speed capture at 833 ps
+   * - mbist
+     - 0
+     - 0
+     - running
+     - March C- at 833 ps, started and read through the TAP
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+Descriptor to verdict is 13 edges: 2 for the hash, 2 for the memory read, 2 for the
+sketch update and minimum, 3 for the local bucket loops, 3 for the round trip to the
+aggregate buckets and 1 for the verdict. The limit is 17.
+
+Input and output
+~~~~~~~~~~~~~~~~
+
+At the top, the descriptor input delay of 375 ps and the 25 ps setup uncertainty leave
+433 ps in the 833 ps period for the port buffer, the wire to the partition pin and the
+setup of the pin register. The verdict output delay of 330 ps leaves 478 ps for the
+clock-to-output, the wire and the port buffer. We give the top 60 ps of each for its
+buffers and wires, so the partition's own budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Budget outside the partition
+     - Reason
+   * - ``desc_*``
+     - 435 ps input delay
+     - 375 ps at the top plus 60 ps of top buffer and wire
+   * - ``verdict_*``
+     - 390 ps output delay
+     - 330 ps at the top plus 60 ps
+   * - ``agg_req_*``, ``agg_grant``
+     - 500 ps
+     - the wire across the die to the centre channel, about 170 um with repeaters
+       (100 ps), the per-class count at the top and its setup
+   * - ``cfg_*``, ``mbist_*``, ``rst_n``
+     - 500 ps
+     - pipelined at the top, registered at both ends
+   * - ``scan_*``
+     - shift mode only
+     - 10 ns period
+
+Every partition port is registered at the pin, so each budget leaves a register, a
+buffer and wire inside the partition.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The memories of one partition take 6 x 8.36 x 33.6 + 2 x 14.63 x 6.0 = 1,861 um2. At
+26,000 cells of 0.155 um2 the logic takes about 4,000 um2, so at 56% utilization the
+partition needs (4,000 + 1,861) / 0.56 = 10,500 um2, about 105 x 100 um. The outline is
+set from the first placement's cell area by the same rule and fixed at RTL freeze.
+
+The die holds two columns of partitions with a centre channel and two edge strips, each
+no wider than 8 um, which gives 2 x 105 + 3 x 8 = 234 um. Four partitions, three
+channels and a south strip of about 16 um give 4 x 100 + 3 x 8 + 16 = 440 um.
+
+Sizing
+~~~~~~
+
+The units sum to about 23,700 cells a partition at synthesis. Placement adds hold
+buffers (about 1,500, for scan shift and for the memory inputs), the clock tree and
+repair buffers (about 1,000). ``SKETCH_ROWS`` stays at 4, which gives 64 memories,
+unless the placed total projected from the first placement misses 220,000 by more than
+one row's 22,000 cells. The count and the decision are recorded in the run records.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times the flood's power. Static drop scales with the
+current, so this is 2.4% at the flood's power, which is what sign-off measures. We give
+0.4% to the partitions and 2.0% to the top, since the two drops add. The memories draw
+48 x 3 mW + 16 x 1 mW = 160 mW and we expect about as much again in logic, so the die
+runs near 3.2 W/mm2. A grid fed from bumps 50 um apart in each rail must therefore win
+on strap density: dense M8 and M9 straps at their 2.0 um maximum width, M7 straps over
+every partition, and each bump fed at points spread over its pad.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Pipes 0 to 3 use the partition as laid out (R0), and pipes 4 to 7 the same abstract
+mirrored (MY), so that every partition's east edge faces the centre channel.
+
+- West edge: ``desc_*``, ``verdict_*`` and the scan chain ports, on M4 and M6.
+- East edge, facing the centre channel: ``agg_*``, ``cfg_*``, ``mbist_*``, ``rst_n``,
+  ``scan_en``, ``test_mode``, with ``clk`` at the middle.
+- The four sketch memories along the north edge and the two bucket tables with their
+  profile memories along the south edge, flush with the core edge, ordered west to east
+  as the data flows. Every pin field faces a logic lane at least 14 um wide, which
+  holds that memory's loop logic, and a soft blockage in front of each pin field keeps
+  the placer from filling it.
+- Hash at the west, class buckets and verdict in the middle band, the aggregate
+  interface at the east edge.
+- Signals route up to M6. Power has M1 and M2 rails, dense M5 and M6 straps with the
+  block pins on M6, and an M5 grid over each memory's M4 supply stripes.
+
+Top
+~~~
+
+- Two columns of partitions, pipes 0 to 3 on the west from north to south and 4 to 7
+  on the east, with a centre channel and channels between partitions no wider than
+  8 um. The aggregate buckets sit in the centre channel at the middle of the die.
+- A strip of top rows, no wider than 8 um, along the west and east die edges holds the
+  port buffers and the top's wiring to the partitions' outer pins, since M5 and M6 over
+  a partition are the partition's own.
+- A south strip holds the ring bridge, TAP, MBIST sequencer, reset synchronisers and
+  the configuration root, next to the ring and TAP ports on the south edge. ``clk``
+  enters at the middle of the south edge.
+- The top routes signals up to M7, which crosses the partitions. M8 and M9 carry power
+  only.
+
+Clock tree
+----------
+
+A trunk up the centre channel feeds each partition's ``clk`` pin at the same point,
+balanced to the partitions' insertion delay from their timing views. In a partition,
+the memory clock pins hang on the register tree rather than a separate macro tree,
+tapped so that they arrive about 50 ps before the registers that drive their inputs.
+The memory views hold 50 ps of hold at every corner, more than a fast-corner
+clock-to-output, and this skew covers most of it without a delay cell on each of the
+936 memory inputs of a partition. The memory input paths have the setup slack to pay
+for it.
+
+Production test
+---------------
+
+- Scan: eight chains per partition and four at the top, each within 5% of its level's
+  mean length, stitched by placement after global placement. A lockup latch stands
+  where a chain passes between ``clk`` and ``ring_clk`` registers and at the end of
+  every partition chain. The TAP is not scanned, and no chain ends on a synchroniser's
+  first stage.
+- Memory BIST: a March C- pass over all 64 memories in parallel at the core clock,
+  broadcast from the sequencer at the top over a pipelined bus to a collar in every
+  memory wrapper. Each collar keeps a sticky fail flag. MBIST is started and read out
+  through the TAP.
