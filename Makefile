@@ -1,0 +1,152 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+include tools/tools.mk
+
+export THREADS PLATFORM_DIR
+export FLOW_DIR := flow
+
+.DEFAULT_GOAL := all
+.PHONY: all pipe synth floorplan place cts reports abstract placed_def equiv pictures clean-pipe FORCE
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage reruns only when the hash of its inputs changes. The stamp is rewritten only then, so
+# its date moves with the content and make compares nothing else. $(1) stamp, $(2) files, $(3) words.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+# PARTITION SOURCES
+PIPE := irl_pipe
+PIPE_DIR := $(BUILD)/$(PIPE)
+# The package and the top are read; the other modules are found by name in the RTL folder, every
+# file of which counts for the hash.
+PIPE_RTL ?= rtl/irl_pkg.sv rtl/irl_pipe.sv
+PIPE_RTL_DIR ?= rtl
+PIPE_RTL_ALL = $(sort $(PIPE_RTL) $(wildcard $(PIPE_RTL_DIR)/*.sv))
+PIPE_SDC ?= sdc/$(PIPE)/func.sdc
+PIPE_MODES ?= func capture mbist
+PIPE_MODE_SDC = sdc/$(PIPE)/$(1).sdc
+PIPE_CORNERS := SS TT FF
+PIPE_FLOW := flow/common.tcl flow/$(PIPE)/settings.tcl
+
+pipe: synth equiv floorplan place cts reports abstract placed_def
+
+# SYNTHESIS
+synth: $(PIPE_DIR)/synth/$(PIPE).v
+
+$(eval $(call content_stamp,$(PIPE_DIR)/synth/inputs.sha256,$(PIPE_RTL_ALL) tools/synth.tcl $(PIPE_SDC),$(SYNTH_VERSION)))
+
+$(PIPE_DIR)/synth/$(PIPE).v: $(PIPE_DIR)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_TOP=$(PIPE) SYNTH_DIR=$(@D) SYNTH_SDC=$(PIPE_SDC) SYNTH_SOURCES="$(PIPE_RTL)" SYNTH_LIBRARY_DIR=$(PIPE_RTL_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" \
+		$(synth_command) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/flavors.rpt
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+floorplan: $(PIPE_DIR)/floorplan/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_DIR)/floorplan/inputs.sha256,$(PIPE_DIR)/synth/$(PIPE).v $(PIPE_SDC) $(PIPE_FLOW) \
+	flow/$(PIPE)/floorplan.tcl flow/$(PIPE)/pdn.tcl flow/$(PIPE)/scan_swap.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/floorplan/$(PIPE).odb: $(PIPE_DIR)/floorplan/inputs.sha256
+	STAGE_DIR=$(@D) NETLIST=$(PIPE_DIR)/synth/$(PIPE).v SDC_FILE=$(PIPE_SDC) \
+		$(call pnr_command,flow/$(PIPE)/floorplan.tcl,$(@D)/floorplan.log) > /dev/null
+
+# PLACEMENT AND SCAN STITCH
+place: $(PIPE_DIR)/place/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_DIR)/place/inputs.sha256,$(PIPE_DIR)/floorplan/$(PIPE).odb $(PIPE_SDC) $(PIPE_FLOW) \
+	flow/$(PIPE)/place.tcl flow/$(PIPE)/scan_stitch.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/place/$(PIPE).odb: $(PIPE_DIR)/place/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/floorplan/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
+		$(call pnr_command,flow/$(PIPE)/place.tcl,$(@D)/place.log) > /dev/null
+
+placed_def: $(PIPE_DIR)/placed.def
+
+$(PIPE_DIR)/placed.def: $(PIPE_DIR)/place/$(PIPE).odb
+	cp $(PIPE_DIR)/place/$(PIPE).def $@
+
+# TRIAL CLOCK TREE AND HOLD REPAIR
+cts: $(PIPE_DIR)/cts/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_DIR)/cts/inputs.sha256,$(PIPE_DIR)/place/$(PIPE).odb $(PIPE_SDC) $(PIPE_FLOW) \
+	flow/$(PIPE)/cts.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/cts/$(PIPE).odb: $(PIPE_DIR)/cts/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/place/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
+		$(call pnr_command,flow/$(PIPE)/cts.tcl,$(@D)/cts.log) > /dev/null
+
+# TIMING BY MODE
+# One session a mode, since the modes differ in case analysis. $(1) stage, $(2) mode.
+define mode_report
+$(eval $(call content_stamp,$(PIPE_DIR)/reports/$(1)_$(2).sha256,$(PIPE_DIR)/$(1)/$(PIPE).odb $(call PIPE_MODE_SDC,$(2)) $(PIPE_FLOW) flow/$(PIPE)/report.tcl,$(PNR_VERSION)))
+$(PIPE_DIR)/reports/$(1)_$(2).rpt: $(PIPE_DIR)/reports/$(1)_$(2).sha256
+	START_DB=$(PIPE_DIR)/$(1)/$(PIPE).odb SDC_FILE=$(call PIPE_MODE_SDC,$(2)) REPORT=$$@ STAGE=$(1) \
+		$$(call pnr_command,flow/$(PIPE)/report.tcl,$$@.log) > /dev/null
+	@grep -h "^setup\|^hold" $$@ | sed 's/^/$(1) $(2): /'
+endef
+$(foreach stage,place cts,$(foreach mode,$(PIPE_MODES),$(eval $(call mode_report,$(stage),$(mode)))))
+
+reports: $(foreach stage,place cts,$(foreach mode,$(PIPE_MODES),$(PIPE_DIR)/reports/$(stage)_$(mode).rpt))
+
+# PARTITION ABSTRACT
+# Each corner in its own session. The constraints drop their driving cells when the views are
+# written, so that the clock port's driver is not counted into every arc.
+abstract: $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
+
+$(eval $(call content_stamp,$(PIPE_DIR)/abstract/inputs.sha256,$(PIPE_DIR)/cts/$(PIPE).odb $(PIPE_SDC) $(PIPE_FLOW) \
+	flow/$(PIPE)/abstract.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/abstract/$(PIPE)_%.lib: $(PIPE_DIR)/abstract/inputs.sha256
+	START_DB=$(PIPE_DIR)/cts/$(PIPE).odb SDC_FILE=$(PIPE_SDC) CORNERS=$* VIEW=$@ \
+		$(call pnr_command,flow/$(PIPE)/abstract.tcl,$(@:.lib=.log)) > /dev/null
+
+# The typical session also writes the LEF.
+$(PIPE_DIR)/abstract/$(PIPE).lef: $(PIPE_DIR)/abstract/$(PIPE)_TT.lib
+
+# EQUIVALENCE OF THE SYNTHESIZED NETLIST
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# build folder with its inputs one folder below.
+EQUIV_DIR = $(shell mkdir -p $(PIPE_DIR)/equiv && cd $(PIPE_DIR)/equiv && pwd -P)
+
+equiv: $(PIPE_DIR)/equiv/passed
+
+$(eval $(call content_stamp,$(PIPE_DIR)/equiv/inputs.sha256,$(PIPE_DIR)/synth/$(PIPE).v $(PIPE_RTL_ALL) \
+	$(EQUIV_JOB_TEMPLATE),$(EQUIV_VERSION)))
+
+$(PIPE_DIR)/equiv/passed: $(PIPE_DIR)/equiv/inputs.sha256
+	rm -rf $(@D)/in $(@D)/passed && mkdir -p $(@D)/in
+	$(call equiv_reference_command,$(PIPE),$(@D)/in/ref.v,$(PIPE_RTL) -y $(PIPE_RTL_DIR),) > $(@D)/reference.log 2>&1
+	cp $(PIPE_DIR)/synth/$(PIPE).v $(@D)/in/
+	cp -r $(PIPE_DIR)/synth/stages $(@D)/in/stages
+	$(call equiv_job_command,$(@D),$(PIPE),in/$(PIPE).v)
+	$(call equiv_command,$(EQUIV_DIR)) > $(EQUIV_DIR)/equiv.log 2>&1; status=$$?; \
+		tail -n 1 $(EQUIV_DIR)/equiv.log | cut -c 1-160; exit $$status
+	touch $@
+
+# PICTURES
+# Drawn from DEF by OpenROAD, since the layout database of the flow is not readable there.
+pictures: $(PIPE_DIR)/place/$(PIPE).png $(PIPE_DIR)/cts/$(PIPE).png
+
+$(PIPE_DIR)/%/$(PIPE).png: $(PIPE_DIR)/%/$(PIPE).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PIPE_DIR)/$*/$(PIPE).def IMAGE=$@ \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+clean-pipe:
+	rm -rf $(PIPE_DIR)
+
+# TOP LEVEL
+# The top's stages come from flow/irl_top.mk, which adds its targets to TOP_TARGETS and reads the
+# partition's views from $(PIPE_DIR)/abstract.
+TOP_TARGETS :=
+-include flow/irl_top.mk
+
+all: pipe $(TOP_TARGETS)

@@ -1,0 +1,38 @@
+# FLOORPLAN
+# Outline from the first placement, (cell area + SRAM area) / 0.56, on the row and M4 track grids.
+set core_width 108.0                   ;# um, 2000 sites
+set core_height 105.84                 ;# um, 392 rows, a multiple of 2.16 for the M4 grid
+set macro_halo 1.0                     ;# um, rows cut round every SRAM
+set pin_keepout 3.0                    ;# um, soft blockage in front of a pin field
+set north_lane 14.0                    ;# um, least lane west of each sketch SRAM
+set south_lane 14.0                    ;# um, least lane between a table's two SRAMs
+set tap_distance 25                    ;# um
+
+# PINS
+set west_pins {desc_* verdict_* scan_in* scan_out*}
+set east_pins {agg_* cfg_* mbist_* rst_n scan_en test_mode}
+set pin_layers {M4 M6}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.16 offset 0.5}
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+set setup_margin 0.0                   ;# ps
+set port_buffer BUFx2_ASAP7_75t_R
+set max_fanout 24                      ;# where the constraints give none, for the scan enable tree
+
+# SCAN
+set scan_chains 8
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 10                     ;# ps
