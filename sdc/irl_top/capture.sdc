@@ -1,0 +1,6 @@
+# SCAN CAPTURE
+set clock_period 833
+set scan_enable 0
+set test_enable 1
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,80 @@
+include = "signoff/irl_pipe.limits.toml"
+design = "designs/irl_pipe.json"
+
+[files]
+synth = "build/irl_pipe/synth/irl_pipe.v"
+def = "build/irl_pipe/final.def"
+gds = "build/irl_pipe/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/irl_pipe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/irl_pipe/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/irl_pipe/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/irl_pipe/mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# PORT BUDGETS
+# The top's descriptor and verdict budgets plus 60 ps for its port buffer and edge strip.
+[[timing.port]]
+name = ["desc_*"]
+input_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = ["verdict_*"]
+output_ns = [0.0, 0.390]
+
+# The wire to and from the aggregate in the centre channel, the per-class count and its setup take 500 ps.
+[[timing.port]]
+name = ["agg_req_*"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["agg_grant"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["cfg_*", "mbist_*", "rst_n"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# The top gives the scan ports 20% of the clock period at the die edge, the partition 30%.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# TEST INSERTION
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
