@@ -11,7 +11,8 @@ foreach lib $::env(SYNTH_LIBS) {
 
 # Weak and odd-size cells are barred as in the platform. DFFHQx4 has no scan twin, negative-edge
 # flops and latches have no place in this RTL, and scan cells and clock gates come in by layout.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# DFFASRHQN stays allowed for the TAP and the reset synchronisers, the only asynchronous resets.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # REGISTERS
 # Registers keep their names and stored polarity, so that the RTL check and the scan swap can follow them.
