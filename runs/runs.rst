@@ -99,8 +99,76 @@ slack after setup and hold repair. No run has been detail-routed yet, so there i
      - 0
      - not run
      - 11,431, 57%
+   * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
+     - ``irl_top_ir_grid.rst``
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - die 111,315
+   * - top 1: south units fenced into the south strip
+     - ``irl_top_place.rst``
+     - placement
+     - +43.9
+     - 0
+     - +17.1
+     - 107,181
+     - not run
+     - die 104,788
+   * - top 2: registers at one partition pin left free
+     - ``irl_top_place.rst``
+     - placement
+     - +6.8
+     - 0
+     - +22.7
+     - 68,956
+     - not run
+     - die 104,788
+   * - top 3: south strip in thirds
+     - ``irl_top_place.rst``
+     - placement
+     - -81.8
+     - -3,602
+     - +29.6
+     - 81,658
+     - not run
+     - die 104,788
+   * - top 4: partition abstract
+     - ``irl_top_place.rst``
+     - placement
+     - -47.4
+     - -1,248
+     - +20.9
+     - 61,373
+     - not run
+     - die 111,315
+   * - top 5: aggregate configuration with the aggregate
+     - ``irl_top_place.rst``
+     - placement
+     - +30.8
+     - 0
+     - +18.8
+     - 53,595
+     - not run
+     - die 111,315
+   * - top 6: as 5, current top RTL
+     - ``irl_top_place.rst``
+     - placement, trial route at one edge
+     - +29.3
+     - 0
+     - +20.3
+     - 57,240
+     - 8 (partition clk pins)
+     - die 111,315, rows 11.7%
 
 Runs A to D and the last run were timed after the tree with global-route parasitics, the two runs
 between them with placement estimates. The worst path of the last run is the ``agg_grant`` input,
 and its worst path between registers has +11.2 ps. Synthesis of the current RTL is recorded in
 ``irl_pipe_synthesis.rst``.
+
+The top's rows (``irl_top``) are timed at placement with placement estimates, before the clock tree,
+each mode in its own session, and the capture and MBIST modes gave the functional figures. Their overflow is the total of a
+global route that did not close, and their DRC count is that of a detailed route of the nets at one
+partition's outer edge.

@@ -1,0 +1,202 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/irl_top/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+# NETLIST
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $::env(PARTITION_DIR)/irl_pipe.lef
+foreach corner $corners {
+  read_liberty -corner $corner $::env(PARTITION_DIR)/irl_pipe_$corner.lib
+}
+read_verilog $::env(NETLIST)
+link_design irl_top
+read_constraints $::env(SDC_FILE)
+
+# PARTITIONS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == irl_pipe" *] { get_full_name $cell }]]
+if {[llength $partitions] != 8} {
+  error "irl_top holds [llength $partitions] irl_pipe instances, not 8"
+}
+set master [[ord::get_db] findMaster irl_pipe]
+set pipe_width [ord::dbu_to_microns [$master getWidth]]
+set pipe_height [ord::dbu_to_microns [$master getHeight]]
+
+# DIE
+# Partition origins sit on the 0.192 um grid so that their M4 and M6 pins stay on the
+# top's tracks. Snapping rounds the channels down, never past their width, and the core
+# up to whole rows.
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+
+set row_pitch [snap_down [expr {$pipe_height + $partition_gap}] $partition_y_grid]
+set west_x [snap_down $edge_strip $site_width]
+set east_x [expr {$west_x + [snap_up $pipe_width $site_width] + [snap_down $centre_channel $site_width]}]
+set die_width [snap_down [expr {$east_x + $pipe_width + $edge_strip}] $site_width]
+set south_y [snap_down $south_strip $partition_y_grid]
+set pipes_top [expr {$south_y + 3 * $row_pitch + $pipe_height}]
+set core_top [expr {$edge_clearance + [snap_up [expr {$pipes_top - $edge_clearance}] $row_height]}]
+set die_height [expr {$core_top + $edge_clearance}]
+
+# Rows keep clear of the die edges, so that no stacked supply via stands beside a pin
+# and no rail crosses the edge.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $edge_clearance $edge_clearance [expr {$die_width - $edge_clearance}] $core_top] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height $pipe_width $pipe_height]
+
+# PARTITION PLACEMENT
+# Pipes 0 to 3 run down the west column from the north, 4 to 7 down the east column.
+# The east column is mirrored so that every partition's east edge faces the centre.
+foreach name $partitions {
+  regexp {(\d+)$} $name -> pipe
+  set y [expr {$south_y + (3 - $pipe % 4) * $row_pitch}]
+  if {$pipe < 4} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation MY -exact
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# UNIT FENCES
+# A fence can leave out the cells that meet a partition pin. The south units keep one
+# copy of each configuration and MBIST register for every partition, and those copies
+# then stand beside their partitions, so that the centre channel carries one shared bus
+# instead of eight.
+proc partition_pins {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "irl_pipe"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The flops have an inverted output only, so a register may reach its partition pin
+# through one inverter or buffer. Clock, reset and test nets reach every partition and do
+# not count.
+proc meets_partition {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[partition_pins $net] == 1} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set stage [$other getInst]
+      if {$stage eq $inst || [llength [$stage getITerms]] > 4} continue
+      if {![regexp {^(INV|BUF)} [[$stage getMaster] getName]]} continue
+      foreach far [$stage getITerms] {
+        set far_net [$far getNet]
+        if {$far_net ne "NULL" && $far_net ne $net && [$far_net getSigType] eq "SIGNAL" && [partition_pins $far_net] == 1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc fence {name boxes patterns with_partition_cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * [$block getDbUnitsPerMicron])} }]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  set left_out 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {![string match $pattern [$inst getName]]} continue
+      if {!$with_partition_cells && [meets_partition $inst]} {
+        incr left_out
+      } else {
+        $group addInst $inst
+        incr members
+      }
+      break
+    }
+  }
+  puts "fence $name: $members instances, $left_out left to stand beside the partitions"
+}
+
+set channel_left [expr {$west_x + $pipe_width + $row_halo}]
+set channel_right [expr {$east_x - $row_halo}]
+set middle [expr {$die_height / 2}]
+fence aggregate [list [list $channel_left [expr {$middle - $aggregate_span / 2}] $channel_right \
+  [expr {$middle + $aggregate_span / 2}]]] $aggregate_units 1
+fence south [list [list $edge_clearance $edge_clearance [expr {$die_width - $edge_clearance}] \
+  [expr {$south_y - $row_halo}]]] $south_units 0
+
+# ROWS AND TAPS
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# PINS IN LINE WITH THE PARTITIONS
+# A port that meets a partition's outer pin gets a pin on the die edge at the same height
+# and on the same layer, so that its wire crosses the edge strip straight.
+set aligned 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "irl_pipe"} continue
+    set pin_box [$iterm getBBox]
+    set inst_box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set outer_gap [expr {[$pin_box xMin] - [$inst_box xMin]}]
+      set x [expr {$pin_depth / 2}]
+    } else {
+      set outer_gap [expr {[$inst_box xMax] - [$pin_box xMax]}]
+      set x [expr {$die_width - $pin_depth / 2}]
+    }
+    if {$outer_gap > $dbu} continue
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set height [ord::dbu_to_microns [$pin_box dy]]
+    place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] -location [list $x $y] \
+      -pin_size [list $pin_depth $height]
+    incr aligned
+    break
+  }
+}
+puts "pins in line with partitions: $aligned"
+
+# SOUTH EDGE PINS
+# clk enters at the middle, under the centre channel that carries its trunk.
+place_pin -pin_name $clock_port -layer $south_pin_layer -location [list [expr {$die_width / 2}] 0] \
+  -force_to_die_boundary
+set third [expr {$die_width / 3}]
+set start 0
+foreach {group patterns} $south_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      set name [get_full_name $port]
+      if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+        lappend names $name
+      }
+    }
+  }
+  if {[llength $names]} {
+    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $start]-[format %.3f [expr {$start + $third}]]
+  }
+  set start [expr {$start + $third}]
+}
+place_pins -hor_layers M4 -ver_layers $south_pin_layer -min_distance 0.192
+
+# OUTPUTS
+write_db $stage_dir/irl_top.odb
+write_def $stage_dir/irl_top.def

@@ -1,0 +1,65 @@
+# FLOORPLAN
+set edge_strip 8.0                ;# die edge to the outer partition edges
+set centre_channel 8.0
+set partition_gap 8.0             ;# between partitions of one column
+set south_strip 16.0
+set row_halo 0.5                  ;# rows stop short of a partition edge
+set edge_clearance 1.08           ;# no rows this close to the die edge
+set partition_y_grid 0.192        ;# M4 and M6 tracks coincide every 0.192 um
+set site_width 0.054
+set row_height 0.27
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+set pin_depth 0.24
+
+# Pins without a partition behind them, on the south edge from west to east. The ring
+# sits under the west column and the TAP under the east one, each beside its logic.
+set south_groups {
+  ring {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* ring_node_id*}
+  core {rst_n scan_en test_mode scan_in* scan_out*}
+  tap  {tck tms tdi trst_n tdo tdo_en}
+}
+set south_pin_layer M5
+set clock_port clk
+
+# Registers of the top's units are fenced by instance name. The aggregate buckets sit in
+# the centre channel at the middle of the die, between the eight requesters. The ring
+# bridge, TAP, MBIST sequencer, resets and configuration root sit in the south strip,
+# beside their pins.
+set aggregate_units {u_agg.* u_regs.bucket* u_regs.refill_shift*}  ;# its configuration feeds the level loop
+set aggregate_span 120.0          ;# length of centre channel around the die middle
+set south_units {u_ring_bridge.* u_tap.* u_mbist_seq.* u_reset.* u_regs.*}
+
+# POWER GRID
+set rail_width 0.018
+set m7_width 0.288
+set m7_pitch 4.8                  ;# per net, so a strap pair falls in every 8 um channel
+set m8_width 2.0
+set m8_pitch 6.0                  ;# 2.0 um straps need 1.0 um of space at this width
+set m9_width 2.0
+set m9_pitch 6.0
+set partition_cut_pitch {0.34 0.08} ;# V6 spacing breaks at the default via array pitch
+set upper_cut_pitch 0.114         ;# V8 arrays at the default pitch break the GDS check
+set m8_ohm_per_um 8.4e-3
+set m9_ohm_per_um 8.9e-3
+
+# BUMPS
+set bump_pitch 50.0               ;# per net, the nets offset by half a pitch each way
+set bump_pad 16.0
+set bump_edge_margin 8.0          ;# pad centres at least this far inside the die
+set feed_step 2.0                 ;# feed points along an M9 strap under a pad
+
+# IR STUDY
+set supply_volts 0.7              ;# typical corner, which sign-off takes for power
+set ir_scale 1.25
+set sram_watts [expr {48 * 3e-3 + 16 * 1e-3}]
+set logic_watts 0.160
+set placeholder_master DECAPx10_ASAP7_75t_R
+set placeholder_step 2.376        ;# one placeholder every two of its widths
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
+set sample_edge_pipe 0            ;# partition whose outer edge gets the trial route
