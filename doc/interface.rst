@@ -469,12 +469,12 @@ up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over addresses 0
 addresses 64 and above. ``done`` is set at the end, and each fail flag that is set
 names a memory that read a wrong word. ``fail[8p + j]`` belongs to pipe ``p``, with
 ``j`` = 0 to 3 the sketch rows, 4 the source bucket table, 5 the source profiles, 6 the
-destination bucket table, and 7 the destination profiles. Fail flags read 0 while a
-run is in progress. A run takes under 1,700 core cycles.
+destination bucket table, and 7 the destination profiles. The fail flags read 0 while
+``done`` is clear. A run takes under 1,700 core cycles.
 
-An abort (``MBIST_CTRL`` bit 1, Test-Logic-Reset or ``trst_n``) ends the run at once,
-and leaves ``done`` clear and the fail flags as they were. A core reset also ends a run,
-and clears ``done`` and every fail flag.
+An abort (``MBIST_CTRL`` bit 1, Test-Logic-Reset or ``trst_n``) ends the run at once
+and leaves ``done`` clear. A core reset also ends a run, and clears ``done`` and every
+fail flag.
 
 While MBIST runs and for the drain after it, each partition denies every descriptor
 with reason 7 and changes no state for it. MBIST owns the memories from the edge it
