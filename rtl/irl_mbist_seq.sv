@@ -1,0 +1,205 @@
+// March C- sequencer broadcasting memory test operations to every partition.
+module irl_mbist_seq
+  import irl_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // TAP
+  input  logic                              start_req,      // tck
+  input  logic                              abort_req,      // tck
+  input  logic                              tap_reset,      // tck
+  output logic                              start_ack,
+  output logic                              abort_ack,
+  output logic                              running,
+  output logic                              done,
+  output logic [PIPES*MACROS_PER_PIPE-1:0]  fail,           // stable while done is set
+
+  // PARTITIONS
+  output logic [PIPES-1:0]                  mbist_active,
+  output logic [PIPES-1:0]                  mbist_clear,
+  output logic [PIPES-1:0]                  mbist_op_valid,
+  output logic [PIPES-1:0]                  mbist_op_write,
+  output logic [PIPES*MBIST_ADDR_W-1:0]     mbist_addr,
+  output logic [PIPES-1:0]                  mbist_data,
+  input  logic [PIPES*MACROS_PER_PIPE-1:0]  mbist_fail
+);
+
+  localparam int LEAD_CYCLES = 16;
+  localparam int TAIL_CYCLES = 16;
+  localparam int LAST_ELEMENT = 5;
+  localparam int WAIT_W = 5;
+
+  // TAP REQUESTS
+  logic start_sync;
+  logic abort_sync;
+  logic tap_reset_sync;
+  logic start_event;
+  logic abort_event;
+
+  irl_sync u_sync_start (
+    .clk (clk),
+    .d   (start_req),
+    .q   (start_sync)
+  );
+
+  irl_sync u_sync_abort (
+    .clk (clk),
+    .d   (abort_req),
+    .q   (abort_sync)
+  );
+
+  irl_sync u_sync_tap_reset (
+    .clk (clk),
+    .d   (tap_reset),
+    .q   (tap_reset_sync)
+  );
+
+  // The acknowledges follow their requests even in core reset, so no stale start survives a reset.
+  always_ff @(posedge clk) begin
+    start_ack <= start_sync;
+    abort_ack <= abort_sync;
+  end
+
+  assign start_event = start_sync && !start_ack;
+  assign abort_event = (abort_sync && !abort_ack) || tap_reset_sync;
+
+  // SEQUENCE
+  typedef enum logic [1:0] {
+    SEQ_IDLE,
+    SEQ_LEAD,
+    SEQ_MARCH,
+    SEQ_TAIL
+  } seq_state_e;
+
+  seq_state_e state;
+  logic [2:0] element;
+  logic [MBIST_ADDR_W-1:0] step;                     // address counter, reversed in down elements
+  logic second;                                      // write half of a read and write pair
+  logic [WAIT_W-1:0] wait_count;
+  logic paired;
+  logic last_op;
+
+  assign paired = (element != 3'd0) && (element != 3'(LAST_ELEMENT));
+  assign last_op = (element == 3'(LAST_ELEMENT)) && (&step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SEQ_IDLE;
+      element <= '0;
+      step <= '0;
+      second <= 1'b0;
+      wait_count <= '0;
+      done <= 1'b0;
+    end else if (state != SEQ_IDLE && abort_event) begin
+      state <= SEQ_IDLE;
+    end else begin
+      case (state)
+        SEQ_IDLE: begin
+          if (start_event && !tap_reset_sync) begin
+            state <= SEQ_LEAD;
+            done <= 1'b0;
+            wait_count <= WAIT_W'(LEAD_CYCLES - 1);
+          end
+        end
+        SEQ_LEAD: begin
+          wait_count <= wait_count - WAIT_W'(1);
+          if (wait_count == '0) begin
+            state <= SEQ_MARCH;
+            element <= '0;
+            step <= '0;
+            second <= 1'b0;
+          end
+        end
+        SEQ_MARCH: begin
+          if (paired && !second) begin
+            second <= 1'b1;
+          end else begin
+            second <= 1'b0;
+            step <= step + MBIST_ADDR_W'(1);
+            if (&step) begin
+              element <= element + 3'd1;
+            end
+            if (last_op) begin
+              state <= SEQ_TAIL;
+              wait_count <= WAIT_W'(TAIL_CYCLES - 1);
+            end
+          end
+        end
+        default: begin
+          wait_count <= wait_count - WAIT_W'(1);
+          if (wait_count == '0) begin
+            state <= SEQ_IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign running = (state != SEQ_IDLE);
+
+  // OPERATION
+  logic op_valid;
+  logic op_write;
+  logic [MBIST_ADDR_W-1:0] op_addr;
+  logic op_data;
+  logic down;
+
+  assign down = (element == 3'd3) || (element == 3'd4);
+
+  always_comb begin
+    op_valid = (state == SEQ_MARCH);
+    op_write = (element == 3'd0) || second;
+    op_addr = down ? ~step : step;
+    case (element)
+      3'd0: op_data = 1'b0;
+      3'd1: op_data = second;
+      3'd2: op_data = !second;
+      3'd3: op_data = second;
+      3'd4: op_data = !second;
+      default: op_data = 1'b0;
+    endcase
+  end
+
+  // BROADCAST
+  logic accept;
+  logic finish;
+  logic active_next;
+
+  assign accept = (state == SEQ_IDLE) && start_event && !tap_reset_sync;
+  assign finish = (state == SEQ_TAIL) && (wait_count == '0);
+  assign active_next = accept || (running && !abort_event && !finish);
+
+  // One register per partition is the only top stage, so a start or abort reaches every collar on one edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_active <= '0;
+      mbist_clear <= '0;
+      mbist_op_valid <= '0;
+    end else begin
+      mbist_active <= {PIPES{active_next}};
+      mbist_clear <= {PIPES{accept}};
+      mbist_op_valid <= {PIPES{op_valid && !abort_event}};
+    end
+    mbist_op_write <= {PIPES{op_write}};
+    mbist_addr <= {PIPES{op_addr}};
+    mbist_data <= {PIPES{op_data}};
+  end
+
+  // FAIL FLAGS
+  logic [PIPES*MACROS_PER_PIPE-1:0] fail_in;
+
+  always_ff @(posedge clk) begin
+    fail_in <= mbist_fail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail <= '0;
+    end else if (finish && !abort_event) begin
+      fail <= fail_in;
+    end
+  end
+
+endmodule
