@@ -10,6 +10,7 @@
     "rtl/irl_sketch_min.sv",
     "rtl/irl_bucket_table.sv",
     "rtl/irl_class_buckets.sv",
+    "rtl/irl_pipe_counter.sv",
     "rtl/irl_verdict.sv",
     "rtl/irl_pipe_regs.sv",
     "rtl/irl_pipe.sv"
