@@ -1,0 +1,1491 @@
+package irl_tb_tests_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import irl_hash_pkg::*;
+  import irl_model_pkg::*;
+  import irl_tb_pkg::*;
+
+  typedef struct {
+    bit [11:0] vrf;
+    bit [63:0] src;
+    bit [63:0] dst;
+  } key_t;
+
+  typedef struct {
+    key_t first;
+    key_t second;
+    int first_class;
+    int second_class;
+  } pair_t;
+
+  // TESTS
+  class irl_tests extends irl_bench;
+
+    int seed;
+    bit [15:0] icmp_list [8];
+    bit [7:0] faulty_pipes;
+
+    function new();
+      seed = 1;
+      icmp_list = '{16'h0300, 16'h0301, 16'h0B00, 16'h0B01, 16'h0800, 16'h0000, 16'h0C00, 16'h0504};
+      faulty_pipes = 8'h00;
+    endfunction
+
+    // REGISTER ACCESS
+    task write(input bit [15:0] address, input bit [31:0] data);
+      int status;
+      int count_request;
+      int count_response;
+      bit [31:0] unused;
+      transact(1, address, data, status, unused, count_request, count_response);
+      irl_check::written(address, data, status, count_request, count_response);
+    endtask
+
+    // the write and the core counts that bound the edge it took effect at
+    task write_window(input bit [15:0] address, input bit [31:0] data, output int low, output int high);
+      int status;
+      bit [31:0] unused;
+      transact(1, address, data, status, unused, low, high);
+      irl_check::written(address, data, status, low, high);
+    endtask
+
+    task read(input bit [15:0] address, output bit [31:0] data);
+      int status;
+      int count_request;
+      int count_response;
+      transact(0, address, 0, status, data, count_request, count_response);
+      irl_check::was_read(address, data, status, count_request, count_response);
+    endtask
+
+    task check_read(input bit [15:0] address);
+      bit [31:0] unused;
+      read(address, unused);
+    endtask
+
+    task broadcast(input bit [11:0] offset, input bit [31:0] data);
+      write({BROADCAST, offset}, data);
+    endtask
+
+    // every profile of the classes and groups given
+    task write_profiles(input int table_id, input int cost, input int burst, input int groups);
+      for (int c = 0; c < 8; c++)
+        for (int g = 0; g < groups; g++)
+          broadcast((table_id == SOURCE ? SOURCE_PROFILE : DESTINATION_PROFILE) + 12'(8 * c + g),
+                    profile_value(cost, burst));
+    endtask
+
+    // the same settings for all classes of every partition and of the top
+    task open_buckets(input int rate, input int burst);
+      for (int c = 0; c < 8; c++) begin
+        broadcast(CLASS_BUCKET + 12'(c), bucket_value(rate, burst));
+        write(top_address(AGG_BUCKET + 12'(c)), bucket_value(rate, burst));
+      end
+    endtask
+
+    task standard_classifier();
+      broadcast(CLASSIFIER_MATCH + 0, classifier_value(3, 8'hFF, 0, 8'hF0));
+      broadcast(CLASSIFIER_GROUP + 0, 32'h0000_0101);
+      broadcast(CLASSIFIER_MATCH + 1, classifier_value(11, 8'hFF, 0, 8'h00));
+      broadcast(CLASSIFIER_GROUP + 1, 32'h0000_0102);
+      broadcast(CLASSIFIER_MATCH + 2, classifier_value(8, 8'hF7, 0, 8'h00));
+      broadcast(CLASSIFIER_GROUP + 2, 32'h0000_0103);
+    endtask
+
+    // KEYS
+    function key_t new_key(bit [11:0] vrf, int source_row_value, int destination_row_value);
+      key_t k;
+      k.vrf = vrf;
+      k.src = free_source(vrf, source_row_value, -1);
+      k.dst = destination_prefix(vrf, destination_row_value, -1);
+      return k;
+    endfunction
+
+    function descriptor_t key_descriptor(key_t k, int class_id, bit [15:0] icmp);
+      return make_descriptor(k.vrf, k.src, k.dst, class_id, icmp);
+    endfunction
+
+    function group_t empty_group();
+      group_t g;
+      for (int p = 0; p < PIPES; p++) g[p] = '0;
+      return g;
+    endfunction
+
+    function bit [15:0] any_icmp();
+      bit [15:0] icmp;
+      icmp = icmp_list[random.below(8)];
+      if (icmp[15:8] == 8'd3) icmp[7:0] = random.below(16);
+      return icmp;
+    endfunction
+
+    // START OF EVERY RUN
+    task start(input bit [5:0] node, input int noise);
+      node_id = node;
+      noise_percent = noise;
+      fork
+        core_reset_assert();
+        ring_reset_assert();
+        reset_by_trst(60.0);
+      join
+      tap_checking = 1;
+      idle(12);
+      ring_reset_release();
+      ring_checking = 1;
+      core_reset_release();
+      wait_edges(8);
+      repeat (6) @(posedge ring_rise);
+    endtask
+
+    task end_run();
+      drain();
+      repeat (8) @(posedge ring_rise);
+      finish_run();
+    endtask
+
+    // WORKLOAD
+    task test_workload();
+      key_t keys [PIPES][120];
+      key_t hot [PIPES];
+      int words [SKETCH_ROWS];
+      group_t g;
+      int index;
+      int cycles;
+      bit done;
+
+      start(6'h15, 10);
+      standard_classifier();
+      broadcast(OFFENDER_THRESHOLD, 32'd6);
+      broadcast(DECAY_CONTROL, 32'h0000_0107);
+      for (int c = 0; c < 8; c++) begin
+        broadcast(CLASS_BUCKET + 12'(c), bucket_value(1, 32));
+        write(top_address(AGG_BUCKET + 12'(c)), bucket_value(1, 16));
+      end
+      write_profiles(SOURCE, 60, 900, 4);
+      write_profiles(DESTINATION, 90, 1200, 4);
+
+      // one sketch word and one row of each table per key
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        for (int j = 0; j < 120; j++) begin
+          for (int r = 0; r < SKETCH_ROWS; r++) words[r] = j;
+          keys[p][j].vrf = vrf;
+          keys[p][j].src = source_on_words(vrf, j, -1, words);
+          keys[p][j].dst = destination_prefix(vrf, (j * 7 + p) % 120, -1);
+        end
+        for (int r = 0; r < SKETCH_ROWS; r++) words[r] = 127;
+        hot[p].vrf = vrf;
+        hot[p].src = source_on_words(vrf, 127, -1, words);
+        hot[p].dst = destination_prefix(vrf, 127, -1);
+      end
+
+      cycles = 4000;
+      done = 0;
+      fork
+        begin
+          for (int t = 0; t < cycles; t++) begin
+            for (int p = 0; p < PIPES; p++) begin
+              if ((t + p) % 16 == 0) g[p] = key_descriptor(hot[p], (t + p) % 8, any_icmp());
+              else begin
+                index = (t + 13 * p) % 120;
+                g[p] = key_descriptor(keys[p][index], (t + p) % 8, any_icmp());
+              end
+            end
+            if (t == 40) fork measure_start(); join_none
+            if (t == cycles - 2) fork measure_stop(); join_none
+            send(g);
+          end
+          done = 1;
+        end
+        begin
+          bit [31:0] value;
+          while (!done) begin
+            value = random.next();
+            write(top_address(SCRATCH), value);
+            check_read(top_address(SCRATCH));
+            check_read(top_address(ID));
+          end
+        end
+      join
+      drain();
+      for (int p = 0; p < PIPES; p++)
+        for (int k = 0; k < 8; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
+      $display("FIGURE pipe_throughput %0.3f", least_throughput());
+      $display("FIGURE verdict_latency_cycles %0d", latency_max);
+      if (least_throughput() < 1.0) report_error("sustained throughput below one verdict per cycle");
+      if (latency_max != LATENCY) report_error($sformatf("verdict latency %0d", latency_max));
+      note($sformatf("workload: %0d verdicts, allowed %0d, offender %0d, source %0d, destination %0d",
+                     verdicts_seen, reason_seen[0], reason_seen[1],
+                     reason_seen[2], reason_seen[3]));
+      end_run();
+    endtask
+
+    // SKETCH HAZARDS
+    // Keys of one set share their word in every row, so the estimate shows the
+    // lane itself. Lanes differ between A and B, and C repeats A's lanes.
+    task sketch_phase(input key_t sets [PIPES][2][3], input int cycles, input int density);
+      group_t g;
+      int pick [PIPES];
+      int gap [PIPES];
+      for (int p = 0; p < PIPES; p++) begin
+        pick[p] = 0;
+        gap[p] = 0;
+      end
+      for (int t = 0; t < cycles; t++) begin
+        g = empty_group();
+        for (int p = 0; p < PIPES; p++) begin
+          if (gap[p] > 0) gap[p]--;
+          else begin
+            pick[p] = random.below(6);
+            g[p] = key_descriptor(sets[p][pick[p] / 3][pick[p] % 3], random.below(8), any_icmp());
+            // gaps 1 to 6 between members, and sometimes long enough for ages 2 and 3
+            if (random.below(100) < density) gap[p] = 0;
+            else if (random.chance(80)) gap[p] = random.below(6);
+            else gap[p] = 6 + random.below(30);
+          end
+        end
+        send(g);
+      end
+    endtask
+
+    task test_sketch();
+      key_t sets [PIPES][2][3];
+      key_t pool [PIPES][24];
+      int index [SKETCH_ROWS];
+      bit [8:0] base;
+      group_t g;
+
+      start(6'h2A, 15);
+      broadcast(OFFENDER_THRESHOLD, 32'd3);
+      broadcast(DECAY_CONTROL, 32'h0000_0102);
+      write_profiles(SOURCE, 0, 65535, 1);
+      write_profiles(DESTINATION, 0, 65535, 1);
+      open_buckets(65535, 65535);
+
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        for (int s = 0; s < 2; s++) begin
+          base = random.next();
+          for (int member = 0; member < 3; member++) begin
+            for (int r = 0; r < SKETCH_ROWS; r++)
+              index[r] = {base[8:2] + 7'(r), 2'(member == 1 ? base[1:0] + 2'(r + 1) : base[1:0])};
+            sets[p][s][member].vrf = vrf;
+            sets[p][s][member].src = source_prefix(vrf, -1, -1, index);
+            sets[p][s][member].dst = random.next();
+          end
+        end
+        for (int k = 0; k < 24; k++) pool[p][k] = new_key(vrf, -1, -1);
+      end
+
+      // directed pairs and triples with the decay tick every fourth edge
+      sketch_phase(sets, 1500, 30);
+      drain();
+
+      // the same with a tick at every edge
+      idle(40);
+      broadcast(DECAY_CONTROL, 32'h0000_0100);
+      idle(20);
+      sketch_phase(sets, 800, 50);
+      drain();
+
+      // random flood on a small pool with a short decay period
+      idle(40);
+      broadcast(DECAY_CONTROL, 32'h0000_0101);
+      broadcast(OFFENDER_THRESHOLD, 32'd2);
+      idle(20);
+      for (int t = 0; t < 1500; t++) begin
+        g = empty_group();
+        for (int p = 0; p < PIPES; p++)
+          if (random.chance(85)) g[p] = key_descriptor(pool[p][random.below(24)], random.below(8), any_icmp());
+        send(g);
+      end
+      drain();
+
+      // no decay: counts only grow
+      idle(20);
+      broadcast(DECAY_CONTROL, 32'h0000_0003);
+      broadcast(OFFENDER_THRESHOLD, 32'd40);
+      idle(20);
+      for (int t = 0; t < 600; t++) begin
+        g = empty_group();
+        for (int p = 0; p < PIPES; p++)
+          if (random.chance(90)) g[p] = key_descriptor(pool[p][random.below(4)], random.below(8), any_icmp());
+        send(g);
+      end
+      drain();
+      for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 1));
+      saturation(sets);
+      end_run();
+    endtask
+
+    task hammer(input key_t keys [PIPES], input int cycles, input int gap_percent);
+      group_t g;
+      for (int t = 0; t < cycles; t++) begin
+        for (int p = 0; p < PIPES; p++) g[p] = key_descriptor(keys[p], p, 16'h0300);
+        send(g);
+        if (gap_percent > 0 && random.chance(gap_percent)) idle(random.below(700));
+      end
+      drain();
+    endtask
+
+    // Counters climb to saturation, one lane per pipe in every row, and then
+    // decay from the top. The decay setting is written just after a tick so that
+    // no tick can fall inside the window of the write.
+    task saturation(input key_t sets [PIPES][2][3]);
+      key_t keys [PIPES];
+      int index [SKETCH_ROWS];
+      int low;
+      int high;
+      for (int p = 0; p < PIPES; p++) begin
+        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = {7'(p * 9 + r), 2'(p % 4)};
+        keys[p].vrf = sets[p][0][0].vrf;
+        keys[p].src = source_prefix(keys[p].vrf, -1, -1, index);
+        keys[p].dst = random.next();
+      end
+      broadcast(DECAY_CONTROL, 32'h0000_0000);
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_7FFF);
+      hammer(keys, 33000, 0);
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_BFFF);
+      hammer(keys, 17000, 0);
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_FFFE);
+      hammer(keys, 15700, 0);
+      for (int p = 0; p < PIPES; p += 3) check_read(partition_address(p, VERDICT_COUNT + 1));
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_3FFF);
+      while (core_count % 256 < 8 || core_count % 256 > 20) idle(1);
+      write_window({BROADCAST, DECAY_CONTROL}, 32'h0000_0108, low, high);
+      if ((high + 1) / 256 != (low + 1) / 256 || low < 0)
+        report_error($sformatf("bench: a decay tick falls inside the write window %0d..%0d", low, high));
+      hammer(keys, 1500, 3);
+    endtask
+
+    // BUCKET COLLISIONS
+    function pair_t colliding_pair(bit [11:0] vrf, int mode);
+      pair_t pair;
+      int source_row_value;
+      int destination_row_value;
+      source_row_value = random.below(128);
+      destination_row_value = random.below(128);
+      pair.first.vrf = vrf;
+      pair.second.vrf = vrf;
+      pair.first.src = free_source(vrf, source_row_value, random.below(65536));
+      pair.first.dst = destination_prefix(vrf, destination_row_value, random.below(65536));
+      // shared source row, shared destination row, or both, by mode
+      pair.second.src = free_source(vrf, (mode == 1) ? (source_row_value + 1 + random.below(120)) % 128 : source_row_value,
+                                    random.below(65536));
+      pair.second.dst = destination_prefix(vrf, (mode == 0) ? (destination_row_value + 1 + random.below(120)) % 128
+                                           : destination_row_value, random.below(65536));
+      pair.first_class = 0;
+      pair.second_class = 0;
+      return pair;
+    endfunction
+
+    task test_buckets();
+      pair_t pairs [PIPES];
+      group_t g;
+      int pattern [PIPES];
+      int step [PIPES];
+      int wait_cycles [PIPES];
+      int gap;
+
+      start(6'h07, 10);
+      broadcast(REFILL_SHIFT, 32'd2);
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_FFFF);
+      open_buckets(65535, 65535);
+      // fast, slow and narrow profiles for classes 0 to 2, large ones for 4 and 5, none for 3
+      for (int group_index = 0; group_index < 1; group_index++) begin
+        broadcast(SOURCE_PROFILE + 12'(group_index), profile_value(4, 40));
+        broadcast(DESTINATION_PROFILE + 12'(group_index), profile_value(3, 60));
+        broadcast(SOURCE_PROFILE + 12'(8 + group_index), profile_value(24, 64));
+        broadcast(DESTINATION_PROFILE + 12'(8 + group_index), profile_value(20, 100));
+        broadcast(SOURCE_PROFILE + 12'(16 + group_index), profile_value(9, 9));
+        broadcast(DESTINATION_PROFILE + 12'(16 + group_index), profile_value(0, 0));
+        broadcast(SOURCE_PROFILE + 12'(32 + group_index), profile_value(3000, 65000));
+        broadcast(DESTINATION_PROFILE + 12'(32 + group_index), profile_value(4095, 65535));
+        broadcast(SOURCE_PROFILE + 12'(40 + group_index), profile_value(4095, 43690));
+        broadcast(DESTINATION_PROFILE + 12'(40 + group_index), profile_value(2730, 21845));
+      end
+
+      for (int round = 0; round < 6; round++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          pairs[p] = colliding_pair(random.next(), (p + round) % 3);
+          pattern[p] = (p + round) % 6;
+          step[p] = 0;
+          wait_cycles[p] = 0;
+          case (pattern[p])
+            2: pairs[p].second_class = 1;
+            3: pairs[p].second_class = 3;
+            4: begin
+              pairs[p].first_class = 2;
+              pairs[p].second_class = 1;
+            end
+            5: begin
+              pairs[p].first_class = 4;
+              pairs[p].second_class = 5;
+            end
+            default: ;
+          endcase
+        end
+        for (int t = 0; t < 700; t++) begin
+          g = empty_group();
+          for (int p = 0; p < PIPES; p++) begin
+            if (wait_cycles[p] > 0) wait_cycles[p]--;
+            else begin
+              case (pattern[p])
+                // 1:1 at a fixed gap of 1 to 6
+                0: begin
+                  gap = 1 + (t / 120) % 6;
+                  g[p] = (step[p] % 2 == 0) ? key_descriptor(pairs[p].first, pairs[p].first_class, 16'h0800)
+                                            : key_descriptor(pairs[p].second, pairs[p].second_class, 16'h0800);
+                  wait_cycles[p] = gap - 1;
+                end
+                // 1:10
+                1: begin
+                  g[p] = (step[p] % 11 == 10) ? key_descriptor(pairs[p].second, pairs[p].second_class, 16'h0800)
+                                              : key_descriptor(pairs[p].first, pairs[p].first_class, 16'h0800);
+                  wait_cycles[p] = random.below(3);
+                end
+                // fast and slow profiles on one row, bursts with idle refill between
+                2, 4: begin
+                  g[p] = random.chance(50) ? key_descriptor(pairs[p].first, pairs[p].first_class, 16'h0800)
+                                           : key_descriptor(pairs[p].second, pairs[p].second_class, 16'h0800);
+                  wait_cycles[p] = (step[p] % 16 == 15) ? 20 + random.below(200) : random.below(2);
+                end
+                // an unwritten profile alternating with a written one
+                3: begin
+                  g[p] = (step[p] % 2 == 0) ? key_descriptor(pairs[p].first, pairs[p].first_class, 16'h0800)
+                                            : key_descriptor(pairs[p].second, pairs[p].second_class, 16'h0800);
+                  wait_cycles[p] = random.below(6);
+                end
+                // alternating keys after elapsed refill
+                default: begin
+                  g[p] = (step[p] % 2 == 0) ? key_descriptor(pairs[p].first, pairs[p].first_class, 16'h0800)
+                                            : key_descriptor(pairs[p].second, pairs[p].second_class, 16'h0800);
+                  wait_cycles[p] = (step[p] % 6 == 5) ? 40 + random.below(100) : random.below(4);
+                end
+              endcase
+              step[p]++;
+            end
+          end
+          send(g);
+        end
+        drain();
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        check_read(partition_address(p, SOURCE_COLLISIONS));
+        check_read(partition_address(p, DESTINATION_COLLISIONS));
+      end
+      end_run();
+    endtask
+
+    // PROFILE PORT STEAL
+    // The steal edge follows the write by a fixed number of core cycles for a
+    // given phase of ring_clk against clk, so a first write measures it and the
+    // second is issued at the same phase.
+    task steal_write(input int table_id, input bit [11:0] offset, input bit [31:0] value,
+                               output int issued, output int stolen_at [PIPES]);
+      int status;
+      int count_request;
+      int count_response;
+      bit [31:0] unused;
+      for (int p = 0; p < PIPES; p++) begin
+        model.pipes[p].profile_write_begin(table_id, core_count, 1);
+        stolen_at[p] = -1;
+      end
+      issued = core_count;
+      transact(1, {BROADCAST, offset}, value, status, unused, count_request, count_response);
+      if (status != STATUS_OK) report_error($sformatf("profile write during the flood: status %0d", status));
+      for (int p = 0; p < PIPES; p++) begin
+        model.pipes[p].profile_write_end(table_id, count_response, status == STATUS_OK);
+        void'(model.pipes[p].write_register(offset, value, count_request, count_response));
+      end
+    endtask
+
+    task test_steal();
+      key_t flood [PIPES][64];
+      key_t idle_keys [PIPES][8];
+      group_t g;
+      int issued;
+      int stolen_at [PIPES];
+      int calibration;
+      int predicted;
+      int offset [PIPES];
+      int repeat_gap [PIPES];
+      int flood_cycle;
+      bit stop;
+      realtime phase;
+      bit searching;
+      int table_id;
+      int hits;
+
+      start(6'h33, 0);
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_FFFF);
+      open_buckets(65535, 65535);
+      broadcast(SOURCE_PROFILE + 0, profile_value(1, 8));
+      broadcast(DESTINATION_PROFILE + 0, profile_value(1, 8));
+
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        for (int k = 0; k < 64; k++) flood[p][k] = new_key(vrf, k, k);
+        for (int k = 0; k < 8; k++) idle_keys[p][k] = new_key(vrf, 64 + 8 * k + p % 8, 64 + 8 * k + p % 8);
+        offset[p] = (p < 4) ? 0 : ((p % 2 == 0) ? -(p - 2) / 2 : (p - 3) / 2);
+        repeat_gap[p] = 1 + p % 5;
+      end
+
+      for (int pass = 0; pass < 2; pass++) begin
+        table_id = pass;
+        stop = 0;
+        flood_cycle = 0;
+        predicted = -1000;
+        fork
+          begin
+            while (!stop) begin
+              int now;
+              now = core_count + 2;
+              for (int p = 0; p < PIPES; p++) begin
+                g[p] = key_descriptor(flood[p][(flood_cycle + 7 * p) % 64], 0, 16'h0800);
+                if (now == predicted + offset[p] || now == predicted + offset[p] + repeat_gap[p])
+                  g[p] = key_descriptor(idle_keys[p][pass], 0, 16'h0800);
+              end
+              send(g);
+              flood_cycle++;
+            end
+          end
+          begin
+            idle(300);
+            // calibration
+            repeat (2) @(posedge ring_fall);
+            #1;
+            phase = ring_phase();
+            steal_write(table_id, (table_id == SOURCE ? SOURCE_PROFILE : DESTINATION_PROFILE), profile_value(1, 8),
+                        issued, stolen_at);
+            idle(420);
+            calibration = model.pipes[0].last_steal - issued;
+            note($sformatf("steal %0d cycles after the write was issued", calibration));
+            if (model.pipes[0].last_steal < issued) report_error("calibration write did not take the port");
+            // same phase again
+            searching = 1;
+            for (int k = 0; k < 260 && searching; k++) begin
+              @(posedge ring_fall);
+              #1;
+              searching = phase_distance(ring_phase(), phase) >= 0.012;
+            end
+            predicted = core_count + calibration;
+            steal_write(table_id, (table_id == SOURCE ? SOURCE_PROFILE : DESTINATION_PROFILE), profile_value(1, 8),
+                        issued, stolen_at);
+            idle(420);
+            hits = 0;
+            for (int p = 0; p < PIPES; p++)
+              if (model.pipes[p].last_steal == predicted + offset[p]) hits++;
+            note($sformatf("table %0d: steal predicted at %0d, seen at %0d, on the idle key in %0d pipes",
+                           table_id, predicted, model.pipes[0].last_steal, hits));
+            if (hits == 0) report_error("no steal fell on a long-idle key");
+            stop = 1;
+          end
+        join
+        drain();
+        for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
+      end
+      end_run();
+    endtask
+
+    // RESETS
+    task quick_config();
+      broadcast(OFFENDER_THRESHOLD, 32'd20);
+      broadcast(DECAY_CONTROL, 32'h0000_0104);
+      standard_classifier();
+      for (int c = 0; c < 8; c++) begin
+        broadcast(CLASS_BUCKET + 12'(c), bucket_value(2, 40));
+        write(top_address(AGG_BUCKET + 12'(c)), bucket_value(4, 60));
+      end
+      write_profiles(SOURCE, 30, 300, 4);
+      write_profiles(DESTINATION, 20, 400, 4);
+    endtask
+
+    task random_traffic(input key_t pool [PIPES][32], input int cycles, input int density);
+      group_t g;
+      for (int t = 0; t < cycles; t++) begin
+        g = empty_group();
+        for (int p = 0; p < PIPES; p++)
+          if (random.chance(density)) g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+        send(g);
+      end
+    endtask
+
+    task make_pool(output key_t pool [PIPES][32]);
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        for (int k = 0; k < 32; k++) pool[p][k] = new_key(vrf, -1, -1);
+      end
+    endtask
+
+    // a request that must be answered ERROR in its own slot
+    task expect_error(input bit write_request, input bit [15:0] address);
+      int status;
+      int count_request;
+      int count_response;
+      bit [31:0] unused;
+      transact(write_request, address, 32'h5A5A_0001, status, unused, count_request, count_response);
+      if (status != STATUS_ERROR)
+        report_error($sformatf("request to %h during a core reset: status %0d", address, status));
+    endtask
+
+    task test_reset();
+      key_t pool [PIPES][32];
+      group_t g;
+      bit stop;
+      int id;
+      int status;
+      int count_request;
+      int count_response;
+      bit [31:0] value;
+
+      // a slow time base before the reset, so that rows written then would
+      // look recent to the fast time base after it
+      start(6'h3C, 15);
+      broadcast(REFILL_SHIFT, 32'd8);
+      write(top_address(AGG_REFILL_SHIFT), 32'd2);
+      quick_config();
+      make_pool(pool);
+      random_traffic(pool, 400, 80);
+      write(top_address(SCRATCH), 32'hCAFE_0001);
+      check_read(top_address(SCRATCH));
+
+      // core reset in mid-traffic and in mid-access
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            g = empty_group();
+            for (int p = 0; p < PIPES; p++)
+              g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+            send(g);
+          end
+        end
+        begin
+          idle(50);
+          fork
+            begin
+              transact(1, top_address(SCRATCH), 32'h1234_5678, status, value, count_request, count_response);
+              note($sformatf("write in progress at the core reset: status %0d", status));
+            end
+            begin
+              repeat (2) @(posedge ring_fall);
+              core_reset_assert();
+            end
+          join
+          // requests while in reset
+          repeat (8) @(posedge ring_fall);
+          expect_error(0, top_address(ID));
+          expect_error(1, top_address(SCRATCH));
+          expect_error(0, partition_address(3, OFFENDER_THRESHOLD));
+          expect_error(1, {BROADCAST, SOURCE_PROFILE});
+          // release, with a read in the first ring cycle after it
+          @(posedge ring_fall);
+          #(2.0);
+          core_reset_release();
+          id = send_word(request_word(0, 6'h11, top_address(ID), 0));
+          wait_outcome(id, 400);
+          note($sformatf("read in the first ring cycle after the core reset: outcome %0d status %0d",
+                         results[id].outcome, results[id].status));
+          if (results[id].outcome == OUTCOME_RESPONSE && results[id].status == STATUS_OK
+              && results[id].data != ID_VALUE)
+            report_error("ID read after the core reset returned wrong data");
+          idle(100);
+          stop = 1;
+        end
+      join
+      drain();
+
+      // reset values, then traffic that shows any state left over
+      check_read(top_address(SCRATCH));
+      check_read(top_address(AGG_REFILL_SHIFT));
+      for (int c = 0; c < 8; c += 3) begin
+        check_read(top_address(AGG_BUCKET + 12'(c)));
+        check_read(top_address(AGG_LEVEL + 12'(c)));
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        check_read(partition_address(p, OFFENDER_THRESHOLD));
+        check_read(partition_address(p, (p % 2) ? DECAY_CONTROL : REFILL_SHIFT));
+        check_read(partition_address(p, CLASSIFIER_MATCH + 12'(p)));
+        check_read(partition_address(p, CLASSIFIER_GROUP + 12'(7 - p)));
+        check_read(partition_address(p, CLASS_BUCKET + 12'(p)));
+        check_read(partition_address(p, CLASS_LEVEL + 12'(7 - p)));
+        check_read(partition_address(p, VERDICT_COUNT + 12'(p)));
+        check_read(partition_address(p, (p % 2) ? SOURCE_COLLISIONS : DESTINATION_COLLISIONS));
+        check_read(partition_address(p, TIME));
+      end
+      random_traffic(pool, 200, 70);
+      drain();
+      broadcast(OFFENDER_THRESHOLD, 32'd1);
+      open_buckets(65535, 65535);
+      write_profiles(SOURCE, 40, 40, 4);
+      write_profiles(DESTINATION, 30, 30, 4);
+      random_traffic(pool, 600, 80);
+      drain();
+      quick_config();
+      random_traffic(pool, 400, 80);
+      drain();
+
+      // a second request while one is in progress, and ring reset during a stalled profile write
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            g = empty_group();
+            for (int p = 0; p < PIPES; p++)
+              g[p] = key_descriptor(pool[p][random.below(32)], 0, 16'h0800);
+            send(g);
+          end
+        end
+        begin
+          int first_id;
+          int second_id;
+          int busy_id;
+          bit [63:0] profile_word;
+          idle(30);
+          // first write enters the buffer, the second waits for it
+          for (int p = 0; p < PIPES; p++) model.pipes[p].profile_write_begin(SOURCE, core_count, 1);
+          profile_word = request_word(1, 6'h21, {BROADCAST, SOURCE_PROFILE}, profile_value(30, 300));
+          first_id = send_word(profile_word);
+          busy_id = send_word(request_word(0, 6'h22, top_address(ID), 0));
+          wait_outcome(busy_id, 50);
+          if (results[busy_id].outcome != OUTCOME_BUSY)
+            report_error($sformatf("second request while one is in progress: outcome %0d", results[busy_id].outcome));
+          wait_outcome(first_id, 400);
+          if (results[first_id].outcome != OUTCOME_RESPONSE || results[first_id].status != STATUS_OK)
+            report_error("first profile write during the flood failed");
+          for (int p = 0; p < PIPES; p++)
+            model.pipes[p].profile_write_end(SOURCE, results[first_id].count_response, 1);
+          for (int p = 0; p < PIPES; p++) model.pipes[p].profile_write_begin(SOURCE, core_count, 0);
+          second_id = send_word(request_word(1, 6'h23, {BROADCAST, SOURCE_PROFILE}, profile_value(30, 300)));
+          repeat (6) @(posedge ring_fall);
+          busy_id = send_word(request_word(0, 6'h24, partition_address(1, OFFENDER_THRESHOLD), 0));
+          wait_outcome(busy_id, 50);
+          if (results[busy_id].outcome != OUTCOME_BUSY)
+            report_error($sformatf("request during a stalled profile write: outcome %0d", results[busy_id].outcome));
+          repeat (3) @(posedge ring_fall);
+          if (results[second_id].outcome != OUTCOME_TAKEN)
+            report_error($sformatf("second profile write is not stalled: outcome %0d", results[second_id].outcome));
+          ring_reset_assert();
+          repeat (4) @(posedge ring_fall);
+          for (int p = 0; p < PIPES; p++) model.pipes[p].profile_write_end(SOURCE, 0, 0);
+          ring_reset_release();
+          // words before the first taking edge are neither taken nor forwarded
+          for (int edge_index = 1; edge_index < RING_FIRST_EDGE; edge_index++)
+            id = send_word((edge_index % 2) ? {2'b00, node_id ^ 6'h01, 56'h00_1234_0000_0000}
+                                           : request_word(1, 6'h25, top_address(SCRATCH), 32'hDEAD_0001));
+          id = send_word(request_word(0, 6'h26, partition_address(4, OFFENDER_THRESHOLD), 0));
+          wait_outcome(id, 600);
+          note($sformatf("read at the first taking edge after the ring reset: outcome %0d status %0d",
+                         results[id].outcome, results[id].status));
+          if (results[id].outcome == OUTCOME_BUSY) begin
+            transact(0, partition_address(4, OFFENDER_THRESHOLD), 0, status, value, count_request, count_response);
+            results[id].outcome = OUTCOME_RESPONSE;
+            results[id].status = status;
+            results[id].data = value;
+          end
+          if (results[id].outcome != OUTCOME_RESPONSE || results[id].status != STATUS_OK
+              || results[id].data != 32'd20)
+            report_error($sformatf("read after the ring reset: outcome %0d status %0d data %h",
+                                   results[id].outcome, results[id].status,
+                                   results[id].data));
+          stop = 1;
+        end
+      join
+      drain();
+      check_read(top_address(SCRATCH));
+      check_read(partition_address(6, OFFENDER_THRESHOLD));
+      random_traffic(pool, 300, 80);
+      drain();
+      for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
+      end_run();
+    endtask
+
+    // MBIST
+    function string letters_and_digits(string text);
+      string result;
+      result = "";
+      for (int i = 0; i < text.len(); i++)
+        if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") || (text[i] >= "0" && text[i] <= "9"))
+          result = {result, text.substr(i, i)};
+      return result;
+    endfunction
+
+    function bit contains(string text, string part);
+      if (part.len() == 0) return 1;
+      for (int i = 0; i + part.len() <= text.len(); i++)
+        if (text.substr(i, i + part.len() - 1) == part) return 1;
+      return 0;
+    endfunction
+
+    // fail flags that the stuck-bit pattern must raise
+    function bit [63:0] expected_failures(string pattern);
+      string memory [8];
+      string path;
+      bit [63:0] flags;
+      memory[0] = "g_row[0].u_sketch_row.u_sram.u_macro";
+      memory[1] = "g_row[1].u_sketch_row.u_sram.u_macro";
+      memory[2] = "g_row[2].u_sketch_row.u_sram.u_macro";
+      memory[3] = "g_row[3].u_sketch_row.u_sram.u_macro";
+      memory[4] = "u_source_table.u_bucket_sram.u_macro";
+      memory[5] = "u_source_table.u_profile_sram.u_macro";
+      memory[6] = "u_destination_table.u_bucket_sram.u_macro";
+      memory[7] = "u_destination_table.u_profile_sram.u_macro";
+      flags = '0;
+      if (pattern.len() == 0) return flags;
+      for (int p = 0; p < PIPES; p++)
+        for (int j = 0; j < 8; j++) begin
+          path = $sformatf("irl_tb.dut.u_pipe%0d.%s", p, memory[j]);
+          flags[8 * p + j] = contains(letters_and_digits(path), letters_and_digits(pattern));
+        end
+      return flags;
+    endfunction
+
+
+    task masked_traffic(input key_t pool [PIPES][32], input int cycles, input int density);
+      group_t g;
+      for (int t = 0; t < cycles; t++) begin
+        g = empty_group();
+        for (int p = 0; p < PIPES; p++)
+          if (!faulty_pipes[p] && random.chance(density))
+            g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+        send(g);
+      end
+    endtask
+
+    task mbist_control(input bit [1:0] value, output bit [1:0] captured);
+      bit [127:0] out;
+      scan_dr(2, {126'd0, value}, out);
+      captured = out[1:0];
+    endtask
+
+    task instruction(input bit [3:0] code);
+      bit [3:0] captured;
+      scan_ir(code, captured);
+      if (captured != 4'b0001) report_error($sformatf("instruction register captured %b", captured));
+    endtask
+
+    task check_status(input bit [63:0] failures, input bit done);
+      bit [127:0] out;
+      instruction(4'b1001);
+      scan_dr(66, '0, out);
+      if (out[0] != done || out[1] != 1'b0 || out[65:2] != failures)
+        report_error($sformatf("MBIST_STATUS done %0d running %0d fail %h, expected done %0d fail %h",
+                               out[0], out[1], out[65:2], done, failures));
+    endtask
+
+    task check_running_status();
+      bit [127:0] out;
+      instruction(4'b1001);
+      scan_dr(66, '0, out);
+      if (out[1:0] != 2'b10 || out[65:2] != 64'd0)
+        report_error($sformatf("MBIST_STATUS during the run: done %0d running %0d fail %h", out[0], out[1], out[65:2]));
+    endtask
+
+    task check_idcode();
+      bit [127:0] out;
+      scan_dr(32, '0, out);
+      if (out[31:0] != 32'h11C1_D001) report_error($sformatf("IDCODE %h", out[31:0]));
+    endtask
+
+    // start through MBIST_CTRL and tell the model the edges it may start at
+    task mbist_start();
+      bit [1:0] captured;
+      int since;
+      instruction(4'b1000);
+      since = update_serial;
+      fork
+        begin
+          while (update_serial == since) @(posedge core_rise);
+          model.mbist_start(update_count + 1, update_count + 7);
+          note($sformatf("MBIST start written at count %0d", update_count));
+        end
+      join_none
+      mbist_control(2'b01, captured);
+      if (captured[1]) report_error("MBIST running before its start");
+    endtask
+
+    // poll until done, checking the flags on the way
+    task mbist_wait(input int started);
+      bit [1:0] captured;
+      bit finished;
+      int polls;
+      finished = 0;
+      polls = 0;
+      while (!finished) begin
+        mbist_control(2'b00, captured);
+        polls++;
+        if (captured == 2'b11) report_error("MBIST running and done together");
+        if (core_count < started + MBIST_MIN_RUN - 100 && captured != 2'b10)
+          report_error($sformatf("MBIST_CTRL reads %b early in the run", captured));
+        if (captured == 2'b01) finished = 1;
+        if (captured == 2'b00) begin
+          report_error("MBIST neither running nor done");
+          finished = 1;
+        end
+        if (polls > 20) begin
+          report_error("MBIST did not finish");
+          finished = 1;
+        end
+      end
+    endtask
+
+    task run_mbist(input string pattern);
+      key_t pool [PIPES][32];
+      bit [63:0] failures;
+      bit stop;
+      group_t g;
+      int started;
+
+      started = -100000;
+      failures = expected_failures(pattern);
+      for (int p = 0; p < PIPES; p++) faulty_pipes[p] = failures[8 * p +: 8] != 0;
+      if (pattern.len() > 0) note($sformatf("stuck bit in %s, expected fail flags %h", pattern, failures));
+      start(6'h0E, 10);
+      quick_config();
+      make_pool(pool);
+      masked_traffic(pool, 400, 80);
+      drain();
+
+      // straight from Test-Logic-Reset to Shift-IR
+      reset_by_trst(80.0);
+      check_idcode();
+      reset_by_trst(80.0);
+      instruction(4'b0001);
+      check_idcode();
+
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            g = empty_group();
+            for (int p = 0; p < PIPES; p++)
+              if (random.chance(75) && (!faulty_pipes[p]
+                  || (model.pipes[p].mbist_active && model.pipes[p].mbist_started && core_count < started + 500)))
+                g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+            send(g);
+          end
+        end
+        begin
+          mbist_start();
+          started = update_count;
+          fork
+            // configuration while the run is on
+            begin
+              idle(40);
+              write(partition_address(2, SOURCE_PROFILE + 3), profile_value(5, 50));
+              broadcast(DESTINATION_PROFILE + 9, profile_value(5, 50));
+              write(partition_address(2, OFFENDER_THRESHOLD), 32'd21);
+              check_read(partition_address(2, OFFENDER_THRESHOLD));
+            end
+            // fail flags read 0 while the run is on
+            check_running_status();
+          join
+          instruction(4'b1000);
+          mbist_wait(started);
+          idle(30);
+          stop = 1;
+        end
+      join
+      drain();
+      check_status(failures, 1'b1);
+      for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 7));
+
+      // a second start while the run is on is ignored
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            g = empty_group();
+            for (int p = 0; p < PIPES; p++)
+              if (random.chance(50) && !faulty_pipes[p]) g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+            send(g);
+          end
+        end
+        begin
+          bit [1:0] captured;
+          mbist_start();
+          started = update_count;
+          mbist_control(2'b01, captured);
+          if (captured != 2'b10) report_error($sformatf("MBIST_CTRL reads %b during the run", captured));
+          mbist_wait(started);
+          idle(30);
+          stop = 1;
+        end
+      join
+      drain();
+      check_status(failures, 1'b1);
+
+      // an aborted run leaves done clear, and the fail flags then read 0
+      abort_case(pool, 2);
+
+      // traffic on the empty state, then with profiles again
+      masked_traffic(pool, 300, 80);
+      drain();
+      write_profiles(SOURCE, 30, 300, 4);
+      write_profiles(DESTINATION, 20, 400, 4);
+      masked_traffic(pool, 500, 80);
+      drain();
+      instruction(4'b0001);
+      check_idcode();
+      end_run();
+    endtask
+
+    task test_mbist();
+      run_mbist("");
+    endtask
+
+    task test_mbist_fault();
+      string pattern;
+      if (!$value$plusargs("mbist_stuck=%s", pattern)) begin
+        report_error("mbist_fault needs +mbist_stuck=PATTERN");
+        end_run();
+      end
+      else if (expected_failures(pattern) == 0) begin
+        report_error($sformatf("pattern %s names no memory", pattern));
+        end_run();
+      end
+      else run_mbist(pattern);
+    endtask
+
+    // MBIST ABORTS
+    task abort_case(input key_t pool [PIPES][32], input int how);
+      bit stop;
+      group_t g;
+      int abort_count;
+      int since;
+      bit [1:0] captured;
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            g = empty_group();
+            for (int p = 0; p < PIPES; p++)
+              if (random.chance(75) && !faulty_pipes[p])
+                g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+            send(g);
+          end
+        end
+        begin
+          mbist_start();
+          // past address 64 of up(r0,w1)
+          wait_count(update_count + 420);
+          since = (how == 2) ? update_serial : reset_serial;
+          fork
+            begin
+              if (how == 2) while (update_serial == since) @(posedge core_rise);
+              else while (reset_serial == since) @(posedge core_rise);
+              abort_count = (how == 2) ? update_count : reset_count;
+              model.mbist_abort(abort_count, abort_count + 6);
+            end
+          join_none
+          case (how)
+            0: begin
+              reset_by_trst(60.0);
+              abort_count = reset_count;
+            end
+            1: begin
+              reset_by_tms();
+              abort_count = reset_count;
+            end
+            default: begin
+              mbist_control(2'b10, captured);
+              abort_count = update_count;
+              if (captured != 2'b10) report_error($sformatf("MBIST_CTRL reads %b before the abort", captured));
+            end
+          endcase
+          idle(120);
+          stop = 1;
+        end
+      join
+      drain();
+      if (how == 1) to_idle();
+      check_status(64'd0, 1'b0);
+      masked_traffic(pool, 200, 80);
+      drain();
+      write_profiles(SOURCE, 30, 300, 4);
+      write_profiles(DESTINATION, 20, 400, 4);
+      masked_traffic(pool, 400, 80);
+      drain();
+    endtask
+
+    task test_mbist_abort();
+      key_t pool [PIPES][32];
+      bit [1:0] captured;
+      start(6'h01, 10);
+      quick_config();
+      make_pool(pool);
+      masked_traffic(pool, 300, 80);
+      drain();
+      abort_case(pool, 0);
+      abort_case(pool, 1);
+      abort_case(pool, 2);
+
+      // a core reset stops the run
+      instruction(4'b1000);
+      mbist_control(2'b01, captured);
+      idle(300);
+      core_reset_assert();
+      idle(10);
+      core_reset_release();
+      idle(20);
+      repeat (6) @(posedge ring_rise);
+      mbist_control(2'b00, captured);
+      if (captured != 2'b00) report_error($sformatf("MBIST_CTRL reads %b after a core reset", captured));
+      check_status(64'd0, 1'b0);
+      quick_config();
+      masked_traffic(pool, 300, 80);
+      drain();
+      end_run();
+    endtask
+
+    // AGGREGATE
+    task test_aggregate();
+      group_t g;
+      key_t pool [PIPES][32];
+      int focus;
+      int members;
+
+      start(6'h2F, 10);
+      write(top_address(AGG_REFILL_SHIFT), 32'd3);
+      broadcast(OFFENDER_THRESHOLD, 32'h0000_FFFF);
+      write_profiles(SOURCE, 0, 1000, 1);
+      write_profiles(DESTINATION, 0, 1000, 1);
+      for (int c = 0; c < 8; c++) begin
+        broadcast(CLASS_BUCKET + 12'(c), bucket_value(65535, 65535));
+        write(top_address(AGG_BUCKET + 12'(c)), bucket_value(1 + c % 3, 3 + c % 5));
+      end
+      make_pool(pool);
+      idle(100);
+      for (int c = 0; c < 8; c++) check_read(top_address(AGG_LEVEL + 12'(c)));
+
+      for (int t = 0; t < 2400; t++) begin
+        g = empty_group();
+        focus = (t / 300) % 8;
+        members = 8;
+        if (t % 300 >= 150) members = 1 + random.below(8);
+        // bursts of eight requests on one class, sometimes two classes at once
+        if (random.chance(40)) begin
+          for (int p = 0; p < PIPES; p++)
+            if (p < members || random.chance(20))
+              g[p] = key_descriptor(pool[p][random.below(32)], random.chance(80) ? focus : random.below(8), 16'h0800);
+        end
+        send(g);
+      end
+      drain();
+      for (int c = 0; c < 8; c++) check_read(top_address(AGG_LEVEL + 12'(c)));
+
+      // a new setting while the level is partly used
+      write(top_address(AGG_BUCKET + 2), bucket_value(2, 7));
+      write(top_address(AGG_BUCKET + 5), bucket_value(0, 2));
+      idle(100);
+      for (int t = 0; t < 600; t++) begin
+        g = empty_group();
+        if (random.chance(50))
+          for (int p = 0; p < PIPES; p++) g[p] = key_descriptor(pool[p][random.below(32)], (t % 2) ? 2 : 5, 16'h0800);
+        send(g);
+      end
+      drain();
+      for (int c = 0; c < 8; c++) check_read(top_address(AGG_LEVEL + 12'(c)));
+      end_run();
+    endtask
+
+    // REGISTERS
+    task test_registers();
+      key_t pool [PIPES][32];
+      bit [31:0] value;
+      bit [11:0] offsets [$];
+      bit [11:0] unlisted [$];
+      bit [127:0] out;
+      bit [3:0] captured;
+
+      start(6'h19, 25);
+
+      // reset values
+      offsets = '{OFFENDER_THRESHOLD, DECAY_CONTROL, REFILL_SHIFT, TIME, SOURCE_COLLISIONS, DESTINATION_COLLISIONS};
+      for (int i = 0; i < 8; i++) begin
+        offsets.push_back(CLASSIFIER_MATCH + 12'(i));
+        offsets.push_back(CLASSIFIER_GROUP + 12'(i));
+        offsets.push_back(CLASS_BUCKET + 12'(i));
+        offsets.push_back(CLASS_LEVEL + 12'(i));
+        offsets.push_back(VERDICT_COUNT + 12'(i));
+      end
+      // every offset of two partitions, a sample of the others
+      for (int p = 0; p < PIPES; p++)
+        foreach (offsets[i])
+          if (p == 0 || p == 6 || random.chance(25)) check_read(partition_address(p, offsets[i]));
+      check_read(top_address(ID));
+      check_read(top_address(SCRATCH));
+      check_read(top_address(AGG_REFILL_SHIFT));
+      for (int c = 0; c < 8; c++) begin
+        check_read(top_address(AGG_BUCKET + 12'(c)));
+        check_read(top_address(AGG_LEVEL + 12'(c)));
+      end
+
+      // read and write with every bit set and cleared
+      for (int p = 0; p < PIPES; p++) begin
+        foreach (offsets[i])
+          if ((offsets[i] < TIME || (offsets[i] >= CLASSIFIER_MATCH && offsets[i] < CLASS_LEVEL))
+              && (p == 0 || p == 6 || random.chance(20))) begin
+            write(partition_address(p, offsets[i]), 32'hFFFF_FFFF);
+            check_read(partition_address(p, offsets[i]));
+            value = random.next();
+            write(partition_address(p, offsets[i]), value);
+            check_read(partition_address(p, offsets[i]));
+          end
+      end
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        write(top_address(SCRATCH), 32'd1 << bit_index);
+        check_read(top_address(SCRATCH));
+      end
+      write(top_address(AGG_REFILL_SHIFT), 32'hFFFF_FFE5);
+      check_read(top_address(AGG_REFILL_SHIFT));
+      for (int c = 0; c < 8; c++) begin
+        write(top_address(AGG_BUCKET + 12'(c)), random.next());
+        check_read(top_address(AGG_BUCKET + 12'(c)));
+      end
+
+      // errors: unlisted offsets, wrong direction, empty targets, broadcast reads
+      unlisted = '{12'h005, 12'h00F, 12'h030, 12'h03F, 12'h04A, 12'h050, 12'h0FF, 12'h140, 12'h1FF, 12'h240, 12'h300, 12'hFFF};
+      foreach (unlisted[i]) begin
+        write(partition_address(random.below(8), unlisted[i]), 32'hFFFF_FFFF);
+        check_read(partition_address(random.below(8), unlisted[i]));
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        write(partition_address(p, TIME), 32'h0000_0055);
+        write(partition_address(p, CLASS_LEVEL + 12'(p)), 32'h0000_0055);
+        write(partition_address(p, VERDICT_COUNT + 12'(p)), 32'h1);
+        write(partition_address(p, SOURCE_COLLISIONS), 32'h1);
+        write(partition_address(p, DESTINATION_COLLISIONS), 32'h1);
+        check_read(partition_address(p, STATS_CLEAR));
+        check_read(partition_address(p, SOURCE_PROFILE + 12'(p)));
+        check_read(partition_address(p, DESTINATION_PROFILE + 12'(8 * p)));
+      end
+      write(top_address(ID), 32'h0);
+      write(top_address(AGG_LEVEL + 3), 32'h7);
+      check_read(top_address(12'h003));
+      check_read(top_address(12'h020));
+      write(top_address(12'h0FF), 32'h1);
+      for (int target = 9; target < 15; target++) begin
+        write({4'(target), OFFENDER_THRESHOLD}, 32'h7);
+        check_read({4'(target), OFFENDER_THRESHOLD});
+      end
+      check_read({BROADCAST, OFFENDER_THRESHOLD});
+      broadcast(TIME, 32'h1);
+      broadcast(12'h0FF, 32'h1);
+      check_read(top_address(ID));
+
+      // broadcast reaches every partition
+      broadcast(OFFENDER_THRESHOLD, 32'h0001_2345);
+      for (int p = 0; p < PIPES; p++) check_read(partition_address(p, OFFENDER_THRESHOLD));
+      broadcast(CLASSIFIER_MATCH + 5, 32'h8421_8421);
+      for (int p = 0; p < PIPES; p++) check_read(partition_address(p, CLASSIFIER_MATCH + 5));
+
+      // statistics from traffic
+      broadcast(OFFENDER_THRESHOLD, 32'd4);
+      broadcast(DECAY_CONTROL, 32'h0000_0105);
+      broadcast(REFILL_SHIFT, 32'd1);
+      for (int i = 0; i < 8; i++) begin
+        broadcast(CLASSIFIER_MATCH + 12'(i), 32'h0);
+        broadcast(CLASSIFIER_GROUP + 12'(i), 32'h0);
+      end
+      standard_classifier();
+      for (int c = 0; c < 8; c++) begin
+        broadcast(CLASS_BUCKET + 12'(c), bucket_value(1, 6));
+        write(top_address(AGG_BUCKET + 12'(c)), bucket_value(3, 9));
+      end
+      write(top_address(AGG_REFILL_SHIFT), 32'd0);
+      write_profiles(SOURCE, 6, 30, 3);
+      write_profiles(DESTINATION, 4, 20, 2);
+      idle(200);
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        for (int k = 0; k < 32; k++) pool[p][k] = new_key(vrf, k % 12, k % 9);
+      end
+      random_traffic(pool, 1200, 70);
+      drain();
+      for (int p = 0; p < PIPES; p++) begin
+        for (int k = 0; k < 8; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
+        check_read(partition_address(p, SOURCE_COLLISIONS));
+        check_read(partition_address(p, DESTINATION_COLLISIONS));
+        if (p % 3 == 0)
+          for (int c = 0; c < 8; c++) check_read(partition_address(p, CLASS_LEVEL + 12'(c)));
+        check_read(partition_address(p, TIME));
+      end
+      for (int c = 0; c < 8; c++) check_read(top_address(AGG_LEVEL + 12'(c)));
+
+      // levels at the burst and then held with no refill read back exactly
+      broadcast(CLASS_BUCKET + 2, bucket_value(40000, 16'hB6DB));
+      write(top_address(AGG_BUCKET + 6), bucket_value(16'h9999, 16'hE38E));
+      idle(20);
+      for (int p = 0; p < PIPES; p += 5) check_read(partition_address(p, CLASS_LEVEL + 2));
+      check_read(top_address(AGG_LEVEL + 6));
+      broadcast(CLASS_BUCKET + 2, bucket_value(0, 16'h5A5A));
+      write(top_address(AGG_BUCKET + 6), bucket_value(0, 16'h3C3C));
+      idle(20);
+      for (int p = 0; p < PIPES; p += 3) check_read(partition_address(p, CLASS_LEVEL + 2));
+      check_read(top_address(AGG_LEVEL + 6));
+      write(partition_address(3, STATS_CLEAR), 32'h0000_0002);
+      for (int k = 0; k < 8; k++) check_read(partition_address(3, VERDICT_COUNT + 12'(k)));
+      write(partition_address(3, STATS_CLEAR), 32'h0000_0001);
+      for (int k = 0; k < 8; k++) check_read(partition_address(3, VERDICT_COUNT + 12'(k)));
+      check_read(partition_address(3, SOURCE_COLLISIONS));
+      check_read(partition_address(3, DESTINATION_COLLISIONS));
+      check_read(partition_address(4, VERDICT_COUNT + 0));
+      broadcast(STATS_CLEAR, 32'h1);
+      for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 12'(p)));
+      random_traffic(pool, 300, 60);
+      drain();
+      for (int p = 0; p < PIPES; p++)
+        for (int k = 0; k < 8; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
+
+      // TAP instructions
+      reset_by_trst(60.0);
+      scan_ir(4'b1111, captured);
+      if (captured != 4'b0001) report_error($sformatf("instruction register captured %b", captured));
+      value = random.next();
+      scan_dr(33, {96'd0, value}, out);
+      if (out[32:0] != {value, 1'b0}) report_error($sformatf("BYPASS gave %h for %h", out[32:0], value));
+      scan_ir(4'b0110, captured);
+      scan_dr(9, 128'h1A5, out);
+      if (out[8:0] != 9'h14A) report_error($sformatf("unused instruction is not BYPASS: %h", out[8:0]));
+      scan_ir(4'b0001, captured);
+      check_idcode();
+      scan_ir(4'b1001, captured);
+      scan_dr(66, '1, out);
+      if (out[65:0] != 66'd0) report_error($sformatf("MBIST_STATUS after reset %h", out[65:0]));
+      reset_by_tms();
+      check_idcode();
+      end_run();
+    endtask
+
+    // RANDOM TRAFFIC
+    // mostly small values, sometimes large ones for the upper bits
+    function bit [31:0] random_profile();
+      if (random.chance(20)) return profile_value(random.below(4096), random.below(65536));
+      return profile_value(random.below(40), random.below(400));
+    endfunction
+
+    function bit [31:0] random_bucket(int rate_limit, int burst_limit);
+      if (random.chance(15)) return bucket_value(random.below(65536), random.below(65536));
+      return bucket_value(random.below(rate_limit), random.below(burst_limit));
+    endfunction
+
+    task random_configuration();
+      for (int i = 0; i < 8; i++)
+        if (random.chance(60)) begin
+          broadcast(CLASSIFIER_MATCH + 12'(i), classifier_value(icmp_list[random.below(8)] >> 8, random.chance(70) ? 8'hFF : random.below(256),
+                                                                 random.below(4), random.below(256)));
+          broadcast(CLASSIFIER_GROUP + 12'(i), {23'd0, random.chance(85), 5'd0, 3'(random.below(8))});
+        end
+      for (int p = 0; p < PIPES; p++) begin
+        write(partition_address(p, OFFENDER_THRESHOLD), 1 + random.below(random.chance(50) ? 8 : 40));
+        for (int c = 0; c < 8; c++)
+          if (random.chance(80)) write(partition_address(p, CLASS_BUCKET + 12'(c)), random_bucket(5, 40));
+      end
+      for (int c = 0; c < 8; c++)
+        write(top_address(AGG_BUCKET + 12'(c)), random_bucket(9, 60));
+      for (int x = 0; x < PROFILES; x++) begin
+        if (random.chance(85)) broadcast(SOURCE_PROFILE + 12'(x), random_profile());
+        if (random.chance(85)) broadcast(DESTINATION_PROFILE + 12'(x), random_profile());
+      end
+    endtask
+
+    task test_random();
+      key_t pool [PIPES][32];
+      group_t g;
+      int density;
+      int burst;
+      int choice;
+
+      noise_on_idle = 1;
+      start(6'(random.next()), 20);
+      broadcast(REFILL_SHIFT, random.below(4));
+      broadcast(DECAY_CONTROL, {23'd0, random.chance(80), 3'd0, 5'(2 + random.below(7))});
+      write(top_address(AGG_REFILL_SHIFT), random.below(4));
+      random_configuration();
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        for (int k = 0; k < 32; k++) pool[p][k] = new_key(vrf, random.chance(30) ? random.below(8) : -1, random.chance(30) ? random.below(8) : -1);
+      end
+      idle(200);
+
+      for (int phase = 0; phase < 10; phase++) begin
+        density = 20 + random.below(81);
+        burst = 300 + random.below(400);
+        for (int t = 0; t < burst; t++) begin
+          g = empty_group();
+          for (int p = 0; p < PIPES; p++)
+            if (random.chance(density)) begin
+              g[p] = key_descriptor(pool[p][random.below(32)], random.below(8), any_icmp());
+              if (random.chance(3)) g[p].icmp = random.next();
+            end
+          send(g);
+          if (random.chance(1)) idle(random.below(20));
+        end
+        drain();
+
+        // register traffic in the idle window
+        for (int k = 0; k < 6; k++) begin
+          choice = random.below(10);
+          case (choice)
+            0: write(partition_address(random.below(8), OFFENDER_THRESHOLD), random.below(random.chance(50) ? 8 : 40));
+            1: broadcast(SOURCE_PROFILE + 12'(random.below(64)), random_profile());
+            2: write(partition_address(random.below(8), DESTINATION_PROFILE + 12'(random.below(64))), random_profile());
+            3: write(partition_address(random.below(8), CLASS_BUCKET + 12'(random.below(8))), random_bucket(5, 40));
+            4: write(top_address(AGG_BUCKET + 12'(random.below(8))), random_bucket(9, 60));
+            5: check_read(partition_address(random.below(8), VERDICT_COUNT + 12'(random.below(8))));
+            6: check_read(partition_address(random.below(8), random.chance(50) ? SOURCE_COLLISIONS : DESTINATION_COLLISIONS));
+            7: check_read(partition_address(random.below(8), CLASS_LEVEL + 12'(random.below(8))));
+            8: check_read(top_address(AGG_LEVEL + 12'(random.below(8))));
+            default: begin
+              broadcast(CLASSIFIER_MATCH + 12'(random.below(8)), classifier_value(icmp_list[random.below(8)] >> 8, 8'hFF, 0, 0));
+              write(partition_address(random.below(8), STATS_CLEAR), 32'h1);
+            end
+          endcase
+        end
+        idle(30 + random.below(60));
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        for (int k = 0; k < 8; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
+        check_read(partition_address(p, SOURCE_COLLISIONS));
+        check_read(partition_address(p, DESTINATION_COLLISIONS));
+      end
+      end_run();
+    endtask
+
+    // DISPATCH
+    task run();
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+      model = new();
+      note($sformatf("test %s seed %0d", test_name, seed));
+      case (test_name)
+        "workload": test_workload();
+        "sketch": test_sketch();
+        "buckets": test_buckets();
+        "steal": test_steal();
+        "reset": test_reset();
+        "mbist": test_mbist();
+        "mbist_fault": test_mbist_fault();
+        "mbist_abort": test_mbist_abort();
+        "aggregate": test_aggregate();
+        "registers": test_registers();
+        "random": test_random();
+        default: begin
+          report_error($sformatf("unknown test %s", test_name));
+          end_run();
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
