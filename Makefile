@@ -9,7 +9,8 @@ export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
 .DEFAULT_GOAL := all
-.PHONY: all pipe synth floorplan place cts reports abstract placed_def equiv pictures clean-pipe FORCE
+.PHONY: all pipe synth floorplan place cts route eco finish gds abstract views reports placed_def equiv pictures \
+	signoff-pipe clean-pipe FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -31,12 +32,14 @@ PIPE_RTL ?= rtl/irl_pkg.sv rtl/irl_pipe.sv
 PIPE_RTL_DIR ?= rtl
 PIPE_RTL_ALL = $(sort $(PIPE_RTL) $(wildcard $(PIPE_RTL_DIR)/*.sv))
 PIPE_SDC ?= sdc/$(PIPE)/func.sdc
+# Every mode file sources the common one, so all of them count for the layout stages' hashes.
+PIPE_SDC_ALL = $(sort $(PIPE_SDC) $(wildcard sdc/$(PIPE)/*.sdc))
 PIPE_MODES ?= func capture mbist
 PIPE_MODE_SDC = sdc/$(PIPE)/$(1).sdc
 PIPE_CORNERS := SS TT FF
 PIPE_FLOW := flow/common.tcl flow/$(PIPE)/settings.tcl
 
-pipe: synth equiv floorplan place cts reports abstract placed_def
+pipe: synth equiv floorplan place cts route eco finish gds reports abstract placed_def
 
 # SYNTHESIS
 synth: $(PIPE_DIR)/synth/$(PIPE).v
@@ -52,7 +55,7 @@ $(PIPE_DIR)/synth/$(PIPE).v: $(PIPE_DIR)/synth/inputs.sha256
 # FLOORPLAN, POWER GRID AND SCAN SWAP
 floorplan: $(PIPE_DIR)/floorplan/$(PIPE).odb
 
-$(eval $(call content_stamp,$(PIPE_DIR)/floorplan/inputs.sha256,$(PIPE_DIR)/synth/$(PIPE).v $(PIPE_SDC) $(PIPE_FLOW) \
+$(eval $(call content_stamp,$(PIPE_DIR)/floorplan/inputs.sha256,$(PIPE_DIR)/synth/$(PIPE).v $(PIPE_SDC_ALL) $(PIPE_FLOW) \
 	flow/$(PIPE)/floorplan.tcl flow/$(PIPE)/pdn.tcl flow/$(PIPE)/scan_swap.tcl,$(PNR_VERSION)))
 
 $(PIPE_DIR)/floorplan/$(PIPE).odb: $(PIPE_DIR)/floorplan/inputs.sha256
@@ -62,7 +65,7 @@ $(PIPE_DIR)/floorplan/$(PIPE).odb: $(PIPE_DIR)/floorplan/inputs.sha256
 # PLACEMENT AND SCAN STITCH
 place: $(PIPE_DIR)/place/$(PIPE).odb
 
-$(eval $(call content_stamp,$(PIPE_DIR)/place/inputs.sha256,$(PIPE_DIR)/floorplan/$(PIPE).odb $(PIPE_SDC) $(PIPE_FLOW) \
+$(eval $(call content_stamp,$(PIPE_DIR)/place/inputs.sha256,$(PIPE_DIR)/floorplan/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
 	flow/$(PIPE)/place.tcl flow/$(PIPE)/scan_stitch.tcl,$(PNR_VERSION)))
 
 $(PIPE_DIR)/place/$(PIPE).odb: $(PIPE_DIR)/place/inputs.sha256
@@ -74,15 +77,66 @@ placed_def: $(PIPE_DIR)/placed.def
 $(PIPE_DIR)/placed.def: $(PIPE_DIR)/place/$(PIPE).odb
 	cp $(PIPE_DIR)/place/$(PIPE).def $@
 
-# TRIAL CLOCK TREE AND HOLD REPAIR
+# CLOCK TREE AND HOLD REPAIR
 cts: $(PIPE_DIR)/cts/$(PIPE).odb
 
-$(eval $(call content_stamp,$(PIPE_DIR)/cts/inputs.sha256,$(PIPE_DIR)/place/$(PIPE).odb $(PIPE_SDC) $(PIPE_FLOW) \
+$(eval $(call content_stamp,$(PIPE_DIR)/cts/inputs.sha256,$(PIPE_DIR)/place/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
 	flow/$(PIPE)/cts.tcl,$(PNR_VERSION)))
 
 $(PIPE_DIR)/cts/$(PIPE).odb: $(PIPE_DIR)/cts/inputs.sha256
 	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/place/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
 		$(call pnr_command,flow/$(PIPE)/cts.tcl,$(@D)/cts.log) > /dev/null
+
+# ROUTE
+# Repair on global routes, then the detailed route.
+route: $(PIPE_DIR)/route/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_DIR)/route/inputs.sha256,$(PIPE_DIR)/cts/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
+	flow/$(PIPE)/route.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/route/$(PIPE).odb: $(PIPE_DIR)/route/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/cts/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
+		$(call pnr_command,flow/$(PIPE)/route.tcl,$(@D)/route.log) > /dev/null
+	@grep -h "^route:" $(@D)/route.log
+
+# ECO ON THE ROUTED DATABASE
+# Repairs what the extracted timing still misses and routes the touched nets again. A database that
+# meets its margins passes through unchanged.
+eco: $(PIPE_DIR)/eco/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_DIR)/eco/inputs.sha256,$(PIPE_DIR)/route/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
+	flow/$(PIPE)/eco.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/eco/$(PIPE).odb: $(PIPE_DIR)/eco/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/route/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
+		$(call pnr_command,flow/$(PIPE)/eco.tcl,$(@D)/eco.log) > /dev/null
+	@grep -h "^eco:" $(@D)/eco.log
+
+# FILL AND FINAL VIEWS
+PIPE_FINAL := $(PIPE_DIR)/final
+
+finish: $(PIPE_FINAL)/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_FINAL)/inputs.sha256,$(PIPE_DIR)/eco/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
+	flow/$(PIPE)/finish.tcl,$(PNR_VERSION)))
+
+$(PIPE_FINAL)/$(PIPE).odb: $(PIPE_FINAL)/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/eco/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
+		$(call pnr_command,flow/$(PIPE)/finish.tcl,$(@D)/finish.log) > /dev/null
+	@grep -h "^finish:" $(@D)/finish.log
+
+$(PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).v: $(PIPE_FINAL)/$(PIPE).odb
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and puts in the cells' own layouts.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(PIPE_FINAL)/$(PIPE).gds
+
+$(PIPE_FINAL)/$(PIPE).gds: $(PIPE_FINAL)/$(PIPE).def flow/$(PIPE)/merge_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ TOP=$(PIPE) $(KLAYOUT_PYTHON) flow/$(PIPE)/merge_gds.py \
+		> $(@D)/merge_gds.log 2>&1 || { tail -n 5 $(@D)/merge_gds.log; exit 1; }
+	@tail -n 1 $(@D)/merge_gds.log
 
 # TIMING BY MODE
 # One session a mode, since the modes differ in case analysis. $(1) stage, $(2) mode.
@@ -97,16 +151,17 @@ $(foreach stage,place cts,$(foreach mode,$(PIPE_MODES),$(eval $(call mode_report
 
 reports: $(foreach stage,place cts,$(foreach mode,$(PIPE_MODES),$(PIPE_DIR)/reports/$(stage)_$(mode).rpt))
 
-# PARTITION ABSTRACT
-# Each corner in its own session. The constraints drop their driving cells when the views are
-# written, so that the clock port's driver is not counted into every arc.
-abstract: $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
+# PARTITION VIEWS
+# From the routed and filled partition, each corner in its own session. The constraints drop their
+# driving cells when the views are written, so that the clock port's driver is not counted into
+# every arc.
+abstract views: $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
 
-$(eval $(call content_stamp,$(PIPE_DIR)/abstract/inputs.sha256,$(PIPE_DIR)/cts/$(PIPE).odb $(PIPE_SDC) $(PIPE_FLOW) \
+$(eval $(call content_stamp,$(PIPE_DIR)/abstract/inputs.sha256,$(PIPE_FINAL)/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
 	flow/$(PIPE)/abstract.tcl,$(PNR_VERSION)))
 
 $(PIPE_DIR)/abstract/$(PIPE)_%.lib: $(PIPE_DIR)/abstract/inputs.sha256
-	START_DB=$(PIPE_DIR)/cts/$(PIPE).odb SDC_FILE=$(PIPE_SDC) CORNERS=$* VIEW=$@ \
+	START_DB=$(PIPE_FINAL)/$(PIPE).odb SDC_FILE=$(PIPE_SDC) CORNERS=$* VIEW=$@ \
 		$(call pnr_command,flow/$(PIPE)/abstract.tcl,$(@:.lib=.log)) > /dev/null
 
 # The typical session also writes the LEF.
@@ -134,11 +189,18 @@ $(PIPE_DIR)/equiv/passed: $(PIPE_DIR)/equiv/inputs.sha256
 
 # PICTURES
 # Drawn from DEF by OpenROAD, since the layout database of the flow is not readable there.
-pictures: $(PIPE_DIR)/place/$(PIPE).png $(PIPE_DIR)/cts/$(PIPE).png
+pictures: $(PIPE_DIR)/place/$(PIPE).png $(PIPE_DIR)/cts/$(PIPE).png $(PIPE_DIR)/final/$(PIPE).png
 
 $(PIPE_DIR)/%/$(PIPE).png: $(PIPE_DIR)/%/$(PIPE).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PIPE_DIR)/$*/$(PIPE).def IMAGE=$@ \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+# SIGN-OFF
+# One whole run at a time, since it takes much memory.
+SIGNOFF_JOBS ?= 8
+
+signoff-pipe: $(PIPE_DIR)/synth/$(PIPE).v $(PIPE_FINAL)/$(PIPE).gds
+	signoff run signoff/$(PIPE).toml -j $(SIGNOFF_JOBS)
 
 clean-pipe:
 	rm -rf $(PIPE_DIR)
@@ -150,3 +212,5 @@ TOP_TARGETS :=
 -include flow/irl_top.mk
 
 all: pipe $(TOP_TARGETS)
+
+-include ci.mk

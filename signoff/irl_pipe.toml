@@ -1,10 +1,14 @@
 include = "signoff/irl_pipe.limits.toml"
 design = "designs/irl_pipe.json"
 
+# The build folder can be moved with -D build=FOLDER, for a layout built beside the main one.
+[vars]
+build = "build"
+
 [files]
-synth = "build/irl_pipe/synth/irl_pipe.v"
-def = "build/irl_pipe/final.def"
-gds = "build/irl_pipe/final.gds"
+synth = "$build/irl_pipe/synth/irl_pipe.v"
+def = "$build/irl_pipe/final/irl_pipe.def"
+gds = "$build/irl_pipe/final/irl_pipe.gds"
 
 # MODES
 [[mode]]
@@ -78,3 +82,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "every partition chain ends on a lockup latch, open while the clock is low, so that the next chain segment at the top takes its data on a later edge"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no asynchronous reset or clock mux for test mode to bypass; the port stands so that the partition's and the top's test ports agree"

@@ -10,9 +10,13 @@ read_db $::env(START_DB)
 set ::timing_views 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route
-estimate_parasitics -global_routing
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(VIEW)].spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 # VIEWS
 write_timing_model -library_name irl_pipe_$corner -corner $corner $::env(VIEW)

@@ -115,8 +115,9 @@ foreach inst [concat $sketch_rams {*}$tables] {
 
 # CLOCK PIN
 # The clock enters at the middle of the east edge. The other pins are placed after global placement.
+# The pin is one track wire wide, since M4's width table has no 48 nm width.
 set clock_y [expr {0.012 + 0.048 * round(($core_height / 2.0 - 0.012) / 0.048)}]
-place_pin -pin_name clk -layer M4 -location [list [expr {$core_width - 0.024}] $clock_y] -pin_size {0.048 0.048}
+place_pin -pin_name clk -layer M4 -location [list [expr {$core_width - 0.024}] $clock_y] -pin_size {0.048 0.024}
 
 # POWER GRID AND SCAN SWAP
 source $::env(FLOW_DIR)/irl_pipe/pdn.tcl

@@ -17,7 +17,7 @@ set pin_layers {M4 M6}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.16 offset 0.5}
-set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 0.54 offset 0.3}
 
 # PLACEMENT
 set signal_layers M2-M6

@@ -25,20 +25,37 @@ module fakeram7_64x28 (
     return result;
   endfunction
 
+  // Each dot-separated part of the pattern must appear, in order, in the path. Netlist flows rename
+  // flattened instances, for example with a prefix, so the parts are matched as substrings.
   function automatic logic path_matches(input string path, input string pattern);
     string haystack;
-    string needle;
+    string part;
+    int from;
+    int found;
     haystack = letters_and_digits(path);
-    needle = letters_and_digits(pattern);
-    if (needle.len() == 0 || needle.len() > haystack.len()) begin
-      return 1'b0;
-    end
-    for (int i = 0; i + needle.len() <= haystack.len(); i++) begin
-      if (haystack.substr(i, i + needle.len() - 1) == needle) begin
-        return 1'b1;
+    from = 0;
+    part = "";
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == ".") begin
+        part = letters_and_digits(part);
+        if (part.len() > 0) begin
+          found = -1;
+          for (int j = from; j + part.len() <= haystack.len() && found < 0; j++) begin
+            if (haystack.substr(j, j + part.len() - 1) == part) begin
+              found = j;
+            end
+          end
+          if (found < 0) begin
+            return 1'b0;
+          end
+          from = found + part.len();
+        end
+        part = "";
+      end else begin
+        part = $sformatf("%s%c", part, pattern[i]);
       end
     end
-    return 1'b0;
+    return from > 0;
   endfunction
 
   initial begin

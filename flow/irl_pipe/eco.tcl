@@ -1,0 +1,96 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/irl_pipe/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(START_DB)
+set_max_fanout $max_fanout [current_design]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+
+# PARASITICS
+# The router's extraction, whose hold slack came within 0.1 ps of sign-off's and whose setup slack
+# was 14 ps more pessimistic.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+read_spef $stage_dir/routed.spef
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# PLACEMENT AS ROUTED
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# REPAIR
+# Only what misses its margin is repaired, so that a clean database passes through unchanged.
+global_route -start_incremental
+repair_design
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_before < $hold_margin} {
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, moved or resized cell loses its wires, so that the router joins it afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+global_connect
+check_placement -verbose
+
+# CHECKPOINT
+write_db $stage_dir/irl_pipe.odb
+write_def $stage_dir/irl_pipe.def
+write_verilog -remove_cells {FILLER*} $stage_dir/irl_pipe.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/irl_pipe.spef
+read_spef $stage_dir/irl_pipe.spef
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+set channel [open $stage_dir/route_drc.rpt]
+puts "eco: [regexp -all {violation type} [read $channel]] router markers"
+close $channel
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

@@ -1,0 +1,96 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/irl_pipe/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(START_DB)
+set_max_fanout $max_fanout [current_design]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan enable and test mode stay free, so that one session repairs shift, capture and MBIST paths too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set counts_tree [count_cells]
+
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $stage_dir/congestion_first.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+set counts_repair [count_cells]
+
+global_route -verbose -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS
+repair_antennas -ratio_margin 30
+check_antennas
+
+# PIN COLUMN BLOCKAGES
+# Where an M5 track lies on an SRAM pin, the router enters the pin from M5 and pads the M4 landing
+# into the supply stripes 48 nm inside the macro. M5 is blocked over the pin columns while routing,
+# so every SRAM pin is entered on M4 from the lane.
+set m5 [[ord::get_db_tech] findLayer M5]
+set column_width [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set column_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [$box xMin]
+  } else {
+    set x0 [expr {[$box xMax] - $column_width}]
+  }
+  lappend column_blockages [odb::dbObstruction_create $block $m5 $x0 [$box yMin] [expr {$x0 + $column_width}] [$box yMax]]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+foreach blockage $column_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+check_antennas
+
+# REPORTS
+set report [open $stage_dir/cells_by_step.rpt w]
+set counts_routed [count_cells]
+puts $report [format "%-10s %9s %9s %9s" kind tree repair routed]
+foreach kind [dict keys $counts_routed] {
+  puts $report [format "%-10s %9d %9d %9d" $kind [dict get $counts_tree $kind] [dict get $counts_repair $kind] \
+    [dict get $counts_routed $kind]]
+}
+close $report
+write_counts $stage_dir/cells.rpt $counts_routed
+report_design_area
+
+# CHECKPOINT
+# Written ahead of extraction, which would drop the router's patches from the database.
+write_db $stage_dir/irl_pipe.odb
+write_def $stage_dir/irl_pipe.def
+write_verilog $stage_dir/irl_pipe.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/irl_pipe.spef
+read_spef $stage_dir/irl_pipe.spef
+puts [format "route: extracted, setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" [worst_slack -max] [worst_slack -min] \
+  [total_negative_slack -max]]
+set channel [open $stage_dir/route_drc.rpt]
+puts "route: [regexp -all {violation type} [read $channel]] router markers"
+close $channel
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
