@@ -24,9 +24,10 @@ First review
      - Every access writes the whole word. The bypass holds three whole words, matched
        on the word address alone, youngest first. A bypassed word takes its age from
        the bypass, and a tick on the write edge leaves age 1.
-     - ``sketch``: pairs and triples on one word, same and other lanes, gaps 1 to 6,
-       ages 0 to 3 and a tick between, against the reference model; flood with a short
-       decay period.
+     - ``sketch``: sets of three keys on one word in every row, on the same and on other
+       lanes, sent at random gaps with a decay tick every fourth edge and then at every
+       edge, against the reference model; a flood with a short decay period; counters
+       driven to saturation.
    * - Bucket collisions. Two keys on one row with different tags: if a mismatch starts
        a full bucket, alternating keys get a fresh burst each time; with the tag
        compared on stale data, a second key within five cycles sees a hit that an
@@ -43,8 +44,8 @@ First review
      - medium
      - The descriptor of the steal cycle gets reason 6, its access to that table writes
        nothing and is not offered to the bypass.
-     - ``profile``: flood over 256 cycles, one profile write, a long-idle key in the
-       steal cycle and 1 to 5 cycles after.
+     - ``steal``: a flood of over 256 cycles, one profile write per table, a long-idle
+       key in the steal cycle and in the cycles after it, in both tables.
    * - Ring bridge across one reset alone. A write taken while the core is in reset is
        either executed after reset or waits forever; after a ring reset during a stalled
        write, a new request is completed by the old acknowledge.
@@ -52,9 +53,10 @@ First review
      - Core-ready and ring-ready flags cross through synchronisers; while the core is
        not ready the node answers ERROR at once; after a reset the ring half waits for
        the acknowledge to be low and the core half drops a transfer whose request falls.
-     - ``resets``: ``rst_n`` alone with ring accesses before, during and in the first
-       ring cycle after release; ``ring_rst_n`` alone during a stalled profile write,
-       then a read in the first ring cycle after release.
+     - ``reset``: ``rst_n`` alone in mid-traffic and mid-access, with ring requests
+       during reset and a read in the first ring cycle after release; ``ring_rst_n``
+       alone during a stalled profile write, then a read at the first ring edge that
+       takes a word.
    * - Leaving MBIST. A TAP reset past address 64 ended MBIST with ages cleared to 0, so
        all-ones words read as counters of 65,535; in-flight writes could revalidate test
        patterns.
@@ -121,7 +123,7 @@ Second review
      - medium
      - A request that arrives while another is in progress is answered BUSY in its own
        slot, and the master repeats it.
-     - ``resets`` and ``registers``: back-to-back requests to this node.
+     - ``reset``: a second request while one is in progress is answered BUSY.
    * - A synchronised release of ``trst_n`` makes the TAP miss the first TMS bits after
        reset.
      - medium
@@ -133,9 +135,9 @@ Second review
      - A 2-bit age per row, cleared on write and stepped each time the tick count
        passes a multiple of 2^30; at age 3 the row is full. Bursts stay below 2^16
        ticks, far below half the range.
-     - Not reachable in simulation (2^31 ticks); the age stepping is covered by the
-       RTL review of the bucket table, and the full-at-age-3 rule by every first access
-       after reset.
+     - The full-at-age-3 rule is exercised by every first access after reset and after
+       MBIST. The age stepping itself needs 2^30 ticks and is not simulated; it stands
+       as an open item.
    * - A descriptor with an unwritten profile writes a row with a zero burst, and so
        empties the bucket that a valid profile uses.
      - medium
