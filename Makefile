@@ -9,7 +9,7 @@ export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
 .DEFAULT_GOAL := all
-.PHONY: all pipe synth floorplan place cts route eco finish gds abstract views reports placed_def equiv pictures \
+.PHONY: all agg-synth pipe synth floorplan place cts route eco finish gds abstract views reports placed_def equiv pictures \
 	signoff-pipe clean-pipe FORCE
 .DELETE_ON_ERROR:
 
@@ -51,6 +51,20 @@ $(PIPE_DIR)/synth/$(PIPE).v: $(PIPE_DIR)/synth/inputs.sha256
 	SYNTH_TOP=$(PIPE) SYNTH_DIR=$(@D) SYNTH_SDC=$(PIPE_SDC) SYNTH_SOURCES="$(PIPE_RTL)" SYNTH_LIBRARY_DIR=$(PIPE_RTL_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" \
 		$(synth_command) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavors.rpt
+
+# AGGREGATE UNIT ALONE
+# The aggregate loop synthesized at SS and 833 ps without the top around it, as the review asked.
+AGG_DIR := $(BUILD)/irl_agg
+
+agg-synth: $(AGG_DIR)/synth/irl_agg.v
+
+$(eval $(call content_stamp,$(AGG_DIR)/synth/inputs.sha256,rtl/irl_pkg.sv rtl/irl_agg.sv tools/synth.tcl sdc/irl_agg/unit.sdc,$(SYNTH_VERSION)))
+
+$(AGG_DIR)/synth/irl_agg.v: $(AGG_DIR)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_TOP=irl_agg SYNTH_DIR=$(@D) SYNTH_SDC=sdc/irl_agg/unit.sdc SYNTH_SOURCES="rtl/irl_pkg.sv rtl/irl_agg.sv" \
+		SYNTH_LIBS="$(SYNTH_LIBS)" $(synth_command) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/results.rpt
 
 # FLOORPLAN, POWER GRID AND SCAN SWAP
 floorplan: $(PIPE_DIR)/floorplan/$(PIPE).odb
