@@ -228,3 +228,4 @@ TOP_TARGETS :=
 all: pipe $(TOP_TARGETS)
 
 -include ci.mk
+-include test.mk

@@ -1,0 +1,293 @@
+Solvang-IRL production test
+===========================
+
+Solvang-IRL is tested in production in two ways. Every register of the eight partitions
+and all but 103 registers of the top are scan flops on 68 chains, which the tester loads
+and unloads through ``scan_in`` and ``scan_out``. The 64 memories are tested by a March
+C- pass that the MBIST sequencer at the top runs in all of them at once, started and read
+out through the TAP. The ports, the TAP instructions and the layout of the MBIST data
+registers are given in the Solvang-IRL interface (sections Ports and Memory BIST through
+the TAP). This note gives what the test program needs beyond them.
+
+Scan
+----
+
+Modes
+~~~~~
+
+The tester holds ``test_mode`` high for the whole scan test. In test mode the core and
+ring reset pins bypass their synchronisers, so that the tester controls the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - shift
+     - 1
+     - 1
+     - ``clk`` and ``ring_clk`` with one 100 MHz waveform, ``tck`` low
+   * - capture
+     - 0
+     - 1
+     - ``clk`` at 833 ps, ``ring_clk`` at 10 ns
+
+During shift we hold ``rst_n`` and ``ring_rst_n`` high and ``trst_n`` low. The TAP is not
+scanned, and with ``trst_n`` low it stays in Test-Logic-Reset and cannot start MBIST.
+The other inputs may take any value, since every scan flop takes ``SI`` while
+``scan_en`` is high.
+
+Chains
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Flops a chain
+     - Lockup latches
+   * - ``irl_pipe``
+     - 8
+     - ``scan_in[7:0]``, ``scan_out[7:0]`` of the partition
+     - 798 (chain 0) and 799
+     - one at the end of every chain
+   * - ``irl_top``, through the partitions
+     - 64
+     - bits 8p to 8p+7 for ``u_pipe<p>``
+     - as the partition's chain
+     - the partition's own
+   * - ``irl_top``, its own
+     - 4
+     - bits 64 to 67
+     - 523 and 524
+     - two in chain 64, none in the others
+
+A partition chain runs from its ``scan_in`` pin through 798 or 799 flops to a lockup
+latch (``DLLx1``, named ``scan_lockup_<chain>``) and out at its ``scan_out`` pin. At the
+top, the partition's scan pins are wired straight to the die's ports, so chains 0 to 63 are
+the partition chains with the top's port buffers added. The top's own 2,094 scan flops
+form chains 64 to 67. Its 160 ``ring_clk`` flops sit in the middle of chain 64 between
+two lockup latches, so that every top chain starts and ends on a ``clk`` flop.
+
+A lockup latch is transparent while the clock of the flop before it is low. It holds the
+bit for half a cycle, so the flop after it can be clocked by either clock up to half a
+period early or late, and it adds no shift cycle. The chain length in shift cycles is
+therefore the number of flops.
+
+The 103 registers of the top that are not on a chain are the TAP (91 registers, with
+its synchronisers), the four flops of the core and ring reset synchronisers, the
+asynchronously cleared ``u_ring_bridge.out_valid``, and the first stage of the seven
+other synchronisers into ``clk`` and ``ring_clk``.
+
+Shifting
+~~~~~~~~
+
+The tester drives ``scan_in`` in the first fifth of each cycle after the rising edge and
+strobes ``scan_out`` in the last fifth before the next rising edge. These are the scan
+ports' budgets in the constraints. A partition chain changes ``scan_out`` after the falling
+edge, through its latch, and a chain of the top after the rising edge.
+
+ASAP7 scan flops (``SDFHx*``) have a ``QN`` output only, so every flop inverts. For a
+chain of L flops:
+
+- The bit that enters at rising edge m is strobed at ``scan_out`` just before edge m + L,
+  inverted when L is odd.
+- After L shift cycles, the flop at bit position k (counted from ``scan_in``, 1 to L)
+  holds the bit that entered at cycle L - k, counting cycles from 0. Its ``QN`` carries
+  that bit inverted when the table's ``inverted`` column is 1.
+
+Chains of 799 and 523 flops therefore return their data inverted, and those of 798 and 524
+flops return it true. ``make chain-order`` prints the length and polarity of every chain.
+
+Chain order
+~~~~~~~~~~~
+
+``make chain-order`` reads the final DEF of both levels and writes one table a level,
+``build/test/chains/irl_pipe.chains`` and ``build/test/chains/irl_top.chains``. The
+top's table follows each partition chain through the partition's own DEF, so it lists all
+68 chains with names ``u_pipe<p>/<instance>`` inside the partitions. The script fails when
+a chain is open, forks, loops, leaves a scan flop out or changes clock without a lockup
+latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``chain``
+     - scan port bit
+   * - ``position``
+     - place on the chain from ``scan_in``, latches counted
+   * - ``bit``
+     - flops up to and including this one, which a latch shares with the flop before it
+   * - ``instance``
+     - cell instance
+   * - ``kind``
+     - ``flop`` or ``lockup``
+   * - ``clock``
+     - clock port behind the cell's ``CLK`` pin
+   * - ``inverted``
+     - 1 when the cell's output carries the complement of the bit as it entered
+
+Memory BIST
+-----------
+
+Memories
+~~~~~~~~
+
+Each partition holds eight memories, each behind a wrapper with a collar that
+multiplexes the test operations onto the macro's ports, compares every read and keeps a
+sticky fail flag. The flag of memory j of ``u_pipe<p>`` is ``fail[8p + j]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - Memory
+     - Macro instance in the partition
+     - Macro
+   * - 0 to 3
+     - sketch row j
+     - ``g_row[j].u_sketch_row.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+   * - 4
+     - source bucket table
+     - ``u_source_table.u_bucket_sram.u_macro``
+     - ``fakeregfile_128x64``
+   * - 5
+     - source profiles
+     - ``u_source_table.u_profile_sram.u_macro``
+     - ``fakeram7_64x28``
+   * - 6
+     - destination bucket table
+     - ``u_destination_table.u_bucket_sram.u_macro``
+     - ``fakeregfile_128x64``
+   * - 7
+     - destination profiles
+     - ``u_destination_table.u_profile_sram.u_macro``
+     - ``fakeram7_64x28``
+
+The collar compares the 64-bit words in eight groups of eight bits and the 28-bit words in
+four groups of seven, over two edges, and any group that differs sets the flag. The flag
+names the memory but not the address or bit.
+
+Sequence and run length
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs March C- over addresses 0 to 127 with words of all zeros or all ones.
+A read and its write at one address take two cycles. The profile memories ignore the
+addresses from 64 up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+     - ``clk`` cycles
+   * - 0
+     - up
+     - w0
+     - 128
+   * - 1
+     - up
+     - r0, w1
+     - 256
+   * - 2
+     - up
+     - r1, w0
+     - 256
+   * - 3
+     - down
+     - r0, w1
+     - 256
+   * - 4
+     - down
+     - r1, w0
+     - 256
+   * - 5
+     - up
+     - r0
+     - 128
+
+The March takes 1,280 cycles. A wait of 16 cycles before it lets descriptors already in
+the pipeline finish, and another 16 after it let the last compares land, so ``done``
+rises 1,312 ``clk`` cycles after the start is seen in ``clk``. The start crosses from
+``tck`` in two to four ``clk`` cycles and ``done`` crosses back in two to three ``tck``
+cycles. At 833 ps and 40 ns the run takes 1.1 us, or 28 ``tck`` cycles, and 40 ``tck``
+cycles in Run-Test/Idle are enough before the status is read. The partitions deny
+descriptors with reason 7 for 1,328 cycles, which adds their drain of 16.
+
+Test program
+~~~~~~~~~~~~
+
+#. Hold ``trst_n`` low with ``tms`` high, then release it. The TAP is in
+   Test-Logic-Reset with IDCODE selected. Optionally shift out IDCODE and compare.
+#. Load ``MBIST_CTRL`` into the instruction register, and shift in bit 0 = 1 (start) and
+   bit 1 = 0. Update-DR starts the run.
+#. Stay in Run-Test/Idle for at least 40 ``tck`` cycles, or poll by shifting two zeros
+   through ``MBIST_CTRL``, which starts nothing, until it captures ``running`` 0 and
+   ``done`` 1.
+#. Load ``MBIST_STATUS`` and shift out its 66 bits. The first bit out is ``done``, the
+   second ``running``, and the bit shifted out after them at place 2 + 8p + j is the flag
+   of memory j of ``u_pipe<p>``.
+
+The device passes when ``done`` is 1, ``running`` 0 and all 64 flags 0. The whole program
+takes about 135 ``tck`` cycles, 5.4 us at 25 MHz, most of them in the wait and the
+status shift.
+
+When MBIST ends, by completion or abort, the memories hold test patterns, and the design
+treats every sketch word, bucket row and profile as after a core reset. A test that runs
+traffic after MBIST must write the profiles again.
+
+Abort
+~~~~~
+
+An update of ``MBIST_CTRL`` with bit 1 set, Test-Logic-Reset or ``trst_n`` ends a run at
+once. ``done`` stays clear and the fail flags then read 0, so an aborted run can never be
+read as a pass. A core reset also ends a run and clears ``done`` and the flags. A start
+during a run is ignored.
+
+Checks
+------
+
+The make fragment ``test.mk`` holds our own checks of these facts on the netlists. They read
+the final netlists and DEFs and never rebuild them, and a missing input fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``chain-order``
+     - the chain tables of both levels from their final DEFs
+   * - ``scan-shift-pipe``, ``scan-shift-top``
+     - 96 pseudo-random bits through every chain of the partition netlist and of the top
+       netlist with eight partition netlists, compared at ``scan_out`` after exactly the
+       chain's length with its polarity
+   * - ``scan-shift-bad``
+     - the same on a partition netlist copy with one flop dropped from chain 3, which must
+       fail on chain 3 alone
+   * - ``reset-rtl``, ``reset-pipe``, ``reset-top``
+     - four-state run from unknown registers and memories through the three resets, a
+       burst of descriptors and two TAP scans, which fails on any unknown control output
+   * - ``reset-bad``
+     - the same on a partition netlist copy whose ``verdict_valid`` register lost its reset,
+       which must fail on ``verdict_valid``
+   * - ``mbist-netlist``
+     - the testbench's ``mbist``, ``mbist_fault`` and ``mbist_abort`` runs on the top and
+       partition netlists
+
+The reset check reads the verdict outputs from the fourth rising ``clk`` edge after
+``rst_n`` falls (the second at a partition's own pins), ``ring_out_valid`` and ``tdo_en``
+from their resets on, ``tdo`` while ``tdo_en`` is high, and ``scan_out`` from the 16th edge
+after ``rst_n`` rises with ``scan_en`` low.
+
+The netlists are simulated with the kit's RVT cell models without delays. The LVT and
+SLVT cells have the same function, and ``scripts/cell_flavors.py`` writes them as wrappers
+of the RVT models into the build folder. The memories use the testbench's models. Results
+are kept in the run record of the production test checks.
