@@ -85,9 +85,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] "scan_lockup_$chain"]
   [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
   [$latch findITerm D] connect $previous
-  [$latch findITerm Q] connect [free_scan_output "scan_out\[$chain\]"]
   $latch setLocation {*}[$last_flop getLocation]
   $latch setPlacementStatus PLACED
+
+  # The scan output is gated by the scan enable. In functional mode it then reads 0, as in the RTL,
+  # and not the state of the chain's last flop, which may hold unreset memory data.
+  set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+  [$latch findITerm Q] connect $latch_net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $latch_net
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm Y] connect [free_scan_output "scan_out\[$chain\]"]
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
   puts $chain_file "  [$latch getName]"
   puts $chain_file "  scan_out\[$chain\]"
   lappend lengths [llength $order]

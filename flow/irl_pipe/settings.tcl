@@ -30,6 +30,7 @@ set max_fanout 24                      ;# where the constraints give none, for t
 # SCAN
 set scan_chains 8
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_R
