@@ -155,3 +155,16 @@ $(addprefix mbist-netlist-,$(MBIST_RUNS)): mbist-netlist-%: $(TEST_DIR)/cells/ce
 		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(TEST_DIR)/mbist/$*.log)" != "BENCH PASS" ]; then \
 			echo "$*: fails on the netlists, see $(TEST_DIR)/mbist/$*.log"; exit 1; fi
 	@echo "$*: BENCH PASS on $(TEST_TOP_FINAL)/$(TOP).v and $(TEST_PIPE_FINAL)/$(PIPE).v"
+
+# THRESHOLD SHARE
+# SLVT at most 32% of the cells at each level; the fixture has two SLVT cells in three.
+.PHONY: vt-share vt-bad
+vt-share:
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).def)
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).def)
+	python3 scripts/vt_share.py $(TEST_PIPE_FINAL)/$(PIPE).def $(TEST_TOP_FINAL)/$(TOP).def
+
+vt-bad:
+	@if python3 scripts/vt_share.py tests/cases/vt_bad.def > /dev/null; then \
+		echo "tests/cases/vt_bad.def passes the threshold share"; exit 1; fi
+	@echo "the threshold share rejects tests/cases/vt_bad.def"
