@@ -92,8 +92,13 @@ one. The 128x64 SRAMs, under 15 pairs of M6 straps, drop 0.18%.
 We ran the whole flow again outside the repository with the SRAM grid's M5 pitch halved to 0.54 um
 and left everything else as it was. The drop fell to 0.274% and 0.279% at the same place. That
 route also closed with no marker, and sign-off's grid, routing, slack, drc and lvs passed on it,
-at +21.2 ps setup and +14.3 ps hold. The grid belongs to the floorplan stage, so the change is not
-in this flow yet.
+at +21.2 ps setup and +14.3 ps hold. The pitch is now in ``flow/irl_pipe/settings.tcl``. The
+partition rebuilt with it by ``make pipe`` in a second build folder passed sign-off's layout group
+(placement, macros, grid, routing, power, ir; antenna N/A)::
+
+  PASS  ir  drop/VDD: 0.274 % (at most 0.4), 1.92 mV at u_destination_table.u_profile_sram.u_macro (71.635, 3.12)
+  PASS  ir  drop/VSS: 0.27857 % (at most 0.4), 1.95 mV at u_destination_table.u_profile_sram.u_macro (71.635, 2.736)
+  figures: utilisation_pct=56.9 placed_cells=29563 router_violations=0 power_mw=83.129
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +106,10 @@ in this flow yet.
    * - SRAM grid M5 pitch
      - VDD drop
      - VSS drop
-   * - 1.08 um (flow as it stands)
+   * - 1.08 um (first route)
      - 0.428%
      - 0.435%
-   * - 0.54 um (scratch run)
+   * - 0.54 um (flow as it stands)
      - 0.274%
      - 0.279%
 
