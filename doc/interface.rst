@@ -367,7 +367,7 @@ The three clocks are asynchronous to each other, and each reset can be applied a
    * - ``ring_rst_n``
      - asynchronously
      - ring words are neither taken nor forwarded, ``ring_out_valid`` is low
-     - the ring word at the 3rd rising ``ring_clk`` edge after ``ring_rst_n`` rises
+     - the ring word at the 4th rising ``ring_clk`` edge after ``ring_rst_n`` rises
    * - ``trst_n``
      - asynchronously, at the TAP controller directly
      - the TAP is in Test-Logic-Reset; a running MBIST is aborted

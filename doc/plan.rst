@@ -145,10 +145,13 @@ Clocks, resets and modes
 The three clocks are asynchronous to each other. Every crossing goes through the
 synchroniser wrapper and is bounded with ``set_max_delay -ignore_clock_latency``, never
 with clock groups. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through their own synchronisers. ``trst_n`` resets the TAP controller directly, because
-IEEE 1149.1 requires the controller to follow TMS from the first rising TCK edge after
-TRST rises. The core reset reaches every partition and the top's own logic through a
-tree of equal depth, so all pipes and the aggregate buckets leave reset on one edge.
+through their own synchronisers. Synchronous resets take a synchroniser's output only
+after a plain register stage, so that no asynchronous assertion reaches a data pin. Only
+the ring output valid takes the ring synchroniser's output directly, as an asynchronous
+clear. ``trst_n`` resets the TAP controller directly, because IEEE 1149.1 requires the
+controller to follow TMS from the first rising TCK edge after TRST rises. The core reset
+reaches every partition and the top's own logic through a tree of equal depth, so all
+pipes and the aggregate buckets leave reset on one edge.
 Inside the partitions the reset is synchronous, since ASAP7 scan flops have no
 asynchronous reset.
 
@@ -247,6 +250,13 @@ repair buffers (about 1,000). ``SKETCH_ROWS`` stays at 4, which gives 64 memorie
 unless the placed total projected from the first placement misses 220,000 by more than
 one row's 22,000 cells. The count and the decision are recorded in the run records.
 
+The first partition placed, with its trial tree and hold repair, came to 29,498 cells, and
+one row measured 25,250 cells across the eight partitions. With the top's own 13,036
+cells the chip projects to about 249,000, so the rule points to three rows by about
+3,750 cells. We keep four rows, because three would leave 56 memories where the
+requirements fix 64 in the block's size, in the MBIST pass and in the eight macros of each
+partition. The cell count stays an open item (run record ``irl_pipe_trial_tree.rst``).
+
 IR drop
 ~~~~~~~
 
@@ -285,13 +295,21 @@ Top
 
 - Two columns of partitions, pipes 0 to 3 on the west from north to south and 4 to 7
   on the east, with a centre channel and channels between partitions no wider than
-  8 um. The aggregate buckets sit in the centre channel at the middle of the die.
+  8 um. The aggregate buckets sit where the centre channel crosses the row channel
+  between the two middle rows of partitions, in 120 um of the centre channel and the
+  whole of that row channel. The centre channel alone is too narrow for their logic.
 - A strip of top rows, no wider than 8 um, along the west and east die edges holds the
   port buffers and the top's wiring to the partitions' outer pins, since M5 and M6 over
   a partition are the partition's own.
 - A south strip holds the ring bridge, TAP, MBIST sequencer, reset synchronisers and
   the configuration root, next to the ring and TAP ports on the south edge. ``clk``
   enters at the middle of the south edge.
+- The configuration and MBIST buses are shared by all partitions. Each runs up the centre
+  channel as one bus, with a register stage beside every row of two partitions. A
+  configuration request passes one stage a row, with a valid for each partition, and each
+  row sends one response south once its own partitions and the rows north of it have
+  answered. Responses are gated by their valid and ORed. The MBIST bus has exactly one
+  stage for every row, so all 64 collars act on one edge.
 - The top routes signals up to M7, which crosses the partitions. M8 and M9 carry power
   only.
 
@@ -299,7 +317,14 @@ Clock tree
 ----------
 
 A trunk up the centre channel feeds each partition's ``clk`` pin at the same point,
-balanced to the partitions' insertion delay from their timing views. In a partition,
+balanced to the partitions' insertion delay from their timing views. The trunk climbs
+from the clock pin to a root between the two middle rows, which drives one branch for
+each half of the die and a tap beside each row's pair of clock pins, so every partition
+pin is three equal stages below the root. The top's own registers hang on one tree of
+their own, rooted beside the trunk root and built for balance alone. Its depth matches
+a partition's insertion behind its pin, and one delay cell in front of it puts the top's
+registers a little after the partitions' registers at the slow corner, which the longest
+paths into the top (the aggregate requests) need. In a partition,
 the memory clock pins hang on the register tree rather than a separate macro tree,
 tapped so that they arrive about 50 ps before the registers that drive their inputs.
 The memory views hold 50 ps of hold at every corner, more than a fast-corner

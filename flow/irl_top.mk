@@ -4,18 +4,22 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_RTL ?= rtl/irl_pkg.sv rtl/irl_sync.sv rtl/irl_reset_sync.sv $(wildcard rtl/irl_clock_gate.sv) rtl/irl_reset.sv \
 	rtl/irl_agg.sv rtl/irl_ring_bridge.sv rtl/irl_regs.sv rtl/irl_tap.sv rtl/irl_mbist_seq.sv $(wildcard rtl/irl_top*.sv)
 TOP_SDC ?= sdc/$(TOP)/func.sdc
+# Every mode file sources the common one, so all of them count for the layout stages' hashes.
+TOP_SDC_ALL = $(sort $(TOP_SDC) $(wildcard sdc/$(TOP)/*.sdc))
 TOP_MODES ?= func capture mbist
-TOP_FLOW := flow/common.tcl flow/$(TOP)/settings.tcl
+TOP_FLOW := flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl
 
-# The partition enters as its abstract, a LEF and a Liberty view a corner.
+# The partition enters as its abstract, a LEF and a Liberty view a corner, and leaves as its GDS,
+# netlist and extraction for the merge and the flat timing.
 TOP_PARTITION_DIR ?= $(PIPE_DIR)/abstract
-TOP_PARTITION_VIEWS = $(TOP_PARTITION_DIR)/$(PIPE).lef $(foreach corner,SS FF,$(TOP_PARTITION_DIR)/$(PIPE)_$(corner).lib)
+TOP_PARTITION_FINAL ?= $(PIPE_DIR)/final
+TOP_PARTITION_VIEWS = $(TOP_PARTITION_DIR)/$(PIPE).lef $(foreach corner,SS TT FF,$(TOP_PARTITION_DIR)/$(PIPE)_$(corner).lib)
 
 TOP_TARGETS += top
 .PHONY: top top-synth top-floorplan top-pdn top-bumps top-bumps-update top-ir top-place top-reports top-placed-def \
-	clean-top
+	top-cts top-route top-eco top-finish top-gds top-clocks top-flat top-pictures clean-top
 
-top: top-bumps top-ir top-placed-def top-reports
+top: top-bumps top-ir top-placed-def top-reports top-gds top-clocks top-flat
 
 # SYNTHESIS
 # The partition is a black box, known to synthesis by its slow view.
@@ -38,7 +42,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth/$(TOP).v
 top-floorplan: $(TOP_DIR)/floorplan/$(TOP).odb
 
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan/inputs.sha256,$(TOP_DIR)/synth/$(TOP).v $(TOP_SDC) $(TOP_FLOW) \
-	$(TOP_PARTITION_VIEWS) flow/$(TOP)/floorplan.tcl,$(PNR_VERSION)))
+	$(TOP_PARTITION_VIEWS) flow/$(TOP)/floorplan.tcl flow/$(TOP)/scan_swap.tcl,$(PNR_VERSION)))
 
 $(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha256
 	STAGE_DIR=$(@D) NETLIST=$(TOP_DIR)/synth/$(TOP).v SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
@@ -85,21 +89,116 @@ $(TOP_DIR)/ir_grid/ir_grid.rpt: $(TOP_DIR)/ir_grid/inputs.sha256
 # PLACEMENT
 top-place: $(TOP_DIR)/place/$(TOP).odb
 
-$(eval $(call content_stamp,$(TOP_DIR)/place/inputs.sha256,$(TOP_DIR)/pdn/$(TOP).odb $(TOP_SDC) \
-	$(TOP_FLOW) flow/$(TOP)/place.tcl,$(PNR_VERSION)))
+$(eval $(call content_stamp,$(TOP_DIR)/place/inputs.sha256,$(TOP_DIR)/pdn/$(TOP).odb $(TOP_SDC_ALL) \
+	$(TOP_FLOW) $(TOP_PARTITION_VIEWS) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl,$(PNR_VERSION)))
 
 $(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/place/inputs.sha256
-	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/pdn/$(TOP).odb SDC_FILE=$(TOP_SDC) \
+	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/pdn/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
 		$(call pnr_command,flow/$(TOP)/place.tcl,$(@D)/place.log) > /dev/null
 	@grep -h "^port buffers\|^trial route" $(@D)/place.log
+
+# CLOCK TREE, HOLD REPAIR AND GLOBAL ROUTE
+top-cts: $(TOP_DIR)/cts/$(TOP).odb
+
+$(eval $(call content_stamp,$(TOP_DIR)/cts/inputs.sha256,$(TOP_DIR)/place/$(TOP).odb $(TOP_SDC_ALL) \
+	$(TOP_FLOW) $(TOP_PARTITION_VIEWS) flow/$(TOP)/cts.tcl,$(PNR_VERSION)))
+
+$(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/place/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
+		$(call pnr_command,flow/$(TOP)/cts.tcl,$(@D)/cts.log) > /dev/null
+	@grep -h "^clock trunk\|^cts:" $(@D)/cts.log
+
+# ROUTE
+# Repair on global routes, then the detailed route.
+top-route: $(TOP_DIR)/route/$(TOP).odb
+
+$(eval $(call content_stamp,$(TOP_DIR)/route/inputs.sha256,$(TOP_DIR)/cts/$(TOP).odb $(TOP_SDC_ALL) \
+	$(TOP_FLOW) $(TOP_PARTITION_VIEWS) flow/$(TOP)/route.tcl,$(PNR_VERSION)))
+
+$(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/cts/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
+		$(call pnr_command,flow/$(TOP)/route.tcl,$(@D)/route.log) > /dev/null
+	@grep -h "^route:" $(@D)/route.log
+
+# ECO ON THE ROUTED DATABASE
+# Repairs what the extracted timing still misses and routes the touched nets again. TOP_ECO_SPEF
+# names a folder with SS.spef and FF.spef of a sign-off run on this same routed database.
+TOP_ECO_SPEF ?=
+
+top-eco: $(TOP_DIR)/eco/$(TOP).odb
+
+$(eval $(call content_stamp,$(TOP_DIR)/eco/inputs.sha256,$(TOP_DIR)/route/$(TOP).odb $(TOP_SDC_ALL) $(TOP_FLOW) \
+	$(TOP_PARTITION_VIEWS) flow/$(TOP)/eco.tcl $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef),$(PNR_VERSION)))
+
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
+		$(if $(TOP_ECO_SPEF),SPEF_DIR=$(TOP_ECO_SPEF)) $(call pnr_command,flow/$(TOP)/eco.tcl,$(@D)/eco.log) > /dev/null
+	@grep -h "^eco:" $(@D)/eco.log
+
+# FILL AND FINAL VIEWS
+TOP_FINAL := $(TOP_DIR)/final
+
+top-finish: $(TOP_FINAL)/$(TOP).odb
+
+$(eval $(call content_stamp,$(TOP_FINAL)/inputs.sha256,$(TOP_DIR)/eco/$(TOP).odb $(TOP_SDC_ALL) $(TOP_FLOW) \
+	$(TOP_PARTITION_VIEWS) flow/$(TOP)/finish.tcl,$(PNR_VERSION)))
+
+$(TOP_FINAL)/$(TOP).odb: $(TOP_FINAL)/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/eco/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
+		$(call pnr_command,flow/$(TOP)/finish.tcl,$(@D)/finish.log) > /dev/null
+	@grep -h "^finish:" $(@D)/finish.log
+
+$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef: $(TOP_FINAL)/$(TOP).odb
+
+# GDS
+# KLayout streams the DEF with the kit's cells and copies the partition's own GDS into its cell.
+top-gds: $(TOP_FINAL)/$(TOP).gds
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_PARTITION_DIR)/$(PIPE).lef $(TOP_PARTITION_FINAL)/$(PIPE).gds \
+		flow/$(TOP)/merge_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_FINAL)/$(TOP).def GDS=$@ PARTITION_LEF=$(TOP_PARTITION_DIR)/$(PIPE).lef \
+		PARTITION_GDS=$(TOP_PARTITION_FINAL)/$(PIPE).gds $(KLAYOUT_PYTHON) flow/$(TOP)/merge_gds.py \
+		> $(@D)/merge_gds.log 2>&1 || { tail -n 5 $(@D)/merge_gds.log; exit 1; }
+	@tail -n 1 $(@D)/merge_gds.log
+
+# CLOCK ARRIVALS
+# Partition pins with their own insertion, the top's registers and its port registers, one corner a
+# session on the final extraction.
+top-clocks: $(foreach corner,SS FF,$(TOP_FINAL)/clocks_$(corner).rpt)
+
+$(TOP_FINAL)/clocks_%.rpt: $(TOP_FINAL)/$(TOP).odb flow/$(TOP)/clock_report.tcl flow/$(TOP)/partition_views.tcl
+	CORNERS=$* START_DB=$< SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) SPEF=$(TOP_FINAL)/$(TOP).spef \
+		REPORT=$@ $(call pnr_command,flow/$(TOP)/clock_report.tcl,$(@:.rpt=.log)) > /dev/null
+	@head -n 12 $@ | tail -n 3
+
+# FLAT TIMING
+# The top and every copy of the partition from their final netlists and extractions, one corner a
+# session, in the functional mode.
+top-flat: $(foreach corner,SS FF,$(TOP_DIR)/flat/flat_$(corner).rpt)
+
+$(TOP_DIR)/flat/flat_%.rpt: $(TOP_FINAL)/$(TOP).odb $(TOP_PARTITION_FINAL)/$(PIPE).v $(TOP_PARTITION_FINAL)/$(PIPE).spef \
+		flow/$(TOP)/flat_timing.tcl
+	@mkdir -p $(@D)
+	CORNERS=$* STAGE_DIR=$(@D) SDC_FILE=$(TOP_SDC) TOP_NETLIST=$(TOP_FINAL)/$(TOP).v TOP_SPEF=$(TOP_FINAL)/$(TOP).spef \
+		PARTITION_NETLIST=$(TOP_PARTITION_FINAL)/$(PIPE).v PARTITION_SPEF=$(TOP_PARTITION_FINAL)/$(PIPE).spef \
+		$(call pnr_command,flow/$(TOP)/flat_timing.tcl,$(@:.rpt=.log)) > /dev/null
+	@head -n 1 $@
+
+# PICTURES
+# Drawn from DEF by OpenROAD, with the units in colour.
+top-pictures: $(TOP_DIR)/place/$(TOP).png $(TOP_FINAL)/$(TOP).png
+
+$(TOP_DIR)/place/$(TOP).png $(TOP_FINAL)/$(TOP).png: %/$(TOP).png: %/$(TOP).odb flow/$(TOP)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$*/$(TOP).def PARTITION_LEF=$(TOP_PARTITION_DIR)/$(PIPE).lef IMAGE=$@ \
+		openroad -gui -no_splash flow/$(TOP)/picture.tcl > $(@:.png=_picture.log) 2>&1
 
 # TIMING BY MODE
 # One session a mode, since the modes differ in case analysis. $(1) mode.
 define top_mode_report
-$(eval $(call content_stamp,$(TOP_DIR)/reports/place_$(1).sha256,$(TOP_DIR)/place/$(TOP).odb sdc/$(TOP)/$(1).sdc \
-	$(TOP_FLOW) flow/$(TOP)/report.tcl,$(PNR_VERSION)))
+$(eval $(call content_stamp,$(TOP_DIR)/reports/place_$(1).sha256,$(TOP_DIR)/place/$(TOP).odb $(TOP_SDC_ALL) \
+	$(TOP_FLOW) $(TOP_PARTITION_VIEWS) flow/$(TOP)/report.tcl,$(PNR_VERSION)))
 $(TOP_DIR)/reports/place_$(1).rpt: $(TOP_DIR)/reports/place_$(1).sha256
-	START_DB=$(TOP_DIR)/place/$(TOP).odb SDC_FILE=sdc/$(TOP)/$(1).sdc MODE=$(1) REPORT=$$@ \
+	START_DB=$(TOP_DIR)/place/$(TOP).odb SDC_FILE=sdc/$(TOP)/$(1).sdc MODE=$(1) REPORT=$$@ PARTITION_DIR=$(TOP_PARTITION_DIR) \
 		$$(call pnr_command,flow/$(TOP)/report.tcl,$$@.log) > /dev/null
 	@head -n 1 $$@
 endef
@@ -114,4 +213,5 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place/$(TOP).odb
 
 clean-top:
 	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan $(TOP_DIR)/pdn $(TOP_DIR)/bumps \
-		$(TOP_DIR)/ir_grid $(TOP_DIR)/place $(TOP_DIR)/reports $(TOP_DIR)/placed.def
+		$(TOP_DIR)/ir_grid $(TOP_DIR)/place $(TOP_DIR)/reports $(TOP_DIR)/placed.def $(TOP_DIR)/cts \
+		$(TOP_DIR)/route $(TOP_DIR)/eco $(TOP_FINAL) $(TOP_DIR)/flat

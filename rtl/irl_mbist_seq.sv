@@ -137,7 +137,6 @@ module irl_mbist_seq
     end
   end
 
-  assign running = (state != SEQ_IDLE);
 
   // OPERATION
   logic op_valid;
@@ -171,20 +170,52 @@ module irl_mbist_seq
   assign finish = (state == SEQ_TAIL) && (wait_count == '0);
   assign active_next = accept || (running && !abort_event && !finish);
 
-  // One register per partition is the only top stage, so a start or abort reaches every collar on one edge.
+  // The running flag has a flop of its own, since it crosses to tck. It follows the state register
+  // edge for edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mbist_active <= '0;
-      mbist_clear <= '0;
-      mbist_op_valid <= '0;
+      running <= 1'b0;
     end else begin
-      mbist_active <= {PIPES{active_next}};
-      mbist_clear <= {PIPES{accept}};
-      mbist_op_valid <= {PIPES{op_valid && !abort_event}};
+      running <= active_next;
     end
-    mbist_op_write <= {PIPES{op_write}};
-    mbist_addr <= {PIPES{op_addr}};
-    mbist_data <= {PIPES{op_data}};
+  end
+
+  // ROW REGISTERS
+  // One register for each row of two partitions is the only top stage, so a start or abort reaches
+  // every collar on one edge. Row r stands in the centre channel beside pipes 3-r and 7-r.
+  localparam int ROWS = PIPES / 2;
+
+  logic [ROWS-1:0] row_active;
+  logic [ROWS-1:0] row_clear;
+  logic [ROWS-1:0] row_op_valid;
+  logic [ROWS-1:0] row_op_write;
+  logic [ROWS-1:0][MBIST_ADDR_W-1:0] row_addr;
+  logic [ROWS-1:0] row_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_active <= '0;
+      row_clear <= '0;
+      row_op_valid <= '0;
+    end else begin
+      row_active <= {ROWS{active_next}};
+      row_clear <= {ROWS{accept}};
+      row_op_valid <= {ROWS{op_valid && !abort_event}};
+    end
+    row_op_write <= {ROWS{op_write}};
+    row_addr <= {ROWS{op_addr}};
+    row_data <= {ROWS{op_data}};
+  end
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      mbist_active[p] = row_active[ROWS-1-(p%ROWS)];
+      mbist_clear[p] = row_clear[ROWS-1-(p%ROWS)];
+      mbist_op_valid[p] = row_op_valid[ROWS-1-(p%ROWS)];
+      mbist_op_write[p] = row_op_write[ROWS-1-(p%ROWS)];
+      mbist_addr[MBIST_ADDR_W*p +: MBIST_ADDR_W] = row_addr[ROWS-1-(p%ROWS)];
+      mbist_data[p] = row_data[ROWS-1-(p%ROWS)];
+    end
   end
 
   // FAIL FLAGS

@@ -113,15 +113,19 @@ module irl_pipe_regs
       if (is_refill) begin
         refill_shift <= request_data[4:0];
       end
-      if (is_match) begin
-        classifier_match[32*entry +: 32] <= request_data;
-      end
-      if (is_group) begin
-        classifier_group[3*entry +: 3] <= request_data[2:0];
-        classifier_enable[entry] <= request_data[8];
-      end
-      if (is_class_bucket) begin
-        class_config[32*entry +: 32] <= request_data;
+      // Entries are picked by compare, because the netlist form of a variable part-select on the left
+      // has a negative offset that Verilator reads wrongly.
+      for (int i = 0; i < 8; i++) begin
+        if (is_match && (entry == 3'(i))) begin
+          classifier_match[32*i +: 32] <= request_data;
+        end
+        if (is_group && (entry == 3'(i))) begin
+          classifier_group[3*i +: 3] <= request_data[2:0];
+          classifier_enable[i] <= request_data[8];
+        end
+        if (is_class_bucket && (entry == 3'(i))) begin
+          class_config[32*i +: 32] <= request_data;
+        end
       end
     end
   end

@@ -9,7 +9,8 @@ module irl_reset
   input  logic             test_mode,
   output logic [PIPES-1:0] pipe_rst_n,      // to each partition pin register
   output logic             top_rst_n,       // registered once more in the top
-  output logic             ring_reset_n     // ring_clk domain
+  output logic             ring_clear_n,    // ring_clk, asynchronous assertion
+  output logic             ring_reset_n     // ring_clk, one plain stage after ring_clear_n
 );
 
   logic core_sync_n;
@@ -36,11 +37,23 @@ module irl_reset
   assign top_rst_n = tree_top;
 
   // RING
+  logic ring_sync_n;
+  logic ring_stage;
+
   irl_reset_sync u_ring_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (ring_reset_n)
+    .rst_sync_n (ring_sync_n)
   );
+
+  // The synchroniser output falls asynchronously, so only asynchronous clears may take it. Synchronous
+  // resets take it after a plain flop, as the core tree does.
+  always_ff @(posedge ring_clk) begin
+    ring_stage <= ring_sync_n;
+  end
+
+  assign ring_clear_n = ring_sync_n;
+  assign ring_reset_n = ring_stage;
 
 endmodule

@@ -4,7 +4,8 @@ module irl_ring_bridge
 (
   // RING
   input  logic                  ring_clk,
-  input  logic                  ring_rst_n,          // synchronised, asynchronous assertion
+  input  logic                  ring_clear_n,        // synchronised, asynchronous assertion
+  input  logic                  ring_rst_n,          // ring_clear_n one ring_clk edge later
   input  logic                  ring_in_valid,
   input  logic [63:0]           ring_in_data,
   output logic                  ring_out_valid,
@@ -155,9 +156,12 @@ module irl_ring_bridge
     end
   end
 
-  // Cleared asynchronously so that the slot is empty from the moment ring reset is asserted.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // Cleared asynchronously so that the slot is empty from the moment ring reset is asserted, and held
+  // clear until the rest of the ring half leaves reset.
+  always_ff @(posedge ring_clk or negedge ring_clear_n) begin
+    if (!ring_clear_n) begin
+      out_valid <= 1'b0;
+    end else if (!ring_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= (ring_in_valid && !take) || send;

@@ -148,8 +148,14 @@ module irl_sketch_row
     if (updated_count != 16'hFFFF) begin
       updated_count = updated_count + 16'd1;
     end
+    // The lane is picked by compare, because Verilator misreads the netlist form of a variable part-select
+    // on the left.
     updated_word = decayed_word;
-    updated_word[16*update_index_q[1:0] +: 16] = updated_count;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (update_index_q[1:0] == 2'(lane)) begin
+        updated_word[16*lane +: 16] = updated_count;
+      end
+    end
   end
 
   // STAGE 5 WRITE REGISTER

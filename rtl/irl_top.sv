@@ -44,10 +44,8 @@ module irl_top
   logic [PIPES-1:0] pipe_rst_n;
   logic top_tree_rst_n;
   logic core_rst_n;                                  // matches the partitions' pin register
-  // The ring node clears its output valid asynchronously and the rest of its state synchronously.
-  /* verilator lint_off SYNCASYNCNET */
+  logic ring_clear_n;                                // clears the ring output valid asynchronously
   logic ring_reset_n;
-  /* verilator lint_on SYNCASYNCNET */
 
   irl_reset u_reset (
     .clk          (clk),
@@ -57,6 +55,7 @@ module irl_top
     .test_mode    (test_mode),
     .pipe_rst_n   (pipe_rst_n),
     .top_rst_n    (top_tree_rst_n),
+    .ring_clear_n (ring_clear_n),
     .ring_reset_n (ring_reset_n)
   );
 
@@ -393,6 +392,7 @@ module irl_top
 
   irl_ring_bridge u_ring_bridge (
     .ring_clk       (ring_clk),
+    .ring_clear_n   (ring_clear_n),
     .ring_rst_n     (ring_reset_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

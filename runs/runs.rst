@@ -4,7 +4,8 @@ Runs
 Every run of the partition ``irl_pipe`` that decided something. Slacks are in ps at SS (setup) and
 FF (hold) with 5% derates, 10% on the SRAMs and 25 ps setup uncertainty, in the functional mode.
 The capture and MBIST modes gave the same figures in every run. Runs that reached the tree give the
-slack after setup and hold repair. No run has been detail-routed yet, so there is no DRC count.
+slack after setup and hold repair. Routed runs give the slack on extracted wires and the router's own
+marker count.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,51 @@ slack after setup and hold repair. No run has been detail-routed yet, so there i
      - 0
      - not run
      - 11,431, 57%
+   * - route 1: SRAM pin columns open
+     - ``irl_pipe_route.rst``
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,486
+     - 11,431, 57%
+   * - route 2: M5 blocked over the SRAM pin columns
+     - ``irl_pipe_route.rst``
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 (clock pin)
+     - 11,431, 57%
+   * - route 3: clock pin cut to one track, ECO
+     - ``irl_pipe_route.rst``
+     - GDS
+     - +12.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 11,431, 57.1%
+   * - route 3 in sign-off (IR drop 0.435%, over 0.4%)
+     - ``irl_pipe_signoff.rst``
+     - sign-off
+     - +26.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 11,431, 57.1%
+   * - SRAM grid M5 at 0.54 um, outside the repository (IR drop 0.279%)
+     - ``irl_pipe_signoff.rst``
+     - GDS
+     - +14.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 11,431, 57%
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
@@ -162,13 +208,81 @@ slack after setup and hold repair. No run has been detail-routed yet, so there i
      - 57,240
      - 8 (partition clk pins)
      - die 111,315, rows 11.7%
+   * - top 7: shared configuration bus, row stages
+     - ``irl_top_congestion.rst``
+     - placement
+     - not read
+     - not read
+     - not read
+     - 68,957
+     - not run
+     - die 111,315
+   * - top 8: aggregate at the channel crossing, with its gates
+     - ``irl_top_congestion.rst``
+     - placement
+     - +27.1
+     - 0
+     - +16.4
+     - 40
+     - not run
+     - die 111,315
+   * - top 10: partition views read by every stage
+     - ``irl_top_congestion.rst``
+     - placement
+     - -24.2
+     - -101.7
+     - +12.1
+     - 1,138
+     - not run
+     - die 111,315
+   * - top 14: scan enable clusters, repair cells in fences, 120 um crossing
+     - ``irl_top_congestion.rst``
+     - placement
+     - +27.9
+     - 0
+     - +14.3
+     - 0
+     - 0 (partition outer edge)
+     - die 111,315
+   * - top 15: enable clusters by tile, lockup latch ahead of the ring flops
+     - ``irl_top_congestion.rst``
+     - placement
+     - +55.6
+     - 0
+     - +10.1
+     - 5
+     - 0 (partition outer edge)
+     - die 111,315
+   * - top 15: clock tree, route, ECO, fill
+     - ``irl_top_route.rst``
+     - GDS
+     - 0.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - die 111,315, rows 85.5% with macros
+   * - sign-off of top 15, timing and layout groups
+     - ``irl_top_route.rst``
+     - sign-off
+     - 0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - die 111,315, cells 2,077 um2
 
-Runs A to D and the last run were timed after the tree with global-route parasitics, the two runs
-between them with placement estimates. The worst path of the last run is the ``agg_grant`` input,
-and its worst path between registers has +11.2 ps. Synthesis of the current RTL is recorded in
-``irl_pipe_synthesis.rst``.
+Runs A to D and the run of the current RTL were timed after the tree with global-route
+parasitics, the two runs between them with placement estimates. The worst path of the run of the
+current RTL is the ``agg_grant`` input, and its worst path between registers has +11.2 ps.
+Synthesis of the current RTL is recorded in ``irl_pipe_synthesis.rst``.
 
-The top's rows (``irl_top``) are timed at placement with placement estimates, before the clock tree,
-each mode in its own session, and the capture and MBIST modes gave the functional figures. Their overflow is the total of a
-global route that did not close, and their DRC count is that of a detailed route of the nets at one
-partition's outer edge.
+The routed runs are timed on the router's extraction with scan enable and test mode free, and the
+sign-off row gives sign-off's own slacks, the worst over the modes at SS and FF.
+
+The top's placement rows (``irl_top``) are timed with placement estimates, before the clock tree,
+each mode in its own session, and the capture and MBIST modes gave the functional figures. Their
+overflow is the total of the global route after placement, and their DRC count is that of a detailed
+route of the nets at one partition's outer edge. Top rows before top 10 were timed without the
+partition's Liberty view and leave out every path at a partition pin. The routed top row is timed
+on the router's extraction, and the top's sign-off row gives sign-off's own slacks.

@@ -65,11 +65,11 @@ foreach name $partitions {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+source $::env(FLOW_DIR)/irl_top/scan_swap.tcl
+
 # UNIT FENCES
-# A fence can leave out the cells that meet a partition pin. The south units keep one
-# copy of each configuration and MBIST register for every partition, and those copies
-# then stand beside their partitions, so that the centre channel carries one shared bus
-# instead of eight.
+# A fence can leave out the cells that meet a single partition pin, so that they stand
+# beside their partitions.
 proc partition_pins {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -133,11 +133,133 @@ proc fence {name boxes patterns with_partition_cells} {
 
 set channel_left [expr {$west_x + $pipe_width + $row_halo}]
 set channel_right [expr {$east_x - $row_halo}]
-set middle [expr {$die_height / 2}]
-fence aggregate [list [list $channel_left [expr {$middle - $aggregate_span / 2}] $channel_right \
-  [expr {$middle + $aggregate_span / 2}]]] $aggregate_units 1
+# The aggregate and its logic take the crossing of the centre channel with the row channel between
+# the two middle rows of partitions. The centre channel alone is too narrow for them, and the
+# crossing keeps every requester within about half the die height.
+set gap_low [expr {$south_y + $row_pitch + $pipe_height + $row_halo}]
+set gap_high [expr {$south_y + 2 * $row_pitch - $row_halo}]
+set middle [expr {($gap_low + $gap_high) / 2}]
+set aggregate_bottom [expr {$middle - $aggregate_span / 2}]
+set aggregate_top [expr {$middle + $aggregate_span / 2}]
+fence aggregate [list \
+  [list $channel_left $aggregate_bottom $channel_right $aggregate_top] \
+  [list $west_x $gap_low $channel_left $gap_high] \
+  [list $channel_right $gap_low [expr {$east_x + $pipe_width}] $gap_high]] $aggregate_units 1
+
+# ROW STAGES
+# The configuration bus, the MBIST bus and the fail flags pass a register stage beside each row of two
+# partitions. Row r holds pipes 3-r and 7-r. Its stage is fenced into the channel beside the row's
+# pin fields, clear of the aggregate.
+set rows [expr {[llength $partitions] / 2}]
+foreach name $partitions {
+  regexp {(\d+)$} $name -> pipe
+  set row [expr {$rows - 1 - $pipe % $rows}]
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![regexp {^(cfg|mbist)_} [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set low [expr {double([$box yMin]) / $dbu}]
+    set high [expr {double([$box yMax]) / $dbu}]
+    if {![info exists field_low($row)] || $low < $field_low($row)} { set field_low($row) $low }
+    if {![info exists field_high($row)] || $high > $field_high($row)} { set field_high($row) $high }
+  }
+}
+
+proc stage_row {name rows} {
+  if {![regexp {^([^\\\[]+)\\?\[(\d+)\\?\]\$} $name -> base index]} {
+    return -1
+  }
+  if {[dict exists $::row_registers $base]} {
+    return [expr {$index / [dict get $::row_registers $base]}]
+  }
+  if {[dict exists $::partition_registers $base]} {
+    set pipe [expr {$index / [dict get $::partition_registers $base]}]
+    return [expr {$rows - 1 - $pipe % $rows}]
+  }
+  return -1
+}
+
+for {set row 0} {$row < $rows} {incr row} {
+  set low $field_low($row)
+  set high $field_high($row)
+  if {$high > $aggregate_bottom && $low < $aggregate_bottom} {
+    set high $aggregate_bottom
+    set low [expr {min($low, $high - $row_stage_height)}]
+  } elseif {$low < $aggregate_top && $high > $aggregate_top} {
+    set low $aggregate_top
+    set high [expr {max($high, $low + $row_stage_height)}]
+  }
+  set region [odb::dbRegion_create $block row$row]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($channel_left * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round($channel_right * $dbu)}] [expr {round($high * $dbu)}]
+  set groups($row) [odb::dbGroup_create $region row$row]
+  set members($row) 0
+  puts [format "fence row%d: %.1f to %.1f um" $row $low $high]
+}
+foreach inst [$block getInsts] {
+  set row [stage_row [$inst getName] $rows]
+  if {$row < 0 || [$inst getGroup] ne "NULL"} continue
+  $groups($row) addInst $inst
+  incr members($row)
+}
+for {set row 0} {$row < $rows} {incr row} {
+  puts "fence row$row: $members($row) instances"
+}
+
 fence south [list [list $edge_clearance $edge_clearance [expr {$die_width - $edge_clearance}] \
   [expr {$south_y - $row_halo}]]] $south_units 0
+
+# LOGIC OF EACH FENCE
+# Synthesis leaves the gates without their module's name, so a fence takes a gate by where it leads.
+# A gate whose fan-out cone ends only on the registers of one fence joins that fence. Gates that also
+# reach other registers, partition pins or ports stay free.
+proc is_register {inst} {
+  regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]
+}
+
+proc cone_ends {inst} {
+  global cone_memo
+  set name [$inst getName]
+  if {[info exists cone_memo($name)]} {
+    return $cone_memo($name)
+  }
+  set cone_memo($name) {}
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      lappend ends port
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set load [$sink getInst]
+      if {[[$load getMaster] isBlock]} {
+        lappend ends partition
+      } elseif {[is_register $load]} {
+        set group [$load getGroup]
+        lappend ends [expr {$group eq "NULL" ? "free" : [$group getName]}]
+      } else {
+        lappend ends {*}[cone_ends $load]
+      }
+    }
+  }
+  set cone_memo($name) [lsort -unique $ends]
+  return $cone_memo($name)
+}
+
+set joined [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+  set ends [cone_ends $inst]
+  if {[llength $ends] != 1 || [lindex $ends 0] in {port partition free}} continue
+  [$block findGroup [lindex $ends 0]] addInst $inst
+  dict incr joined [lindex $ends 0]
+}
+dict for {group count} $joined {
+  puts "fence $group: $count gates of its own cone"
+}
 
 # ROWS AND TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

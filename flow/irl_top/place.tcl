@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/irl_top/settings.tcl
+source $::env(FLOW_DIR)/irl_top/partition_views.tcl
+source $::env(FLOW_DIR)/irl_top/fences.tcl
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 
 read_db $::env(START_DB)
+set_max_fanout $max_fanout [current_design]
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -15,15 +18,17 @@ foreach inst [$block getInsts] {
 }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# An input that meets only partition pins gets no buffer from buffer_ports, so it gets
-# one here. Clock inputs are left to the tree.
+# buffer_ports leaves out inputs that meet only partition pins and inputs under case analysis,
+# so those get their buffer here. Clock inputs are left to the tree.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
   set net [[$block findBTerm $name] getNet]
-  set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  if {[llength $loads] == 0 || [lsort -unique $loads] ne "irl_pipe"} continue
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && ![info exists unbuffered([[[lindex $loads 0] getInst] getName])]} continue
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
 }
 set port_buffers [lmap inst [$block getInsts] {
@@ -39,16 +44,24 @@ set counts_buffered [count_cells]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS
+source $::env(FLOW_DIR)/irl_top/scan_stitch.tcl
+set_dont_touch [lmap inst $chain_buffers { $inst getName }]
+lappend port_buffers {*}$chain_buffers
+set_dont_touch [lmap inst $enable_buffers { [[$inst findITerm Y] getNet] getName }]
+
 # REPAIR AND DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
+puts "fences: [join_fences] repair cells joined"
 detailed_placement
 set counts_design [count_cells]
 
 estimate_parasitics -placement
 repair_timing -setup
+puts "fences: [join_fences] repair cells joined"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

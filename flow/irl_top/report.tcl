@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/irl_top/settings.tcl
+source $::env(FLOW_DIR)/irl_top/partition_views.tcl
 
 read_db $::env(START_DB)
 read_constraints $::env(SDC_FILE)

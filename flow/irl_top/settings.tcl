@@ -22,13 +22,25 @@ set south_groups {
 set south_pin_layer M5
 set clock_port clk
 
-# Registers of the top's units are fenced by instance name. The aggregate buckets sit in
-# the centre channel at the middle of the die, between the eight requesters. The ring
+# Registers of the top's units are fenced by instance name. The aggregate buckets sit where
+# the centre channel crosses the middle row channel, between the eight requesters. The ring
 # bridge, TAP, MBIST sequencer, resets and configuration root sit in the south strip,
 # beside their pins.
-set aggregate_units {u_agg.* u_regs.bucket* u_regs.refill_shift*}  ;# its configuration feeds the level loop
-set aggregate_span 120.0          ;# length of centre channel around the die middle
+set aggregate_units {u_agg.* u_regs.bucket* u_regs.refill_shift* u_regs.agg_read* u_regs.agg_offset*}  ;# its configuration feeds the level loop
+set aggregate_span 120.0          ;# length of centre channel around the middle row channel
 set south_units {u_ring_bridge.* u_tap.* u_mbist_seq.* u_reset.* u_regs.*}
+
+# Stage registers beside each row of partitions, by register name and bits a row, or bits a partition.
+set row_registers {
+  u_regs.row_write 1 u_regs.row_addr 12 u_regs.row_wdata 32 u_regs.row_valid 2
+  u_regs.up_valid 1 u_regs.up_broadcast 1 u_regs.up_target 3
+  u_regs.own_wait 2 u_regs.above_wait 1 u_regs.error_seen 1
+  u_regs.chain_valid 1 u_regs.chain_error 1 u_regs.chain_rdata 32
+  u_mbist_seq.row_active 1 u_mbist_seq.row_clear 1 u_mbist_seq.row_op_valid 1
+  u_mbist_seq.row_op_write 1 u_mbist_seq.row_addr 7 u_mbist_seq.row_data 1
+}
+set partition_registers {u_mbist_seq.fail_in 8 u_reset.tree_pipe 1}
+set row_stage_height 20.0         ;# least fence height where the aggregate cuts a pin field
 
 # POWER GRID
 set rail_width 0.018
@@ -57,9 +69,32 @@ set logic_watts 0.160
 set placeholder_master DECAPx10_ASAP7_75t_R
 set placeholder_step 2.376        ;# one placeholder every two of its widths
 
+# SCAN
+set scan_chains 4
+set first_scan_port 64            ;# top chains on scan_in and scan_out 64 to 67
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_cluster 24        ;# scan flops on one enable buffer
+set scan_enable_tile 10.0         ;# um, tiles in which the enable clusters are gathered
+
 # PLACEMENT
+set max_fanout 24                 ;# where the constraints give none, for the scan enable tree
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 set sample_edge_pipe 0            ;# partition whose outer edge gets the trial route
+
+# CLOCK TREE
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_step 60.0               ;# um between trunk buffers from the clock pin to the root
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30             ;# ps
+set top_tree_delay BUFx4f_ASAP7_75t_R ;# delay cell in front of the top's own tree
+set top_tree_allowance 5.0        ;# ps, the top's registers may come this much before the partitions'
+set setup_margin 20.0             ;# ps, extracted wires came out slower than global routes
+set hold_margin 5                 ;# ps, on top of the 8 ps of hold uncertainty
+
+# ROUTE
+set route_overflow_limit 10       ;# gcell edges over capacity left to the detailed router

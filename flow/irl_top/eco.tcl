@@ -1,0 +1,113 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/irl_top/settings.tcl
+source $::env(FLOW_DIR)/irl_top/partition_views.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(START_DB)
+set_max_fanout $max_fanout [current_design]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# PARASITICS
+# The sign-off run's own extraction where there is one, so that the repair sees the misses that
+# sign-off reported. Otherwise the router's extraction.
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  foreach corner $corners {
+    if {![file exists $spef_dir/$corner.spef]} {
+      error "eco: $spef_dir has no $corner.spef"
+    }
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+  puts "eco: parasitics of $spef_dir"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stage_dir/routed.spef
+  read_spef $stage_dir/routed.spef
+  puts "eco: parasitics extracted here"
+}
+set setup_before [worst_slack -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_before [worst_slack -min]
+read_constraints $::env(SDC_FILE)
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# PLACEMENT AS ROUTED
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# REPAIR
+# Only what misses is repaired, so that a clean database passes through unchanged. Hold is repaired
+# only where it fails, with scan enable and test mode free as in the route stage, because the margin
+# of the route stage alone took some 2,000 delay cells here.
+global_route -start_incremental
+repair_design
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_before < 0} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin $hold_margin
+  read_constraints $::env(SDC_FILE)
+}
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, moved or resized cell loses its wires, so that the router joins it afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# CHECKPOINT
+write_db $stage_dir/irl_top.odb
+write_def $stage_dir/irl_top.def
+write_verilog $stage_dir/irl_top.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/irl_top.spef
+read_spef $stage_dir/irl_top.spef
+puts [format "eco: after, setup %.1f ps" [worst_slack -max]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts [format "eco: after, hold %.1f ps with scan enable and test mode free" [worst_slack -min]]
+set channel [open $stage_dir/route_drc.rpt]
+puts "eco: [regexp -all {violation type} [read $channel]] router markers"
+close $channel
+read_constraints $::env(SDC_FILE)
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

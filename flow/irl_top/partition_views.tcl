@@ -1,0 +1,32 @@
+# PARTITION VIEWS
+# The partitions are timed by their Liberty views, one a corner, read before the layout.
+foreach corner $corners {
+  read_liberty -corner $corner $::env(PARTITION_DIR)/irl_pipe_$corner.lib
+}
+
+# PARTITION INSERTION DELAY
+# A partition's own clock insertion is the max_clock_tree_path arc of its clk pin in the view of a
+# corner, interpolated at the slew that the pin sees.
+proc liberty_numbers {text} {
+  lmap value [split [string map {\" "" \\ "" " " ""} $text] ,] { expr {double($value)} }
+}
+
+proc partition_insertion {corner slew} {
+  global insertion_table
+  if {![info exists insertion_table($corner)]} {
+    set channel [open $::env(PARTITION_DIR)/irl_pipe_$corner.lib]
+    set liberty [read $channel]
+    close $channel
+    regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\(([^)]*)\)} $liberty -> template values
+    set pattern [string cat {lu_table_template\(} $template {\)\s*\{[^\}]*index_1\(([^)]*)\)}]
+    regexp $pattern $liberty -> slews
+    set insertion_table($corner) [list [liberty_numbers $slews] [liberty_numbers $values]]
+  }
+  lassign $insertion_table($corner) slews values
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  set x0 [lindex $slews [expr {$i - 1}]]
+  set x1 [lindex $slews $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
