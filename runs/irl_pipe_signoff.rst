@@ -142,3 +142,27 @@ Not checked
 - The DRC deck ran on 36 of 121 windows, as sign-off chooses for this size.
 - Power and IR rest on the SRAM power that the configuration states, and are estimates.
 - ``levels`` applies to the top, which has not yet read these views.
+
+Third whole run
+---------------
+
+After the grid change, the part-select rewrite of the RTL and the scan output gates, ``make all``
+rebuilt the partition and ``signoff run signoff/irl_pipe.toml -j 6`` gave::
+
+  SIGNOFF FAIL irl_pipe (not signed off): 25 passed; failed: gatesim, electrical; open: mutants, record
+  figures: bench_pipe_throughput=1 bench_verdict_latency_cycles=13 synth_cells=26770 cell_area_um2=4605.7
+    power_mw=82.975 period_ns=0.833 setup_slack_ns=0.025084 hold_slack_ns=0.01285 timed_endpoints=53580
+
+- ``gatesim`` now passes all 24 runs on both netlists, the stuck-bit run included; it failed only on
+  its stale pending row, which is removed.
+- ``electrical`` failed on the new scan output gates::
+
+    fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], ...
+
+  Placement's port buffering does not buffer a scan output that the stitch has rewired, so the stitch
+  now puts a port buffer after each gate itself. The partition was rebuilt with it; that build was
+  timed again (next section) but not run whole.
+- ``mutants`` caught 24 of 30 mutants over all modules (85% needed) and passed the control draw.
+  The survivors are answered by testbench work that is still open.
+- ``ir`` passed at 0.274% and 0.279%, ``drc`` and ``lvs`` passed, and ``slack`` passed in every mode at
+  every corner (+25.1 ps setup at SS, +12.9 ps hold at FF).

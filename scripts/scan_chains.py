@@ -109,6 +109,20 @@ class ChainError(Exception):
 
 
 # TRACE
+def from_scan_enable(design, net):
+    """Whether a net is the scan enable port, through any buffers of its tree."""
+    for _ in range(64):
+        source, pin = design.driver(net)
+        if source == "PIN":
+            return pin == "scan_en"
+        if not re.match(r"(BUF|HB)", design.master(source)):
+            return False
+        net = design.net_of.get((source, "A"))
+        if net is None:
+            return False
+    return False
+
+
 def trace(design, chain):
     """The elements of one chain from its scan input to its scan output, and the inversions on the way."""
     port = f"scan_out[{chain}]"
@@ -139,6 +153,14 @@ def trace(design, chain):
         elif re.match(r"(DLL|DHL)", master) and pin == "Q":
             elements.append({"kind": "lockup", "instance": source, "clock": design.clock(source)})
             net = design.net_of.get((source, "D"))
+        elif source.startswith("scan_out_gate_"):
+            # The gate of a scan output takes the chain and the scan enable, on either input once
+            # repair has swapped them.
+            inputs = [design.net_of.get((source, name)) for name in ("A", "B")]
+            chain_inputs = [item for item in inputs if item is not None and not from_scan_enable(design, item)]
+            if len(chain_inputs) != 1:
+                raise ChainError(f"chain {chain} passes the gate {source} without one chain input")
+            net = chain_inputs[0]
         elif re.match(r"(BUF|HB)", master):
             net = design.net_of.get((source, "A"))
         elif re.match(r"(INV|CKINV)", master):

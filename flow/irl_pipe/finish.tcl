@@ -61,7 +61,8 @@ if {$free_area > 0} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' scan pins to its lockup latch and its
-# scan output. Buffers, delay cells and inverters that repair put on the way are passed through.
+# scan output. Buffers, delay cells and inverters that repair put on the way, and the gate of the
+# scan output, are passed through. Repair may swap the gate's two inputs.
 proc chain_loads {net} {
   set loads {}
   set nets [list $net]
@@ -76,7 +77,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
         lappend loads $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master] || [string match scan_out_gate_* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

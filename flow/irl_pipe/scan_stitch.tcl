@@ -95,9 +95,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
   [$gate findITerm A] connect $latch_net
   [$gate findITerm B] connect [port_net scan_en]
-  [$gate findITerm Y] connect [free_scan_output "scan_out\[$chain\]"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gate_net
   $gate setLocation {*}[$last_flop getLocation]
   $gate setPlacementStatus PLACED
+
+  # The port buffer of the scan output, which the port buffering of placement does not add here.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect [free_scan_output "scan_out\[$chain\]"]
+  $buffer setLocation {*}[$last_flop getLocation]
+  $buffer setPlacementStatus PLACED
   puts $chain_file "  [$latch getName]"
   puts $chain_file "  scan_out\[$chain\]"
   lappend lengths [llength $order]

@@ -90,7 +90,27 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+# The rerouted nets crowd the south strip, where one call can leave markers. A further call goes on
+# from the wires of the last one, so the router is called again while markers remain.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+  set channel [open $stage_dir/route_drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  puts "eco: detailed route pass $pass, $markers router markers"
+  if {$markers == 0} break
+}
+
+# A patch that the router cannot close is worse than the timing miss it was to mend, so the routed
+# database then passes through unchanged and the miss stays for the run record.
+if {$markers > 0} {
+  set start_dir [file dirname $::env(START_DB)]
+  foreach file {irl_top.odb irl_top.def irl_top.v irl_top.spef setup.rpt hold.rpt electrical.rpt} {
+    file copy -force $start_dir/$file $stage_dir/$file
+  }
+  puts "eco: rejected, $markers router markers left after $pass passes; the routed database stands"
+  exit
+}
 
 # CHECKPOINT
 write_db $stage_dir/irl_top.odb

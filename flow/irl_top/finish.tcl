@@ -50,7 +50,8 @@ if {$free_area > 0} {
 
 # SCAN CHAINS
 # Each top chain is traced from its scan input through the flops' scan pins and the lockup latch to
-# its scan output. Buffers, delay cells and inverters that repair put on the way are passed through.
+# its scan output. Buffers, delay cells and inverters that repair put on the way, and the gate of the
+# scan output, are passed through.
 proc chain_loads {net} {
   set loads {}
   set nets [list $net]
@@ -63,7 +64,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
         lappend loads $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master] || [string match scan_out_gate_* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -51,7 +51,16 @@ report_worst_slack -min
 puts [format "route: global, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # DETAILED ROUTE
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+# A further call goes on from the wires of the last one, so the router is called again while
+# markers remain.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+  set channel [open $stage_dir/route_drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  puts "route: detailed route pass $pass, $markers router markers"
+  if {$markers == 0} break
+}
 check_antennas
 
 # REPORTS

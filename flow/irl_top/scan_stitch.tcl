@@ -167,6 +167,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last_clock $clock
     set last_flop $flop
   }
+  # The scan output is gated by the scan enable, so that in functional mode it reads 0 as in the RTL
+  # and not the state of the chain's last flop, which no reset sets.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+  set previous [odb::dbNet_create $block "scan_out_${port}_gated"]
+  [$gate findITerm Y] connect $previous
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
   chain_port_buffer $previous [free_scan_output "scan_out\[$port\]"] "scan_out\[$port\]"
   puts $chain_file "  scan_out\[$port\]"
   lappend lengths [llength $order]

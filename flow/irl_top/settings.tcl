@@ -73,6 +73,7 @@ set placeholder_step 2.376        ;# one placeholder every two of its widths
 set scan_chains 4
 set first_scan_port 64            ;# top chains on scan_in and scan_out 64 to 67
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_cluster 24        ;# scan flops on one enable buffer
 set scan_enable_tile 10.0         ;# um, tiles in which the enable clusters are gathered
