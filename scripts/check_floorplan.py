@@ -392,7 +392,8 @@ def trace_chain(design, masters, start):
                     continue
                 if master_name.startswith("SDF") and pin == "SI":
                     found.append(instance)
-                elif re.match(r"(BUF|HB|INV|DLL|DHL)", master_name):
+                elif re.match(r"(BUF|HB|INV|DLL|DHL)", master_name) or plain(instance).startswith("scan_out_gate_"):
+                    # The gate of a scan output passes the chain; the scan enable's net is never followed.
                     outputs = [p for p, data in master["pins"].items() if data["direction"] == "OUTPUT"]
                     waiting += [where[(instance, p)] for p in outputs if (instance, p) in where]
         if len(found) > 1:
