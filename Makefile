@@ -229,3 +229,18 @@ all: pipe $(TOP_TARGETS)
 
 -include ci.mk
 -include test.mk
+
+# SIGN-OFF OF EVERY LEVEL
+# Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own
+# checks of what the command does not measure. Every step runs even after one fails, and the target
+# fails if any did.
+.PHONY: signoff signoff-top
+signoff-top: $(TOP_FINAL)/$(TOP).gds
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+
+signoff: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-pipe || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad || status=1; \
+	exit $$status

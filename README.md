@@ -17,24 +17,35 @@ edge, the bucket tables and profile memories on the south edge.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `HEAD` of this file unless
-the run record names another. Slacks and power rest on memory views that are typical-only,
-and are estimates.
+Slacks and power rest on memory views that are typical-only, and are estimates. The run records
+under `runs/` give the report lines behind each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition setup at SS | 833 ps, WNS >= 0 | +26.7 ps | `runs/irl_pipe_signoff.rst` |
-| Partition hold at FF | >= 0 | +14.0 ps | `runs/irl_pipe_signoff.rst` |
-| Top setup at SS (placed, ideal clocks) | WNS >= -42 ps at placement | +29.3 ps | `runs/irl_top_place.rst` |
+| Partition setup at SS, every mode | 833 ps, WNS >= 0 | +25.1 ps | third whole run, `runs/irl_pipe_signoff.rst` |
+| Partition hold at FF, every mode | >= 0 | +12.9 ps | third whole run, `runs/irl_pipe_signoff.rst` |
+| Partition DRC, LVS, routing | clean | pass, 0 router markers | third whole run, `runs/irl_pipe_signoff.rst` |
+| Partition IR drop at the workload | 0.4% per rail | 0.274% VDD, 0.279% VSS | `runs/irl_pipe_signoff.rst` |
+| Top setup at SS | WNS >= 0 | 0 (a lockup latch borrowing), routed on the first partition views | `runs/irl_top_route.rst` |
+| Top hold at FF | >= 0 | +4.7 ps, same run | `runs/irl_top_route.rst` |
+| Top IR drop with the partitions' power | 2.0% | 1.13% | `runs/irl_top_route.rst` |
+| Top grid alone, 1.25 x 320 mW | 2.0% at 1 x | 1.12% VDD, 0.70% VSS | `runs/irl_top_ir_grid.rst` |
 | Throughput | 1 descriptor per pipe per cycle | 1.0 | testbench workload run |
 | Verdict latency | at most 17 cycles | 13 | testbench workload run |
-| Partition utilization | 56% | 57.1% (108.0 x 105.84 um) | `runs/irl_pipe_signoff.rst` |
-| Partition IR drop | 0.4% | 0.435% (fix in flow, rerun open) | `runs/irl_pipe_signoff.rst` |
-| Top grid alone, 1.25 x 320 mW | 2.0% at 1 x | 1.12% VDD, 0.70% VSS | `runs/irl_top_ir_grid.rst` |
-| SLVT share | at most 32% | 4.4% (partition synthesis) | `runs/irl_pipe_synthesis.rst` |
-| Scan chains per partition | 8, within 5% of the mean | 8 of 798 to 799 flops | `runs/irl_pipe_trial_tree.rst` |
+| Coverage of lines and branches | 90% | pass at both levels | third whole run; `signoff run --only coverage` at the top |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 24 / pass; top 24 / 10 | `runs/irl_pipe_signoff.rst`; top coverage and mutant run |
+| Partition utilization | 56% | 56.9% (108.0 x 105.84 um) | third whole run |
+| SLVT share | at most 32% | 5.0% partition, 14.2% top | `make vt-share` |
+| Scan chains | 8 a partition, 4 at the top, within 5% | 798 to 799; 523 to 524 | `runs/production_test.rst` |
+| Scan shift, MBIST on netlists | pass | 76 chains shift; March C- passes, stuck memory reported | `runs/production_test.rst` |
 | Channels and edge strips | at most 8 um | 8 um | `runs/irl_top_place.rst` |
-| Size | about 220,000 cells, 64 memories | about 249,000 projected, 64 | `runs/irl_pipe_trial_tree.rst` |
+| Size | about 220,000 cells, 64 memories | about 252,000 as placed, 64 | `runs/irl_pipe_trial_tree.rst` |
+
+What is closed: the partition passes sign-off's timing, layout and deck checks, and the testbench
+passes on the RTL and on both netlists of the partition. What is open: the partition's mutant bar
+over all modules and its record row; the top's whole sign-off run on the current partition views
+(the top's route on them was still closing when these figures were taken); the top's mutant bars;
+the chip size. Each stands in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -59,9 +70,11 @@ does not contain.
 
 ## Use
 
-    make            # both levels from RTL to GDS and views
-    make ci         # the checks of every landing (the test command)
-    make signoff    # every level to GDS, then sign-off
+    make                # both levels from RTL to GDS and views
+    make ci             # the checks of every landing (the test command)
+    make signoff        # every level to GDS, sign-off on each and the project's own checks
+    make signoff-pipe   # the partition to GDS, then its sign-off run
+    make test-netlists  # chain order, scan shift, four-state reset and MBIST on the netlists
 
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
