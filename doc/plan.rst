@@ -241,6 +241,12 @@ The die holds two columns of partitions with a centre channel and two edge strip
 no wider than 8 um, which gives 2 x 105 + 3 x 8 = 234 um. Four partitions, three
 channels and a south strip of about 16 um give 4 x 100 + 3 x 8 + 16 = 440 um.
 
+The first placement came to 26,700 cells at synthesis and 4,600 um2 of cells, so the partition
+outline is 108.0 x 105.84 um (56.9% with taps and memories, run record
+``irl_pipe_signoff.rst``). The die built on it is 239.98 x 463.86 um, with rows kept 1.08 um
+clear of the die edge (``irl_top_place.rst``). These outlines become fixed at RTL freeze, which
+has not been declared.
+
 Sizing
 ~~~~~~
 
