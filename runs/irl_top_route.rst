@@ -130,6 +130,83 @@ Layout group (``build/signoff_t/layout``), likewise::
     figures: die_area_um2=1.1132e+05 core_area_um2=1.098e+05 cell_area_um2=2077 wire_length_um=2.1949e+05 power_mw=5.9003
     ir_drop_pct 0.66, router_violations 0, placed_cells 15766, utilisation_pct 85.5
 
+Rebuild on the partition views of 09:10
+---------------------------------------
+
+The partition was routed again (its scan outputs now gated by the scan enable), which moved its east
+pins, so the top was rebuilt on the new views from the floorplan on. The first route of that rebuild
+left 7 markers in the mouth of the centre channel, three calls of the router in a row too::
+
+    route: detailed route pass 3, 7 router markers
+    Short  srcs: net:net4264 net:net4800  bbox = (116.1600, 15.7330) - (116.1920, 17.3230) on Layer M7
+    Metal Spacing  srcs: net:net3647 inst:u_pipe3  bbox = (115.9920, 18.1760) - (116.0210, 18.2080) on Layer M6
+
+76 port buffers of the ring, core and TAP pins had stood outside the south strip, most of them in
+that mouth. They now join the south fence (145 buffers). The mouth then held none of them, the
+placed global route had no overflow, and the first call of the router closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Overflow
+     - Router markers
+     - Cells added
+   * - clock tree, after global route
+     - -33.2
+     - -0.3
+     - not read
+     - not routed
+     - 2 delay cells, 35 hold buffers
+   * - route, global
+     - -50.1
+     - +6.9
+     - 5 edges
+     - not routed
+     - 3,154 repair buffers, 891 hold buffers
+   * - route, extracted
+     - +9.4
+     - +5.4
+     - 0
+     - 0
+     -
+   * - final, extracted
+     - +11.8
+     - +6.5
+     - 0
+     - 0
+     -
+   * - flat timing, SS / FF
+     - +9.7 / +105.8
+     - +28.9 / +6.5
+     -
+     -
+     -
+
+At SS the top's registers come 4.8 ps before the partitions' registers, and 11.5 ps before them at
+FF. The furthest port register stands 17.0 ps from the mean of the top's registers.
+
+The whole sign-off run on this layout (``build/signoff_t/whole``) passed every item of timing,
+clocks, electrical, layout, DRC, LVS, equivalence, RTL, structure, gatesim, bench, coverage and
+mutants, apart from pending rows that no longer fail and are now removed::
+
+    figures: setup_slack_ns=0.006914 hold_slack_ns=0.004155 power_mw=671.52 wire_length_um=2.0213e+05
+    clock_skew_ns 0.0196, port_skew_ns 0.0135, ir_drop_pct 1.13, drc_violations 0, router_violations 0
+    SIGNOFF FAIL irl_top (not signed off): 7 passed; ... open: crossings, constrained, levels, record
+
+``levels`` waits for a passing whole run of the partition on its GDS, and ``record`` for a whole
+run that passes. Two checks were open on the layout itself:
+
+- ``constrained``: the 64 partition scan outputs are unconstrained in every mode, since the new views
+  have no arc on ``scan_out``. The views are written with ``scan_en`` held at 0, which makes the gated
+  outputs constant.
+- ``crossings``: the same outputs showed as asynchronous, and ``u_ring_bridge.out_valid`` as the
+  first stage of a reset chain, since it takes the ring synchroniser's output as an asynchronous
+  clear. Both are now listed in ``signoff/irl_top.toml`` with their reasons, and a crossings run on
+  the same layout passes (18 of 18 items).
+
 Not checked
 -----------
 
@@ -137,6 +214,4 @@ Not checked
   sign-off finds it. With the partitions' 83.2 mW each (66.3 mW of it in the SRAMs), now stated in
   ``signoff/irl_top.toml``, the drop is 7.93 mV, 1.13% of 0.7 V, against the top's 2.0%
   (``build/signoff_t/ir``). That figure rests on the partition's own workload run.
-- 76 port buffers of the ring and core ports stand outside the south strip, some in the row channel
-  above u_pipe3, with M7 wires over the partition. They meet timing and no check bars them.
 - Only one placement of the final flow was routed. Run-to-run noise was not measured.

@@ -271,6 +271,24 @@ marker count.
      - 0
      - 0
      - die 111,315, cells 2,077 um2
+   * - top 16: partition views of 09:10, south pin buffers fenced, to GDS
+     - ``irl_top_route.rst``
+     - GDS
+     - +11.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - die 111,315, rows 85.4% with macros
+   * - whole sign-off of top 16
+     - ``irl_top_route.rst``
+     - sign-off
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - die 111,315
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the

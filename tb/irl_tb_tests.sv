@@ -26,6 +26,8 @@ package irl_tb_tests_pkg;
     int seed;
     bit [15:0] icmp_list [8];
     bit [7:0] faulty_pipes;
+    key_t sweep_keys [PIPES][SKETCH_ROWS][WORDS];
+    key_t sweep_hot [PIPES];
 
     function new();
       seed = 1;
@@ -344,14 +346,28 @@ package irl_tb_tests_pkg;
         keys[p].src = source_prefix(keys[p].vrf, -1, -1, index);
         keys[p].dst = random.next();
       end
+      // Verdicts that pass the sketch end with another reason in each pipe, and pipe 5 denies every
+      // descriptor as an offender, so that each statistics counter carries into its upper half.
+      for (int p = 0; p < PIPES; p++)
+        case (p % 5)
+          1: write(partition_address(p, SOURCE_PROFILE + 12'(8 * p)), profile_value(4095, 0));
+          2: write(partition_address(p, DESTINATION_PROFILE + 12'(8 * p)), profile_value(4095, 0));
+          3: write(partition_address(p, CLASS_BUCKET + 12'(p)), bucket_value(0, 0));
+          4: write(top_address(AGG_BUCKET + 12'(p)), bucket_value(0, 0));
+          default: ;
+        endcase
       broadcast(DECAY_CONTROL, 32'h0000_0000);
       broadcast(OFFENDER_THRESHOLD, 32'h0000_7FFF);
+      write(partition_address(5, OFFENDER_THRESHOLD), 32'd0);
       hammer(keys, 33000, 0);
       broadcast(OFFENDER_THRESHOLD, 32'h0000_BFFF);
+      write(partition_address(5, OFFENDER_THRESHOLD), 32'd0);
       hammer(keys, 17000, 0);
       broadcast(OFFENDER_THRESHOLD, 32'h0000_FFFE);
+      write(partition_address(5, OFFENDER_THRESHOLD), 32'd0);
       hammer(keys, 15700, 0);
-      for (int p = 0; p < PIPES; p += 3) check_read(partition_address(p, VERDICT_COUNT + 1));
+      for (int p = 0; p < PIPES; p++)
+        for (int k = 0; k < 6; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
       broadcast(OFFENDER_THRESHOLD, 32'h0000_3FFF);
       while (core_count % 256 < 8 || core_count % 256 > 20) idle(1);
       write_window({BROADCAST, DECAY_CONTROL}, 32'h0000_0108, low, high);
@@ -802,7 +818,141 @@ package irl_tb_tests_pkg;
       random_traffic(pool, 300, 80);
       drain();
       for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
+      age_sweep();
       end_run();
+    endtask
+
+    // AGE SWEEP
+    // The key of row r and word w counts in lane 0 of that word and in lane 3 of word 127 in the
+    // other rows. Word 127 is kept far above the word under test, so the estimate shows that one
+    // counter. The key also owns source and destination row w, which it shares with the keys of the
+    // three other sketch rows. Their tags differ in one bit only, a different bit for each row.
+    function key_t sweep_key(bit [11:0] vrf, int row, int word, int source_tag, int destination_tag);
+      key_t k;
+      int index [SKETCH_ROWS];
+      for (int r = 0; r < SKETCH_ROWS; r++) index[r] = (r == row) ? {word[6:0], 2'd0} : {7'd127, 2'd3};
+      k.vrf = vrf;
+      k.src = source_prefix(vrf, word, source_tag, index);
+      k.dst = destination_prefix(vrf, word, destination_tag);
+      return k;
+    endfunction
+
+    task sweep_reset();
+      core_reset_assert();
+      idle(10);
+      core_reset_release();
+      idle(20);
+      repeat (6) @(posedge ring_rise);
+    endtask
+
+    // Class 0 takes 40 of 120 source and 40 of 100 destination credit, so the four keys of a row pass,
+    // pass, fail at the destination and fail at the source. Class 1 takes nothing. Refill time stops
+    // once the shift is 31, and the delay moves the frozen time later after the second reset.
+    task sweep_config(input int delay);
+      broadcast(CLASS_BUCKET + 0, bucket_value(65535, 65535));
+      broadcast(CLASS_BUCKET + 1, bucket_value(65535, 65535));
+      idle(delay);
+      broadcast(REFILL_SHIFT, 32'd31);
+      broadcast(OFFENDER_THRESHOLD, 32'd1);
+      for (int c = 0; c < 2; c++) write(top_address(AGG_BUCKET + 12'(c)), bucket_value(65535, 65535));
+      broadcast(SOURCE_PROFILE + 0, profile_value(40, 120));
+      broadcast(DESTINATION_PROFILE + 0, profile_value(40, 100));
+      broadcast(SOURCE_PROFILE + 8, profile_value(0, 120));
+      broadcast(DESTINATION_PROFILE + 8, profile_value(0, 100));
+    endtask
+
+    task sweep_pass();
+      group_t g;
+      for (int t = 0; t < 6; t++) begin
+        for (int p = 0; p < PIPES; p++) g[p] = key_descriptor(sweep_hot[p], 1, 16'h0800);
+        send(g);
+      end
+      for (int w = 0; w < WORDS; w++)
+        for (int r = 0; r < SKETCH_ROWS; r++) begin
+          for (int p = 0; p < PIPES; p++) g[p] = key_descriptor(sweep_keys[p][r][w], 0, 16'h0800);
+          send(g);
+        end
+      drain();
+    endtask
+
+    // Decay is switched on and off between ticks, so that every word sees exactly the ticks given.
+    task aligned_decay(input bit [31:0] value, output int block);
+      int low;
+      int high;
+      while (core_count % 256 < 8 || core_count % 256 > 20) idle(1);
+      write_window({BROADCAST, DECAY_CONTROL}, value, low, high);
+      block = (high + 1) / 256;
+      if ((low + 1) / 256 != block || low < 0)
+        report_error($sformatf("bench: a decay tick falls inside the write window %0d..%0d", low, high));
+    endtask
+
+    task decay_ticks(input int ticks);
+      int first;
+      int last;
+      aligned_decay(32'h0000_0108, first);
+      wait_count((first + ticks) * 256);
+      aligned_decay(32'h0000_0000, last);
+      if (last != first + ticks) report_error($sformatf("bench: decay was on for %0d ticks, not %0d", last - first, ticks));
+    endtask
+
+    // Ticks fall at every odd edge. Three accesses in a row leave a count of 3, and a fourth, four
+    // edges after the third, sees one stored tick and another at its own age edge, so the count is
+    // halved twice. The hot key fills the gap and keeps word 127 ahead.
+    task lookahead_pass();
+      group_t g;
+      broadcast(DECAY_CONTROL, 32'h0000_0101);
+      idle(10);
+      while ((core_count + 2) % 2 != 1) idle(1);
+      for (int w = 0; w < WORDS; w++)
+        for (int r = 0; r < SKETCH_ROWS; r++)
+          for (int slot = 0; slot < 8; slot++) begin
+            for (int p = 0; p < PIPES; p++)
+              g[p] = (slot < 3 || slot == 6) ? key_descriptor(sweep_keys[p][r][w], 0, 16'h0800)
+                                             : key_descriptor(sweep_hot[p], 1, 16'h0800);
+            send(g);
+          end
+      drain();
+    endtask
+
+    // Counters of 1, 2, 1 after two ticks, 2, and 1 after four ticks show a word that misses its
+    // write, its decay or its saturation at age 3. After a second reset every word and row must
+    // read as fresh, with the frozen refill time a little later than before it.
+    task age_sweep();
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        int none [SKETCH_ROWS];
+        int source_tag;
+        int destination_tag;
+        vrf = random.next();
+        for (int w = 0; w < WORDS; w++) begin
+          source_tag = random.below(65536);
+          destination_tag = random.below(65536);
+          for (int r = 0; r < SKETCH_ROWS; r++)
+            sweep_keys[p][r][w] = sweep_key(vrf, r, w, source_tag ^ ((r % 2) << (w % 16)),
+                                            destination_tag ^ ((r % 2) << ((w + 5) % 16)));
+        end
+        for (int r = 0; r < SKETCH_ROWS; r++) none[r] = {7'd127, 2'd3};
+        sweep_hot[p].vrf = vrf;
+        sweep_hot[p].src = source_prefix(vrf, -1, -1, none);
+        sweep_hot[p].dst = random.next();
+      end
+      sweep_reset();
+      sweep_config(0);
+      sweep_pass();
+      sweep_pass();
+      decay_ticks(2);
+      sweep_pass();
+      sweep_pass();
+      decay_ticks(4);
+      sweep_pass();
+      sweep_reset();
+      sweep_config(40);
+      sweep_pass();
+      lookahead_pass();
+      for (int p = 0; p < PIPES; p++) begin
+        check_read(partition_address(p, SOURCE_COLLISIONS));
+        check_read(partition_address(p, DESTINATION_COLLISIONS));
+      end
     endtask
 
     // MBIST
@@ -1344,6 +1494,8 @@ package irl_tb_tests_pkg;
       for (int p = 0; p < PIPES; p++)
         for (int k = 0; k < 8; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
 
+      single_refill();
+
       // TAP instructions
       reset_by_trst(60.0);
       scan_ir(4'b1111, captured);
@@ -1362,6 +1514,29 @@ package irl_tb_tests_pkg;
       reset_by_tms();
       check_idcode();
       end_run();
+    endtask
+
+    // Every class of every partition takes exactly one refill of 65535 into an empty level, which is
+    // then held with no refill and read back. The settings change only between ticks.
+    task single_refill();
+      int low;
+      int high;
+      int block;
+      broadcast(REFILL_SHIFT, 32'd10);
+      for (int c = 0; c < 8; c++) broadcast(CLASS_BUCKET + 12'(c), bucket_value(0, 0));
+      for (int step = 0; step < 2; step++) begin
+        while (core_count % 1024 < 8 || core_count % 1024 > 20) idle(1);
+        block = (core_count + 1) / 1024;
+        for (int c = 0; c < 8; c++) begin
+          write_window({BROADCAST, CLASS_BUCKET + 12'(c)}, (step == 0) ? bucket_value(65535, 65535) : bucket_value(0, 65535),
+                       low, high);
+          if ((low + 1) / 1024 != block || (high + 1) / 1024 != block)
+            report_error($sformatf("bench: a refill tick falls inside the write window %0d..%0d", low, high));
+        end
+        wait_count((block + 1) * 1024);
+      end
+      for (int p = 0; p < PIPES; p++)
+        for (int c = 0; c < 8; c++) check_read(partition_address(p, CLASS_LEVEL + 12'(c)));
     endtask
 
     // RANDOM TRAFFIC

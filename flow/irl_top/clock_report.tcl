@@ -50,25 +50,26 @@ puts $report [format "top registers against partitions: %+.1f" [expr {$top_mean 
 # PORT REGISTERS
 # Registers of the top that a clk port reaches or that reach one, the ones that sign-off's port skew
 # counts at this level.
-set port_registers {}
+set port_registers [dict create]
 foreach port [get_ports -filter "direction == input"] {
   foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
-    lappend port_registers [get_full_name $cell]
+    dict set port_registers [get_full_name $cell] $cell
   }
 }
 foreach port [get_ports -filter "direction == output"] {
   foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
-    lappend port_registers [get_full_name $cell]
+    dict set port_registers [get_full_name $cell] $cell
   }
 }
 set port_arrivals {}
-foreach name [lsort -unique $port_registers] {
-  set cell [get_cells $name]
+dict for {name cell} $port_registers {
   if {[get_property $cell ref_name] eq "irl_pipe" || ![get_property $cell is_sequential]} continue
   foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
     set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
     if {"clk" ni $clocks} continue
-    lappend port_arrivals [list $name [get_property $pin arrival_max_rise]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lappend port_arrivals [list $name $arrival]
   }
 }
 set worst 0.0

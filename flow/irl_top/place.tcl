@@ -39,6 +39,25 @@ set port_buffers [lmap inst [$block getInsts] {
 # Setup repair would take out a port buffer that has slack, since the partition registers
 # every port at its pin. The buffers are kept, because the edge strips exist for them.
 set_dont_touch [lmap inst $port_buffers { $inst getName }]
+
+# The buffers of the ring, core and TAP pins join the south fence. Left free, the placer stood some
+# of them in the mouth of the centre channel, where every bus to the partitions already passes.
+set south_group [$block findGroup south]
+set south_top [expr {round($south_strip * $dbu)}]
+set fenced 0
+foreach inst $port_buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[[$bterm getBBox] yMax] < $south_top && [$inst getGroup] eq "NULL"} {
+        $south_group addInst $inst
+        incr fenced
+      }
+    }
+  }
+}
+puts "port buffers: $fenced of the south pins fenced into the south strip"
 set counts_buffered [count_cells]
 
 # GLOBAL PLACEMENT

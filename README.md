@@ -26,14 +26,14 @@ under `runs/` give the report lines behind each figure.
 | Partition hold at FF, every mode | >= 0 | +12.9 ps | third whole run, `runs/irl_pipe_signoff.rst` |
 | Partition DRC, LVS, routing | clean | pass, 0 router markers | third whole run, `runs/irl_pipe_signoff.rst` |
 | Partition IR drop at the workload | 0.4% per rail | 0.274% VDD, 0.279% VSS | `runs/irl_pipe_signoff.rst` |
-| Top setup at SS | WNS >= 0 | 0 (a lockup latch borrowing), routed on the first partition views | `runs/irl_top_route.rst` |
-| Top hold at FF | >= 0 | +4.7 ps, same run | `runs/irl_top_route.rst` |
+| Top setup at SS, every mode | WNS >= 0 | +6.9 ps, whole run on the current partition views | `runs/irl_top_route.rst` |
+| Top hold at FF | >= 0 | +4.2 ps, same run; DRC, LVS and routing clean | `runs/irl_top_route.rst` |
 | Top IR drop with the partitions' power | 2.0% | 1.13% | `runs/irl_top_route.rst` |
 | Top grid alone, 1.25 x 320 mW | 2.0% at 1 x | 1.12% VDD, 0.70% VSS | `runs/irl_top_ir_grid.rst` |
 | Throughput | 1 descriptor per pipe per cycle | 1.0 | testbench workload run |
 | Verdict latency | at most 17 cycles | 13 | testbench workload run |
 | Coverage of lines and branches | 90% | pass at both levels | third whole run; `signoff run --only coverage` at the top |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 24 / pass; top 24 / 10 | `runs/irl_pipe_signoff.rst`; top coverage and mutant run |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 24 / 17; top 27 / 17 | `signoff run --only coverage,mutants` at each level |
 | Partition utilization | 56% | 56.9% (108.0 x 105.84 um) | third whole run |
 | SLVT share | at most 32% | 5.0% partition, 14.2% top | `make vt-share` |
 | Scan chains | 8 a partition, 4 at the top, within 5% | 798 to 799; 523 to 524 | `runs/production_test.rst` |
@@ -41,11 +41,12 @@ under `runs/` give the report lines behind each figure.
 | Channels and edge strips | at most 8 um | 8 um | `runs/irl_top_place.rst` |
 | Size | about 220,000 cells, 64 memories | about 252,000 as placed, 64 | `runs/irl_pipe_trial_tree.rst` |
 
-What is closed: the partition passes sign-off's timing, layout and deck checks, and the testbench
-passes on the RTL and on both netlists of the partition. What is open: the partition's mutant bar
-over all modules and its record row; the top's whole sign-off run on the current partition views
-(the top's route on them was still closing when these figures were taken); the top's mutant bars;
-the chip size. Each stands in `signoff/pending`.
+What is closed: the partition passes sign-off's timing, layout and deck checks, the top's whole run
+passes every check but three, and the testbench passes on the RTL and on the netlists. What is open:
+the partition's mutant bar over all modules (six survivors that no port shows within a simulation)
+and its record row; at the top, the partition scan outputs that the partition views leave without a
+timing arc, the levels check that waits for a passing partition run, and the record row; the chip
+size. Each stands in `signoff/pending`.
 
 ## Layout of the repository
 
