@@ -9,10 +9,10 @@ TEST_SEED ?= 1
 TEST_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 
 .PHONY: test-netlists chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top \
-	reset-bad mbist-netlist test-cells
+	reset-bad scan-gate-bad mbist-netlist test-cells
 
 test-netlists: chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top reset-bad \
-	mbist-netlist
+	scan-gate-bad mbist-netlist
 
 # The simulator takes every thread it finds, so it is held to the CPUs of THREADS.
 test_sim = taskset -c $(TEST_CPUS) $(call sim_command,$(1),$(2),$(TEST_SEED))
@@ -132,6 +132,18 @@ reset-bad: $(TEST_DIR)/cells/cells.f
 	@grep -q "^reset check: verdict_valid last unknown" $(TEST_DIR)/reset_bad/sim.log || { \
 		echo "the reset check stopped without naming verdict_valid"; tail -n 12 $(TEST_DIR)/reset_bad/sim.log; exit 1; }
 	@echo "register out of reset found: $$(grep '^reset check: verdict_valid' $(TEST_DIR)/reset_bad/sim.log)"
+
+# The copy of the partition netlist has its scan output gates turned into ORs. The target passes
+# only when the check names a scan output that is not held at 0.
+scan-gate-bad: $(TEST_DIR)/cells/cells.f
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).v)
+	@mkdir -p $(TEST_DIR)/scan_gate_bad
+	@python3 scripts/netlist_fault.py $(TEST_PIPE_FINAL)/$(PIPE).v $(TEST_DIR)/scan_gate_bad/$(PIPE).v --ungate
+	$(call reset_files,$(TEST_DIR)/scan_gate_bad,-f $(TEST_DIR)/cells/cells.f $(TEST_DIR)/scan_gate_bad/$(PIPE).v,RESET_PARTITION)
+	@if $(call reset_run,$(TEST_DIR)/scan_gate_bad); then echo "the reset check passes ungated scan outputs"; exit 1; fi
+	@grep -q "^reset check: scan_out\[[0-9]*\] not held at 0" $(TEST_DIR)/scan_gate_bad/sim.log || { \
+		echo "the reset check stopped without naming a scan output"; tail -n 12 $(TEST_DIR)/scan_gate_bad/sim.log; exit 1; }
+	@echo "ungated scan outputs found: $$(grep -c '^reset check: scan_out.* not held at 0' $(TEST_DIR)/scan_gate_bad/sim.log) chains"
 
 # MBIST ON THE NETLISTS
 # The testbench's own runs with the top and partition netlists in place of the RTL. Its file list

@@ -93,6 +93,23 @@ def hold(netlist, port):
     return f"{instance} behind {port} holds its value"
 
 
+def ungate(netlist):
+    """The scan output gates pass the chain ends whatever scan_en is: each AND becomes an OR."""
+    gates = [name for name in netlist.instances if re.fullmatch(r"scan_out_gate_\d+", name)]
+    if not gates:
+        sys.exit("netlist_fault: no scan_out_gate_* instance in the netlist")
+    # From the end of the text back, since each change shortens it.
+    for name in sorted(gates, key=lambda gate: netlist.instances[gate]["span"][0], reverse=True):
+        start, end = netlist.instances[name]["span"]
+        block = netlist.text[start:end]
+        cell = netlist.instances[name]["cell"]
+        changed = block.replace(cell, cell.replace("AND2", "OR2"), 1)
+        if changed == block:
+            sys.exit(f"netlist_fault: {name} is a {cell}, not an AND2")
+        netlist.text = netlist.text[:start] + changed + netlist.text[end:]
+    return f"{len(gates)} scan output gates pass their chain ends"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one fault for the test fixtures.")
     parser.add_argument("netlist")
@@ -100,6 +117,7 @@ def main():
     parser.add_argument("--bypass", nargs=2, type=int, metavar=("CHAIN", "POSITION"))
     parser.add_argument("--chains", help="chain order table, for --bypass")
     parser.add_argument("--hold", metavar="PORT")
+    parser.add_argument("--ungate", action="store_true")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -107,8 +125,10 @@ def main():
         what = bypass(netlist, arguments.chains, *arguments.bypass)
     elif arguments.hold:
         what = hold(netlist, arguments.hold)
+    elif arguments.ungate:
+        what = ungate(netlist)
     else:
-        sys.exit("netlist_fault: give --bypass CHAIN POSITION with --chains, or --hold PORT")
+        sys.exit("netlist_fault: give --bypass CHAIN POSITION with --chains, --hold PORT or --ungate")
     Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.output).write_text(netlist.text)
     print(f"netlist_fault: {what}, in {arguments.output}")

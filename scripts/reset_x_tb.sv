@@ -230,6 +230,8 @@ module reset_x_tb;
   int failures = 0;
   realtime last_unknown [string];
   bit [$bits(scan_out)-1:0] unknown_chains = '0;
+  bit [$bits(scan_out)-1:0] ungated_chains = '0;
+  int ungated_samples = 0;
 
   function automatic void unknown(string name);
     if (!last_unknown.exists(name) || last_unknown[name] < $realtime - 1.0) begin
@@ -254,6 +256,12 @@ module reset_x_tb;
       if ($isunknown(agg_req_valid)) unknown("agg_req_valid");
       if ($isunknown({cfg_rsp_valid, cfg_rsp_error})) unknown("cfg_rsp_valid or cfg_rsp_error");
 `endif
+    end
+    // Chain ends are gated by scan_en, and the top's functional constraints rely on it: with scan_en
+    // low every scan output is 0 from the first edge on, reset or not.
+    if (core_edges > 0 && scan_en === 1'b0 && scan_out !== '0) begin
+      ungated_samples++;
+      for (int chain = 0; chain < $bits(scan_out); chain++) ungated_chains[chain] |= scan_out[chain] !== 1'b0;
     end
     if (edges_after_release >= SCAN_KNOWN && scan_en === 1'b0 && $isunknown(scan_out)) begin
       unknown("scan_out");
@@ -295,8 +303,15 @@ module reset_x_tb;
     for (int chain = 0; chain < $bits(scan_out); chain++) begin
       if (unknown_chains[chain]) $display("reset check: scan_out[%0d] unknown", chain);
     end
-    if (failures > 0) $error("reset check: %0d unknown samples", failures);
-    else $display("reset check: no unknown control output");
+    for (int chain = 0; chain < $bits(scan_out); chain++) begin
+      if (ungated_chains[chain]) $display("reset check: scan_out[%0d] not held at 0 with scan_en low", chain);
+    end
+    if (ungated_samples == 0) $display("reset check: every scan output held at 0 with scan_en low");
+    if (failures > 0 || ungated_samples > 0) begin
+      $error("reset check: %0d unknown samples, %0d samples with a scan output not at 0", failures, ungated_samples);
+    end else begin
+      $display("reset check: no unknown control output");
+    end
     $finish;
   end
 

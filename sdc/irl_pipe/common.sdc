@@ -21,8 +21,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x28]
 
 # MODE
 # Scan enable and test mode are held by the tester for the whole mode, so they are constants here.
-set_case_analysis $scan_enable [get_ports scan_en]
-set_case_analysis $test_enable [get_ports test_mode]
+# Timing views for the top leave them free: held, they would make the gated scan outputs constant
+# and the view would carry no arc to scan_out; the top sets the mode at its own ports.
+if {!([info exists ::timing_views] && $::timing_views)} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+  set_case_analysis $test_enable [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 # Timing views for the top are written with timing_views set, because a driving cell on the

@@ -60,6 +60,13 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Each partition gates its chain ends with scan_en, which its timing view cannot show, so with
+# scan_en low no data leaves it on scan_out. The four-state reset check asserts that on both
+# netlists. Hold stays checked.
+if {!$scan_enable} {
+  set_false_path -setup -through [get_pins u_pipe*/scan_out*]
+}
+
 # RESETS
 # The core and ring resets are released through their own synchronisers, and trst_n clears the TAP
 # directly while TMS is held high. Only the wire needs a bound, and hold against an unclocked pin means nothing.
