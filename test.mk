@@ -180,3 +180,40 @@ vt-bad:
 	@if python3 scripts/vt_share.py tests/cases/vt_bad.def > /dev/null; then \
 		echo "tests/cases/vt_bad.def passes the threshold share"; exit 1; fi
 	@echo "the threshold share rejects tests/cases/vt_bad.def"
+
+# BUCKET ROW AGE
+# The bucket table alone, with age_tick driven by the testbench, because the partition ticks it once
+# in 2^30 refill ticks and no whole run gets that far.
+.PHONY: age-unit age-bad
+
+# $(1) folder, $(2) files read ahead of the RTL folder
+define age_files
+	@mkdir -p $(1)
+	@{ echo rtl/irl_pkg.sv; for file in $(2); do echo $$file; done; echo "-y rtl"; echo "-y tb/models"; \
+		echo "+libext+.sv"; echo tb/unit/irl_bucket_age_tb.sv; } > $(1)/files.f
+endef
+
+# $(1) folder
+age_run = $(call test_sim,$(1)/files.f,irl_bucket_age_tb) > $(1)/sim.log 2>&1
+
+age-unit:
+	$(call age_files,$(TEST_DIR)/age_unit,)
+	@$(call age_run,$(TEST_DIR)/age_unit) && grep -q "^age check: [0-9]* cases passed" $(TEST_DIR)/age_unit/sim.log || { \
+		grep -h "^wrong: " $(TEST_DIR)/age_unit/sim.log | head -n 12; tail -n 3 $(TEST_DIR)/age_unit/sim.log; exit 1; }
+	@grep -h "^age check: " $(TEST_DIR)/age_unit/sim.log
+
+# The copy of the table saturates the age at 2, so ticks alone never make a row full. The target
+# passes only when the testbench names the row after three ticks, so that a crash is not taken for a
+# catch.
+age-bad:
+	@mkdir -p $(TEST_DIR)/age_bad
+	@sed "s/age_tick && (row_age_q\[row\] != 2'd3)/age_tick \&\& (row_age_q[row] != 2'd2)/" rtl/irl_bucket_table.sv \
+		> $(TEST_DIR)/age_bad/irl_bucket_table.sv
+	@if cmp -s rtl/irl_bucket_table.sv $(TEST_DIR)/age_bad/irl_bucket_table.sv; then \
+		echo "the age increment was not found in rtl/irl_bucket_table.sv, so the copy is not broken"; exit 1; fi
+	$(call age_files,$(TEST_DIR)/age_bad,$(TEST_DIR)/age_bad/irl_bucket_table.sv)
+	@if $(call age_run,$(TEST_DIR)/age_bad); then echo "the age check passes a table whose rows never age to full"; exit 1; fi
+	@grep -q "^age check: FAILED, [0-9]* of [0-9]* cases wrong" $(TEST_DIR)/age_bad/sim.log \
+		&& grep -q "^wrong: three ticks, " $(TEST_DIR)/age_bad/sim.log || { \
+		echo "the age check stopped without finding the row after three ticks"; tail -n 12 $(TEST_DIR)/age_bad/sim.log; exit 1; }
+	@echo "broken age increment found: $$(grep '^wrong: three ticks, ' $(TEST_DIR)/age_bad/sim.log)"

@@ -8,7 +8,7 @@ step_limit=${CI_STEP_LIMIT:-2400}
 results=$ci_dir/steps
 logs=$ci_dir/logs
 
-steps=(pipe-function top-function pipe-synth pipe-place "${gate_modes[@]/#/gate-}" gate-bad floorplan
+steps=(bucket-age pipe-function top-function pipe-synth pipe-place "${gate_modes[@]/#/gate-}" gate-bad floorplan
   floorplan-bad equiv-placed pipe-early pipe-views top-synth top-early)
 
 rm -rf "$results" "$logs"
@@ -62,6 +62,7 @@ run() {
 # The two sign-off runs of the testbench, mutants and coverage go one after the other, since each
 # takes eight cores.
 function_lane() {
+  run bucket-age -- "${make_command[@]}" age-unit age-bad
   run pipe-function -- "${make_command[@]}" pipe-function
   run top-function -- "${make_command[@]}" top-function
 }
