@@ -139,7 +139,7 @@ $(PIPE_FINAL)/$(PIPE).odb: $(PIPE_FINAL)/inputs.sha256
 		$(call pnr_command,flow/$(PIPE)/finish.tcl,$(@D)/finish.log) > /dev/null
 	@grep -h "^finish:" $(@D)/finish.log
 
-$(PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).v: $(PIPE_FINAL)/$(PIPE).odb
+$(PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).v $(PIPE_FINAL)/$(PIPE).spef: $(PIPE_FINAL)/$(PIPE).odb
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and puts in the cells' own layouts.
@@ -229,6 +229,24 @@ all: pipe $(TOP_TARGETS)
 
 -include ci.mk
 -include test.mk
+
+# HAND-OFF VIEWS
+# What the chip's integration takes from each level: GDS, netlist and extraction, the SDCs of every
+# mode, and for the partition its LEF and a Liberty view a corner.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_PIPE = $(addprefix $(PIPE_FINAL)/$(PIPE).,gds v spef) $(PIPE_DIR)/abstract/$(PIPE).lef \
+	$(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
+HANDOFF_TOP = $(addprefix $(TOP_FINAL)/$(TOP).,gds v spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_PIPE) $(HANDOFF_TOP)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/$(PIPE)/sdc $(HANDOFF_DIR)/$(TOP)/sdc
+	cp $(HANDOFF_PIPE) $(HANDOFF_DIR)/$(PIPE)
+	cp sdc/$(PIPE)/*.sdc $(HANDOFF_DIR)/$(PIPE)/sdc
+	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/$(TOP)
+	cp sdc/$(TOP)/*.sdc $(HANDOFF_DIR)/$(TOP)/sdc
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own
