@@ -232,20 +232,22 @@ all: pipe $(TOP_TARGETS)
 
 # HAND-OFF VIEWS
 # What the chip's integration takes from each level: GDS, netlist and extraction, the SDCs of every
-# mode, and for the partition its LEF and a Liberty view a corner.
+# mode, the scan chain order, and for the partition its LEF and a Liberty view a corner.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_PIPE = $(addprefix $(PIPE_FINAL)/$(PIPE).,gds v spef) $(PIPE_DIR)/abstract/$(PIPE).lef \
 	$(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
 HANDOFF_TOP = $(addprefix $(TOP_FINAL)/$(TOP).,gds v spef)
 
 .PHONY: handoff
-handoff: $(HANDOFF_PIPE) $(HANDOFF_TOP)
+handoff: $(HANDOFF_PIPE) $(HANDOFF_TOP) chain-order
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(PIPE)/sdc $(HANDOFF_DIR)/$(TOP)/sdc
 	cp $(HANDOFF_PIPE) $(HANDOFF_DIR)/$(PIPE)
 	cp sdc/$(PIPE)/*.sdc $(HANDOFF_DIR)/$(PIPE)/sdc
 	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/$(TOP)
 	cp sdc/$(TOP)/*.sdc $(HANDOFF_DIR)/$(TOP)/sdc
+	cp $(PIPE_CHAINS) $(HANDOFF_DIR)/$(PIPE)
+	cp $(TOP_CHAINS) $(HANDOFF_DIR)/$(TOP)
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 
 # SIGN-OFF OF EVERY LEVEL

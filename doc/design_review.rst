@@ -136,8 +136,10 @@ Second review
        passes a multiple of 2^30; at age 3 the row is full. Bursts stay below 2^16
        ticks, far below half the range.
      - The full-at-age-3 rule is exercised by every first access after reset and after
-       MBIST. The age stepping itself needs 2^30 ticks and is not simulated; it stands
-       as an open item.
+       MBIST. The stepping needs 2^30 ticks in the partition, so ``age-unit`` drives
+       ``age_tick`` of one bucket table directly: a row is live after one and two ticks,
+       full after three, and live again after a write (``age-bad`` shows the bench failing
+       on a table that saturates at 2).
    * - A descriptor with an unwritten profile writes a row with a zero burst, and so
        empties the bucket that a valid profile uses.
      - medium

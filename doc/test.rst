@@ -278,14 +278,25 @@ the final netlists and DEFs and never rebuild them, and a missing input fails th
    * - ``reset-bad``
      - the same on a partition netlist copy whose ``verdict_valid`` register lost its reset,
        which must fail on ``verdict_valid``
+   * - ``scan-gate-bad``
+     - the reset check on a partition netlist copy whose scan output gates are ORs, which must
+       name the scan outputs that are not held at 0
    * - ``mbist-netlist``
      - the testbench's ``mbist``, ``mbist_fault`` and ``mbist_abort`` runs on the top and
        partition netlists
+   * - ``age-unit``
+     - one bucket table with ``age_tick`` driven by the testbench, since the partition steps
+       the row age once in 2^30 refill ticks
+   * - ``age-bad``
+     - the same on a copy of the table that saturates the age at 2, which must fail after the
+       third tick
 
 The reset check reads the verdict outputs from the fourth rising ``clk`` edge after
 ``rst_n`` falls (the second at a partition's own pins), ``ring_out_valid`` and ``tdo_en``
 from their resets on, ``tdo`` while ``tdo_en`` is high, and ``scan_out`` from the 16th edge
-after ``rst_n`` rises with ``scan_en`` low.
+after ``rst_n`` rises with ``scan_en`` low. With ``scan_en`` low every scan output must also be
+0 from the first edge on, reset or not, since the top leaves the partitions' gated chain ends
+out of its functional setup checks.
 
 The netlists are simulated with the kit's RVT cell models without delays. The LVT and
 SLVT cells have the same function, and ``scripts/cell_flavors.py`` writes them as wrappers

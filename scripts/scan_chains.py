@@ -70,7 +70,7 @@ class Design:
         drivers = []
         for instance, pin in self.nets.get(net, []):
             if instance == "PIN":
-                if pin.startswith("scan_in") or pin in ("clk", "ring_clk", "tck"):
+                if pin.startswith("scan_in") or pin in ("scan_en", "clk", "ring_clk", "tck"):
                     drivers.append(("PIN", pin))
             elif self.master(instance) == PARTITION:
                 if PARTITION_OUTPUTS.match(pin):
@@ -110,12 +110,15 @@ class ChainError(Exception):
 
 # TRACE
 def from_scan_enable(design, net):
-    """Whether a net is the scan enable port, through any buffers of its tree."""
+    """Whether a net is the scan enable port, through buffers and pairs of inverters of its tree."""
+    inversions = 0
     for _ in range(64):
         source, pin = design.driver(net)
         if source == "PIN":
-            return pin == "scan_en"
-        if not re.match(r"(BUF|HB)", design.master(source)):
+            return pin == "scan_en" and inversions % 2 == 0
+        if re.match(r"(INV|CKINV)", design.master(source)):
+            inversions += 1
+        elif not re.match(r"(BUF|HB)", design.master(source)):
             return False
         net = design.net_of.get((source, "A"))
         if net is None:
