@@ -166,6 +166,7 @@ module irl_tb_core (
           reason_seen[seen[p].reason]++;
           if ((seen[p].reason == REASON_UNAVAILABLE) != unavailable[p]) begin
             unavailable[p] = seen[p].reason == REASON_UNAVAILABLE;
+            if (p == 0 && !unavailable[p]) available_count = edge_count - LATENCY;
             if (p == 0) note($sformatf("pipe 0 %s reason 7 from descriptor count %0d", unavailable[p] ? "starts" : "ends",
                                        edge_count - LATENCY));
           end

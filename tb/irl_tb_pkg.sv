@@ -52,6 +52,7 @@ package irl_tb_pkg;
   int measure_verdicts [PIPES];
   int verdicts_seen = 0;
   int reason_seen [8];
+  int available_count = -1;              // first descriptor of pipe 0 after its last reason 7
 
   // RING SIDE
   localparam int OUTCOME_NONE = 0;
@@ -93,6 +94,7 @@ package irl_tb_pkg;
   bit tap_checking = 0;
   int update_count = -1;
   int reset_count = -1;
+  realtime reset_time = 0.0;
   int update_serial = 0;
   int reset_serial = 0;
 
@@ -425,6 +427,7 @@ package irl_tb_pkg;
       trst_level = 1'b0;
       -> tap_pins_changed;
       reset_count = core_count;
+      reset_time = $realtime;
       reset_serial++;
       #(low_time / 2.0);
       trst_level = 1'b1;

@@ -28,6 +28,9 @@ package irl_tb_tests_pkg;
     bit [7:0] faulty_pipes;
     key_t sweep_keys [PIPES][SKETCH_ROWS][WORDS];
     key_t sweep_hot [PIPES];
+    key_t tick_words [PIPES][64];
+    key_t tick_pump [PIPES];
+    key_t tick_filler [PIPES];
 
     function new();
       seed = 1;
@@ -1290,7 +1293,182 @@ package irl_tb_tests_pkg;
       quick_config();
       masked_traffic(pool, 300, 80);
       drain();
+      tick_aborts();
       end_run();
+    endtask
+
+    // ABORT ON A DECAY TICK
+    // An aborted run leaves ones in the sketch words that up(r0,w1) has passed, and its drain ends in a
+    // clear of one edge. Where that edge is also a decay tick, a word whose age the clear does not set
+    // to 3 is aged instead and keeps the ones. Each pipe writes words 0 to 63 of row (p + 1) % 4 just
+    // before the run. After it, a pump key raises the lanes that these keys share in the other rows, so
+    // that the word under test alone decides the estimate, which must stay at 1.
+    function bit near_core_edge(realtime t);
+      int period;
+      int phase;
+      period = $rtoi(clock_period * 1000.0 + 0.5);
+      phase = $rtoi((t - last_rise) * 1000.0 + 0.5) % period;
+      return phase < 10 || phase > period - 10;
+    endfunction
+
+    // rising edges after the one at last_rise up to the time given
+    function int edges_until(realtime t);
+      int period;
+      period = $rtoi(clock_period * 1000.0 + 0.5);
+      return $rtoi((t - last_rise) * 1000.0 + 0.5) / period;
+    endfunction
+
+    task tick_keys();
+      int index [SKETCH_ROWS];
+      int row;
+      for (int p = 0; p < PIPES; p++) begin
+        bit [11:0] vrf;
+        vrf = random.next();
+        row = (p + 1) % SKETCH_ROWS;
+        for (int w = 0; w < 64; w++) begin
+          for (int r = 0; r < SKETCH_ROWS; r++) index[r] = (r == row) ? {w[6:0], w[1:0]} : {7'd100, 2'd0};
+          tick_words[p][w].vrf = vrf;
+          tick_words[p][w].src = source_prefix(vrf, -1, -1, index);
+          tick_words[p][w].dst = random.next();
+        end
+        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = (r == row) ? {7'd120, 2'd0} : {7'd100, 2'd0};
+        tick_pump[p].vrf = vrf;
+        tick_pump[p].src = source_prefix(vrf, -1, -1, index);
+        tick_pump[p].dst = random.next();
+        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = {7'd127, 2'd3};
+        tick_filler[p].vrf = vrf;
+        tick_filler[p].src = source_prefix(vrf, -1, -1, index);
+        tick_filler[p].dst = random.next();
+      end
+    endtask
+
+    // One run from a core reset. The abort falls a fixed number of tck periods after the reference
+    // edge, so the first run measures that span and the drain, and the second places its reset release
+    // to the edge. A tck period spans dozens of core edges, so only the release can move the time base
+    // by a single edge.
+    task tick_abort(input bit align, inout realtime span, inout int drain_edges, inout int gap);
+      group_t g;
+      realtime reference;
+      realtime tck_period;
+      int started;
+      int planned;
+      int abort_count;
+      int step;
+      int stage;
+      int since;
+      bit running;
+      realtime pulse;
+
+      pulse = 60.0;
+      to_idle();
+      core_reset_assert();
+      idle(10);
+      @(posedge tap_fall);
+      while (align && near_core_edge($realtime + span)) @(posedge tap_fall);
+      reference = $realtime;
+      planned = -1;
+      abort_count = -1;
+      running = 0;
+      fork
+        // TAP
+        begin
+          clock_only(1'b0);
+          tck_period = $realtime;
+          repeat (39) clock_only(1'b0);
+          tck_period = ($realtime - tck_period) / 39.0;
+          mbist_start();
+          started = update_count;
+          running = 1;
+
+          // The abort is a trst_n pulse, which can follow the start more closely than a DR scan.
+          // It falls half its width after the tck fall that follows the idle periods.
+          if (!align) begin
+            gap = 0;
+            while ((gap + 1) * tck_period + pulse / 2.0 < 300.0 * clock_period) gap++;
+          end
+          repeat (gap) clock_only(1'b0);
+          since = reset_serial;
+          fork
+            begin
+              while (reset_serial == since) @(posedge core_rise);
+              available_count = -1;
+              abort_count = reset_count;
+              model.mbist_abort(abort_count, abort_count + 6);
+            end
+          join_none
+          reset_by_trst(pulse);
+          if (!align) span = reset_time - reference;
+        end
+
+        // CORE
+        begin
+          // The release lands one fall after the choice, and the count starts six edges after that.
+          if (align)
+            forever begin
+              @(posedge core_fall);
+              planned = edges_until(reference + span) - 7;
+              if ((planned + drain_edges) % 512 == 0) break;
+            end
+          core_reset_release();
+          idle(20);
+          repeat (6) @(posedge ring_rise);
+          broadcast(DECAY_CONTROL, 32'h0000_0109);
+          broadcast(OFFENDER_THRESHOLD, 32'd6);
+
+          // words before the run, filler over the abort and the drain, then the check
+          stage = 0;
+          step = 0;
+          while (stage < 3) begin
+            for (int p = 0; p < PIPES; p++)
+              case (stage)
+                0: g[p] = key_descriptor(tick_words[p][step % 64], 0, 16'h0800);
+                1: g[p] = key_descriptor(tick_filler[p], 0, 16'h0800);
+                default: g[p] = key_descriptor((step < 12) ? tick_pump[p] : tick_words[p][step - 12], 0, 16'h0800);
+              endcase
+            send(g);
+            step++;
+            if (stage == 0 && running) begin
+              if (step < 64) report_error("bench: the set-up ran into the MBIST start");
+              stage = 1;
+              step = 0;
+            end
+            else if (stage == 1 && abort_count >= 0 && core_count > abort_count + 100) begin
+              stage = 2;
+              step = 0;
+            end
+            else if (stage == 2 && step == 12 + 64) stage = 3;
+          end
+        end
+      join
+      drain();
+
+      // Lead 16, w0 over 128 words and r0,w1 over words 0 to 63 end near edge 275 of the run, and
+      // r1,w0 reaches word 0 near edge 400.
+      if (abort_count - started < 290 || abort_count - started > 395)
+        report_error($sformatf("bench: abort %0d edges into the run, where words 0 to 63 may not hold ones",
+                               abort_count - started));
+      if (available_count < 0) report_error("bench: pipe 0 never left reason 7 after the abort");
+      if (align) begin
+        if (abort_count != planned)
+          report_error($sformatf("bench: abort at count %0d, planned for %0d", abort_count, planned));
+        if (available_count % 512 != 0)
+          report_error($sformatf("bench: the last drain edge %0d is not a decay tick", available_count - 1));
+      end
+      else drain_edges = available_count - abort_count;
+      note($sformatf("abort at count %0d, first descriptor after the drain at count %0d", abort_count,
+                     available_count));
+    endtask
+
+    task tick_aborts();
+      realtime span;
+      int drain_edges;
+      int gap;
+      tick_keys();
+      span = 0.0;
+      drain_edges = 0;
+      gap = 0;
+      tick_abort(0, span, drain_edges, gap);
+      tick_abort(1, span, drain_edges, gap);
     endtask
 
     // AGGREGATE
