@@ -244,8 +244,31 @@ channels and a south strip of about 16 um give 4 x 100 + 3 x 8 + 16 = 440 um.
 The first placement came to 26,700 cells at synthesis and 4,600 um2 of cells, so the partition
 outline is 108.0 x 105.84 um (56.9% with taps and memories, run record
 ``irl_pipe_signoff.rst``). The die built on it is 239.98 x 463.86 um, with rows kept 1.08 um
-clear of the die edge (``irl_top_place.rst``). These outlines become fixed at RTL freeze, which
-has not been declared.
+clear of the die edge (``irl_top_place.rst``).
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared on the RTL of commit ``c1bcdf8``, after the first full pass of both levels
+to GDS and sign-off. That pass asked for no RTL change: its misses were in the constraints, the
+partition views, the scan stitch and the testbench. From here the outlines are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Rule
+   * - ``irl_pipe``
+     - 108.0 x 105.84 um
+     - rectangular, 56.9% utilization with taps and memories
+   * - ``irl_top``
+     - 239.98 x 463.86 um
+     - channels and edge strips of 8 um, pipes 0 to 3 west and 4 to 7 east, ring and TAP
+       south
+
+A later RTL change needs a reason from a report, a review finding or a failing test, and the
+commit that makes it names that reason.
 
 Sizing
 ~~~~~~
