@@ -1,0 +1,16 @@
+name,figure,value
+irl_pipe,bench_cycles,18580
+irl_pipe,bench_pipe_throughput,1
+irl_pipe,bench_verdict_latency_cycles,13
+irl_pipe,cell_area_um2,4569.55
+irl_pipe,core_area_um2,11430.7
+irl_pipe,die_area_um2,11430.7
+irl_pipe,excepted_endpoints,0
+irl_pipe,exceptions,2
+irl_pipe,hold_slack_ns,0.010792
+irl_pipe,period_ns,0.833
+irl_pipe,power_mw,82.956
+irl_pipe,setup_slack_ns,0.012696
+irl_pipe,synth_cells,26770
+irl_pipe,timed_endpoints,53580
+irl_pipe,wire_length_um,160267
