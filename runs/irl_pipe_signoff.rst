@@ -166,3 +166,46 @@ rebuilt the partition and ``signoff run signoff/irl_pipe.toml -j 6`` gave::
   The survivors are answered by testbench work that is still open.
 - ``ir`` passed at 0.274% and 0.279%, ``drc`` and ``lvs`` passed, and ``slack`` passed in every mode at
   every corner (+25.1 ps setup at SS, +12.9 ps hold at FF).
+
+Fourth whole run
+----------------
+
+The partition views now leave ``scan_en`` and ``test_mode`` free, which changed the shared
+constraints file, so ``make all`` rebuilt the partition from the floorplan with the scan output port
+buffers in place. ``signoff run signoff/irl_pipe.toml -j 12 --record`` then gave::
+
+  SIGNOFF FAIL irl_pipe (not signed off): 27 passed; failed: record; open: mutants
+  figures: ... synth_cells=26770 cell_area_um2=4569.5 wire_length_um=1.6027e+05 power_mw=82.956
+    period_ns=0.833 setup_slack_ns=0.012696 hold_slack_ns=0.010792
+
+- ``record`` wrote the row of ``runs/signoff.csv`` and failed only on its pending row, which is
+  removed, so the next run reads OPEN.
+- ``electrical``, ``gatesim``, ``crossings``, ``coverage``, ``ir``, ``drc`` and ``lvs`` pass. Setup is
+  12.4 ps below the third run (+12.7 ps against +25.1 ps), on a rebuild whose placement differs.
+- ``mutants`` is still 24 of 30 over all modules (26 needed). The control draw passes, and mutant
+  106 (a sketch row's clear under a decay tick) is now caught by the aborted MBIST run of
+  ``mbist_abort``. Of the six survivors over all modules, five change the bucket row age only on an
+  age tick, once in 2^30 refill ticks, and one inverts one hash bit for every key. The age stepping
+  is tested by ``make age-unit`` on one bucket table, which the sign-off bench cannot reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Fourth run
+   * - Setup at SS
+     - +25.1 ps
+     - +12.7 ps
+   * - Hold at FF
+     - +12.9 ps
+     - +10.8 ps
+   * - Cell area
+     - 4,605.7 um2
+     - 4,569.5 um2
+   * - Power
+     - 82.98 mW
+     - 82.96 mW
+   * - Checks passed
+     - 25
+     - 27

@@ -104,6 +104,6 @@ Not checked
 
 - The simulations have no delays. Shift timing through the lockup latches and the scan ports'
   budgets are a matter of the shift mode's timing, not of these runs.
-- The fixed 40-cycle wait of the MBIST test program in the Solvang-IRL production test note
+- The fixed 40-cycle wait of the MBIST test program in the Solvang-IRL production test
   was tried once on the RTL with a short bench of its own that is not kept. ``done`` read 1
   after waits of 28 to 40 ``tck`` cycles. On the netlists the testbench polls instead.

@@ -145,6 +145,15 @@ marker count.
      - 0
      - 0
      - 11,431, 57%
+   * - rebuild with free test inputs in the views, fourth whole sign-off (IR drop 0.279%)
+     - ``irl_pipe_signoff.rst``
+     - sign-off
+     - +12.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 11,431, 56.8%
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
@@ -289,6 +298,24 @@ marker count.
      - 0
      - 0
      - die 111,315
+   * - top 17: partition views with scan enable and test mode free, setup exception at the gated chain ends
+     - ``irl_top_views.rst``
+     - GDS
+     - +6.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - die 111,315
+   * - whole sign-off of top 17
+     - ``irl_top_views.rst``
+     - sign-off
+     - 0 (latch borrowing)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - die 111,315; OPEN on levels alone
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the
