@@ -8,6 +8,9 @@ partition's own GDS. It was built on the partition views and GDS of the routed p
 
 .. image:: irl_top_routed.png
 
+The picture has since been redrawn from the layout of top run 17 (``irl_top_views.rst``), whose
+floorplan is the same.
+
 Crossing fixes
 --------------
 

@@ -7,6 +7,12 @@ each chain end makes ``scan_out`` constant, so the views carried no arc to it::
 
   fail unconstrained: ... u_pipe0/scan_out[0] ... (64 pins)
 
+.. image:: irl_top_routed.png
+
+The routed top of run 17: eight partitions, the aggregate and the clock trunk in the centre
+channel, port buffers in the edge strips, and the ring bridge, TAP and MBIST sequencer in the south
+strip.
+
 Views
 -----
 

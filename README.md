@@ -10,43 +10,54 @@ aggregate buckets, a register-ring bridge, an IEEE 1149.1 TAP and the MBIST sequ
 
 <img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition">
 
-The routed partition (run record `runs/irl_pipe_route.rst`): sketch memories on the north
-edge, the bucket tables and profile memories on the south edge.
+The routed partition of the fourth whole sign-off run (`runs/irl_pipe_signoff.rst`): sketch
+memories on the north edge, the bucket tables and profile memories on the south edge. The routed
+top of run 17 is in `runs/irl_top_routed.png`.
 
-**Status: not signed off.** The open items stand in `signoff/pending` and in the table below.
+**Status: not signed off.** The top's whole sign-off run reads OPEN on one item, `levels`, which
+waits for the partition's run to say PASS. The partition's run is open on its mutant bar over all
+modules. The open items stand in `signoff/pending` and in the table below.
+
+**RTL freeze** is declared on the RTL of commit `c1bcdf8`, with the partition outline of
+108.0 x 105.84 um and the die of 239.98 x 463.86 um that it fixes (Solvang-IRL plan,
+section RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing
+test.
 
 ## Targets and results
 
 Slacks and power rest on memory views that are typical-only, and are estimates. The run records
-under `runs/` give the report lines behind each figure.
+under `runs/` give the report lines behind each figure. "Partition run 4" and "top run 17" are the
+whole sign-off runs of `runs/irl_pipe_signoff.rst` (fourth whole run) and `runs/irl_top_views.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS, every mode | 833 ps, WNS >= 0 | +25.1 ps | third whole run, `runs/irl_pipe_signoff.rst` |
-| Partition hold at FF, every mode | >= 0 | +12.9 ps | third whole run, `runs/irl_pipe_signoff.rst` |
-| Partition DRC, LVS, routing | clean | pass, 0 router markers | third whole run, `runs/irl_pipe_signoff.rst` |
-| Partition IR drop at the workload | 0.4% per rail | 0.274% VDD, 0.279% VSS | `runs/irl_pipe_signoff.rst` |
-| Top setup at SS, every mode | WNS >= 0 | +6.9 ps, whole run on the current partition views | `runs/irl_top_route.rst` |
-| Top hold at FF | >= 0 | +4.2 ps, same run; DRC, LVS and routing clean | `runs/irl_top_route.rst` |
-| Top IR drop with the partitions' power | 2.0% | 1.13% | `runs/irl_top_route.rst` |
-| Top grid alone, 1.25 x 320 mW | 2.0% at 1 x | 1.12% VDD, 0.70% VSS | `runs/irl_top_ir_grid.rst` |
+| Partition setup at SS, every mode | 833 ps, WNS >= 0 | +12.7 ps | partition run 4 |
+| Partition hold at FF, every mode | >= 0 | +10.8 ps | partition run 4 |
+| Partition DRC, LVS, routing, electrical | clean | pass | partition run 4 |
+| Partition IR drop at the workload | 0.4% per rail | 0.274% VDD, 0.279% VSS | partition run 4 |
+| Top setup at SS, every mode | WNS >= 0 | 0 ps where a lockup latch borrows, next +21.4 ps | top run 17 |
+| Top hold at FF | >= 0 | +9.2 ps; DRC, LVS and routing clean | top run 17 |
+| Top IR drop with the partitions' power | 2.0% | 1.13% | top run 17 |
+| Top clock skew, port skew | sign-off's clock limits | 25.7 ps, 14.9 ps | top run 17 |
+| Flat timing over both netlists | WNS >= 0 | +9.7 ps setup at SS, +7.3 ps hold at FF | `make top-flat`, `runs/irl_top_views.rst` |
 | Throughput | 1 descriptor per pipe per cycle | 1.0 | testbench workload run |
 | Verdict latency | at most 17 cycles | 13 | testbench workload run |
-| Coverage of lines and branches | 90% | pass at both levels | third whole run; `signoff run --only coverage` at the top |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 24 / 17; top 27 / 17 | `signoff run --only coverage,mutants` at each level |
-| Partition utilization | 56% | 56.9% (108.0 x 105.84 um) | third whole run |
-| SLVT share | at most 32% | 5.0% partition, 14.2% top | `make vt-share` |
+| Coverage of lines and branches | 90% | pass at both levels | partition run 4, top run 17 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition **24** / 18; top 27 / 17 | partition run 4, top run 17 |
+| Partition utilization | 56% | 56.1% placed, 56.8% final (108.0 x 105.84 um) | `make floorplan-check`, partition run 4 |
+| SLVT share | at most 32% | 5.4% partition, 13.8% top | `make vt-share` |
 | Scan chains | 8 a partition, 4 at the top, within 5% | 798 to 799; 523 to 524 | `runs/production_test.rst` |
-| Scan shift, MBIST on netlists | pass | 76 chains shift; March C- passes, stuck memory reported | `runs/production_test.rst` |
+| Scan shift, reset, MBIST on netlists | pass | 76 chains shift; no unknown control output; March C- passes, stuck memory reported | `runs/production_test.rst` |
 | Channels and edge strips | at most 8 um | 8 um | `runs/irl_top_place.rst` |
-| Size | about 220,000 cells, 64 memories | about 252,000 as placed, 64 | `runs/irl_pipe_trial_tree.rst` |
+| Size | about 220,000 cells, 64 memories | 222,296 across levels at synthesis, 253,497 placed; 64 | top run 17, `runs/irl_pipe_trial_tree.rst` |
 
-What is closed: the partition passes sign-off's timing, layout and deck checks, the top's whole run
-passes every check but three, and the testbench passes on the RTL and on the netlists. What is open:
-the partition's mutant bar over all modules (six survivors that no port shows within a simulation)
-and its record row; at the top, the partition scan outputs that the partition views leave without a
-timing arc, the levels check that waits for a passing partition run, and the record row; the chip
-size. Each stands in `signoff/pending`.
+What is closed: both levels pass sign-off's timing, layout, deck, power, crossing and gate
+simulation checks, and the testbench passes on the RTL and on the netlists. What is open: the
+partition's mutant bar over all modules (six survivors: five act only on a bucket age tick, once in
+2^30 refill ticks, which a unit testbench of the bucket table covers instead, and one inverts a hash
+bit for every key); the top's `levels`, which waits for it; the chip size as placed; and the
+specification's cell limits, which are twice the requirements' estimates. Each stands in
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -76,6 +87,8 @@ does not contain.
     make signoff        # every level to GDS, sign-off on each and the project's own checks
     make signoff-pipe   # the partition to GDS, then its sign-off run
     make test-netlists  # chain order, scan shift, four-state reset and MBIST on the netlists
+    make age-unit       # the bucket row age, stepped by a unit testbench
+    make handoff        # GDS, LEF, Liberty, netlists, extraction, SDCs and chain order in build/handoff
 
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
