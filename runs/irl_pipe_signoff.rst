@@ -209,3 +209,10 @@ buffers in place. ``signoff run signoff/irl_pipe.toml -j 12 --record`` then gave
    * - Checks passed
      - 25
      - 27
+
+A fifth whole run on the same layout, with the record row in place and its pending row removed,
+reads::
+
+  SIGNOFF OPEN irl_pipe (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed: the figures lie within 2% of the row that the fourth run wrote.
