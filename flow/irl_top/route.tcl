@@ -32,16 +32,20 @@ set counts_repair [count_cells]
 # of them, and a wire that enters a pin there shows as one track over. A few such edges are left to
 # the detailed router, which enters those pins from the channel. More stop the stage.
 read_constraints $::env(SDC_FILE)
+file delete -force $stage_dir/congestion.rpt
 global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
-set channel [open $stage_dir/congestion.rpt]
+# The router writes the report only when some edge is over capacity.
 set overflow 0
-foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $channel]] {
-  if {$usage > $capacity} {
-    incr overflow
+if {[file exists $stage_dir/congestion.rpt]} {
+  set channel [open $stage_dir/congestion.rpt]
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $channel]] {
+    if {$usage > $capacity} {
+      incr overflow
+    }
   }
+  close $channel
 }
-close $channel
 puts "route: $overflow gcell edges over capacity after repair"
 if {$overflow > $route_overflow_limit} {
   error "route: $overflow gcell edges over capacity, more than $route_overflow_limit"
