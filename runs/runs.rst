@@ -331,3 +331,5 @@ overflow is the total of the global route after placement, and their DRC count i
 route of the nets at one partition's outer edge. Top rows before top 10 were timed without the
 partition's Liberty view and leave out every path at a partition pin. The routed top row is timed
 on the router's extraction, and the top's sign-off row gives sign-off's own slacks.
+
+The clean-checkout ``make signoff`` is recorded in ``clean_signoff.rst``.
