@@ -262,5 +262,5 @@ signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-pipe || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad port-skew port-skew-bad || status=1; \
 	exit $$status

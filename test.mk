@@ -217,3 +217,22 @@ age-bad:
 		&& grep -q "^wrong: three ticks, " $(TEST_DIR)/age_bad/sim.log || { \
 		echo "the age check stopped without finding the row after three ticks"; tail -n 12 $(TEST_DIR)/age_bad/sim.log; exit 1; }
 	@echo "broken age increment found: $$(grep '^wrong: three ticks, ' $(TEST_DIR)/age_bad/sim.log)"
+
+# PORT-REGISTER SKEW ACROSS THE LEVELS
+# From the flat timing run's clock reports, one a corner (make top-flat writes them). The fixture's
+# chip port set has one register 55 ps from the mean, against a limit of 41.6 ps.
+.PHONY: port-skew port-skew-bad
+PORT_SKEW_REPORTS = $(foreach corner,SS FF,$(TOP_DIR)/flat/flat_$(corner)_clocks.rpt)
+
+port-skew:
+	$(call test_input,$(TOP_DIR)/flat/flat_SS_clocks.rpt)
+	$(call test_input,$(TOP_DIR)/flat/flat_FF_clocks.rpt)
+	python3 scripts/check_port_skew.py $(PORT_SKEW_REPORTS)
+
+port-skew-bad:
+	@mkdir -p $(TEST_DIR)
+	@if python3 scripts/check_port_skew.py tests/cases/port_skew_bad.rpt > $(TEST_DIR)/port_skew_bad.log 2>&1; then \
+		echo "tests/cases/port_skew_bad.rpt passes the port-register skew check"; exit 1; fi
+	@grep -q "chip_ports: .* FAIL" $(TEST_DIR)/port_skew_bad.log || { \
+		echo "the port-register skew check failed without naming the chip port set"; cat $(TEST_DIR)/port_skew_bad.log; exit 1; }
+	@echo "the port-register skew check rejects tests/cases/port_skew_bad.rpt: $$(grep 'chip_ports' $(TEST_DIR)/port_skew_bad.log)"

@@ -290,6 +290,16 @@ the final netlists and DEFs and never rebuild them, and a missing input fails th
    * - ``age-bad``
      - the same on a copy of the table that saturates the age at 2, which must fail after the
        third tick
+   * - ``port-skew``
+     - the ``clk`` arrival at every register on a port path, traced flat through both levels
+       by the flat timing run at SS and FF: the chip's descriptor and verdict registers, which
+       stand inside the partitions, and for each partition copy the registers on both sides of
+       its pins (clock, reset, test and scan pins left out); each set within 5% of the period or
+       30 ps of its mean, whichever is larger (41.6 ps), as sign-off holds one level's port
+       registers
+   * - ``port-skew-bad``
+     - the same on a report with one chip port register 55 ps from the mean, which must fail
+       on that set
 
 The reset check reads the verdict outputs from the fourth rising ``clk`` edge after
 ``rst_n`` falls (the second at a partition's own pins), ``ring_out_valid`` and ``tdo_en``

@@ -55,4 +55,88 @@ foreach partition $partitions {
   }
 }
 close $crossing
+# PORT REGISTERS ACROSS THE LEVELS
+# Arrival of the rising clk edge at the clock pin of every register on a port path, traced through
+# both levels: the chip's descriptor and verdict ports, whose registers stand inside the partitions,
+# and each copy's pins, with the registers on both sides of them. Sign-off weighs one level's
+# registers at a time; scripts/check_port_skew.py reads this report. Clock, reset, test and scan
+# pins are left out: they have no port budget of their own.
+set test_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
+proc clk_register_arrivals {cells} {
+  set arrivals [dict create]
+  foreach cell $cells {
+    if {![get_property $cell is_sequential]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+      if {"clk" ni $clocks} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        error "flat clocks: [get_full_name $pin] has no clk arrival"
+      }
+      dict set arrivals [get_full_name $cell] $arrival
+    }
+  }
+  return $arrivals
+}
+proc port_path_registers {inputs outputs} {
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  }
+  clk_register_arrivals $cells
+}
+proc is_test_pin {name} {
+  foreach pattern $::test_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set sets [dict create]
+dict set sets chip_ports [port_path_registers [get_ports {desc_*}] [get_ports {verdict_*}]]
+foreach partition $partitions {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $partition/*] {
+    if {[is_test_pin [string range [get_full_name $pin] [string length $partition/] end]]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  # Both sides of each pin: the partition's own port registers and the top's registers that talk
+  # to them.
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+    lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+    lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+  }
+  dict set sets ${partition}_pins [clk_register_arrivals $cells]
+}
+set clocks_report [open $stage_dir/flat_${corner}_clocks.rpt w]
+puts $clocks_report "corner $corner period [get_property [get_clocks clk] period] ps: rising clk arrivals at register clock pins"
+dict for {name arrivals} $sets {
+  set values [dict values $arrivals]
+  if {[llength $values] == 0} {
+    error "flat clocks: no clk register on the port paths of $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  puts $clocks_report [format "set %s registers %d mean %.1f min %.1f max %.1f" $name [llength $values] $mean \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+dict for {name arrivals} $sets {
+  dict for {register arrival} $arrivals {
+    puts $clocks_report [format "register %s %s %.1f" $name $register $arrival]
+  }
+}
+close $clocks_report
 puts "flat: [exec head -n 1 $stage_dir/flat_$corner.rpt]"
