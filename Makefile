@@ -255,7 +255,7 @@ handoff: $(HANDOFF_PIPE) $(HANDOFF_TOP) chain-order
 # checks of what the command does not measure. Every step runs even after one fails, and the target
 # fails if any did.
 .PHONY: signoff signoff-top
-signoff-top: $(TOP_FINAL)/$(TOP).gds
+signoff-top: $(TOP_DIR)/synth.v $(TOP_FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
 signoff: all

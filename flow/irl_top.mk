@@ -19,7 +19,7 @@ TOP_TARGETS += top
 .PHONY: top top-synth top-floorplan top-pdn top-bumps top-bumps-update top-ir top-place top-reports top-placed-def \
 	top-cts top-route top-eco top-finish top-gds top-clocks top-flat top-pictures clean-top
 
-top: top-bumps top-ir top-placed-def top-reports top-gds top-clocks top-flat
+top: top-synth top-bumps top-ir top-placed-def top-reports top-gds top-clocks top-flat
 
 # SYNTHESIS
 # The partition is a black box, known to synthesis by its slow view.
