@@ -1,4 +1,6 @@
-THREADS ?= 4
+# Synthesis and layout results depend on the thread count, so it is pinned and is part of every
+# stage's input hash. The records in runs/ were made at 8.
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
@@ -19,7 +21,7 @@ export FLOW_DIR := flow
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2) && echo '$(3) threads $(THREADS)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
 endef
 
