@@ -236,3 +236,29 @@ port-skew-bad:
 	@grep -q "chip_ports: .* FAIL" $(TEST_DIR)/port_skew_bad.log || { \
 		echo "the port-register skew check failed without naming the chip port set"; cat $(TEST_DIR)/port_skew_bad.log; exit 1; }
 	@echo "the port-register skew check rejects tests/cases/port_skew_bad.rpt: $$(grep 'chip_ports' $(TEST_DIR)/port_skew_bad.log)"
+
+# TOP FLOORPLAN RULES
+# Channels, edge strips, partition order and orientation, pin sides, layers and chains of the placed
+# top. The bad copy moves u_pipe0 2 um north, which widens its channel to 9.8 um.
+.PHONY: floorplan-check-top floorplan-bad-top
+TOP_PLACED_DEF := $(TOP_DIR)/placed.def
+
+floorplan-check-top:
+	$(call test_input,$(TOP_PLACED_DEF))
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	python3 scripts/check_floorplan.py $(TOP) $(TOP_PLACED_DEF) --stitched --lef $(TOP_PARTITION_DIR)/$(PIPE).lef
+
+floorplan-bad-top:
+	$(call test_input,$(TOP_PLACED_DEF))
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	@mkdir -p $(TEST_DIR)/floorplan_bad_top
+	@sed -E 's/^( *- u_pipe0 $(PIPE) \+ FIXED \( [0-9]+ )([0-9]+)( \) N ;)$$/echo "\1$$((\2 + 2000))\3"/e' $(TOP_PLACED_DEF) \
+		> $(TEST_DIR)/floorplan_bad_top/$(TOP).def
+	@if cmp -s $(TOP_PLACED_DEF) $(TEST_DIR)/floorplan_bad_top/$(TOP).def; then \
+		echo "u_pipe0 was not found in $(TOP_PLACED_DEF), so the copy is not moved"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(TOP) $(TEST_DIR)/floorplan_bad_top/$(TOP).def --stitched \
+		--lef $(TOP_PARTITION_DIR)/$(PIPE).lef > $(TEST_DIR)/floorplan_bad_top/check.log 2>&1; then \
+		echo "the top floorplan rules pass a channel of 9.8 um"; exit 1; fi
+	@grep -q "^FAIL partitions/west/channels" $(TEST_DIR)/floorplan_bad_top/check.log || { \
+		echo "the top floorplan rules failed without naming the west channels"; tail -n 12 $(TEST_DIR)/floorplan_bad_top/check.log; exit 1; }
+	@echo "the top floorplan rules reject the moved copy: $$(grep '^FAIL partitions/west/channels' $(TEST_DIR)/floorplan_bad_top/check.log)"

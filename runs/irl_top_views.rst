@@ -9,9 +9,10 @@ each chain end makes ``scan_out`` constant, so the views carried no arc to it::
 
 .. image:: irl_top_routed.png
 
-The routed top of run 17: eight partitions, the aggregate and the clock trunk in the centre
-channel, port buffers in the edge strips, and the ring bridge, TAP and MBIST sequencer in the south
-strip.
+The routed top: eight partitions, the aggregate and the clock trunk in the centre channel, port
+buffers in the edge strips, and the ring bridge, TAP and MBIST sequencer in the south strip. The
+picture has since been redrawn from the layout of top run 18 (``clean_signoff.rst``), which
+replaces run 17.
 
 Views
 -----

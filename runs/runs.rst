@@ -316,6 +316,24 @@ marker count.
      - 0
      - 0
      - die 111,315; OPEN on levels alone
+   * - top 18: both levels rebuilt from committed files at eight threads
+     - ``clean_signoff.rst``
+     - GDS
+     - +20.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - die 111,315
+   * - whole sign-off of top 18
+     - ``clean_signoff.rst``
+     - sign-off
+     - +18.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - die 111,315; OPEN on levels alone
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the

@@ -10,9 +10,9 @@ aggregate buckets, a register-ring bridge, an IEEE 1149.1 TAP and the MBIST sequ
 
 <img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition">
 
-The routed partition of the fourth whole sign-off run (`runs/irl_pipe_signoff.rst`): sketch
-memories on the north edge, the bucket tables and profile memories on the south edge. The routed
-top of run 17 is in `runs/irl_top_routed.png`.
+The routed partition (`runs/irl_pipe_signoff.rst`): sketch memories on the north edge, the bucket
+tables and profile memories on the south edge. The routed top of run 18 is in
+`runs/irl_top_routed.png`.
 
 **Status: not signed off.** The top's whole sign-off run reads OPEN on one item, `levels`, which
 waits for the partition's run to say PASS. The partition's run is open on its mutant bar over all
@@ -26,30 +26,32 @@ test.
 ## Targets and results
 
 Slacks and power rest on memory views that are typical-only, and are estimates. The run records
-under `runs/` give the report lines behind each figure. "Partition run 4" and "top run 17" are the
-whole sign-off runs of `runs/irl_pipe_signoff.rst` (fourth whole run) and `runs/irl_top_views.rst`.
+under `runs/` give the report lines behind each figure. "Partition run 6" and "top run 18" are the
+whole sign-off runs of a build from committed files at eight threads (`runs/clean_signoff.rst`);
+the partition's figures equal those of its fourth and fifth runs (`runs/irl_pipe_signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS, every mode | 833 ps, WNS >= 0 | +12.7 ps | partition run 4 |
-| Partition hold at FF, every mode | >= 0 | +10.8 ps | partition run 4 |
-| Partition DRC, LVS, routing, electrical | clean | pass | partition run 4 |
-| Partition IR drop at the workload | 0.4% per rail | 0.274% VDD, 0.279% VSS | partition run 4 |
-| Top setup at SS, every mode | WNS >= 0 | 0 ps where a lockup latch borrows, next +21.4 ps | top run 17 |
-| Top hold at FF | >= 0 | +9.2 ps; DRC, LVS and routing clean | top run 17 |
-| Top IR drop with the partitions' power | 2.0% | 1.13% | top run 17 |
-| Top clock skew, port skew | sign-off's clock limits | 25.7 ps, 14.9 ps | top run 17 |
-| Flat timing over both netlists | WNS >= 0 | +9.7 ps setup at SS, +7.3 ps hold at FF | `make top-flat`, `runs/irl_top_views.rst` |
+| Partition setup at SS, every mode | 833 ps, WNS >= 0 | +12.7 ps | partition run 6 |
+| Partition hold at FF, every mode | >= 0 | +10.8 ps | partition run 6 |
+| Partition DRC, LVS, routing, electrical | clean | pass | partition run 6 |
+| Partition IR drop at the workload | 0.4% per rail | 0.274% VDD, 0.279% VSS | partition run 6 |
+| Top setup at SS, every mode | WNS >= 0 | +18.4 ps | top run 18 |
+| Top hold at FF | >= 0 | +6.4 ps; DRC, LVS and routing clean | top run 18 |
+| Top IR drop with the partitions' power | 2.0% | 1.13% | top run 18 |
+| Top clock skew, port skew | sign-off's clock limits | 29.9 ps, 21.0 ps | top run 18 |
+| Flat timing over both netlists | WNS >= 0 | +8.8 ps setup at SS, +9.3 ps hold at FF | `make top-flat`, `runs/clean_signoff.rst` |
+| Port-register skew across both levels | 41.6 ps from the mean | 16.9 ps at SS, 20.1 ps at FF | `make port-skew`, `runs/clean_signoff.rst` |
 | Throughput | 1 descriptor per pipe per cycle | 1.0 | testbench workload run |
 | Verdict latency | at most 17 cycles | 13 | testbench workload run |
-| Coverage of lines and branches | 90% | pass at both levels | partition run 4, top run 17 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition **24** / 18; top 27 / 17 | partition run 4, top run 17 |
-| Partition utilization | 56% | 56.1% placed, 56.8% final (108.0 x 105.84 um) | `make floorplan-check`, partition run 4 |
-| SLVT share | at most 32% | 5.4% partition, 13.8% top | `make vt-share` |
+| Coverage of lines and branches | 90% | pass at both levels | partition run 6, top run 18 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition **24** / 18; top 26 / 17 | partition run 6, top run 18 |
+| Partition utilization | 56% | 56.1% placed, 56.8% final (108.0 x 105.84 um) | `make floorplan-check`, partition run 6 |
+| SLVT share | at most 32% | 5.4% partition, 12.3% top | `make vt-share` |
 | Scan chains | 8 a partition, 4 at the top, within 5% | 798 to 799; 523 to 524 | `runs/production_test.rst` |
 | Scan shift, reset, MBIST on netlists | pass | 76 chains shift; no unknown control output; March C- passes, stuck memory reported | `runs/production_test.rst` |
-| Channels and edge strips | at most 8 um | 8 um | `runs/irl_top_place.rst` |
-| Size | about 220,000 cells, 64 memories | 222,296 across levels at synthesis, 253,497 placed; 64 | top run 17, `runs/irl_pipe_trial_tree.rst` |
+| Channels and edge strips | at most 8 um | 7.82 um channels, 7.99 um strips | `make floorplan-check-top`, `runs/irl_top_place.rst` |
+| Size | about 220,000 cells, 64 memories | 222,243 across levels at synthesis, 254,644 placed; 64 | top run 18, `runs/irl_pipe_trial_tree.rst` |
 
 What is closed: both levels pass sign-off's timing, layout, deck, power, crossing and gate
 simulation checks, and the testbench passes on the RTL and on the netlists. What is open: the
@@ -87,6 +89,7 @@ does not contain.
     make signoff        # every level to GDS, sign-off on each and the project's own checks
     make signoff-pipe   # the partition to GDS, then its sign-off run
     make test-netlists  # chain order, scan shift, four-state reset and MBIST on the netlists
+    make port-skew      # port-register skew across both levels, from the flat timing run
     make age-unit       # the bucket row age, stepped by a unit testbench
     make handoff        # GDS, LEF, Liberty, netlists, extraction, SDCs and chain order in build/handoff
 
