@@ -102,7 +102,25 @@ and ``make port-skew`` holds each set to 41.6 ps from its mean (``doc/test.rst``
      - 553.8 to 561.6 ps, at most 16.9 ps
      - 315.2 to 320.6 ps, at most 20.1 ps
 
-The project's checks after the two runs all passed: chain order (8 chains of 798 to 799 flops, 68
+Fresh clone
+-----------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``e4713d9`` (the fixes above and the renewed
+record, before the thread count became the Makefile's default) rebuilt both levels and took 57
+minutes, beside a CI run. It read::
+
+  SIGNOFF OPEN irl_pipe (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN irl_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` passed at the top, 18 of 18 figures within 2% of the renewed row, with the figures of
+run 18 to the last digit, so the top now repeats across builds. ``lock`` had nothing to compare in
+a clone that has no copy of the specification's locked files beside it, so it was not judged
+there. It passed in runs 6 and 18. The target exited 0, as it does when every miss is listed.
+
+The project's checks after the runs all passed in both builds: chain order (8 chains of 798 to 799 flops, 68
 of 523 to 799 at the top), scan shift through 76 chains, the four-state reset check at three levels,
-MBIST on the netlists, the threshold share (5.4% and 12.3% SLVT), the floorplan rules and the port
-skew, each with its bad fixture seen to fail.
+MBIST on the netlists, the threshold share (5.4% and 12.3% SLVT), the partition's floorplan rules
+and the port skew, each with its bad fixture seen to fail. The top's floorplan rules (channels of
+7.82 um and edge strips of 7.99 um against 8) joined ``make signoff`` after the clone was taken and
+passed in this build, and their bad copy, with ``u_pipe0`` moved 2 um north, failed on its 9.82 um
+channel.
