@@ -8,8 +8,9 @@ SCAN_OUTPUTS := scan_out
 .PHONY: ci pipe-function top-function gate-checks $(addprefix gate-,$(GATE_MODES)) gate-bad equiv-placed \
 	pipe-early top-early floorplan-check floorplan-bad
 
-# CI lays out at four threads beside the eight of the sign-off runs.
+# CI lays out at four threads beside two sign-off runs of six jobs.
 ci: THREADS = 4
+ci: export SIGNOFF_JOBS = 6
 ci:
 	@MAKE="$(MAKE)" GATE_MODES="$(GATE_MODES)" scripts/ci.sh $(CI_DIR)
 

@@ -59,11 +59,14 @@ run() {
 }
 
 # FUNCTION
-# The two sign-off runs of the testbench, mutants and coverage go one after the other, since each
-# takes eight cores.
-function_lane() {
+# The sign-off runs of the testbench, mutants and coverage of the two levels go side by side, each
+# with the jobs that ci.mk gives it, since the top's mutants take most of the time.
+pipe_function_lane() {
   run bucket-age -- "${make_command[@]}" age-unit age-bad
   run pipe-function -- "${make_command[@]}" pipe-function
+}
+
+top_function_lane() {
   run top-function -- "${make_command[@]}" top-function
 }
 
@@ -90,7 +93,8 @@ layout_lane() {
 }
 
 start=$SECONDS
-function_lane &
+pipe_function_lane &
+top_function_lane &
 layout_lane &
 wait
 
