@@ -96,5 +96,5 @@ does not contain.
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
 runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run on a
-fresh clone passed all 17 steps in 45 minutes, with four sign-off jobs beside a `make signoff`;
-that misses the aim of 20 minutes, and the mutant runs of the two levels take most of it.
+fresh clone, with the two levels' function runs side by side at six jobs each, passed all 17
+steps in 29 minutes. That misses the aim of 20 minutes: the top's mutant runs alone take 29.
