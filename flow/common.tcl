@@ -99,3 +99,183 @@ proc dict_options {settings} {
   }
   return $options
 }
+
+# ROWS AT FINISH
+# Rows may be cut round macros, so each piece of a row needs a tap of its own, and every site must
+# hold a cell.
+proc check_rows {block} {
+  set taps_by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      dict lappend taps_by_row $y $x
+    }
+  }
+  set untapped {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    if {[dict exists $taps_by_row [$box yMin]]} {
+      foreach x [dict get $taps_by_row [$box yMin]] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set tapped 1
+          break
+        }
+      }
+    }
+    if {!$tapped} {
+      lappend untapped [$row getName]
+    }
+  }
+  if {[llength $untapped] > 0} {
+    error "finish: [llength $untapped] rows hold no tap, the first [lindex $untapped 0]"
+  }
+
+  set free_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set free_area [expr {$free_area - double([$box dx]) * [$box dy]}]
+    }
+  }
+  if {$free_area > 0} {
+    error "finish: [format %.3f [expr {$free_area / [$block getDbUnitsPerMicron] ** 2}]] um2 of rows are left unfilled"
+  }
+}
+
+# SCAN CHAINS AT FINISH
+# Each chain is traced from its scan input through the flops' scan pins and any lockup latch to its
+# scan output. Buffers, delay cells and inverters that repair put on the way, and the gate of a
+# partition's scan output, are passed through. Repair may swap the gate's two inputs.
+proc chain_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
+        lappend loads $iterm
+      } elseif {[regexp {^(BUF|HB|INV)} $master] || [string match scan_out_gate_* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads $bterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Chains run from scan_in[first_port] on. Every scan flop of the block must be on one.
+proc check_scan_chains {block first_port chains} {
+  set chained 0
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$first_port + $chain}]
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set length 0
+    while 1 {
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        set names [lmap load $loads {expr {[$load getTypeName] eq "dbBTerm" ? [$load getName] : [[$load getInst] getName]}}]
+        error "finish: scan chain $chain goes on to [llength $loads] loads after $length flops: $names"
+      }
+      set load [lindex $loads 0]
+      if {[$load getTypeName] eq "dbBTerm"} break
+      set inst [$load getInst]
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        set net [[$inst findITerm QN] getNet]
+        incr length
+      }
+    }
+    if {[$load getName] ne "scan_out\[$port\]"} {
+      error "finish: scan chain $chain ends at [$load getName]"
+    }
+    lappend lengths $length
+    incr chained $length
+  }
+  set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+  if {$chained != $scan_flops} {
+    error "finish: the chains hold $chained of $scan_flops scan flops"
+  }
+  puts "finish: scan chains of [lsort -unique $lengths] flops hold all $scan_flops scan flops"
+}
+
+# ECO ROUTING
+# Cells keep their routed places while the repair runs, and only the nets of new, moved or resized
+# cells lose their wires, so that the router joins them afresh.
+proc lock_placement {block} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $placed
+}
+
+proc unwire_changed_nets {block placed} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return [dict size $touched]
+}
+
+# ROUTER MARKERS
+proc router_markers {report} {
+  set channel [open $report]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# CELLS BY STEP
+# Cells of each kind after each step of a stage, as name and count pairs, and the last count alone.
+proc write_cell_steps {stage_dir steps} {
+  set names [dict keys $steps]
+  set last [dict get $steps [lindex $names end]]
+  write_counts $stage_dir/cells.rpt $last
+  set report [open $stage_dir/cells_by_step.rpt w]
+  puts $report [format "%-10s[string repeat " %9s" [llength $names]]" kind {*}$names]
+  foreach kind [dict keys $last] {
+    puts $report [format "%-10s[string repeat " %9d" [llength $names]]" $kind \
+      {*}[lmap name $names {dict get $steps $name $kind}]]
+  }
+  close $report
+}

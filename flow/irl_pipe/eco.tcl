@@ -22,13 +22,7 @@ set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # PLACEMENT AS ROUTED
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set placed [lock_placement $block]
 
 # REPAIR
 # Only what misses its margin is repaired, so that a clean database passes through unchanged.
@@ -45,32 +39,7 @@ detailed_placement
 check_placement -verbose
 
 # TOUCHED NETS
-# Every net on a new, moved or resized cell loses its wires, so that the router joins it afresh.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [unwire_changed_nets $block $placed] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -88,9 +57,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/irl_pipe.spef
 read_spef $stage_dir/irl_pipe.spef
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-set channel [open $stage_dir/route_drc.rpt]
-puts "eco: [regexp -all {violation type} [read $channel]] router markers"
-close $channel
+puts "eco: [router_markers $stage_dir/route_drc.rpt] router markers"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

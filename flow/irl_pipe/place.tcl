@@ -70,14 +70,7 @@ set counts_timing [count_cells]
 
 # REPORTS
 estimate_parasitics -placement
-write_counts $stage_dir/cells.rpt $counts_timing
-set report [open $stage_dir/cells_by_step.rpt w]
-puts $report [format "%-10s %9s %9s %9s" kind global design timing]
-foreach kind [dict keys $counts_timing] {
-  puts $report [format "%-10s %9d %9d %9d" $kind [dict get $counts_global $kind] [dict get $counts_design $kind] \
-    [dict get $counts_timing $kind]]
-}
-close $report
+write_cell_steps $stage_dir [dict create global $counts_global design $counts_design timing $counts_timing]
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -65,15 +65,7 @@ foreach blockage $column_blockages {
 check_antennas
 
 # REPORTS
-set report [open $stage_dir/cells_by_step.rpt w]
-set counts_routed [count_cells]
-puts $report [format "%-10s %9s %9s %9s" kind tree repair routed]
-foreach kind [dict keys $counts_routed] {
-  puts $report [format "%-10s %9d %9d %9d" $kind [dict get $counts_tree $kind] [dict get $counts_repair $kind] \
-    [dict get $counts_routed $kind]]
-}
-close $report
-write_counts $stage_dir/cells.rpt $counts_routed
+write_cell_steps $stage_dir [dict create tree $counts_tree repair $counts_repair routed [count_cells]]
 report_design_area
 
 # CHECKPOINT
@@ -88,9 +80,7 @@ write_spef $stage_dir/irl_pipe.spef
 read_spef $stage_dir/irl_pipe.spef
 puts [format "route: extracted, setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" [worst_slack -max] [worst_slack -min] \
   [total_negative_slack -max]]
-set channel [open $stage_dir/route_drc.rpt]
-puts "route: [regexp -all {violation type} [read $channel]] router markers"
-close $channel
+puts "route: [router_markers $stage_dir/route_drc.rpt] router markers"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

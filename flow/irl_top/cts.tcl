@@ -184,14 +184,7 @@ global_route -verbose -allow_congestion -congestion_report_file $stage_dir/conge
 estimate_parasitics -global_routing
 
 # REPORTS
-write_counts $stage_dir/cells.rpt $counts_hold
-set report [open $stage_dir/cells_by_step.rpt w]
-puts $report [format "%-10s %9s %9s %9s %9s" kind placed tree setup hold]
-foreach kind [dict keys $counts_hold] {
-  puts $report [format "%-10s %9d %9d %9d %9d" $kind [dict get $counts_placed $kind] [dict get $counts_tree $kind] \
-    [dict get $counts_setup $kind] [dict get $counts_hold $kind]]
-}
-close $report
+write_cell_steps $stage_dir [dict create placed $counts_placed tree $counts_tree setup $counts_setup hold $counts_hold]
 report_design_area
 report_clock_skew
 report_worst_slack -max

@@ -36,13 +36,7 @@ read_constraints $::env(SDC_FILE)
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # PLACEMENT AS ROUTED
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set placed [lock_placement $block]
 
 # REPAIR
 # Only what misses is repaired, so that a clean database passes through unchanged. Hold is repaired
@@ -63,30 +57,7 @@ detailed_placement
 check_placement -verbose
 
 # TOUCHED NETS
-# Every net on a new, moved or resized cell loses its wires, so that the router joins it afresh.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [unwire_changed_nets $block $placed] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -94,9 +65,7 @@ global_route -end_incremental
 # from the wires of the last one, so the router is called again while markers remain.
 for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
-  set channel [open $stage_dir/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $channel]]
-  close $channel
+  set markers [router_markers $stage_dir/route_drc.rpt]
   puts "eco: detailed route pass $pass, $markers router markers"
   if {$markers == 0} break
 }
@@ -124,9 +93,7 @@ read_spef $stage_dir/irl_top.spef
 puts [format "eco: after, setup %.1f ps" [worst_slack -max]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts [format "eco: after, hold %.1f ps with scan enable and test mode free" [worst_slack -min]]
-set channel [open $stage_dir/route_drc.rpt]
-puts "eco: [regexp -all {violation type} [read $channel]] router markers"
-close $channel
+puts "eco: [router_markers $stage_dir/route_drc.rpt] router markers"
 read_constraints $::env(SDC_FILE)
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/hold.rpt

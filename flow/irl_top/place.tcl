@@ -104,14 +104,7 @@ puts "port buffers: [llength $port_buffers], outside the edge strips: [llength $
 
 # REPORTS
 estimate_parasitics -placement
-write_counts $stage_dir/cells.rpt $counts_timing
-set report [open $stage_dir/cells_by_step.rpt w]
-puts $report [format "%-10s %9s %9s %9s" kind buffered design timing]
-foreach kind [dict keys $counts_timing] {
-  puts $report [format "%-10s %9d %9d %9d" $kind [dict get $counts_buffered $kind] [dict get $counts_design $kind] \
-    [dict get $counts_timing $kind]]
-}
-close $report
+write_cell_steps $stage_dir [dict create buffered $counts_buffered design $counts_design timing $counts_timing]
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -59,24 +59,14 @@ puts [format "route: global, setup %.1f ps, hold %.1f ps" [worst_slack -max] [wo
 # markers remain.
 for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
-  set channel [open $stage_dir/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $channel]]
-  close $channel
+  set markers [router_markers $stage_dir/route_drc.rpt]
   puts "route: detailed route pass $pass, $markers router markers"
   if {$markers == 0} break
 }
 check_antennas
 
 # REPORTS
-set report [open $stage_dir/cells_by_step.rpt w]
-set counts_routed [count_cells]
-puts $report [format "%-10s %9s %9s %9s" kind tree repair routed]
-foreach kind [dict keys $counts_routed] {
-  puts $report [format "%-10s %9d %9d %9d" $kind [dict get $counts_tree $kind] [dict get $counts_repair $kind] \
-    [dict get $counts_routed $kind]]
-}
-close $report
-write_counts $stage_dir/cells.rpt $counts_routed
+write_cell_steps $stage_dir [dict create tree $counts_tree repair $counts_repair routed [count_cells]]
 report_design_area
 
 # CHECKPOINT
@@ -91,9 +81,7 @@ write_spef $stage_dir/irl_top.spef
 read_spef $stage_dir/irl_top.spef
 puts [format "route: extracted, setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" [worst_slack -max] [worst_slack -min] \
   [total_negative_slack -max]]
-set channel [open $stage_dir/route_drc.rpt]
-puts "route: [regexp -all {violation type} [read $channel]] router markers"
-close $channel
+puts "route: [router_markers $stage_dir/route_drc.rpt] router markers"
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
