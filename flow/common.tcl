@@ -100,6 +100,31 @@ proc dict_options {settings} {
   return $options
 }
 
+# SCAN FLOP SWAP
+# Each DFFHQN becomes the SDFH of the same drive and flavor, under the same name and on the same
+# nets. SDFH has QN only, like the flop it replaces, so function and polarity stay.
+proc swap_scan_flops {block flops scan_enable} {
+  set db [ord::get_db]
+  foreach inst $flops {
+    regexp {^DFFHQNx([0-9]+)_(.*)$} [[$inst getMaster] getName] -> drive suffix
+    set scan_master [$db findMaster SDFHx${drive}_$suffix]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+  }
+  return [llength $flops]
+}
+
 # ROWS AT FINISH
 # Rows may be cut round macros, so each piece of a row needs a tap of its own, and every site must
 # hold a cell.
