@@ -124,3 +124,14 @@ and the port skew, each with its bad fixture seen to fail. The top's floorplan r
 7.82 um and edge strips of 7.99 um against 8) joined ``make signoff`` after the clone was taken and
 passed in this build, and their bad copy, with ``u_pipe0`` moved 2 um north, failed on its 9.82 um
 channel.
+
+Flow procs
+----------
+
+After these runs the steps that both levels repeat (scan flop swap, the finish stage's row and chain
+checks, the ECO's placement lock and net unwiring, the router marker count and the cell reports)
+became shared procs. ``make all`` then rebuilt every stage of both levels, and the DEFs, netlists,
+extractions and views came out byte for byte as before. The GDS files of both levels equal those of
+the fresh clone once the date fields of their library and structure records are cleared. The
+sign-off figures above therefore stand for the flow as it now is; no sign-off run was repeated on
+it.
