@@ -56,8 +56,8 @@ the partition's figures equal those of its fourth and fifth runs (`runs/irl_pipe
 What is closed: both levels pass sign-off's timing, layout, deck, power, crossing and gate
 simulation checks, and the testbench passes on the RTL and on the netlists. What is open: the
 partition's mutant bar over all modules (six survivors: five act only on a bucket age tick, once in
-2^30 refill ticks, which a unit testbench of the bucket table covers instead, and one inverts a hash
-bit for every key); the top's `levels`, which waits for it; the chip size as placed; and the
+2^30 refill ticks, which a unit testbench of the bucket table steps directly, although the mutant
+runs do not use it, and one inverts a hash bit for every key); the top's `levels`, which waits for it; the chip size as placed; and the
 specification's cell limits, which are twice the requirements' estimates. Each stands in
 `signoff/pending`.
 
