@@ -44,3 +44,8 @@ min = 1.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+min = 11425
+max = 11436
