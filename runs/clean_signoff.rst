@@ -22,11 +22,12 @@ Cause
   ``top`` and ``signoff-top`` now depend on it.
 - ``record`` failed on the cell area (2,151.5 against 2,095.3 um2) and the setup slack (+18.4 ps
   against 0). The recorded top was run 17 (``irl_top_views.rst``), which was built at four threads,
-  while the fresh builds ran at eight. Synthesis and layout results depend on the thread count,
-  and the top's 8,169 cells at synthesis against run 17's 8,222 show that synthesis does too. The
+  while the fresh builds ran at eight. From the same RTL and synthesis script the fresh builds gave
+  8,169 cells at synthesis against run 17's 8,222. The thread count is the only difference in the
+  build that we know of, but no top was built at four threads to show it, so the cause is not
+  established. Either way a result must not hang on a setting outside the committed files: the
   thread count is now pinned at 8 in the Makefile and is part of every stage's input hash, and the
-  top's row in ``runs/signoff.csv`` was renewed from run 18 below. That run 17's difference came
-  from the thread count alone was not tried.
+  top's row in ``runs/signoff.csv`` was renewed from run 18 below.
 - The project checks that seemed to fail in that clone were the floorplan rule check's fixture,
   whose ``FAIL`` lines are its expected output, and the missing ``synth.v`` above. In this build
   every one of them passed.
