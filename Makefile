@@ -11,7 +11,7 @@ export THREADS PLATFORM_DIR
 export FLOW_DIR := flow
 
 .DEFAULT_GOAL := all
-.PHONY: all agg-synth pipe synth floorplan place cts route eco finish gds abstract views reports placed_def equiv pictures \
+.PHONY: all agg-synth pipe synth floorplan place cts route eco finish final-timing gds abstract views reports placed_def equiv pictures \
 	signoff-pipe clean-pipe FORCE
 .DELETE_ON_ERROR:
 
@@ -41,7 +41,7 @@ PIPE_MODE_SDC = sdc/$(PIPE)/$(1).sdc
 PIPE_CORNERS := SS TT FF
 PIPE_FLOW := flow/common.tcl flow/$(PIPE)/settings.tcl
 
-pipe: synth equiv floorplan place cts route eco finish gds reports abstract placed_def
+pipe: synth equiv floorplan place cts route eco finish final-timing gds reports abstract placed_def
 
 # SYNTHESIS
 synth: $(PIPE_DIR)/synth/$(PIPE).v
@@ -142,6 +142,18 @@ $(PIPE_FINAL)/$(PIPE).odb: $(PIPE_FINAL)/inputs.sha256
 	@grep -h "^finish:" $(@D)/finish.log
 
 $(PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).v $(PIPE_FINAL)/$(PIPE).spef: $(PIPE_FINAL)/$(PIPE).odb
+
+# FINAL TIMING
+# One session a corner on the final extraction, as sign-off times the layout.
+final-timing: $(foreach corner,SS FF,$(PIPE_FINAL)/timing_$(corner).rpt)
+
+$(foreach corner,SS FF,$(eval $(call content_stamp,$(PIPE_FINAL)/timing_$(corner).sha256,$(PIPE_FINAL)/$(PIPE).odb \
+	$(PIPE_FINAL)/$(PIPE).spef $(PIPE_SDC) $(PIPE_FLOW) flow/final_timing.tcl,$(PNR_VERSION))))
+
+$(PIPE_FINAL)/timing_%.rpt: $(PIPE_FINAL)/timing_%.sha256
+	LEVEL=$(PIPE) CORNERS=$* START_DB=$(PIPE_FINAL)/$(PIPE).odb SPEF=$(PIPE_FINAL)/$(PIPE).spef SDC_FILE=$(PIPE_SDC) \
+		REPORT_DIR=$(@D) $(call pnr_command,flow/final_timing.tcl,$(@:.rpt=.log)) > /dev/null
+	@cat $@
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and puts in the cells' own layouts.

@@ -51,6 +51,17 @@ proc read_constraints {sdc} {
   }
 }
 
+# EXTRACTED PARASITICS
+# The constraints are read again once the SPEF is in, because the port budgets take their reference
+# register from the clock arrivals that the SDC sees when it is read. Read before the SPEF, that
+# register came from estimated wires and put the top's setup slack 3 ps on the optimistic side.
+proc read_extracted {spef sdc} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  read_constraints $sdc
+}
+
 # CELL COUNTS
 # Cells by kind, for the run records and the size projection.
 proc cell_kind {master} {

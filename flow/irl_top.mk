@@ -17,9 +17,9 @@ TOP_PARTITION_VIEWS = $(TOP_PARTITION_DIR)/$(PIPE).lef $(foreach corner,SS TT FF
 
 TOP_TARGETS += top
 .PHONY: top top-synth top-floorplan top-pdn top-bumps top-bumps-update top-ir top-place top-reports top-placed-def \
-	top-cts top-route top-eco top-finish top-gds top-clocks top-flat top-pictures clean-top
+	top-cts top-route top-eco top-finish top-final-timing top-gds top-clocks top-flat top-pictures clean-top
 
-top: top-synth top-bumps top-ir top-placed-def top-reports top-gds top-clocks top-flat
+top: top-synth top-bumps top-ir top-placed-def top-reports top-gds top-final-timing top-clocks top-flat
 
 # SYNTHESIS
 # The partition is a black box, known to synthesis by its slow view.
@@ -160,6 +160,18 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_PARTITION_DIR)/$(PIPE).le
 		PARTITION_GDS=$(TOP_PARTITION_FINAL)/$(PIPE).gds $(KLAYOUT_PYTHON) flow/$(TOP)/merge_gds.py \
 		> $(@D)/merge_gds.log 2>&1 || { tail -n 5 $(@D)/merge_gds.log; exit 1; }
 	@tail -n 1 $(@D)/merge_gds.log
+
+# FINAL TIMING
+# One session a corner on the final extraction, as sign-off times the layout.
+top-final-timing: $(foreach corner,SS FF,$(TOP_FINAL)/timing_$(corner).rpt)
+
+$(foreach corner,SS FF,$(eval $(call content_stamp,$(TOP_FINAL)/timing_$(corner).sha256,$(TOP_FINAL)/$(TOP).odb \
+	$(TOP_FINAL)/$(TOP).spef $(TOP_SDC) $(TOP_FLOW) $(TOP_PARTITION_VIEWS) flow/final_timing.tcl,$(PNR_VERSION))))
+
+$(TOP_FINAL)/timing_%.rpt: $(TOP_FINAL)/timing_%.sha256
+	LEVEL=$(TOP) CORNERS=$* START_DB=$(TOP_FINAL)/$(TOP).odb SPEF=$(TOP_FINAL)/$(TOP).spef SDC_FILE=$(TOP_SDC) \
+		PARTITION_DIR=$(TOP_PARTITION_DIR) REPORT_DIR=$(@D) $(call pnr_command,flow/final_timing.tcl,$(@:.rpt=.log)) > /dev/null
+	@cat $@
 
 # CLOCK ARRIVALS
 # Partition pins with their own insertion, the top's registers and its port registers, one corner a

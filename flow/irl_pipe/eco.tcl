@@ -6,20 +6,22 @@ file mkdir $stage_dir
 read_db $::env(START_DB)
 set_max_fanout $max_fanout [current_design]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The router's extraction, whose hold slack came within 0.1 ps of sign-off's and whose setup slack
-# was 14 ps more pessimistic.
+# The router's extraction reads setup 3 ps more pessimistic than sign-off's and hold the same.
+# Setup is judged with scan enable and test mode held as in the SDC, since with them free the
+# functional budget lands on the scan outputs, which only the slow shift clock times. Hold is
+# judged and repaired with them free, so that shift paths are covered too.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/routed.spef
-read_spef $stage_dir/routed.spef
+read_extracted $stage_dir/routed.spef $::env(SDC_FILE)
 set setup_before [worst_slack -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_before [worst_slack -min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+read_constraints $::env(SDC_FILE)
+puts [format "eco: before, setup %.1f ps, hold %.1f ps with scan enable and test mode free" $setup_before $hold_before]
 
 # PLACEMENT AS ROUTED
 set placed [lock_placement $block]
@@ -32,8 +34,10 @@ if {$setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_before < $hold_margin} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   unset_dont_use {HB*}
   repair_timing -hold -hold_margin $hold_margin
+  read_constraints $::env(SDC_FILE)
 }
 detailed_placement
 check_placement -verbose
@@ -55,9 +59,12 @@ write_verilog -remove_cells {FILLER*} $stage_dir/irl_pipe.v
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/irl_pipe.spef
-read_spef $stage_dir/irl_pipe.spef
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+read_extracted $stage_dir/irl_pipe.spef $::env(SDC_FILE)
+puts [format "eco: after, setup %.1f ps" [worst_slack -max]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts [format "eco: after, hold %.1f ps with scan enable and test mode free" [worst_slack -min]]
 puts "eco: [router_markers $stage_dir/route_drc.rpt] router markers"
+read_constraints $::env(SDC_FILE)
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

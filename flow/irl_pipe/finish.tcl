@@ -24,13 +24,8 @@ write_def $stage_dir/irl_pipe.def
 write_verilog -remove_cells {FILLER*} $stage_dir/irl_pipe.v
 write_sdc $stage_dir/irl_pipe.sdc
 
-# TIMING ON EXTRACTED WIRES
+# EXTRACTION
+# Timing on these wires is reported one corner a session, as sign-off times them (final_timing.tcl).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/irl_pipe.spef
-read_spef $stage_dir/irl_pipe.spef
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts [format "finish: extracted, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 report_design_area
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

@@ -7,7 +7,6 @@ file mkdir $stage_dir
 read_db $::env(START_DB)
 set_max_fanout $max_fanout [current_design]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -22,11 +21,12 @@ if {$spef_dir ne ""} {
     }
     read_spef -corner $corner $spef_dir/$corner.spef
   }
+  read_constraints $::env(SDC_FILE)
   puts "eco: parasitics of $spef_dir"
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $stage_dir/routed.spef
-  read_spef $stage_dir/routed.spef
+  read_extracted $stage_dir/routed.spef $::env(SDC_FILE)
   puts "eco: parasitics extracted here"
 }
 set setup_before [worst_slack -max]
@@ -43,11 +43,47 @@ set placed [lock_placement $block]
 # only where it fails, with scan enable and test mode free as in the route stage, because the margin
 # of the route stage alone took some 2,000 delay cells here.
 global_route -start_incremental
+
+# HOLD CELLS ON SETUP MISSES
+# Hold repair ahead of routing can leave delay cells on a path that misses setup once the wires are
+# extracted, while its hold has slack to spare. Those cells come out, and the hold repair below puts
+# back what hold needs. Their nets lose their wires, since the router keeps no merged net whole.
+set hold_cells [dict create]
+if {$setup_before < 0} {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      if {[string match HB* [get_property $cell ref_name]]} {
+        dict set hold_cells [get_full_name $cell] 1
+      }
+    }
+  }
+}
+set hold_cell_nets {}
+foreach name [dict keys $hold_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend hold_cell_nets [$net getName]
+    }
+  }
+}
+if {[dict size $hold_cells] > 0} {
+  remove_buffers {*}[dict keys $hold_cells]
+}
+foreach name $hold_cell_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $hold_cells] hold cells taken off setup misses"
+
 repair_design
 if {$setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {$hold_before < 0} {
+if {$hold_before < 0 || [dict size $hold_cells] > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_dont_use {HB*}
   repair_timing -hold -hold_margin $hold_margin
@@ -89,7 +125,7 @@ write_verilog $stage_dir/irl_top.v
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/irl_top.spef
-read_spef $stage_dir/irl_top.spef
+read_extracted $stage_dir/irl_top.spef $::env(SDC_FILE)
 puts [format "eco: after, setup %.1f ps" [worst_slack -max]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts [format "eco: after, hold %.1f ps with scan enable and test mode free" [worst_slack -min]]
