@@ -245,24 +245,107 @@ all: pipe $(TOP_TARGETS)
 -include test.mk
 
 # HAND-OFF VIEWS
-# What the chip's integration takes from each level: GDS, netlist and extraction, the SDCs of every
-# mode, the scan chain order, and for the partition its LEF and a Liberty view a corner.
+# What the chip's integration takes from each level: GDS, LEF, Liberty at SS, TT and FF, netlist,
+# extraction, an SDC a mode and the scan chain order, beside the test, register and integration
+# notes. The target reads the final databases and never rebuilds them, since a stale input hash
+# would start the whole flow, and a missing file fails it instead. The folder is written anew on
+# every call, and the logs of its sessions go beside it.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_PIPE = $(addprefix $(PIPE_FINAL)/$(PIPE).,gds v spef) $(PIPE_DIR)/abstract/$(PIPE).lef \
-	$(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
-HANDOFF_TOP = $(addprefix $(TOP_FINAL)/$(TOP).,gds v spef)
+HANDOFF_LOGS := $(HANDOFF_DIR)_logs
+HANDOFF_LEVELS := $(PIPE) $(TOP)
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_DOCS := doc/test.rst doc/register_map.rst doc/integration.rst
+HANDOFF_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/sdc/$(mode).sdc))
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(level)/final/$(level).,odb gds v spef) \
+	$(foreach mode,$(HANDOFF_MODES),sdc/$(level)/$(mode).sdc)) $(PIPE_DIR)/abstract/$(PIPE).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib) $(HANDOFF_DOCS)
 
-.PHONY: handoff
-handoff: $(HANDOFF_PIPE) $(HANDOFF_TOP) chain-order
+# $(1) log file
+handoff_failed = { echo "handoff: session failed, see $(1)"; tail -n 5 $(1); exit 1; }
+
+# $(1) level, $(2) mode. The top is timed with the partition as its Liberty cell.
+define handoff_sdc
+	START_DB=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef SDC_FILE=sdc/$(1)/$(2).sdc \
+		$(if $(filter $(TOP),$(1)),PARTITION_DIR=$(TOP_PARTITION_DIR)) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(2).sdc \
+		$(call pnr_command,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(2).log) > /dev/null \
+		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(1)_$(2).log)
+
+endef
+
+# SDC CHECK
+# A hand-off SDC must read alone: no source, no path outside the folder, no variable and no computed
+# value. The bad fixture has one of each, and the check must find all three in it.
+handoff_sdc_check = tclsh flow/handoff_sdc_check.tcl
+
+.PHONY: handoff handoff-sdc-bad handoff-readback
+handoff-sdc-bad:
+	@mkdir -p $(HANDOFF_LOGS)
+	@if $(handoff_sdc_check) tests/cases/handoff_bad.sdc > $(HANDOFF_LOGS)/sdc_bad.log; then \
+		echo "the hand-off SDC check passes tests/cases/handoff_bad.sdc"; exit 1; fi
+	@grep -q "sources another file" $(HANDOFF_LOGS)/sdc_bad.log && grep -q "path outside" $(HANDOFF_LOGS)/sdc_bad.log \
+		&& grep -q "unresolved variable" $(HANDOFF_LOGS)/sdc_bad.log || { \
+		echo "the hand-off SDC check missed a fault of tests/cases/handoff_bad.sdc"; cat $(HANDOFF_LOGS)/sdc_bad.log; exit 1; }
+	@echo "hand-off SDC check rejects tests/cases/handoff_bad.sdc: $$(tail -n 1 $(HANDOFF_LOGS)/sdc_bad.log)"
+
+handoff: handoff-sdc-bad chain-order
+	@for file in $(HANDOFF_INPUTS) $(PIPE_CHAINS) $(TOP_CHAINS); do \
+		test -f $$file || { echo "$$file is missing, so the hand-off cannot be written"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/$(PIPE)/sdc $(HANDOFF_DIR)/$(TOP)/sdc
-	cp $(HANDOFF_PIPE) $(HANDOFF_DIR)/$(PIPE)
-	cp sdc/$(PIPE)/*.sdc $(HANDOFF_DIR)/$(PIPE)/sdc
-	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/$(TOP)
-	cp sdc/$(TOP)/*.sdc $(HANDOFF_DIR)/$(TOP)/sdc
-	cp $(PIPE_CHAINS) $(HANDOFF_DIR)/$(PIPE)
-	cp $(TOP_CHAINS) $(HANDOFF_DIR)/$(TOP)
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/doc $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/sdc)
+
+# Layout, netlist and extraction. The kit gives one RC corner, so each level has one SPEF.
+	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $(BUILD)/$(level)/final/$(level).,gds v spef) $(HANDOFF_DIR)/$(level);)
+	cp $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(HANDOFF_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib) \
+		$(HANDOFF_DIR)/$(PIPE)
+
+# Top views, one corner a session, written as the partition's are. The typical session writes the LEF.
+	for corner in TT SS FF; do \
+		START_DB=$(TOP_FINAL)/$(TOP).odb SPEF=$(TOP_FINAL)/$(TOP).spef SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
+			CORNERS=$$corner VIEW=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.lib \
+			$(call pnr_command,flow/$(TOP)/handoff_views.tcl,$(HANDOFF_LOGS)/$(TOP)_$$corner.log) > /dev/null \
+			|| $(call handoff_failed,$(HANDOFF_LOGS)/$(TOP)_$$corner.log); \
+	done
+
+# Constraints of every mode
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
+	$(handoff_sdc_check) $(HANDOFF_SDCS)
+
+# Scan chains in shift mode
+	CORNERS=SS LEVEL=$(PIPE) NETLISTS=$(PIPE_FINAL)/$(PIPE).v SDC_FILE=sdc/$(PIPE)/shift.sdc CHAINS=$(PIPE_CHAINS) \
+		CHAIN_LOG=$(PIPE_CHAINS:.chains=.log) OUTPUT=$(HANDOFF_DIR)/$(PIPE)/scan_chains.txt \
+		$(call pnr_command,flow/handoff_chains.tcl,$(HANDOFF_LOGS)/$(PIPE)_chains.log) > /dev/null \
+		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(PIPE)_chains.log)
+	CORNERS=SS LEVEL=$(TOP) NETLISTS="$(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v" SDC_FILE=sdc/$(TOP)/shift.sdc \
+		CHAINS=$(TOP_CHAINS) CHAIN_LOG=$(TOP_CHAINS:.chains=.log) OUTPUT=$(HANDOFF_DIR)/$(TOP)/scan_chains.txt \
+		$(call pnr_command,flow/handoff_chains.tcl,$(HANDOFF_LOGS)/$(TOP)_chains.log) > /dev/null \
+		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(TOP)_chains.log)
+
+	cp $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc
+
+# Manifest of every file
+	cd $(HANDOFF_DIR) && { echo "# sha256 bytes file"; find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort \
+		| while read -r file; do echo "$$(sha256sum "$$file" | cut -d ' ' -f 1) $$(stat -c %s "$$file") $$file"; done; } > MANIFEST
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST) files, $$(du -sh $(HANDOFF_DIR) | cut -f 1) in $(HANDOFF_DIR)"
+
+# READ-BACK
+# Every level and mode in a fresh session that reads the kit and the hand-off folder alone, after the
+# folder has been checked against its manifest. The top is timed with the partition as its Liberty
+# cell, which is not flat timing. A negative slack fails the target.
+HANDOFF_READBACK := $(HANDOFF_DIR)_readback
+
+handoff-readback:
+	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "$(HANDOFF_DIR)/MANIFEST is missing: make handoff"; exit 1; }
+	@cd $(HANDOFF_DIR) && grep -v '^#' MANIFEST | awk '{ print $$1 "  " $$3 }' | sha256sum --check --quiet \
+		|| { echo "$(HANDOFF_DIR) differs from its MANIFEST"; exit 1; }
+	@rm -rf $(HANDOFF_READBACK) && mkdir -p $(HANDOFF_READBACK)
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+		HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$$level MODE=$$mode REPORT=$(HANDOFF_READBACK)/$${level}_$$mode.rpt \
+			$(call pnr_command,flow/handoff_readback.tcl,$(HANDOFF_READBACK)/$${level}_$$mode.log) > /dev/null \
+			|| $(call handoff_failed,$(HANDOFF_READBACK)/$${level}_$$mode.log); \
+		tail -n 1 $(HANDOFF_READBACK)/$${level}_$$mode.rpt; \
+	done; done
+	@! grep -h "^readback" $(HANDOFF_READBACK)/*.rpt | grep -q -e "-[0-9.]* ps at" || { echo "read-back slack is negative"; exit 1; }
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own
