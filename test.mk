@@ -9,10 +9,10 @@ TEST_SEED ?= 1
 TEST_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 
 .PHONY: test-netlists chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top \
-	reset-bad scan-gate-bad mbist-netlist test-cells
+	reset-bad scan-gate-bad mbist-netlist test-cells tap-mbist
 
 test-netlists: chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top reset-bad \
-	scan-gate-bad mbist-netlist
+	scan-gate-bad mbist-netlist tap-mbist
 
 # The simulator takes every thread it finds, so it is held to the CPUs of THREADS.
 test_sim = taskset -c $(TEST_CPUS) $(call sim_command,$(1),$(2),$(TEST_SEED))
@@ -262,3 +262,10 @@ floorplan-bad-top:
 	@grep -q "^FAIL partitions/west/channels" $(TEST_DIR)/floorplan_bad_top/check.log || { \
 		echo "the top floorplan rules failed without naming the west channels"; tail -n 12 $(TEST_DIR)/floorplan_bad_top/check.log; exit 1; }
 	@echo "the top floorplan rules reject the moved copy: $$(grep '^FAIL partitions/west/channels' $(TEST_DIR)/floorplan_bad_top/check.log)"
+
+# MBIST THROUGH THE TAP PINS
+# The final netlists of both levels driven from the die's TAP pins alone: instruction codes, register
+# lengths, March C- order, run length, abort, core reset and the fail map of every memory. The script
+# also runs a copy of the top netlist with two fail flags crossed, which must fail.
+tap-mbist: $(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v
+	@scripts/tap_mbist_check.sh $(TEST_DIR)/tap_mbist $(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v

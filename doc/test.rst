@@ -5,9 +5,12 @@ Solvang-IRL is tested in production in two ways. Every register of the eight par
 and all but 103 registers of the top are scan flops on 68 chains, which the tester loads
 and unloads through ``scan_in`` and ``scan_out``. The 64 memories are tested by a March
 C- pass that the MBIST sequencer at the top runs in all of them at once, started and read
-out through the TAP. The ports, the TAP instructions and the layout of the MBIST data
-registers are given in the Solvang-IRL interface (sections Ports and Memory BIST through
-the TAP). This note gives what the test program needs beyond them.
+out through the TAP. The ports are given in the Solvang-IRL interface (section Ports). This
+note gives what the test program needs beyond them.
+
+Every figure here was read from the final netlists and DEFs of partition run 6 and top run
+18 (run record "make signoff from committed files"), or from simulations of those netlists
+(run record "Production test checks on the netlists").
 
 Scan
 ----
@@ -63,20 +66,29 @@ Chains
    * - ``irl_top``, its own
      - 4
      - bits 64 to 67
-     - 523 and 524
+     - 523 (chains 64 and 66) and 524
      - two in chain 64, none in the others
 
 A partition chain runs from its ``scan_in`` pin through 798 or 799 flops to a lockup
-latch (``DLLx1``, named ``scan_lockup_<chain>``) and out at its ``scan_out`` pin. At the
-top, the partition's scan pins are wired straight to the die's ports, so chains 0 to 63 are
-the partition chains with the top's port buffers added. The top's own 2,094 scan flops
-form chains 64 to 67. Its 160 ``ring_clk`` flops sit in the middle of chain 64 between
-two lockup latches, so that every top chain starts and ends on a ``clk`` flop.
+latch (``DLLx1``, named ``scan_lockup_<chain>``), then through an AND gate with
+``scan_en`` and a port buffer to its ``scan_out`` pin. At the top, the partition's scan
+pins are wired to the die's ports through port buffers alone, so chains 0 to 63 are the
+partition chains. The top's own 2,094 scan flops form chains 64 to 67, each ending in the
+same AND gate and port buffer. Chain 64 starts with its ``ring_clk`` part:
 
-A lockup latch is transparent while the clock of the flop before it is low. It holds the
-bit for half a cycle, so the flop after it can be clocked by either clock up to half a
-period early or late, and it adds no shift cycle. The chain length in shift cycles is
-therefore the number of flops.
+#. the lockup latch ``scan_lockup_0_0``, clocked by ``clk`` like the scan input that
+   feeds it,
+#. the 160 ``ring_clk`` flops of the ring bridge,
+#. the lockup latch ``scan_lockup_0_1``, clocked by ``ring_clk``,
+#. 363 ``clk`` flops.
+
+The other top chains hold ``clk`` flops only.
+
+A lockup latch is transparent while its clock is low, and its clock is that of the flop or
+port before it. It holds the bit through the high half of the cycle, so the flop after it
+may be clocked up to half a period early or late, and it adds no shift cycle. The chain
+length in shift cycles is therefore the number of flops. No lockup latch lies on a
+functional path.
 
 The 103 registers of the top that are not on a chain are the TAP (91 registers, with
 its synchronisers), the four flops of the core and ring reset synchronisers, the
@@ -101,7 +113,34 @@ chain of L flops:
   that bit inverted when the table's ``inverted`` column is 1.
 
 Chains of 799 and 523 flops therefore return their data inverted, and those of 798 and 524
-flops return it true. ``make chain-order`` prints the length and polarity of every chain.
+flops return it true. ``make chain-order`` writes the length and polarity of every chain
+into ``build/test/chains/irl_pipe.log`` and ``irl_top.log``, and prints the summary line of
+each level.
+
+Capture
+~~~~~~~
+
+After the last shift edge the tester stops both clocks, lowers ``scan_en`` and waits for its
+buffer tree to settle. ``scan_en`` and ``test_mode`` are constants of each mode in the
+constraints, so a change of either is not timed and must fall while the clocks are stopped.
+The capture then runs with ``test_mode`` still high, ``trst_n`` low, ``clk`` at 833 ps and
+``ring_clk`` at 10 ns, as the capture mode is timed. Afterwards the clocks stop again,
+``scan_en`` rises, and the unload begins with the strobe before the first shift edge.
+
+- With ``scan_en`` low every flop takes ``D``, and every ``scan_out`` reads 0 through its AND
+  gate, so nothing can be strobed during the capture.
+- With ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` pass their synchronisers, so a
+  pattern can drive both resets directly. Inside the partitions the reset acts through the
+  scanned pin register of ``rst_n``.
+- When ``scan_en`` rises, a partition chain shows its last flop at ``scan_out`` through the
+  lockup latch, which is open while ``clk`` is low, and a top chain shows its last flop
+  directly.
+- The 64 memories are not scanned and have no bypass. The registers that take their read
+  data capture an unknown word unless the pattern has written that word first.
+- The 103 registers off the chains keep whatever they held, and the first stage of each
+  synchroniser between ``clk`` and ``ring_clk`` is among them.
+
+No patterns have been generated yet, so this note gives no fault coverage.
 
 Chain order
 ~~~~~~~~~~~
@@ -135,6 +174,44 @@ latch.
 
 Memory BIST
 -----------
+
+TAP registers
+~~~~~~~~~~~~~
+
+The TAP has a 4-bit instruction register, which captures ``0001``. Every register is shifted
+bit 0 first, in at ``tdi`` and out at ``tdo``. ``tdo`` changes on the falling edge of ``tck``,
+and ``tdo_en`` is high in Shift-DR and Shift-IR only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Length
+     - Capture
+     - Update
+   * - ``IDCODE``, selected in Test-Logic-Reset
+     - ``0001``
+     - 32
+     - ``32'h11C1_D001``
+     -
+   * - ``MBIST_CTRL``
+     - ``1000``
+     - 2
+     - bit 0 ``done``, bit 1 ``running``
+     - bit 0 = 1 with bit 1 = 0 starts a run, bit 1 = 1 aborts it
+   * - ``MBIST_STATUS``
+     - ``1001``
+     - 66
+     - bit 0 ``done``, bit 1 ``running``, bit 2 + i ``fail[i]``
+     -
+   * - ``BYPASS``
+     - ``1111`` and the other 12 codes
+     - 1
+     - 0
+     -
+
+The fail flags read 0 while ``done`` is 0.
 
 Memories
 ~~~~~~~~
@@ -216,29 +293,37 @@ addresses from 64 up.
 
 The March takes 1,280 cycles. A wait of 16 cycles before it lets descriptors already in
 the pipeline finish, and another 16 after it let the last compares land, so ``done``
-rises 1,312 ``clk`` cycles after the start is seen in ``clk``. The start crosses from
-``tck`` in two to four ``clk`` cycles and ``done`` crosses back in two to three ``tck``
-cycles. At 833 ps and 40 ns the run takes 1.1 us, or 28 ``tck`` cycles, and 40 ``tck``
-cycles in Run-Test/Idle are enough before the status is read. The partitions deny
-descriptors with reason 7 for 1,328 cycles, which adds their drain of 16.
+rises 1,312 ``clk`` cycles after the sequencer takes the start. The start request is set
+on the falling ``tck`` edge in Update-DR and is taken at the third rising ``clk`` edge after
+it, and ``done`` reaches the TAP through two ``tck`` flops. At 833 ps and 40 ns the run
+takes 1.1 us, or 28 ``tck`` cycles.
+
+On the netlists ``u_pipe0`` sees ``mbist_active`` for 1,312 cycles, the first of the
+1,280 operations 17 cycles after it rises and the last 16 cycles before it falls, in the
+order of the table above. The partitions deny descriptors with reason 7 for 1,328 cycles,
+which adds their drain of 16. A Capture-DR of ``MBIST_STATUS`` reads ``done`` 1 from the
+30th rising ``tck`` edge after the edge that entered Update-DR, and 0 at the 29th.
 
 Test program
 ~~~~~~~~~~~~
 
-#. Hold ``trst_n`` low with ``tms`` high, then release it. The TAP is in
-   Test-Logic-Reset with IDCODE selected. Optionally shift out IDCODE and compare.
-#. Load ``MBIST_CTRL`` into the instruction register, and shift in bit 0 = 1 (start) and
-   bit 1 = 0. Update-DR starts the run.
-#. Stay in Run-Test/Idle for at least 40 ``tck`` cycles, or poll by shifting two zeros
-   through ``MBIST_CTRL``, which starts nothing, until it captures ``running`` 0 and
-   ``done`` 1.
+``rst_n`` must be high and ``clk`` running before the start, since a start that meets a
+core reset is dropped.
+
+#. Hold ``trst_n`` low with ``tms`` high, then release it, and go to Run-Test/Idle. The TAP
+   selects IDCODE. Optionally shift out IDCODE and compare.
+#. Load ``MBIST_CTRL`` into the instruction register, and shift in 1 and then 0, so that
+   bit 0 (start) is 1 and bit 1 (abort) is 0. Update-DR starts the run.
+#. Stay in Run-Test/Idle for 40 ``tck`` cycles, or poll by shifting two zeros through
+   ``MBIST_CTRL``, which starts nothing, until it captures ``running`` 0 and ``done`` 1.
 #. Load ``MBIST_STATUS`` and shift out its 66 bits. The first bit out is ``done``, the
-   second ``running``, and the bit shifted out after them at place 2 + 8p + j is the flag
+   second ``running``, and bit 2 + 8p + j, counting the first bit out as bit 0, is the flag
    of memory j of ``u_pipe<p>``.
 
-The device passes when ``done`` is 1, ``running`` 0 and all 64 flags 0. The whole program
-takes about 135 ``tck`` cycles, 5.4 us at 25 MHz, most of them in the wait and the
-status shift.
+The device passes when ``done`` is 1, ``running`` 0 and all 64 flags 0. With the wait of 40
+cycles the status is captured at the 54th rising ``tck`` edge after Update-DR, 24 edges
+after ``done`` is first seen. The program takes 139 ``tck`` cycles from Test-Logic-Reset,
+5.6 us at 25 MHz, and 37 more with the IDCODE read.
 
 When MBIST ends, by completion or abort, the memories hold test patterns, and the design
 treats every sketch word, bucket row and profile as after a core reset. A test that runs
@@ -248,15 +333,17 @@ Abort
 ~~~~~
 
 An update of ``MBIST_CTRL`` with bit 1 set, Test-Logic-Reset or ``trst_n`` ends a run at
-once. ``done`` stays clear and the fail flags then read 0, so an aborted run can never be
-read as a pass. A core reset also ends a run and clears ``done`` and the flags. A start
-during a run is ignored.
+once. ``done`` stays clear and the fail flags then read 0, even when the run before had
+set some, so an aborted run can never be read as a pass. A core reset also ends a run and
+clears ``done`` and the flags. A start during a run is ignored. Each of these was seen on
+the netlists.
 
 Checks
 ------
 
-The make fragment ``test.mk`` holds our own checks of these facts on the netlists. They read
-the final netlists and DEFs and never rebuild them, and a missing input fails the check.
+The make fragment ``test.mk`` and the script ``scripts/tap_mbist_check.sh`` hold our own checks
+of these facts on the netlists. They read the final netlists and DEFs and never rebuild them,
+and a missing input fails the check.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +371,17 @@ the final netlists and DEFs and never rebuild them, and a missing input fails th
    * - ``mbist-netlist``
      - the testbench's ``mbist``, ``mbist_fault`` and ``mbist_abort`` runs on the top and
        partition netlists
+   * - ``scripts/tap_mbist_check.sh``
+     - the facts of the TAP and MBIST sections on the top and partition netlists, driven
+       through the die's TAP pins: instruction capture, IDCODE, the length of the register
+       behind each of the 16 codes, the March C- operations at ``u_pipe0``'s pins, the reason 7
+       window, the least wait that reads ``done``, the three aborts, a core reset and a start
+       during a run. Then one run a memory position with a stuck bit in that memory of every
+       partition, and one a partition with a stuck bit in all its memories, each of which must
+       read exactly its flags
+   * - the same script, last run
+     - a copy of the top netlist whose ``u_pipe5`` fail flags 5 and 7 are crossed, which must
+       read flag 45 where 47 is expected
    * - ``age-unit``
      - one bucket table with ``age_tick`` driven by the testbench, since the partition steps
        the row age once in 2^30 refill ticks
