@@ -39,7 +39,7 @@ PIPE_SDC_ALL = $(sort $(PIPE_SDC) $(wildcard sdc/$(PIPE)/*.sdc))
 PIPE_MODES ?= func capture mbist
 PIPE_MODE_SDC = sdc/$(PIPE)/$(1).sdc
 PIPE_CORNERS := SS TT FF
-PIPE_FLOW := flow/common.tcl flow/$(PIPE)/settings.tcl
+PIPE_FLOW := flow/platform.tcl flow/common.tcl flow/$(PIPE)/settings.tcl
 
 pipe: synth equiv floorplan place cts route eco finish final-timing gds reports abstract placed_def
 
@@ -103,6 +103,15 @@ $(PIPE_DIR)/cts/$(PIPE).odb: $(PIPE_DIR)/cts/inputs.sha256
 	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/place/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
 		$(call pnr_command,flow/$(PIPE)/cts.tcl,$(@D)/cts.log) > /dev/null
 
+# EXTRACTION
+# OpenROAD extracts the DEF with the platform's via resistances, as sign-off does. The router's own
+# extraction of the same layout and rules put clock arrivals up to 22 ps away from sign-off's, and a
+# top that it passed missed hold at sign-off (run record flow_timing.rst). $(1) DEF, $(2) SPEF,
+# $(3) further settings.
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
+extract_command = DEF=$(1) SPEF=$(2) $(3) openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl \
+	> $(2:.spef=_extract.log) 2>&1 || { tail -n 5 $(2:.spef=_extract.log); exit 1; }
+
 # ROUTE
 # Repair on global routes, then the detailed route.
 route: $(PIPE_DIR)/route/$(PIPE).odb
@@ -115,16 +124,24 @@ $(PIPE_DIR)/route/$(PIPE).odb: $(PIPE_DIR)/route/inputs.sha256
 		$(call pnr_command,flow/$(PIPE)/route.tcl,$(@D)/route.log) > /dev/null
 	@grep -h "^route:" $(@D)/route.log
 
+$(PIPE_DIR)/route/$(PIPE).def: $(PIPE_DIR)/route/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_DIR)/route/extract.sha256,$(PIPE_DIR)/route/$(PIPE).def $(PIPE_FLOW) \
+	flow/extract.tcl,$(EXTRACT_VERSION)))
+
+$(PIPE_DIR)/route/extracted.spef: $(PIPE_DIR)/route/extract.sha256
+	$(call extract_command,$(PIPE_DIR)/route/$(PIPE).def,$@)
+
 # ECO ON THE ROUTED DATABASE
 # Repairs what the extracted timing still misses and routes the touched nets again. A database that
 # meets its margins passes through unchanged.
 eco: $(PIPE_DIR)/eco/$(PIPE).odb
 
-$(eval $(call content_stamp,$(PIPE_DIR)/eco/inputs.sha256,$(PIPE_DIR)/route/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
-	flow/$(PIPE)/eco.tcl,$(PNR_VERSION)))
+$(eval $(call content_stamp,$(PIPE_DIR)/eco/inputs.sha256,$(PIPE_DIR)/route/$(PIPE).odb $(PIPE_DIR)/route/extracted.spef \
+	$(PIPE_SDC_ALL) $(PIPE_FLOW) flow/$(PIPE)/eco.tcl,$(PNR_VERSION)))
 
 $(PIPE_DIR)/eco/$(PIPE).odb: $(PIPE_DIR)/eco/inputs.sha256
-	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/route/$(PIPE).odb SDC_FILE=$(PIPE_SDC) \
+	STAGE_DIR=$(@D) START_DB=$(PIPE_DIR)/route/$(PIPE).odb ROUTED_SPEF=$(PIPE_DIR)/route/extracted.spef SDC_FILE=$(PIPE_SDC) \
 		$(call pnr_command,flow/$(PIPE)/eco.tcl,$(@D)/eco.log) > /dev/null
 	@grep -h "^eco:" $(@D)/eco.log
 
@@ -141,7 +158,12 @@ $(PIPE_FINAL)/$(PIPE).odb: $(PIPE_FINAL)/inputs.sha256
 		$(call pnr_command,flow/$(PIPE)/finish.tcl,$(@D)/finish.log) > /dev/null
 	@grep -h "^finish:" $(@D)/finish.log
 
-$(PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).v $(PIPE_FINAL)/$(PIPE).spef: $(PIPE_FINAL)/$(PIPE).odb
+$(PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).v: $(PIPE_FINAL)/$(PIPE).odb
+
+$(eval $(call content_stamp,$(PIPE_FINAL)/extract.sha256,$(PIPE_FINAL)/$(PIPE).def $(PIPE_FLOW) flow/extract.tcl,$(EXTRACT_VERSION)))
+
+$(PIPE_FINAL)/$(PIPE).spef: $(PIPE_FINAL)/extract.sha256
+	$(call extract_command,$(PIPE_FINAL)/$(PIPE).def,$@)
 
 # FINAL TIMING
 # One session a corner on the final extraction, as sign-off times the layout.
@@ -185,11 +207,11 @@ reports: $(foreach stage,place cts,$(foreach mode,$(PIPE_MODES),$(PIPE_DIR)/repo
 # every arc.
 abstract views: $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
 
-$(eval $(call content_stamp,$(PIPE_DIR)/abstract/inputs.sha256,$(PIPE_FINAL)/$(PIPE).odb $(PIPE_SDC_ALL) $(PIPE_FLOW) \
-	flow/$(PIPE)/abstract.tcl,$(PNR_VERSION)))
+$(eval $(call content_stamp,$(PIPE_DIR)/abstract/inputs.sha256,$(PIPE_FINAL)/$(PIPE).odb $(PIPE_FINAL)/$(PIPE).spef \
+	$(PIPE_SDC_ALL) $(PIPE_FLOW) flow/$(PIPE)/abstract.tcl,$(PNR_VERSION)))
 
 $(PIPE_DIR)/abstract/$(PIPE)_%.lib: $(PIPE_DIR)/abstract/inputs.sha256
-	START_DB=$(PIPE_FINAL)/$(PIPE).odb SDC_FILE=$(PIPE_SDC) CORNERS=$* VIEW=$@ \
+	START_DB=$(PIPE_FINAL)/$(PIPE).odb SPEF=$(PIPE_FINAL)/$(PIPE).spef SDC_FILE=$(PIPE_SDC) CORNERS=$* VIEW=$@ \
 		$(call pnr_command,flow/$(PIPE)/abstract.tcl,$(@:.lib=.log)) > /dev/null
 
 # The typical session also writes the LEF.

@@ -7,7 +7,7 @@ TOP_SDC ?= sdc/$(TOP)/func.sdc
 # Every mode file sources the common one, so all of them count for the layout stages' hashes.
 TOP_SDC_ALL = $(sort $(TOP_SDC) $(wildcard sdc/$(TOP)/*.sdc))
 TOP_MODES ?= func capture mbist
-TOP_FLOW := flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl
+TOP_FLOW := flow/platform.tcl flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl
 
 # The partition enters as its abstract, a LEF and a Liberty view a corner, and leaves as its GDS,
 # netlist and extraction for the merge and the flat timing.
@@ -120,6 +120,14 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
 		$(call pnr_command,flow/$(TOP)/route.tcl,$(@D)/route.log) > /dev/null
 	@grep -h "^route:" $(@D)/route.log
 
+$(TOP_DIR)/route/$(TOP).def: $(TOP_DIR)/route/$(TOP).odb
+
+$(eval $(call content_stamp,$(TOP_DIR)/route/extract.sha256,$(TOP_DIR)/route/$(TOP).def $(TOP_PARTITION_DIR)/$(PIPE).lef \
+	$(TOP_FLOW) flow/extract.tcl,$(EXTRACT_VERSION)))
+
+$(TOP_DIR)/route/extracted.spef: $(TOP_DIR)/route/extract.sha256
+	$(call extract_command,$(TOP_DIR)/route/$(TOP).def,$@,PARTITION_LEF=$(TOP_PARTITION_DIR)/$(PIPE).lef)
+
 # ECO ON THE ROUTED DATABASE
 # Repairs what the extracted timing still misses and routes the touched nets again. TOP_ECO_SPEF
 # names a folder with SS.spef and FF.spef of a sign-off run on this same routed database.
@@ -127,12 +135,13 @@ TOP_ECO_SPEF ?=
 
 top-eco: $(TOP_DIR)/eco/$(TOP).odb
 
-$(eval $(call content_stamp,$(TOP_DIR)/eco/inputs.sha256,$(TOP_DIR)/route/$(TOP).odb $(TOP_SDC_ALL) $(TOP_FLOW) \
+$(eval $(call content_stamp,$(TOP_DIR)/eco/inputs.sha256,$(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/extracted.spef \
+	$(TOP_SDC_ALL) $(TOP_FLOW) \
 	$(TOP_PARTITION_VIEWS) flow/$(TOP)/eco.tcl $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef),$(PNR_VERSION)))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
-	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
-		$(if $(TOP_ECO_SPEF),SPEF_DIR=$(TOP_ECO_SPEF)) $(call pnr_command,flow/$(TOP)/eco.tcl,$(@D)/eco.log) > /dev/null
+	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/route/$(TOP).odb ROUTED_SPEF=$(TOP_DIR)/route/extracted.spef SDC_FILE=$(TOP_SDC) \
+		PARTITION_DIR=$(TOP_PARTITION_DIR) $(if $(TOP_ECO_SPEF),SPEF_DIR=$(TOP_ECO_SPEF)) $(call pnr_command,flow/$(TOP)/eco.tcl,$(@D)/eco.log) > /dev/null
 	@grep -h "^eco:" $(@D)/eco.log
 
 # FILL AND FINAL VIEWS
@@ -148,7 +157,13 @@ $(TOP_FINAL)/$(TOP).odb: $(TOP_FINAL)/inputs.sha256
 		$(call pnr_command,flow/$(TOP)/finish.tcl,$(@D)/finish.log) > /dev/null
 	@grep -h "^finish:" $(@D)/finish.log
 
-$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef: $(TOP_FINAL)/$(TOP).odb
+$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_FINAL)/$(TOP).odb
+
+$(eval $(call content_stamp,$(TOP_FINAL)/extract.sha256,$(TOP_FINAL)/$(TOP).def $(TOP_PARTITION_DIR)/$(PIPE).lef $(TOP_FLOW) \
+	flow/extract.tcl,$(EXTRACT_VERSION)))
+
+$(TOP_FINAL)/$(TOP).spef: $(TOP_FINAL)/extract.sha256
+	$(call extract_command,$(TOP_FINAL)/$(TOP).def,$@,PARTITION_LEF=$(TOP_PARTITION_DIR)/$(PIPE).lef)
 
 # GDS
 # KLayout streams the DEF with the kit's cells and copies the partition's own GDS into its cell.
@@ -178,7 +193,7 @@ $(TOP_FINAL)/timing_%.rpt: $(TOP_FINAL)/timing_%.sha256
 # session on the final extraction.
 top-clocks: $(foreach corner,SS FF,$(TOP_FINAL)/clocks_$(corner).rpt)
 
-$(TOP_FINAL)/clocks_%.rpt: $(TOP_FINAL)/$(TOP).odb flow/$(TOP)/clock_report.tcl flow/$(TOP)/partition_views.tcl
+$(TOP_FINAL)/clocks_%.rpt: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef flow/$(TOP)/clock_report.tcl flow/$(TOP)/partition_views.tcl
 	CORNERS=$* START_DB=$< SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) SPEF=$(TOP_FINAL)/$(TOP).spef \
 		REPORT=$@ $(call pnr_command,flow/$(TOP)/clock_report.tcl,$(@:.rpt=.log)) > /dev/null
 	@head -n 12 $@ | tail -n 3
@@ -188,7 +203,7 @@ $(TOP_FINAL)/clocks_%.rpt: $(TOP_FINAL)/$(TOP).odb flow/$(TOP)/clock_report.tcl 
 # session, in the functional mode.
 top-flat: $(foreach corner,SS FF,$(TOP_DIR)/flat/flat_$(corner).rpt)
 
-$(TOP_DIR)/flat/flat_%.rpt: $(TOP_FINAL)/$(TOP).odb $(TOP_PARTITION_FINAL)/$(PIPE).v $(TOP_PARTITION_FINAL)/$(PIPE).spef \
+$(TOP_DIR)/flat/flat_%.rpt: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_PARTITION_FINAL)/$(PIPE).v $(TOP_PARTITION_FINAL)/$(PIPE).spef \
 		flow/$(TOP)/flat_timing.tcl
 	@mkdir -p $(@D)
 	CORNERS=$* STAGE_DIR=$(@D) SDC_FILE=$(TOP_SDC) TOP_NETLIST=$(TOP_FINAL)/$(TOP).v TOP_SPEF=$(TOP_FINAL)/$(TOP).spef \

@@ -12,11 +12,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(VIEW)].spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+read_spef $::env(SPEF)
 
 # VIEWS
 write_timing_model -library_name irl_pipe_$corner -corner $corner $::env(VIEW)

@@ -10,13 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# The router's extraction reads setup 3 ps more pessimistic than sign-off's and hold the same.
-# Setup is judged with scan enable and test mode held as in the SDC, since with them free the
-# functional budget lands on the scan outputs, which only the slow shift clock times. Hold is
-# judged and repaired with them free, so that shift paths are covered too.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
-read_extracted $stage_dir/routed.spef $::env(SDC_FILE)
+# OpenROAD's extraction of the routed DEF, as sign-off's. Setup is judged with scan enable and test
+# mode held as in the SDC, since with them free the functional budget lands on the scan outputs,
+# which only the slow shift clock times. Hold is judged and repaired with them free, so that shift
+# paths are covered too.
+read_extracted $::env(ROUTED_SPEF) $::env(SDC_FILE)
 set setup_before [worst_slack -max]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_before [worst_slack -min]
@@ -56,15 +54,4 @@ write_db $stage_dir/irl_pipe.odb
 write_def $stage_dir/irl_pipe.def
 write_verilog -remove_cells {FILLER*} $stage_dir/irl_pipe.v
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/irl_pipe.spef
-read_extracted $stage_dir/irl_pipe.spef $::env(SDC_FILE)
-puts [format "eco: after, setup %.1f ps" [worst_slack -max]]
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts [format "eco: after, hold %.1f ps with scan enable and test mode free" [worst_slack -min]]
 puts "eco: [router_markers $stage_dir/route_drc.rpt] router markers"
-read_constraints $::env(SDC_FILE)
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

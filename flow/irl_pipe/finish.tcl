@@ -24,8 +24,4 @@ write_def $stage_dir/irl_pipe.def
 write_verilog -remove_cells {FILLER*} $stage_dir/irl_pipe.v
 write_sdc $stage_dir/irl_pipe.sdc
 
-# EXTRACTION
-# Timing on these wires is reported one corner a session, as sign-off times them (final_timing.tcl).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/irl_pipe.spef
 report_design_area

@@ -11,23 +11,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# The sign-off run's own extraction where there is one, so that the repair sees the misses that
-# sign-off reported. Otherwise the router's extraction.
-set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
-if {$spef_dir ne ""} {
+# OpenROAD's extraction of the routed DEF, as sign-off's, or a sign-off run's own extraction of this
+# routed database where one is given.
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
   foreach corner $corners {
-    if {![file exists $spef_dir/$corner.spef]} {
-      error "eco: $spef_dir has no $corner.spef"
+    if {![file exists $::env(SPEF_DIR)/$corner.spef]} {
+      error "eco: $::env(SPEF_DIR) has no $corner.spef"
     }
-    read_spef -corner $corner $spef_dir/$corner.spef
+    read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
   }
   read_constraints $::env(SDC_FILE)
-  puts "eco: parasitics of $spef_dir"
+  puts "eco: parasitics of $::env(SPEF_DIR)"
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $stage_dir/routed.spef
-  read_extracted $stage_dir/routed.spef $::env(SDC_FILE)
-  puts "eco: parasitics extracted here"
+  read_extracted $::env(ROUTED_SPEF) $::env(SDC_FILE)
 }
 set setup_before [worst_slack -max]
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -39,9 +35,8 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 set placed [lock_placement $block]
 
 # REPAIR
-# Only what misses is repaired, so that a clean database passes through unchanged. Hold is repaired
-# only where it fails, with scan enable and test mode free as in the route stage, because the margin
-# of the route stage alone took some 2,000 delay cells here.
+# Only what misses its margin is repaired, so that a clean database passes through unchanged. Hold
+# is repaired with scan enable and test mode free as in the route stage.
 global_route -start_incremental
 
 # HOLD CELLS ON SETUP MISSES
@@ -83,10 +78,10 @@ repair_design
 if {$setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {$hold_before < 0 || [dict size $hold_cells] > 0} {
+if {$hold_before < $eco_hold_margin || [dict size $hold_cells] > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_dont_use {HB*}
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   read_constraints $::env(SDC_FILE)
 }
 detailed_placement
@@ -110,7 +105,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # database then passes through unchanged and the miss stays for the run record.
 if {$markers > 0} {
   set start_dir [file dirname $::env(START_DB)]
-  foreach file {irl_top.odb irl_top.def irl_top.v irl_top.spef setup.rpt hold.rpt electrical.rpt} {
+  foreach file {irl_top.odb irl_top.def irl_top.v} {
     file copy -force $start_dir/$file $stage_dir/$file
   }
   puts "eco: rejected, $markers router markers left after $pass passes; the routed database stands"
@@ -122,15 +117,4 @@ write_db $stage_dir/irl_top.odb
 write_def $stage_dir/irl_top.def
 write_verilog $stage_dir/irl_top.v
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/irl_top.spef
-read_extracted $stage_dir/irl_top.spef $::env(SDC_FILE)
-puts [format "eco: after, setup %.1f ps" [worst_slack -max]]
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts [format "eco: after, hold %.1f ps with scan enable and test mode free" [worst_slack -min]]
 puts "eco: [router_markers $stage_dir/route_drc.rpt] router markers"
-read_constraints $::env(SDC_FILE)
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded > $stage_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

@@ -25,8 +25,4 @@ write_def $stage_dir/irl_top.def
 write_verilog -remove_cells {FILLER*} $stage_dir/irl_top.v
 write_sdc $stage_dir/irl_top.sdc
 
-# EXTRACTION
-# Timing on these wires is reported one corner a session, as sign-off times them (final_timing.tcl).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/irl_top.spef
 report_design_area
