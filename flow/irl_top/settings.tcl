@@ -93,9 +93,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30             ;# ps
 set top_tree_delay BUFx4f_ASAP7_75t_R ;# delay cell in front of the top's own tree
-set top_tree_allowance 5.0        ;# ps, the top's registers may come this much before the partitions'
+set top_tree_allowance -20.0      ;# ps at SS; below 0 the top's registers come after the partitions', as they run earlier at FF
 set setup_margin 20.0             ;# ps, extracted wires came out slower than global routes
 set hold_margin 5                 ;# ps, on top of the 8 ps of hold uncertainty
+set eco_hold_margin 5             ;# ps, flat timing read the partitions' port registers 3 ps worse than their views
 
 # ROUTE
 set route_overflow_limit 10       ;# gcell edges over capacity left to the detailed router
