@@ -17,7 +17,7 @@ TOP_PARTITION_VIEWS = $(TOP_PARTITION_DIR)/$(PIPE).lef $(foreach corner,SS TT FF
 
 TOP_TARGETS += top
 .PHONY: top top-synth top-floorplan top-pdn top-bumps top-bumps-update top-ir top-place top-reports top-placed-def \
-	top-cts top-route top-eco top-finish top-final-timing top-gds top-clocks top-flat top-pictures clean-top
+	top-cts top-route top-eco top-finish top-final-timing top-gds top-clocks top-flat top-cell-classes top-pictures clean-top
 
 top: top-synth top-bumps top-ir top-placed-def top-reports top-gds top-final-timing top-clocks top-flat
 
@@ -187,6 +187,14 @@ $(TOP_FINAL)/timing_%.rpt: $(TOP_FINAL)/timing_%.sha256
 	LEVEL=$(TOP) CORNERS=$* START_DB=$(TOP_FINAL)/$(TOP).odb SPEF=$(TOP_FINAL)/$(TOP).spef SDC_FILE=$(TOP_SDC) \
 		PARTITION_DIR=$(TOP_PARTITION_DIR) REPORT_DIR=$(@D) $(call pnr_command,flow/final_timing.tcl,$(@:.rpt=.log)) > /dev/null
 	@cat $@
+
+# INSERTED CELLS BY NET CLASS
+# Every cell that layout added, sorted by origin and by the class of the net that it drives.
+top-cell-classes: $(TOP_FINAL)/cell_classes.rpt
+
+$(TOP_FINAL)/cell_classes.rpt: $(TOP_FINAL)/$(TOP).odb flow/$(TOP)/buffer_classes.tcl
+	START_DB=$< REPORT=$@ $(call pnr_command,flow/$(TOP)/buffer_classes.tcl,$(@:.rpt=.log)) > /dev/null
+	@sed -n '/^class/,/^total/p' $@
 
 # CLOCK ARRIVALS
 # Partition pins with their own insertion, the top's registers and its port registers, one corner a
