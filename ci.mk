@@ -1,6 +1,8 @@
 # CHECKS
 CI_DIR := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
+PIPE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 GATE_MODES := $(filter-out common,$(basename $(notdir $(wildcard sdc/$(PIPE)/*.sdc))))
 SCAN_OUTPUTS := scan_out
@@ -8,9 +10,12 @@ SCAN_OUTPUTS := scan_out
 .PHONY: ci pipe-function top-function gate-checks $(addprefix gate-,$(GATE_MODES)) gate-bad equiv-placed \
 	pipe-early top-early floorplan-check floorplan-bad
 
-# CI lays out at four threads beside two sign-off runs of six jobs.
+# CI lays out at four threads beside the two sign-off runs. The top's mutant runs wait some ten
+# minutes for the proof model of its mutants, and by then the partition's run and the layout are
+# done, so the top takes every core for them and the partition keeps few.
 ci: THREADS = 4
-ci: export SIGNOFF_JOBS = 6
+ci: export PIPE_SIGNOFF_JOBS = 4
+ci: export TOP_SIGNOFF_JOBS = 15
 ci:
 	@MAKE="$(MAKE)" GATE_MODES="$(GATE_MODES)" scripts/ci.sh $(CI_DIR)
 
@@ -18,10 +23,10 @@ ci:
 # Sign-off's exit code decides. Failures listed in signoff/pending leave it at 0, and any other
 # failure makes it 1.
 pipe-function:
-	signoff run signoff/$(PIPE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/pipe_function -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(PIPE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/pipe_function -j $(PIPE_SIGNOFF_JOBS)
 
 top-function:
-	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top_function -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top_function -j $(TOP_SIGNOFF_JOBS)
 
 # GATE CHECKS OF THE PLACED PARTITION
 # $(1) constraints, $(2) report
