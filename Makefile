@@ -381,5 +381,5 @@ signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-pipe || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top port-skew port-skew-bad || status=1; \
+	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top port-skew port-skew-bad age-unit age-bad || status=1; \
 	exit $$status
