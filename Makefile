@@ -367,7 +367,8 @@ handoff-readback:
 			|| $(call handoff_failed,$(HANDOFF_READBACK)/$${level}_$$mode.log); \
 		tail -n 1 $(HANDOFF_READBACK)/$${level}_$$mode.rpt; \
 	done; done
-	@! grep -h "^readback" $(HANDOFF_READBACK)/*.rpt | grep -q -e "-[0-9.]* ps at" || { echo "read-back slack is negative"; exit 1; }
+	@cat $(HANDOFF_READBACK)/*.rpt | awk '/^readback/ { for (i = 2; i < NF; i++) if ($$(i + 1) == "ps" && $$i + 0 < 0) bad = 1 } \
+		END { exit bad }' || { echo "read-back slack is negative"; exit 1; }
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own
