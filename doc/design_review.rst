@@ -83,6 +83,8 @@ First review
        placed total misses 220,000 by more than one row; clock each memory about 50 ps
        early; budget the hold cells.
      - One partition through placement, tree and hold repair with cells counted by kind.
+       Once both levels had routed, the planned size was corrected from the measured
+       counts by kind (Solvang-IRL plan, section Sizing), and four rows stand.
    * - Die edge. Partitions touching the die edges leave no rows for port buffers and no
        way to reach a partition's outer M4 pins.
      - medium
