@@ -11,8 +11,8 @@ the ports is specified in the Solvang-IRL interface, and the test program in the
 production test. These notes give what the chip team needs to place, supply, clock and test the
 block.
 
-Figures name the run that gave them. Top run 18 and partition run 6 are the whole sign-off runs
-of the build from committed files (run record "make signoff from committed files"), whose final
+Figures name the run that gave them. Top run 23 and partition run 8 are the whole sign-off runs
+of a build from commit ``0bd66b9`` (run record "Flow timing against sign-off"), whose final
 databases these notes describe. The IR study of the top grid is the run "top: grid alone" of the
 run table.
 
@@ -31,25 +31,25 @@ the vertical axis, so every partition's east edge faces the centre channel.
      - Run
    * - die
      - 239.98 x 463.86 um
-     - top run 18
+     - top run 23
    * - partition
      - 108.0 x 105.84 um
-     - partition run 6
+     - partition run 8
    * - west and east edge strips
      - 7.99 um
-     - top run 18
+     - top run 23
    * - centre channel
      - 7.99 um
-     - top run 18
+     - top run 23
    * - channels between partitions of a column
      - 7.82 um
-     - top run 18
+     - top run 23
    * - south strip (ring bridge, TAP, MBIST sequencer, reset synchronisers)
      - 15.94 um
-     - top run 18
+     - top run 23
    * - north margin above pipes 0 and 4
      - 1.09 um
-     - top run 18
+     - top run 23
 
 The partitions' lower left corners sit at x = 7.992 um (west) and 123.984 um (east), and at
 y = 356.928, 243.264, 129.600 and 15.936 um for pipes 0 to 3 and 4 to 7 in turn. Standard cell
@@ -61,7 +61,7 @@ Pins
 Every signal pin lies on the die edge. The pins of a pipe's descriptor, verdict and scan ports
 face that partition's outer edge, at the height and on the layer of the partition pin that they
 feed, so their wires cross the edge strip straight. The layers and positions below were read from
-the final DEF of top run 18 and the partition LEF of partition run 6.
+the final DEF of top run 23 and the partition LEF of partition run 8.
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +201,15 @@ IR check again.
    * - routed top, partitions at 83.2 mW each, sign-off
      - 2.0% a rail
      - 1.13%
-     - top run 18
+     - top run 23
    * - partition alone at its workload, sign-off
      - 0.4% a rail
      - 0.274% VDD, 0.279% VSS
-     - partition run 6
+     - partition run 8
 
 The supply is the typical corner's 0.7 V. The two drops add, and the limit of 3% at 1.25 times
 the flood's power leaves 2.4% at the flood's power, of which the partitions have 0.4% and the top
-2.0%. Sign-off's power for the whole block at the workload is 671.8 mW (top run 18), with the
+2.0%. Sign-off's power for the whole block at the workload is 671.8 mW (top run 23), with the
 SRAM power taken from the configuration, so it is an estimate.
 
 Clocks
@@ -242,8 +242,9 @@ word held stable under a synchronised handshake, and is bounded to one core cycl
 ``clk`` climbs the centre channel as a trunk of four buffers to a root between the two middle rows
 of partitions. The root drives a branch for each half of the die and a tap beside each row's pair
 of partition clock pins, so every partition pin is three equal stages below the root. The top's
-registers hang on a tree of their own, rooted beside the trunk root, which puts them a little after
-the partitions' registers at the slow corner.
+registers hang on a tree of their own, rooted beside the trunk root behind five delay buffers,
+which puts them about 25 ps after the partitions' registers at the slow corner and about 4 ps
+before them at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -252,17 +253,17 @@ the partitions' registers at the slow corner.
      - Value
      - Run
    * - latency from the ``clk`` port, skew and port-register skew at the top
-     - 536 ps, 29.9 ps, 21.0 ps
-     - top run 18
+     - 562 ps, 41.5 ps, 29.9 ps
+     - top run 23
    * - insertion inside a partition, skew and port-register skew
      - 212 ps, 19.0 ps, 9.7 ps
-     - partition run 6
+     - partition run 8
    * - ``clk`` at the registers of the chip's descriptor and verdict ports
-     - mean 559.6 ps, all within 9.9 ps of it
-     - top run 18, flat timing
+     - mean 575.9 ps, all within 11.8 ps of it
+     - top run 23, flat timing
 
 The port budgets below count from the clock edge at a reference register of the top's own tree,
-the one nearest the mean arrival, and not from the ``clk`` pin. At SS that edge comes about 560 ps
+the one nearest the mean arrival, and not from the ``clk`` pin. At SS that edge comes about 600 ps
 after the pin, so the chip must balance its clock to the block's registers rather than to the
 block's clock pin.
 
@@ -392,7 +393,7 @@ only while the clocks are stopped.
 
 The block has 68 scan chains on ``scan_in[67:0]`` and ``scan_out[67:0]``. Bits 8p to 8p+7 belong to
 ``u_pipe<p>`` and sit on its outer edge, 798 or 799 flops each, and bits 64 to 67 are the top's
-own, 523 or 524 flops each, on the south edge (chain order of partition run 6 and top run 18). The
+own, 523 or 524 flops each, on the south edge (chain order of partition run 8 and top run 23). The
 chip will usually not bring 68 chains to pins, so it needs its own scan access, a compressor or a
 chain concatenation, designed to the 20% budgets above. Every ``scan_out`` is ANDed with ``scan_en``
 inside the block and reads 0 in functional use. The scan and MBIST procedures are in the
@@ -459,21 +460,21 @@ MBIST and the typical corner were timed on the views only.
      - Hold at FF
      - Run
    * - partition sign-off, worst over the modes
-     - +12.7 ps
+     - +12.8 ps
      - +10.8 ps
-     - partition run 6
+     - partition run 8
    * - top sign-off on the partition views, worst over the modes
-     - +18.4 ps
-     - +6.4 ps
-     - top run 18
+     - 0.0 ps, where ``scan_lockup_0_0`` borrows 15 ps; next path +23.4 ps
+     - +9.1 ps
+     - top run 23
    * - flat, functional mode
-     - +8.8 ps
-     - +9.3 ps
-     - top run 18
+     - +12.8 ps
+     - +7.7 ps
+     - top run 23
    * - port-register skew across both levels, furthest from the mean (limit 41.6 ps)
-     - 16.9 ps
-     - 20.1 ps
-     - top run 18, flat timing
+     - 30.5 ps
+     - 17.5 ps
+     - top run 23, flat timing
 
 SRAM views
 ----------
@@ -500,12 +501,10 @@ MBIST collars, so the partition has to be built again around it.
 Open items
 ----------
 
-The release is not signed off. The open items stand in the pending list of the sign-off
-configuration and will be settled before release:
+The release is not signed off. Its open items stand in the pending list of the sign-off
+configuration:
 
 - the partition's mutant bar over all modules, 24 of 30 caught where 26 are needed (partition
-  run 6),
-- the top's ``levels`` check, which waits for the partition's run to pass,
-- the cell count as placed, which stands above the estimate of about 220,000 cells with the four
-  sketch rows kept for the 64 memories,
-- the specification's cell limits, which are twice the requirements' estimates.
+  run 8). Five survivors act only at a bucket age tick, 2^30 core cycles after reset, and one
+  renames the words of sketch row 3, which no port or register shows,
+- the top's ``levels`` check, which waits for the partition's run to pass.

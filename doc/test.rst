@@ -8,8 +8,8 @@ C- pass that the MBIST sequencer at the top runs in all of them at once, started
 out through the TAP. The ports are given in the Solvang-IRL interface (section Ports). This
 note gives what the test program needs beyond them.
 
-Every figure here was read from the final netlists and DEFs of partition run 6 and top run
-18 (run record "make signoff from committed files"), or from simulations of those netlists
+Every figure here was read from the final netlists and DEFs of partition run 8 and top run
+23 (run record "Flow timing against sign-off"), or from simulations of those netlists
 (run record "Production test checks on the netlists").
 
 Scan

@@ -154,6 +154,24 @@ marker count.
      - 0
      - 0
      - 11,431, 56.8%
+   * - run 7: final timing by corner, ECO setup judged with scan enable held (timing, layout and logic groups)
+     - ``flow_timing.rst``
+     - sign-off
+     - +12.8
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 11,431, 56.8%
+   * - run 8: OpenROAD extraction for the ECO, final timing and views; whole sign-off
+     - ``flow_timing.rst``
+     - sign-off
+     - +12.8
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 11,431, 56.8%; OPEN on mutants alone
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
@@ -334,6 +352,51 @@ marker count.
      - 0
      - 0
      - die 111,315; OPEN on levels alone
+   * - top 19: final timing by corner, ECO takes hold cells off setup misses (timing, layout and logic groups)
+     - ``flow_timing.rst``
+     - sign-off
+     - 0.0
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - die 111,315
+   * - top 20: tree allowance -10 ps, ECO hold margin 2 ps (timing, layout and logic groups)
+     - ``flow_timing.rst``
+     - sign-off
+     - +12.5
+     - 0
+     - -3.9
+     - 0
+     - not run
+     - die 111,315; hold missed at ``scan_lockup_0_0``
+   * - top 21: OpenROAD extraction, tree allowance -10 ps
+     - ``irl_top_cell_growth.rst``
+     - GDS
+     - 0.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - die 111,315; 2,760 hold cells
+   * - top 22: tree allowance -20 ps
+     - ``flow_timing.rst``
+     - GDS
+     - 0.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - die 111,315; flat hold -1.3
+   * - top 23: ECO hold margin 5 ps, whole sign-off
+     - ``flow_timing.rst``
+     - sign-off
+     - 0.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - die 111,315; OPEN on levels alone
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the
@@ -341,7 +404,9 @@ current RTL is the ``agg_grant`` input, and its worst path between registers has
 Synthesis of the current RTL is recorded in ``irl_pipe_synthesis.rst``.
 
 The routed runs are timed on the router's extraction with scan enable and test mode free, and the
-sign-off row gives sign-off's own slacks, the worst over the modes at SS and FF.
+sign-off row gives sign-off's own slacks, the worst over the modes at SS and FF. From partition run 8
+and top 21 on, routed runs give the flow's final timing on OpenROAD's extraction, one corner a
+session with the modes held, which equals sign-off's (``flow_timing.rst``).
 
 The top's placement rows (``irl_top``) are timed with placement estimates, before the clock tree,
 each mode in its own session, and the capture and MBIST modes gave the functional figures. Their
