@@ -300,7 +300,7 @@ endef
 # value. The bad fixture has one of each, and the check must find all three in it.
 handoff_sdc_check = tclsh flow/handoff_sdc_check.tcl
 
-.PHONY: handoff handoff-sdc-bad handoff-readback
+.PHONY: handoff handoff-sdc-bad handoff-readback handoff-readback-bad
 handoff-sdc-bad:
 	@mkdir -p $(HANDOFF_LOGS)
 	@if $(handoff_sdc_check) tests/cases/handoff_bad.sdc > $(HANDOFF_LOGS)/sdc_bad.log; then \
@@ -355,8 +355,9 @@ handoff: handoff-sdc-bad chain-order
 # folder has been checked against its manifest. The top is timed with the partition as its Liberty
 # cell, which is not flat timing. A negative slack fails the target.
 HANDOFF_READBACK := $(HANDOFF_DIR)_readback
+readback_slack_check = awk '/^readback/ { for (i = 2; i < NF; i++) if ($$(i + 1) == "ps" && $$i + 0 < 0) bad = 1 } END { exit bad }'
 
-handoff-readback:
+handoff-readback: handoff-readback-bad
 	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "$(HANDOFF_DIR)/MANIFEST is missing: make handoff"; exit 1; }
 	@cd $(HANDOFF_DIR) && grep -v '^#' MANIFEST | awk '{ print $$1 "  " $$3 }' | sha256sum --check --quiet \
 		|| { echo "$(HANDOFF_DIR) differs from its MANIFEST"; exit 1; }
@@ -367,8 +368,13 @@ handoff-readback:
 			|| $(call handoff_failed,$(HANDOFF_READBACK)/$${level}_$$mode.log); \
 		tail -n 1 $(HANDOFF_READBACK)/$${level}_$$mode.rpt; \
 	done; done
-	@cat $(HANDOFF_READBACK)/*.rpt | awk '/^readback/ { for (i = 2; i < NF; i++) if ($$(i + 1) == "ps" && $$i + 0 < 0) bad = 1 } \
-		END { exit bad }' || { echo "read-back slack is negative"; exit 1; }
+	@cat $(HANDOFF_READBACK)/*.rpt | $(readback_slack_check) || { echo "read-back slack is negative"; exit 1; }
+
+# The fixture has a setup slack of -0.3 ps, which the check must reject.
+handoff-readback-bad:
+	@if $(readback_slack_check) < tests/cases/readback_bad.rpt; then \
+		echo "the read-back check passes tests/cases/readback_bad.rpt"; exit 1; fi
+	@echo "the read-back check rejects tests/cases/readback_bad.rpt"
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own
