@@ -403,9 +403,11 @@ from the clock pin to a root between the two middle rows, which drives one branc
 each half of the die and a tap beside each row's pair of clock pins, so every partition
 pin is three equal stages below the root. The top's own registers hang on one tree of
 their own, rooted beside the trunk root and built for balance alone. Its depth matches
-a partition's insertion behind its pin, and one delay cell in front of it puts the top's
-registers a little after the partitions' registers at the slow corner, which the longest
-paths into the top (the aggregate requests) need. In a partition,
+a partition's insertion behind its pin, and delay cells in front of it put the top's
+registers 20 ps after the partitions' registers at the slow corner. The longest paths into
+the top (the aggregate requests) need that, and at the fast corner, where the top's tree
+runs relatively faster, it keeps the top's registers within a few ps of the partitions',
+which the descriptor ports' hold needs. In a partition,
 the memory clock pins hang on the register tree rather than a separate macro tree,
 tapped so that they arrive about 50 ps before the registers that drive their inputs.
 The memory views hold 50 ps of hold at every corner, more than a fast-corner
