@@ -17,16 +17,16 @@ irl_pipe,wire_length_um,160267
 irl_top,bench_cycles,18580
 irl_top,bench_pipe_throughput,1
 irl_top,bench_verdict_latency_cycles,13
-irl_top,cell_area_um2,2151.45
+irl_top,cell_area_um2,2129.29
 irl_top,core_area_um2,109800
 irl_top,die_area_um2,111315
 irl_top,excepted_endpoints,2208
 irl_top,exceptions,13
-irl_top,hold_slack_ns,0.006449
+irl_top,hold_slack_ns,0.009121
 irl_top,max_delays_ns,0.833
 irl_top,period_ns,0.833
-irl_top,power_mw,671.843
-irl_top,setup_slack_ns,0.018356
-irl_top,synth_cells,8169
+irl_top,power_mw,671.776
+irl_top,setup_slack_ns,0
+irl_top,synth_cells,8257
 irl_top,timed_endpoints,25308
-irl_top,wire_length_um,201180
+irl_top,wire_length_um,197392
