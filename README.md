@@ -20,7 +20,8 @@ refill setting, about 28 hours of simulation at the testbench's rate. The sixth 
 of sketch row 3 from word w to w^2, which no port or register shows (`runs/irl_pipe_mutants.rst`).
 The design and the mutant draw stay as they are. The top's whole run is OPEN only on `levels`,
 which waits for the partition to say PASS. Both rows stand in `signoff/pending`. Everything else
-that sign-off checks passes at both levels.
+that sign-off checks passes at both levels. Release 1.0 (candidate `76ed6ae`) reads SIGNOFF OPEN
+in the whole runs and SIGNOFF FAIL under the release bars, on exactly these two items.
 
 **RTL freeze** is declared on the RTL of commit `c1bcdf8`, with the partition outline of
 108.0 x 105.84 um and the die of 239.98 x 463.86 um that it fixes (Solvang-IRL plan,
@@ -30,7 +31,9 @@ test.
 ## Targets and results
 
 "Partition run 8" and "top run 23" are the whole sign-off runs of a build from commit `0bd66b9`
-at eight threads (`runs/flow_timing.rst`, `runs/runs.rst`). Slacks and power rest on memory views
+at eight threads (`runs/flow_timing.rst`, `runs/runs.rst`). The release 1.0 build of candidate
+commit `76ed6ae` in a fresh clone rebuilt both layouts byte for byte and gave every figure below
+again (`runs/release_1_0.rst`). Slacks and power rest on memory views
 that are typical-only, and are estimates. The run records under `runs/` give the report lines
 behind each figure.
 
