@@ -131,8 +131,8 @@ Open and not run
   every key of sketch row 3 from word w to w^2 (``irl_pipe_mutants.rst``). The design and the
   draw are unchanged.
 - ``irl_top:levels``: waits for the partition's whole run to read PASS.
-- ``make ci`` was not run on the candidate in this build. Its last run, on a fresh clone before the
-  flow's extraction change, passed 17 of 17 steps in 21 min 40 s, over the 20-minute aim
-  (``ci_time.rst``).
+- ``make ci`` was not part of the release build. Run afterwards on a fresh clone of the release
+  commit with an empty home folder, it passed 17 of 17 steps in 23 min 54 s, over the 20-minute
+  aim (``ci_time.rst``).
 - The hand-off GDS files are copies of the signed-off ones and were not read back; timing at TT
   was not reported (``handoff_readback.rst``).

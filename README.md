@@ -109,5 +109,6 @@ does not contain.
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
 runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run on a
 fresh clone, with the partition's function run at 4 jobs and the top's at 15, passed all 17 steps
-in 21 min 40 s. That misses the aim of 20 minutes: the top's mutant check waits 669 s for its
+in 21 min 40 s, and on a fresh clone of the release commit in 23 min 54 s (the top's function run
+1,434 s of it). That misses the aim of 20 minutes: the top's mutant check waits 669 s for its
 proof model on one thread, and its last survivor then takes about 490 s (`runs/ci_time.rst`).
