@@ -36,6 +36,7 @@
       "rtl/irl_reset.sv",
       "rtl/irl_agg.sv",
       "rtl/irl_ring_bridge.sv",
+      "rtl/irl_revision.sv",
       "rtl/irl_regs.sv",
       "rtl/irl_tap.sv",
       "rtl/irl_mbist_seq.sv",

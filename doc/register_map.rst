@@ -129,7 +129,7 @@ Top registers
      - ``ID``
      - RO
      - ``0x1C1D0001``
-     - block number and revision
+     - ``[31:16]`` block number ``0x1C1D``, ``[15:0]`` revision ``0x0001``
    * - ``0x001``
      - ``SCRATCH``
      - RW

@@ -2,7 +2,7 @@
 TOP := irl_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_RTL ?= rtl/irl_pkg.sv rtl/irl_sync.sv rtl/irl_reset_sync.sv $(wildcard rtl/irl_clock_gate.sv) rtl/irl_reset.sv \
-	rtl/irl_agg.sv rtl/irl_ring_bridge.sv rtl/irl_regs.sv rtl/irl_tap.sv rtl/irl_mbist_seq.sv $(wildcard rtl/irl_top*.sv)
+	rtl/irl_agg.sv rtl/irl_ring_bridge.sv rtl/irl_revision.sv rtl/irl_regs.sv rtl/irl_tap.sv rtl/irl_mbist_seq.sv $(wildcard rtl/irl_top*.sv)
 TOP_SDC ?= sdc/$(TOP)/func.sdc
 # Every mode file sources the common one, so all of them count for the layout stages' hashes.
 TOP_SDC_ALL = $(sort $(TOP_SDC) $(wildcard sdc/$(TOP)/*.sdc))

@@ -30,7 +30,8 @@ module irl_regs
 );
 
   localparam int CLASSES = 1 << CLASS_W;
-  localparam logic [31:0] BLOCK_ID = 32'h1C1D_0001;
+  localparam logic [15:0] BLOCK_NUMBER = 16'h1C1D;
+  localparam logic [15:0] REVISION = 16'h0001;
   localparam logic [3:0] TARGET_BROADCAST = 4'd8;
   localparam logic [3:0] TARGET_TOP = 4'd15;
 
@@ -268,6 +269,11 @@ module irl_regs
     end
   end
 
+  // REVISION
+  logic [15:0] revision;
+
+  irl_revision #(.WIDTH(16), .VALUE(REVISION)) u_revision (.value(revision));
+
   // LOCAL ANSWER
   // The answer waits two cycles in a small pipeline until the aggregate word has arrived.
   logic local_answer;
@@ -292,7 +298,7 @@ module irl_regs
 
   always_comb begin
     case (local_select[1])
-      2'd0: local_rdata = BLOCK_ID;
+      2'd0: local_rdata = {BLOCK_NUMBER, revision};
       2'd1: local_rdata = scratch;
       2'd2: local_rdata = {27'd0, refill_shift};
       default: local_rdata = agg_read;

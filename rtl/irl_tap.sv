@@ -20,7 +20,8 @@ module irl_tap
   input  logic [PIPES*MACROS_PER_PIPE-1:0] mbist_fail       // clk, stable while done is set
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h11C1_D001;
+  localparam logic [3:0] VERSION = 4'h1;
+  localparam logic [27:0] IDCODE_PART = 28'h1C1_D001;        // part number, maker code and marker bit
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
@@ -138,6 +139,11 @@ module irl_tap
     end
   end
 
+  // VERSION
+  logic [3:0] version;
+
+  irl_revision #(.WIDTH(4), .VALUE(VERSION)) u_revision (.value(version));
+
   // DATA REGISTERS
   logic [DR_W-1:0] dr_shift;
   logic [FAIL_W-1:0] fail_seen;
@@ -150,7 +156,7 @@ module irl_tap
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE: dr_shift <= DR_W'(IDCODE_VALUE);
+        IR_IDCODE: dr_shift <= DR_W'({version, IDCODE_PART});
         IR_MBIST_CTRL: dr_shift <= DR_W'({running_sync, done_sync});
         IR_MBIST_STATUS: dr_shift <= {fail_seen, running_sync, done_sync};
         default: dr_shift <= '0;
