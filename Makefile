@@ -39,7 +39,7 @@ PIPE_SDC_ALL = $(sort $(PIPE_SDC) $(wildcard sdc/$(PIPE)/*.sdc))
 PIPE_MODES ?= func capture mbist
 PIPE_MODE_SDC = sdc/$(PIPE)/$(1).sdc
 PIPE_CORNERS := SS TT FF
-PIPE_FLOW := flow/platform.tcl flow/common.tcl flow/$(PIPE)/settings.tcl
+PIPE_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(PIPE)/settings.tcl
 
 pipe: synth equiv floorplan place cts route eco finish final-timing gds reports abstract placed_def
 

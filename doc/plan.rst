@@ -394,6 +394,94 @@ Top
 - The top routes signals up to M7, which crosses the partitions. M8 and M9 carry power
   only.
 
+Spare cells
+-----------
+
+Both levels carry spare gates and flops from their floorplan on, so that a logic fix after
+the base layers are fixed needs new metal only. A cluster is 24 cells in three rows of
+3.78 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - ``dff``
+     - ``SDFHx1`` (the chains' flop)
+     - 2
+     - low (D, SE, SI)
+   * - ``nand2``
+     - ``NAND2x1``
+     - 4
+     - high
+   * - ``nor2``
+     - ``NOR2x1``
+     - 4
+     - high
+   * - ``inv``
+     - ``INVx1``
+     - 4
+     - low
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+     - low
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 2
+     - high
+   * - ``oai22``
+     - ``OAI22x1``
+     - 2
+     - low
+   * - ``xor2``
+     - ``XOR2xp5``
+     - 2
+     - low
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+All cells are RVT. ``XOR2xp5`` stands in for ``XOR2x1``, whose arcs differ between the kit's slow
+and fast libraries, so that the fast corner would not time them. Each spare is named ``spare_cNN_KIND_I`` after its cluster, kind and index
+(``spare_c03_nand2_1``). Every input is tied to the cluster's own nets ``spare_cNN_high``
+and ``spare_cNN_low``, 24 pins each, and every output is left open. The flops' clock pins are
+on the block clock, so the tree builder takes them as sinks and a fix that uses one never
+changes the tree. Their D, SE and SI are tied low, and they stay off the scan chains, which
+keep their lengths and balance.
+
+- Partition: 16 clusters (384 cells, 1.3% of the placed cells), one for each point of a
+  4 x 4 grid over the core. A point that falls on an SRAM, its 1 um halo or the soft
+  blockage in front of a pin field moves to the nearest free room. The floorplan fails
+  if any row site lies more than 20 um from a cluster.
+- Top: 12 clusters (288 cells) along the top's own logic. Six stand in the centre channel
+  (at the two outer partition rows, at the channels between rows and beside both ends of
+  the aggregate), one in each arm of the aggregate band and four across the south strip
+  beside the ring bridge, TAP and MBIST sequencer.
+
+The clusters are placed as fixed cells in the floorplan, before global placement, so the
+placer and legaliser work around them. The gates and ties are also marked dont_touch, as
+are the tie nets, so repair, tie fan-out repair, the tree and the ECO leave them as they
+are. The flops are fixed but not dont_touch, because the tree builder stops at a
+dont_touch sink.
+
+A metal-only change uses a spare by cutting its pins from the tie nets and routing them to
+the logic that is changed. The ``spares`` table of the hand-off lists every spare by
+cluster and kind with its position.
+
+Revision
+~~~~~~~~
+
+The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bits 31 to 28)
+come from one kit tie cell per bit (module ``irl_revision``), instantiated in the RTL and
+kept by synthesis and layout. Beside each stands a tie cell of the other value with its
+output open, fixed in the same row after the first legalisation, so that moving the bit's
+wire from one cell to the other in the metal above them changes the bit. The values are
+those of release 1.0 (``ID`` reads ``0x1C1D0001`` and IDCODE is ``0x11C1D001``).
+
 Clock tree
 ----------
 

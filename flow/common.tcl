@@ -74,11 +74,15 @@ proc cell_kind {master} {
 
 proc count_cells {} {
   set counts [dict create]
-  foreach kind {macro tap flop latch tie buffer delay inverter logic} {
+  foreach kind {macro tap flop latch tie buffer delay inverter logic spare} {
     dict set counts $kind 0
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    dict incr counts [cell_kind [$inst getMaster]]
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare
+    } else {
+      dict incr counts [cell_kind [$inst getMaster]]
+    }
   }
   return $counts
 }
@@ -208,7 +212,7 @@ proc chain_loads {net} {
   return $loads
 }
 
-# Chains run from scan_in[first_port] on. Every scan flop of the block must be on one.
+# Chains run from scan_in[first_port] on. Every scan flop of the block but the spares must be on one.
 proc check_scan_chains {block first_port chains} {
   set chained 0
   set lengths {}
@@ -238,11 +242,20 @@ proc check_scan_chains {block first_port chains} {
     lappend lengths $length
     incr chained $length
   }
-  set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+  set scan_flops 0
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
+  }
   if {$chained != $scan_flops} {
     error "finish: the chains hold $chained of $scan_flops scan flops"
   }
-  puts "finish: scan chains of [lsort -unique $lengths] flops hold all $scan_flops scan flops"
+  puts "finish: scan chains of [lsort -unique $lengths] flops hold all $scan_flops scan flops, and none of $spare_flops spare flops"
 }
 
 # ECO ROUTING

@@ -104,6 +104,11 @@ class Design:
         return root
 
 
+def is_chain_flop(name, master):
+    """Spare flops stay off the chains."""
+    return master.startswith("SDF") and not plain(name).startswith("spare_")
+
+
 class ChainError(Exception):
     pass
 
@@ -207,7 +212,7 @@ def main():
         if arguments.partition_def:
             partition = Design(arguments.partition_def)
             partition_chains = {chain: trace(partition, chain) for chain in LEVELS[PARTITION]}
-            partition_flops = sum(1 for master in partition.components.values() if master.startswith("SDF"))
+            partition_flops = sum(1 for name, master in partition.components.items() if is_chain_flop(name, master))
             partition_chained = sum(1 for elements, _ in partition_chains.values() for e in elements if e["kind"] == "flop")
             if partition_flops != partition_chained:
                 raise ChainError(f"{partition_chained} of the partition's {partition_flops} scan flops are on its chains")
@@ -226,7 +231,7 @@ def main():
         sys.exit(f"scan_chains: {error}")
 
     # Every scan flop of this level's own cells must sit on exactly one chain.
-    own = [name for name, master in design.components.items() if master.startswith("SDF")]
+    own = [name for name, master in design.components.items() if is_chain_flop(name, master)]
     seen = {}
     for chain, (elements, _) in chains.items():
         for element in elements:

@@ -111,6 +111,7 @@ foreach inst [concat $sketch_rams {*}$tables] {
   }
   set keepout [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
   $keepout setSoft
+  lappend pin_fields [lmap value [list $x0 [$box yMin] $x1 [$box yMax]] { expr {$value / double($dbu)} }]
 }
 
 # CLOCK PIN
@@ -122,6 +123,24 @@ place_pin -pin_name clk -layer M4 -location [list [expr {$core_width - 0.024}] $
 # POWER GRID AND SCAN SWAP
 source $::env(FLOW_DIR)/irl_pipe/pdn.tcl
 source $::env(FLOW_DIR)/irl_pipe/scan_swap.tcl
+
+# SPARE CELLS
+# One cluster for each point of a grid over the core, moved to the nearest room clear of the SRAM
+# halos and pin fields.
+source $::env(FLOW_DIR)/spares.tcl
+lassign $spare_grid columns rows
+set spare_points {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend spare_points [list [expr {($column + 0.5) * $core_width / $columns}] [expr {($row + 0.5) * $core_height / $rows}]]
+  }
+}
+set spare_clusters [place_spare_clusters $spare_points [[$block findBTerm clk] getNet] $pin_fields]
+lassign [spare_reach $spare_clusters] reach reach_x reach_y
+puts [format "spares: %d clusters, farthest row site %.1f um from one, at (%.1f, %.1f)" [llength $spare_clusters] $reach $reach_x $reach_y]
+if {$reach > $spare_reach} {
+  error [format "spares: a row site lies %.1f um from the nearest cluster, over %.1f um" $reach $spare_reach]
+}
 
 # CHECKPOINT
 write_counts $stage_dir/cells.rpt [count_cells]

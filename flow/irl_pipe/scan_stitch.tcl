@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend scan_flops [list $inst $x $y]
   }

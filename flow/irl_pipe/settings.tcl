@@ -8,6 +8,10 @@ set north_lane 14.0                    ;# um, least lane west of each sketch SRA
 set south_lane 14.0                    ;# um, least lane between a table's two SRAMs
 set tap_distance 25                    ;# um
 
+# SPARE CELLS
+set spare_grid {4 4}                   ;# columns and rows of clusters
+set spare_reach 20.0                   ;# um, most from a row site to its nearest cluster
+
 # PINS
 set west_pins {desc_* verdict_* scan_in* scan_out*}
 set east_pins {agg_* cfg_* mbist_* rst_n scan_en test_mode}

@@ -6,13 +6,15 @@ set long_wire 25.0                ;# um, a repair buffer with a longer net in or
 
 # ORIGIN BY NAME
 # Cells that the layout adds are told apart by the names that the flow and the repair give them.
-# Synthesis names its cells _N_ or after their register ($_ in the name). Ties are all copies from
-# repair_tie_fanout, which names them after their load. Any other name stops the script, so that a
-# new kind of inserted cell is not counted as synthesis logic.
+# Synthesis names its cells _N_ or after their register ($_ in the name). Ties are the revision's
+# own cells or copies from repair_tie_fanout, which names them after their load. Spares carry their
+# cluster in the name. Any other name stops the script, so that a new kind of inserted cell is not
+# counted as synthesis logic.
 proc cell_origin {inst} {
   if {[[$inst getMaster] isBlock]} { return partition }
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[regexp {^spare_c\d+_} $name]} { return spare }
   switch -regexp -- $master {
     {^FILLER} - {^DECAP} { return fill }
     {^TAPCELL} { return tap }
@@ -22,7 +24,7 @@ proc cell_origin {inst} {
     {^(input|output|port_buffer)\d+$} { return port }
     {^(chain_port_buffer|scan_enable_buffer|scan_lockup|scan_out_gate)_} { return scan }
     {^(clkbuf_|clock_)} { return clock }
-    {^hold\d+$} { return hold }
+    {^(hold|scan_hold)\d+$} { return hold }
     {^(load_slew|rebuffer|max_cap|max_length|wire)\d+$} { return repair }
     {^remap\d+$} { return remap }
     {^_\d+_$} - {\$_} { return synthesis }
@@ -30,7 +32,7 @@ proc cell_origin {inst} {
   error "buffer classes: no origin known for $name ($master)"
 }
 
-set origins {port repair remap hold clock scan tie}
+set origins {port repair remap hold clock scan tie spare}
 
 # Inserted cells with one input and one output pass their net on, and so do the inverters and buffers
 # of synthesis, so that a chain of them is one signal from its logic driver to its logic loads. The

@@ -265,6 +265,28 @@ dict for {group count} $joined {
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $row_halo -halo_width_y $row_halo
 
+# SPARE CELLS
+# Six clusters along the centre channel, two of them beside the aggregate, one in each arm of the
+# aggregate band and four across the south strip.
+source $::env(FLOW_DIR)/spares.tcl
+set channel_x [expr {($channel_left + $channel_right) / 2}]
+set spare_points [list \
+  [list $channel_x [expr {$south_y + $pipe_height / 2}]] \
+  [list $channel_x [expr {$south_y + $row_pitch - $partition_gap / 2}]] \
+  [list $channel_x [expr {$aggregate_bottom - 4.0}]] \
+  [list $channel_x [expr {$aggregate_top + 4.0}]] \
+  [list $channel_x [expr {$south_y + 3 * $row_pitch - $partition_gap / 2}]] \
+  [list $channel_x [expr {$south_y + 3 * $row_pitch + $pipe_height / 2}]] \
+  [list [expr {$west_x + $pipe_width / 2}] $middle] \
+  [list [expr {$east_x + $pipe_width / 2}] $middle]]
+foreach share {0.125 0.375 0.625 0.875} {
+  lappend spare_points [list [expr {$share * $die_width}] [expr {$south_y / 2}]]
+}
+set spare_clusters [place_spare_clusters $spare_points [[$block findBTerm $clock_port] getNet] {}]
+puts "spares: [llength $spare_clusters] clusters"
+source $::env(FLOW_DIR)/irl_top/revision.tcl
+puts "revision: [hold_revision_ties] tie cells held"
+
 # PINS IN LINE WITH THE PARTITIONS
 # A port that meets a partition's outer pin gets a pin on the die edge at the same height
 # and on the same layer, so that its wire crosses the edge strip straight.

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/irl_top/settings.tcl
 source $::env(FLOW_DIR)/irl_top/partition_views.tcl
 source $::env(FLOW_DIR)/irl_top/fences.tcl
+source $::env(FLOW_DIR)/irl_top/revision.tcl
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 
@@ -62,6 +63,7 @@ set counts_buffered [count_cells]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+puts "revision: [pair_revision_ties] partners moved beside their tie cells"
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/irl_top/scan_stitch.tcl
@@ -76,6 +78,7 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 puts "fences: [join_fences] repair cells joined"
 detailed_placement
+puts "revision: [fix_revision_ties] tie cells fixed where legalisation put them"
 set counts_design [count_cells]
 
 estimate_parasitics -placement

@@ -101,7 +101,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set ring_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set x [expr {double($x) / $dbu - $origin_x}]
   set y [expr {double($y) / $dbu - $origin_y}]
