@@ -84,6 +84,28 @@ if {$hold_before < $eco_hold_margin || [dict size $hold_cells] > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin
   read_constraints $::env(SDC_FILE)
 }
+
+# SCAN INPUT HOLD
+# Flat timing takes a port budget's reference register from the registers of both levels, where the
+# views offer only the top's, and read the scan inputs 7.3 ps worse than the views. A scan input whose
+# hold misses the margin with its minimum input delay lowered gets a delay cell in front of its
+# partition pin. Hold repair would not serve, because once it runs it lifts every port path of the
+# partitions well past the margin (852 cells).
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_input_hold_extra}] [get_ports scan_in*]
+set scan_hold_cells 0
+foreach port [get_ports scan_in*] {
+  for {set cells 0} {$cells < 3} {incr cells} {
+    set path [find_timing_paths -from $port -path_delay min]
+    if {[llength $path] == 0 || [get_property [lindex $path 0] slack] >= $eco_hold_margin} break
+    insert_buffer -load_pins [get_property [lindex $path 0] endpoint] -buffer_cell $scan_hold_cell \
+      -buffer_name scan_hold -net_name scan_hold_net
+    incr scan_hold_cells
+  }
+}
+read_constraints $::env(SDC_FILE)
+puts "eco: $scan_hold_cells delay cells on scan inputs"
+
 detailed_placement
 check_placement -verbose
 
