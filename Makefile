@@ -300,7 +300,7 @@ endef
 # value. The bad fixture has one of each, and the check must find all three in it.
 handoff_sdc_check = tclsh flow/handoff_sdc_check.tcl
 
-.PHONY: handoff handoff-sdc-bad handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-sdc-bad handoff-readback handoff-readback-bad gds-readback-bad
 handoff-sdc-bad:
 	@mkdir -p $(HANDOFF_LOGS)
 	@if $(handoff_sdc_check) tests/cases/handoff_bad.sdc > $(HANDOFF_LOGS)/sdc_bad.log; then \
@@ -353,11 +353,14 @@ handoff: handoff-sdc-bad chain-order
 # READ-BACK
 # Every level and mode in a fresh session that reads the kit and the hand-off folder alone, after the
 # folder has been checked against its manifest. The top is timed with the partition as its Liberty
-# cell, which is not flat timing. A negative slack fails the target.
+# cell, which is not flat timing. A negative slack at SS, TT or FF fails the target. The GDS files
+# are then read against their LEFs, and the top's partitions against the placement table of the
+# integration notes and the final DEF, the one input taken from outside the folder.
 HANDOFF_READBACK := $(HANDOFF_DIR)_readback
 readback_slack_check = awk '/^readback/ { for (i = 2; i < NF; i++) if ($$(i + 1) == "ps" && $$i + 0 < 0) bad = 1 } END { exit bad }'
+gds_readback = $(KLAYOUT_PYTHON) scripts/gds_readback.py --platform $(PLATFORM_DIR)
 
-handoff-readback: handoff-readback-bad
+handoff-readback: handoff-readback-bad gds-readback-bad
 	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "$(HANDOFF_DIR)/MANIFEST is missing: make handoff"; exit 1; }
 	@cd $(HANDOFF_DIR) && grep -v '^#' MANIFEST | awk '{ print $$1 "  " $$3 }' | sha256sum --check --quiet \
 		|| { echo "$(HANDOFF_DIR) differs from its MANIFEST"; exit 1; }
@@ -369,12 +372,28 @@ handoff-readback: handoff-readback-bad
 		tail -n 1 $(HANDOFF_READBACK)/$${level}_$$mode.rpt; \
 	done; done
 	@cat $(HANDOFF_READBACK)/*.rpt | $(readback_slack_check) || { echo "read-back slack is negative"; exit 1; }
+	@$(gds_readback) --handoff $(HANDOFF_DIR) --def $(TOP_FINAL)/$(TOP).def --report $(HANDOFF_READBACK)/gds.rpt \
+		|| { echo "GDS read-back failed, see $(HANDOFF_READBACK)/gds.rpt"; exit 1; }
 
 # The fixture has a setup slack of -0.3 ps, which the check must reject.
 handoff-readback-bad:
 	@if $(readback_slack_check) < tests/cases/readback_bad.rpt; then \
 		echo "the read-back check passes tests/cases/readback_bad.rpt"; exit 1; fi
 	@echo "the read-back check rejects tests/cases/readback_bad.rpt"
+
+# The GDS fixture is written anew from the placement table: the partition's GDS has the wrong top
+# cell, u_pipe5 is moved 0.5 um east and the top draws a layer that the kit does not know. The
+# check must find all three.
+GDS_BAD := $(HANDOFF_LOGS)/gds_bad
+gds-readback-bad:
+	@rm -rf $(GDS_BAD) && mkdir -p $(HANDOFF_LOGS)
+	@$(KLAYOUT_PYTHON) scripts/gds_readback.py --write-bad $(GDS_BAD) --doc doc/integration.rst > /dev/null
+	@if $(gds_readback) --handoff $(GDS_BAD) --def $(GDS_BAD)/$(TOP).def --report $(GDS_BAD).rpt > /dev/null; then \
+		echo "the GDS read-back passes $(GDS_BAD)"; exit 1; fi
+	@grep -q "has the top cells" $(GDS_BAD).rpt && grep -q "u_pipe5: no $(PIPE) instance" $(GDS_BAD).rpt \
+		&& grep -q "not in the kit's layer table" $(GDS_BAD).rpt || { \
+		echo "the GDS read-back missed a fault of $(GDS_BAD)"; cat $(GDS_BAD).rpt; exit 1; }
+	@echo "the GDS read-back rejects $(GDS_BAD): $$(tail -n 1 $(GDS_BAD).rpt)"
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own

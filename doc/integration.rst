@@ -51,9 +51,49 @@ the vertical axis, so every partition's east edge faces the centre channel.
      - 1.09 um
      - top run 23
 
-The partitions' lower left corners sit at x = 7.992 um (west) and 123.984 um (east), and at
-y = 356.928, 243.264, 129.600 and 15.936 um for pipes 0 to 3 and 4 to 7 in turn. Standard cell
-rows keep 1.08 um clear of the die edge.
+Each partition is placed by the lower left corner of its outline, in the orientation that the
+final DEF of top run 23 gives it (``FN`` is mirrored about the vertical axis). Standard cell rows
+keep 1.08 um clear of the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_pipe0``
+     - 7.992
+     - 356.928
+     - N
+   * - ``u_pipe1``
+     - 7.992
+     - 243.264
+     - N
+   * - ``u_pipe2``
+     - 7.992
+     - 129.600
+     - N
+   * - ``u_pipe3``
+     - 7.992
+     - 15.936
+     - N
+   * - ``u_pipe4``
+     - 123.984
+     - 356.928
+     - FN
+   * - ``u_pipe5``
+     - 123.984
+     - 243.264
+     - FN
+   * - ``u_pipe6``
+     - 123.984
+     - 129.600
+     - FN
+   * - ``u_pipe7``
+     - 123.984
+     - 15.936
+     - FN
 
 Pins
 ----

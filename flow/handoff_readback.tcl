@@ -20,8 +20,7 @@ foreach block {irl_pipe irl_top} {
 }
 
 # LIBERTY
-# Every corner of the kit and of both blocks, so that each view is read. Setup is reported at SS
-# and hold at FF.
+# Every corner of the kit and of both blocks, so that each view is read.
 set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
@@ -51,15 +50,19 @@ read_sdc $handoff/$level/sdc/$mode.sdc
 puts $report "read $level/sdc/$mode.sdc"
 
 # SLACK
-# A mode with no timed path would read as a huge slack, so it fails.
-foreach {side corner} {max SS min FF} {
+# Setup at SS and TT, hold at FF and TT. A mode with no timed path would read as a huge slack, so it
+# fails.
+set checks {max SS max TT min FF min TT}
+foreach {side corner} $checks {
   if {abs([worst_slack -$side -corner $corner]) > 1e6} {
     error "readback: no $side path timed at $corner in $mode"
   }
 }
-puts $report [format "readback %s %s: setup %.1f ps at SS, hold %.1f ps at FF, setup TNS %.1f ps" \
-  $level $mode [worst_slack -max -corner SS] [worst_slack -min -corner FF] [total_negative_slack -max -corner SS]]
+puts $report [format "readback %s %s: setup %.1f ps at SS, %.1f ps at TT, hold %.1f ps at FF, %.1f ps at TT, setup TNS %.1f ps" \
+  $level $mode [worst_slack -max -corner SS] [worst_slack -max -corner TT] [worst_slack -min -corner FF] \
+  [worst_slack -min -corner TT] [total_negative_slack -max -corner SS]]
 close $report
-report_checks -corner SS -path_delay max -format end -group_path_count 5
-report_checks -corner FF -path_delay min -format end -group_path_count 5
+foreach {side corner} $checks {
+  report_checks -corner $corner -path_delay $side -format end -group_path_count 5
+}
 puts "readback: [exec tail -n 1 $::env(REPORT)]"
