@@ -148,3 +148,28 @@ Second review
      - An unwritten profile fails that table's check (reason 2 or 3), and its access
        writes nothing and is not offered to the bypass.
      - ``buckets``: a written and an unwritten class alternating on one source.
+
+Mutant check
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A hash that places every key of sketch row 3 in word ``w ^ 2`` instead of ``w``
+       (partition mutant 9) passes every run, since with healthy memories a consistent renaming
+       of the words of one row changes no verdict. With a counter bit stuck at 0 in word A, the
+       keys that the hash names for A must stop counting in row 3 and stay below the threshold,
+       while under the mutant they count in a healthy word and become offenders.
+     - medium
+     - The memory models take a fault at one address and bit (``+word_fault``), and the
+       reference model holds the same defect in the word that the specification's hash names,
+       read from the memory only and not from the bypass. The design is unchanged.
+     - ``mbist_fault``: bit 19 of word 37 of ``u_pipe0`` sketch row 3 at 0, reported by MBIST
+       as flag 3, then a flood on word 37 and on the seven words one address bit away from
+       it, checked verdict by verdict and through the offender count. It fails on a copy of
+       the RTL with mutant 9.

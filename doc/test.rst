@@ -338,6 +338,47 @@ set some, so an aborted run can never be read as a pass. A core reset also ends 
 clears ``done`` and the flags. A start during a run is ignored. Each of these was seen on
 the netlists.
 
+Memory faults in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's memory models can hold two kinds of fault, chosen by plusargs. Both act on the
+data that a read returns, in RTL and netlist runs alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+   * - ``+mbist_stuck=PATTERN``
+     - bit 0 of every word reads 1 in each memory that matches
+   * - ``+word_fault=PATTERN``
+     - one bit of one word reads a fixed value in each memory that matches
+   * - ``+word_fault_address=A``, ``+word_fault_bit=B``, ``+word_fault_value=V``
+     - the word, the bit (0 to 63, or 0 to 27 in a profile memory) and the value of the word
+       fault, all three required
+
+A pattern is a list of instance names separated by dots. Each name must appear, in order, in the
+instance path once everything but letters and digits is removed, so ``u_pipe0.g_row_3.u_sketch_row``
+matches ``g_row[3]`` in the RTL and the flattened names of a netlist. A matching memory that is
+given no complete word fault, or an address or bit that it does not hold, prints so and gets none.
+
+The ``mbist_fault`` run of the testbench places both kinds:
+
+- a stuck bit in ``u_pipe5.u_destination_table.u_profile_sram``, which the reference model does
+  not hold, so pipe 5 gets no traffic apart from the start of the first MBIST run;
+- bit 19 of word 37 at 0 in sketch row 3 of ``u_pipe0``, which is bit 3 of the lane 1 counter.
+  The reference model holds this defect, so pipe 0 keeps its traffic.
+
+MBIST must report flags 3 and 47 and no others. The defect shows only in a word read from the
+memory, because the row's bypass serves a word written up to three edges before its read, and the
+model follows the same rule. At the end of the run pipe 0 gets decay off, an offender threshold of
+12 and 20 rounds of eight keys on lane 1 of row 3, one on word 37 and one on each word that
+differs from it in one address bit. Each word comes round every eighth cycle. The key of word 37
+never counts past 8 in that row and is never an offender, and every other key is an offender from
+its 13th descriptor, 56 in all, which the run also checks through the offender count. A design
+that puts a key of row 3 in another word than the hash names gives other verdicts for the keys
+involved, and the run fails on them.
+
 Checks
 ------
 

@@ -24,6 +24,7 @@ package irl_model_pkg;
   localparam bit [2:0] REASON_UNAVAILABLE = 3'd7;
 
   // EDGES AFTER THE TAKING EDGE
+  localparam int READ_EDGE = 3;
   localparam int AGE_EDGE = 4;
   localparam int WRITE_EDGE = 6;
   localparam int CLASS_EDGE = 9;
@@ -285,6 +286,13 @@ package irl_model_pkg;
     bit [15:0] counter [SKETCH_ROWS][WORDS][LANES];
     int last_write [SKETCH_ROWS][WORDS];
 
+    // DEFECTIVE SKETCH WORD
+    // A memory bit that reads a fixed value. It is a defect, so resets and MBIST keep it.
+    int fault_row;                       // -1 for none
+    int fault_word;
+    int fault_bit;                       // 0 to 63 over the four lanes
+    bit fault_value;
+
     // BUCKET TABLES
     bit row_valid [2][BUCKET_ROWS];
     bit [15:0] row_credit [2][BUCKET_ROWS];
@@ -323,6 +331,10 @@ package irl_model_pkg;
 
     function new(int pipe_index);
       index = pipe_index;
+      fault_row = -1;
+      fault_word = 0;
+      fault_bit = 0;
+      fault_value = 0;
       refill = new();
       decay = new();
       levels = new();
@@ -441,6 +453,10 @@ package irl_model_pkg;
         index_value = sketch_index(key, r);
         word = index_value[8:2];
         lane = index_value[1:0];
+        // A word written at or after its read edge comes from the bypass and not from the memory, so
+        // it does not show the defect.
+        if (r == fault_row && word == fault_word && last_write[r][word] < count + READ_EDGE)
+          counter[r][word][fault_bit / 16][fault_bit % 16] = fault_value;
         if (last_write[r][word] < 0) age = 3;
         else begin
           ticks = decay.count(last_write[r][word], count + AGE_EDGE);

@@ -1,17 +1,19 @@
 irl_pipe mutant survivors
 =========================
 
-The partition's mutant check catches 24 of the 30 mutants drawn over all modules, against a bar
-of 26, and 18 of 20 in control logic. The six survivors of the last whole run are given below.
-We looked at each again for a port, a register or a run of the top-level testbench that could
-see it. None of the six changes any output or register that a run can reach, so the testbench is
-unchanged for them and the item stays open in the pending list. A new run of the bench and
-mutant checks drew the same mutants and gave the same result::
+The partition's mutant check catches 25 of the 30 mutants drawn over all modules, against a bar
+of 26, and 18 of 20 in control logic. Six mutants survived the earlier runs. Mutant 9, a hash bit
+of sketch row 3, is now caught by the ``mbist_fault`` run, which places a defective word in that
+row (section Defective sketch word). The five other survivors change a bucket row age only at an
+age tick, and no run of the top-level testbench gets that far, so the item stays open in the
+pending list. The run of the bench and mutant checks with the extended testbench gave::
 
-  PASS  bench        15 of 15 items passed, 25 s
-  OPEN  mutants      1 of 2 items passed, 437 s
-        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-        control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+  PASS  bench        15 of 15 items passed, 22 s
+  OPEN  mutants      1 of 2 items passed, 407 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The control item passed at 90 %, 18 of 20 caught. The draw is the same as before, since the RTL did
+not change.
 
 .. list-table::
    :header-rows: 1
@@ -35,10 +37,10 @@ mutant checks drew the same mutants and gave the same result::
      - the age step of ``u_destination_table`` reads bit 0 of the age as 1, so a row at age 2
        never becomes full
      - the third age tick after a write
-   * - 9
+   * - 9 (now caught)
      - source key bit 44 inverted in the high half-parity of source hash bit 30 in ``u_hash``,
        which is bit 3 of the sketch index of row 3
-     - nothing
+     - a defective word of row 3, in ``mbist_fault``
 
 Bucket row age
 --------------
@@ -102,7 +104,8 @@ Mutant 9 inverts the parity of source hash bit 30 for every key, because bit 44 
 That bit is bit 1 of the word address in sketch row 3, so every key of word ``w`` in row 3 is
 moved to word ``w ^ 2``. Lanes, the other rows and both bucket tables are untouched.
 
-No port or register sees a consistent renaming of words in one sketch row, for these reasons.
+With healthy memories, no port or register sees a consistent renaming of words in one sketch
+row, for these reasons.
 
 - Every state of the row that depends on the word is reached through the same hash: the read and
   write addresses, the three bypass entries, which match on the word address, and the word's age.
@@ -121,8 +124,79 @@ Sign-off sets aside a mutant that inverts one RAM address bit at every access, b
 RAM's own pins. Here the inversion lies before the pipeline registers and the bypass compare, so
 the rule does not apply and the mutant counts as a survivor.
 
+Defective sketch word
+---------------------
+
+The renaming shows once one word of the row is defective. With a counter bit stuck at 0 in word
+A of row 3, the keys that the specification's hash puts in A stop counting in row 3, and their
+estimate stays low. Under mutant 9 the same keys count in the healthy word ``A ^ 2`` and become
+offenders, while the keys of ``A ^ 2`` move into A and stop counting instead.
+
+Both memory models now take a fault at one address and bit (``+word_fault``, with
+``+word_fault_address``, ``+word_fault_bit`` and ``+word_fault_value``) beside the existing
+``+mbist_stuck``, which is unchanged. The ``mbist_fault`` run puts bit 19 of word 37 of
+``u_pipe0`` sketch row 3 at 0, which is bit 3 of the lane 1 counter. The reference model holds
+the same defect, so pipe 0 keeps its traffic, and MBIST must now report flag 3 beside flag 47.
+The defect shows only when the word is read from the memory, because the row's bypass serves a
+word written up to three edges before its read, and the model follows that rule too.
+
+At the end of the run, pipe 0 gets decay off, a threshold of 12 and a flood of eight keys on
+lane 1 of row 3, one on word 37 and one on each word that differs from it in one address bit,
+each key once every eight cycles for 20 rounds. The key of word 37 never passes 8 in row 3 and is
+never an offender, and each other key becomes an offender from its 13th descriptor, 56 in all.
+The run reads the offender count before and after the flood and checks that figure as well.
+
+A copy of the RTL with mutant 9 written into ``irl_hash.sv`` passed eleven runs and failed
+``mbist_fault``, and the mutant check's own run of mutant 9 failed with the same lines::
+
+  pipe 0 sketch row 3 word 37 bit 19 stuck at 0
+  stuck bit in u_pipe5.u_destination_table.u_profile_sram, expected fail flags 0000800000000008
+  ERROR verdict at count 49940 (descriptor count 49927) pipe 0: expected valid 1 allow 1 reason 0, got valid 1 allow 0 reason 1
+  ERROR verdict at count 49942 (descriptor count 49929) pipe 0: expected valid 1 allow 0 reason 1, got valid 1 allow 0 reason 3
+  ...
+  BENCH FAIL
+
+Descriptor 49927 is the 13th of the key of word 37, which the mutant places in the healthy word 39,
+and descriptor 49929 is the 13th of the key of word 39, which it places in the defective word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - ``mbist_fault`` on the RTL
+     - Mutant 9
+     - Caught, all modules
+     - Caught, control
+     - Bench, 12 runs
+   * - before
+     - pass, 43 us simulated
+     - survived
+     - 24 of 30
+     - 18 of 20
+     - 25 s
+   * - with the defective word
+     - pass, 44 us simulated
+     - caught by ``mbist_fault``
+     - 25 of 30
+     - 18 of 20
+     - 22 s
+
+The bench times were measured while other jobs shared the machine, so only their order matters.
+
 What was not checked
 --------------------
 
 The idle rates come from a wrapper outside the project, built from the mutated partition netlist
 of the last whole run. The run times above were measured while other jobs shared the machine.
+
+The mutant check of the defective word ran on a copy of commit ``2304e2b`` with the testbench,
+model and run list changed, away from other edits in progress. The bench checks of both levels
+passed again on a copy of ``fa4d897``, whose partition RTL is the same but whose top reads its
+revision from tie cells. The top's bench check passed, 17 of 17 items in 20 s, and the top's
+mutant check was not run again.
+
+The sign-off's gate simulation group was not run. In its place, ``mbist_fault`` passed on the
+flattened final partition netlist of the last whole run under Verilator, from all ones and from
+three random starts. ``make mbist-netlist`` passed its ``mbist`` and ``mbist_fault`` runs on the
+final netlists of both levels, and ``scripts/tap_mbist_check.sh`` passed 18 of 18, so the stuck
+bit of ``+mbist_stuck`` acts as before.

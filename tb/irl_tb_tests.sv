@@ -31,11 +31,19 @@ package irl_tb_tests_pkg;
     key_t tick_words [PIPES][64];
     key_t tick_pump [PIPES];
     key_t tick_filler [PIPES];
+    int fault_pipe;
+    int fault_row;                       // -1 when no sketch word is defective
+    int fault_word;
+    int fault_bit;
 
     function new();
       seed = 1;
       icmp_list = '{16'h0300, 16'h0301, 16'h0B00, 16'h0B01, 16'h0800, 16'h0000, 16'h0C00, 16'h0504};
       faulty_pipes = 8'h00;
+      fault_pipe = 0;
+      fault_row = -1;
+      fault_word = 0;
+      fault_bit = 0;
     endfunction
 
     // REGISTER ACCESS
@@ -1097,6 +1105,7 @@ package irl_tb_tests_pkg;
       started = -100000;
       failures = expected_failures(pattern);
       for (int p = 0; p < PIPES; p++) faulty_pipes[p] = failures[8 * p +: 8] != 0;
+      if (fault_row >= 0) failures[8 * fault_pipe + fault_row] = 1'b1;
       if (pattern.len() > 0) note($sformatf("stuck bit in %s, expected fail flags %h", pattern, failures));
       start(6'h0E, 10);
       quick_config();
@@ -1183,6 +1192,7 @@ package irl_tb_tests_pkg;
       write_profiles(DESTINATION, 20, 400, 4);
       masked_traffic(pool, 500, 80);
       drain();
+      if (fault_row >= 0) defective_word_flood();
       instruction(4'b0001);
       check_idcode();
       end_run();
@@ -1202,7 +1212,99 @@ package irl_tb_tests_pkg;
         report_error($sformatf("pattern %s names no memory", pattern));
         end_run();
       end
+      else if (!defective_word(expected_failures(pattern))) end_run();
       else run_mbist(pattern);
+    endtask
+
+    // DEFECTIVE SKETCH WORD
+    // One bit of one sketch word reads a fixed value in the memory model, and the reference model
+    // holds the same defect, so the pipe keeps its traffic.
+    function bit defective_word(bit [63:0] stuck_failures);
+      string pattern;
+      bit [63:0] flags;
+      int address;
+      int value;
+      if (!$value$plusargs("word_fault=%s", pattern) || !$value$plusargs("word_fault_address=%d", address)
+          || !$value$plusargs("word_fault_bit=%d", fault_bit) || !$value$plusargs("word_fault_value=%d", value)) begin
+        report_error("mbist_fault needs +word_fault=PATTERN, +word_fault_address, +word_fault_bit and +word_fault_value");
+        return 0;
+      end
+      flags = expected_failures(pattern);
+      fault_row = -1;
+      for (int p = 0; p < PIPES; p++)
+        for (int r = 0; r < SKETCH_ROWS; r++)
+          if (flags[8 * p + r]) begin
+            fault_pipe = p;
+            fault_row = r;
+          end
+      if ($countones(flags) != 1 || fault_row < 0) begin
+        report_error($sformatf("word fault pattern %s names fail flags %h, not one sketch row", pattern, flags));
+        fault_row = -1;
+        return 0;
+      end
+      if (stuck_failures[8 * fault_pipe +: 8] != 0) begin
+        report_error($sformatf("pipe %0d holds both faults, so it would get no traffic", fault_pipe));
+        return 0;
+      end
+      // The flood below is built for a counter bit stuck at 0 that it passes.
+      if (address < 0 || address >= WORDS || fault_bit < 0 || fault_bit >= 16 * LANES || fault_bit % 16 > 10 || value != 0) begin
+        report_error($sformatf("word fault at word %0d bit %0d value %0d: the run needs a word of the row and a counter bit 0 to 10 stuck at 0",
+                               address, fault_bit, value));
+        return 0;
+      end
+      fault_word = address;
+      model.pipes[fault_pipe].fault_row = fault_row;
+      model.pipes[fault_pipe].fault_word = fault_word;
+      model.pipes[fault_pipe].fault_bit = fault_bit;
+      model.pipes[fault_pipe].fault_value = 1'b0;
+      note($sformatf("pipe %0d sketch row %0d word %0d bit %0d stuck at 0", fault_pipe, fault_row, fault_word, fault_bit));
+      return 1;
+    endfunction
+
+    // Key 0 lands on the defective word and key k on the word that differs from it in address bit
+    // k - 1, all on the lane of the defect and on words of their own in the other rows. Every word
+    // comes round each eighth edge, late enough to be read from the memory. Without decay, key 0
+    // stays at or under 2^b in the row, b being the bit within the counter, and the others count one
+    // a round, so only they become offenders once past the threshold of 2^b + 4.
+    task defective_word_flood();
+      key_t keys [8];
+      int index [SKETCH_ROWS];
+      int lane;
+      int threshold;
+      int rounds;
+      bit [11:0] vrf;
+      bit [31:0] offenders_first;
+      bit [31:0] offenders_last;
+      group_t g;
+      lane = fault_bit / 16;
+      threshold = (1 << (fault_bit % 16)) + 4;
+      rounds = threshold + 8;
+      vrf = random.next();
+      for (int k = 0; k < 8; k++) begin
+        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = {7'(9 * k + 20 * r + 5), lane[1:0]};
+        index[fault_row] = {7'(k == 0 ? fault_word : fault_word ^ (1 << (k - 1))), lane[1:0]};
+        keys[k].vrf = vrf;
+        keys[k].src = source_prefix(vrf, -1, -1, index);
+        keys[k].dst = random.next();
+      end
+
+      // every word of the pipe at age 3 before decay stops
+      idle(64);
+      write(partition_address(fault_pipe, DECAY_CONTROL), 32'h0000_0000);
+      write(partition_address(fault_pipe, OFFENDER_THRESHOLD), threshold);
+      read(partition_address(fault_pipe, VERDICT_COUNT + 1), offenders_first);
+      for (int t = 0; t < rounds; t++)
+        for (int k = 0; k < 8; k++) begin
+          g = empty_group();
+          g[fault_pipe] = key_descriptor(keys[k], random.below(8), any_icmp());
+          send(g);
+        end
+      drain();
+      read(partition_address(fault_pipe, VERDICT_COUNT + 1), offenders_last);
+      note($sformatf("defective word flood: %0d offenders in %0d descriptors", offenders_last - offenders_first, 8 * rounds));
+      if (offenders_last - offenders_first != 7 * (rounds - threshold))
+        report_error($sformatf("defective word flood: %0d offenders, expected %0d from the neighbour keys alone",
+                               offenders_last - offenders_first, 7 * (rounds - threshold)));
     endtask
 
     // MBIST ABORTS

@@ -12,7 +12,11 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
-  logic        stuck;
+  logic        stuck;                 // bit 0 of every word reads 1
+  logic        word_fault;            // one bit of one word reads fault_value
+  logic [6:0]  fault_address;
+  int          fault_bit;
+  logic        fault_value;
 
   // STUCK BIT INJECTION
   function automatic string letters_and_digits(input string text);
@@ -69,11 +73,41 @@ module fakeregfile_128x64 (
     end
   end
 
+  // WORD FAULT
+  // A matching memory without a complete address, bit and value, or with one it does not hold, gets
+  // no fault and says so.
+  initial begin
+    string pattern;
+    int address;
+    int value;
+    word_fault = 1'b0;
+    fault_address = '0;
+    fault_bit = 0;
+    fault_value = 1'b0;
+    if ($value$plusargs("word_fault=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      address = -1;
+      fault_bit = -1;
+      value = -1;
+      void'($value$plusargs("word_fault_address=%d", address));
+      void'($value$plusargs("word_fault_bit=%d", fault_bit));
+      void'($value$plusargs("word_fault_value=%d", value));
+      word_fault = address >= 0 && address < 128 && fault_bit >= 0 && fault_bit < 64 && (value == 0 || value == 1);
+      fault_address = 7'(address);
+      fault_value = value[0];
+      if (word_fault) $display("%m: word %0d bit %0d stuck at %0d", address, fault_bit, value);
+      else $display("%m: word fault address %0d bit %0d value %0d not held, no fault set", address, fault_bit, value);
+      if (!word_fault) fault_bit = 0;
+    end
+  end
+
   // READ PORT
   // Read during a write to the same address returns the old word.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in] | {63'd0, stuck};
+      if (word_fault && raddr_in == fault_address) begin
+        rdata_out[fault_bit] <= fault_value;
+      end
     end
   end
 
