@@ -310,7 +310,7 @@ handoff-sdc-bad:
 		echo "the hand-off SDC check missed a fault of tests/cases/handoff_bad.sdc"; cat $(HANDOFF_LOGS)/sdc_bad.log; exit 1; }
 	@echo "hand-off SDC check rejects tests/cases/handoff_bad.sdc: $$(tail -n 1 $(HANDOFF_LOGS)/sdc_bad.log)"
 
-handoff: handoff-sdc-bad chain-order
+handoff: handoff-sdc-bad chain-order spare-check
 	@for file in $(HANDOFF_INPUTS) $(PIPE_CHAINS) $(TOP_CHAINS); do \
 		test -f $$file || { echo "$$file is missing, so the hand-off cannot be written"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
@@ -344,6 +344,9 @@ handoff: handoff-sdc-bad chain-order
 		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(TOP)_chains.log)
 
 	cp $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc
+
+# Spare cells by cluster and kind, with their places
+	$(foreach level,$(HANDOFF_LEVELS),cp $(SPARE_DIR)/$(level).rpt $(HANDOFF_DIR)/$(level)/spares.txt;)
 
 # Manifest of every file
 	cd $(HANDOFF_DIR) && { echo "# sha256 bytes file"; find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort \
@@ -407,5 +410,6 @@ signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-pipe || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top port-skew port-skew-bad age-unit age-bad || status=1; \
+	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top port-skew port-skew-bad age-unit age-bad \
+		spare-check spare-bad revision-check revision-bad rev-equiv || status=1; \
 	exit $$status

@@ -270,3 +270,157 @@ floorplan-bad-top:
 # also runs a copy of the top netlist with two fail flags crossed, which must fail.
 tap-mbist: $(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v
 	@scripts/tap_mbist_check.sh $(TEST_DIR)/tap_mbist $(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v
+
+# SPARE CELLS
+# Every cluster of the final layouts against the plan: its mix, ties, open outputs, clock, placement
+# and, in the partition, its reach. The listing of each level goes to $(SPARE_DIR).
+.PHONY: spare-check spare-check-pipe spare-check-top spare-bad
+SPARE_DIR := $(TEST_DIR)/spares
+
+spare-check:
+	@status=0; \
+	$(MAKE) --no-print-directory spare-check-pipe || status=1; \
+	$(MAKE) --no-print-directory spare-check-top || status=1; \
+	exit $$status
+
+spare-check-pipe:
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).def)
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_check.py $(PIPE) $(TEST_PIPE_FINAL)/$(PIPE).def --report $(SPARE_DIR)/$(PIPE).rpt
+
+spare-check-top:
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).def)
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_check.py $(TOP) $(TEST_TOP_FINAL)/$(TOP).def --lef $(TOP_PARTITION_DIR)/$(PIPE).lef \
+		--report $(SPARE_DIR)/$(TOP).rpt
+
+# Two copies of the partition's DEF, one with a spare input off its tie net and one with a spare
+# output driving a gate of the design. The target passes only when the check names each fault.
+SPARE_FLOAT := spare_c05_nand2_1/B
+SPARE_LOAD := spare_c05_inv_0/Y
+
+spare-bad:
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).def)
+	@mkdir -p $(SPARE_DIR)/bad
+	@python3 scripts/spare_fault.py $(TEST_PIPE_FINAL)/$(PIPE).def $(SPARE_DIR)/bad/float.def --float $(SPARE_FLOAT)
+	@python3 scripts/spare_fault.py $(TEST_PIPE_FINAL)/$(PIPE).def $(SPARE_DIR)/bad/load.def --load $(SPARE_LOAD)
+	@for fault in float load; do \
+		if python3 scripts/spare_check.py $(PIPE) $(SPARE_DIR)/bad/$$fault.def > $(SPARE_DIR)/bad/$$fault.log 2>&1; then \
+			echo "the spare check passes $(SPARE_DIR)/bad/$$fault.def"; exit 1; fi; done
+	@grep -q "^FAIL inputs: .*$(SPARE_FLOAT) unconnected" $(SPARE_DIR)/bad/float.log || { \
+		echo "the spare check failed without naming the floating input $(SPARE_FLOAT)"; grep "^FAIL" $(SPARE_DIR)/bad/float.log; exit 1; }
+	@grep -q "^FAIL outputs: .*$(SPARE_LOAD) drives " $(SPARE_DIR)/bad/load.log || { \
+		echo "the spare check failed without naming the loaded output $(SPARE_LOAD)"; grep "^FAIL" $(SPARE_DIR)/bad/load.log; exit 1; }
+	@echo "the spare check rejects the floating input: $$(grep -o '$(SPARE_FLOAT) unconnected' $(SPARE_DIR)/bad/float.log)"
+	@echo "the spare check rejects the loaded output: $$(grep -o '$(SPARE_LOAD) drives [^;]*' $(SPARE_DIR)/bad/load.log)"
+
+# REVISION TIES
+# The top's revision bits against the ID register and the IDCODE of the register map: a tie cell of
+# the right value for each bit, driving logic and nothing else, and its open partner beside it.
+.PHONY: revision-check revision-bad
+REVISION_DIR := $(TEST_DIR)/revision
+REVISION_ID := 0x1C1D0001
+REVISION_IDCODE := 0x11C1D001
+
+# $(1) netlist, $(2) DEF
+revision_check = python3 scripts/revision_check.py $(1) $(2) --top $(TOP) --id $(REVISION_ID) --idcode $(REVISION_IDCODE) \
+	--lef $(TOP_PARTITION_DIR)/$(PIPE).lef
+
+revision-check:
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).def)
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	@mkdir -p $(REVISION_DIR)
+	$(call revision_check,$(TEST_TOP_FINAL)/$(TOP).v,$(TEST_TOP_FINAL)/$(TOP).def) --report $(REVISION_DIR)/$(TOP).rpt
+
+# The copy drives ID bit 0 from a NAND2 of the reset port in place of its tie cell.
+REVISION_FAULT_TIE := u_regs.u_revision.g_bit[0].g_one.u_tie
+
+revision-bad:
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).def)
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	@rm -rf $(REVISION_DIR)/bad
+	@python3 scripts/revision_fault.py $(TEST_TOP_FINAL)/$(TOP).v $(TEST_TOP_FINAL)/$(TOP).def $(REVISION_DIR)/bad \
+		--tie '$(REVISION_FAULT_TIE)'
+	@if $(call revision_check,$(REVISION_DIR)/bad/$(TOP).v,$(REVISION_DIR)/bad/$(TOP).def) > $(REVISION_DIR)/bad/check.log 2>&1; then \
+		echo "the revision check passes ID bit 0 driven by a gate"; exit 1; fi
+	@grep -q '^FAIL revision/ties: ID\[0\] has no tie cell' $(REVISION_DIR)/bad/check.log || { \
+		echo "the revision check failed without naming ID bit 0"; grep "^FAIL" $(REVISION_DIR)/bad/check.log; exit 1; }
+	@echo "the revision check rejects the gate on ID bit 0: $$(grep -o 'ID\[0\] has no tie cell' $(REVISION_DIR)/bad/check.log)"
+
+# RELEASE 1.1 AGAINST RELEASE 1.0
+# irl_regs and irl_tap of both releases, each synthesized and proved against the other's RTL, with
+# the revision tie cells read as their values. Release 1.0 is taken from git, and every other RTL
+# file must be as it was there.
+.PHONY: rev-equiv rev-equiv-bad
+include tools/eqcheck/release.mk
+
+REV_EQUIV_DIR := $(BUILD)/checks/rev_equiv
+REV_EQUIV_BASE := 10b6366
+REV_EQUIV_MODULES := irl_regs irl_tap
+REV_EQUIV_CHANGED := rtl/irl_regs.sv rtl/irl_tap.sv
+REV_EQUIV_NEW := rtl/irl_revision.sv
+REV_EQUIV_CLOCK_irl_regs := clk 833
+REV_EQUIV_CLOCK_irl_tap := tck 40000
+# The checker refuses paths through links, so the jobs run in the real folder.
+REV_EQUIV_REAL = $(shell mkdir -p $(REV_EQUIV_DIR) && cd $(REV_EQUIV_DIR) && pwd -P)
+
+# Release 1.0 into $(REV_EQUIV_DIR)/rtl_1.0
+define rev_equiv_base
+	@git cat-file -e $(REV_EQUIV_BASE)^{commit} 2>/dev/null || { \
+		echo "release 1.0 ($(REV_EQUIV_BASE)) is not in this repository, so the RTL cannot be compared"; exit 1; }
+	@rm -rf $(REV_EQUIV_DIR)/rtl_1.0 && mkdir -p $(REV_EQUIV_DIR)/rtl_1.0
+	@git archive $(REV_EQUIV_BASE) rtl | tar -x -C $(REV_EQUIV_DIR)/rtl_1.0 --strip-components=1
+	@test -f $(REV_EQUIV_DIR)/rtl_1.0/irl_pkg.sv || { echo "no RTL in $(REV_EQUIV_BASE)"; exit 1; }
+endef
+
+# $(1) proof, $(2) module, $(3) RTL folder of the reference, $(4) RTL folder of the netlist. The
+# verdict's exit code goes to $(1)/status.
+define rev_equiv_proof
+	@rm -rf $(REV_EQUIV_DIR)/$(1) && mkdir -p $(REV_EQUIV_DIR)/$(1)/in
+	@echo "create_clock -name $(word 1,$(REV_EQUIV_CLOCK_$(2))) -period $(word 2,$(REV_EQUIV_CLOCK_$(2))) [get_ports $(word 1,$(REV_EQUIV_CLOCK_$(2)))]" \
+		> $(REV_EQUIV_DIR)/$(1)/clock.sdc
+	@SYNTH_TOP=$(2) SYNTH_DIR=$(REV_EQUIV_DIR)/$(1)/synth SYNTH_SDC=$(REV_EQUIV_DIR)/$(1)/clock.sdc \
+		SYNTH_SOURCES="$(4)/irl_pkg.sv $(4)/$(2).sv" SYNTH_LIBRARY_DIR=$(4) SYNTH_LIBS="$(SYNTH_LIBS)" \
+		$(synth_command) > $(REV_EQUIV_DIR)/$(1)/synth.log 2>&1 || { echo "$(1): synthesis failed"; tail -n 5 $(REV_EQUIV_DIR)/$(1)/synth.log; exit 1; }
+	@$(call equiv_reference_command,$(2),$(REV_EQUIV_DIR)/$(1)/in/ref.v,$(3)/irl_pkg.sv $(3)/$(2).sv -y $(3),) \
+		> $(REV_EQUIV_DIR)/$(1)/reference.log 2>&1 || { echo "$(1): no reference"; tail -n 5 $(REV_EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	@cp $(REV_EQUIV_DIR)/$(1)/synth/$(2).v $(REV_EQUIV_DIR)/$(1)/in/ && cp -r $(REV_EQUIV_DIR)/$(1)/synth/stages $(REV_EQUIV_DIR)/$(1)/in/stages
+	@$(call release_job_command,$(REV_EQUIV_DIR)/$(1),$(2),in/$(2).v,$(word 1,$(REV_EQUIV_CLOCK_$(2))))
+	@$(call equiv_command,$(REV_EQUIV_REAL)/$(1)) > $(REV_EQUIV_REAL)/$(1)/equiv.log 2>&1; echo $$? > $(REV_EQUIV_REAL)/$(1)/status
+	@echo "$(1): $$($(call release_verdict,$(REV_EQUIV_DIR)/$(1)/equiv.log))"
+
+endef
+
+rev-equiv: rev-equiv-bad
+	$(rev_equiv_base)
+	@test -f $(REV_EQUIV_NEW) || { echo "$(REV_EQUIV_NEW) is missing"; exit 1; }
+	@others="$$( { git ls-tree -r --name-only $(REV_EQUIV_BASE) rtl; find rtl -type f; } | sort -u \
+		| grep -v -x $(foreach file,$(REV_EQUIV_CHANGED) $(REV_EQUIV_NEW),-e $(file)))"; \
+	added="$$(find rtl -type f | sort | grep -v -x -F "$$(git ls-tree -r --name-only $(REV_EQUIV_BASE) rtl)" \
+		| grep -v -x $(foreach file,$(REV_EQUIV_NEW),-e $(file)))"; \
+	if [ -n "$$added" ]; then echo "RTL files new since release 1.0: $$added"; exit 1; fi; \
+	git diff --quiet $(REV_EQUIV_BASE) -- $$others || { echo "RTL files changed since release 1.0:"; \
+		git diff --stat $(REV_EQUIV_BASE) -- $$others; exit 1; }; \
+	echo "rtl: $$(echo $$others | wc -w) files as in release 1.0 ($(REV_EQUIV_BASE)), changed: $(REV_EQUIV_CHANGED), new: $(REV_EQUIV_NEW)"
+	$(foreach module,$(REV_EQUIV_MODULES),$(call rev_equiv_proof,$(module)_1.1_by_1.0,$(module),$(REV_EQUIV_DIR)/rtl_1.0,rtl))
+	$(foreach module,$(REV_EQUIV_MODULES),$(call rev_equiv_proof,$(module)_1.0_by_1.1,$(module),rtl,$(REV_EQUIV_DIR)/rtl_1.0))
+	@for proof in $(foreach module,$(REV_EQUIV_MODULES),$(module)_1.1_by_1.0 $(module)_1.0_by_1.1); do \
+		test "$$(cat $(REV_EQUIV_DIR)/$$proof/status)" = 0 || { echo "$$proof: not proved, see $(REV_EQUIV_DIR)/$$proof/equiv.log"; exit 1; }; done
+	@echo "rev-equiv: $(REV_EQUIV_MODULES) of release 1.1 proved equal to release 1.0 both ways"
+
+# Copies of the 1.1 RTL with revision 0x0002 and version 0x2. Each proof must end as not equal,
+# since no answer is not a catch.
+rev-equiv-bad:
+	$(rev_equiv_base)
+	@rm -rf $(REV_EQUIV_DIR)/rtl_bad && cp -r rtl $(REV_EQUIV_DIR)/rtl_bad
+	@sed -i "s/REVISION = 16'h0001;/REVISION = 16'h0002;/" $(REV_EQUIV_DIR)/rtl_bad/irl_regs.sv
+	@sed -i "s/VERSION = 4'h1;/VERSION = 4'h2;/" $(REV_EQUIV_DIR)/rtl_bad/irl_tap.sv
+	@for module in $(REV_EQUIV_MODULES); do cmp -s rtl/$$module.sv $(REV_EQUIV_DIR)/rtl_bad/$$module.sv \
+		&& { echo "no revision value found in rtl/$$module.sv, so the copy is not changed"; exit 1; }; done; true
+	$(foreach module,$(REV_EQUIV_MODULES),$(call rev_equiv_proof,$(module)_bad,$(module),$(REV_EQUIV_DIR)/rtl_1.0,$(REV_EQUIV_DIR)/rtl_bad))
+	@for proof in $(foreach module,$(REV_EQUIV_MODULES),$(module)_bad); do \
+		test "$$(cat $(REV_EQUIV_DIR)/$$proof/status)" = 1 || { echo "$$proof: the changed revision is not found unequal"; exit 1; }; done
+	@echo "rev-equiv-bad: the changed revision and version are found unequal to release 1.0"

@@ -173,3 +173,50 @@ Mutant check
        as flag 3, then a flood on word 37 and on the seven words one address bit away from
        it, checked verdict by verdict and through the offender count. It fails on a copy of
        the RTL with mutant 9.
+
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as a block going to tapeout, where the base layers are fixed first and
+any later fix must be made in metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A logic fix found after the base layers are fixed has no gates or flops to use,
+       so even a one-gate change needs new base layers.
+     - high
+     - Spare clusters of 24 cells at both levels (plan, section Spare cells): 16 on a
+       grid in the partition, so that no row site lies more than 20 um from one, and 12
+       along the top's own logic. Inputs are tied within the cluster, outputs open, the
+       flops on the clock tree and off the chains, and every step leaves them alone.
+     - ``spare-check`` on both final databases (mix, ties, open outputs, clocks, reach,
+       keep-outs), seen to fail on a copy with one spare input floating and on one with a
+       spare output loaded (``spare-bad``); the floorplan stops if a row site is out of
+       reach.
+   * - The revision that software reads in ``ID`` and the tester reads in IDCODE is a
+       synthesized constant, so a new revision number also needs new base layers.
+     - medium
+     - Each revision bit (``ID[15:0]``, IDCODE ``[31:28]``) comes from its own kit tie cell
+       with a tie cell of the other value beside it, kept by synthesis and layout, so a
+       change of the metal above them flips the bit. The values are unchanged.
+     - ``revision-check`` on the final top (every bit, its cell, value and partner), seen to
+       fail on a copy where one bit is driven by synthesized logic (``revision-bad``);
+       ``rev-equiv`` proves the changed RTL equal to that of release 1.0 with each tie
+       cell as its value; the testbench and ``tap-mbist`` read ``ID`` and IDCODE.
+   * - The hand-off GDS files were never read back, the hand-off gave no figure at the
+       typical corner, and its SDCs chose their reference register with SS and FF loaded
+       together.
+     - low
+     - The read-back opens both GDS files (top cell, outline, layers, the eight partitions
+       against the integration notes) and reports TT beside SS and FF. The SDCs are
+       written from a session with SS alone, because with both corners loaded they named
+       the SS library and a TT or FF session could not read them.
+     - ``handoff-readback`` with ``gds-readback-bad`` (run record "Read-back of the hand-off
+       views").

@@ -78,7 +78,7 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 puts "fences: [join_fences] repair cells joined"
 detailed_placement
-puts "revision: [fix_revision_ties] tie cells fixed where legalisation put them"
+puts "revision: [fix_revision_ties] partners moved into their tie cell's row, and every pair fixed"
 set counts_design [count_cells]
 
 estimate_parasitics -placement
