@@ -11,9 +11,9 @@ the ports is specified in the Solvang-IRL interface, and the test program in the
 production test. These notes give what the chip team needs to place, supply, clock and test the
 block.
 
-Figures name the run that gave them. Top run 23 and partition run 8 are the whole sign-off runs
-of a build from commit ``0bd66b9`` (run record "Flow timing against sign-off"), whose final
-databases these notes describe. The IR study of the top grid is the run "top: grid alone" of the
+Figures name the run that gave them. Top run 24 and partition run 9 are the whole sign-off runs
+of the release 1.1 layouts, with their spare cells (run record "Runs"), whose final databases
+these notes describe. The IR study of the top grid is the run "top: grid alone" of the
 run table.
 
 Outline
@@ -31,28 +31,28 @@ the vertical axis, so every partition's east edge faces the centre channel.
      - Run
    * - die
      - 239.98 x 463.86 um
-     - top run 23
+     - top run 24
    * - partition
      - 108.0 x 105.84 um
-     - partition run 8
+     - partition run 9
    * - west and east edge strips
      - 7.99 um
-     - top run 23
+     - top run 24
    * - centre channel
      - 7.99 um
-     - top run 23
+     - top run 24
    * - channels between partitions of a column
      - 7.82 um
-     - top run 23
+     - top run 24
    * - south strip (ring bridge, TAP, MBIST sequencer, reset synchronisers)
      - 15.94 um
-     - top run 23
+     - top run 24
    * - north margin above pipes 0 and 4
      - 1.09 um
-     - top run 23
+     - top run 24
 
 Each partition is placed by the lower left corner of its outline, in the orientation that the
-final DEF of top run 23 gives it (``FN`` is mirrored about the vertical axis). Standard cell rows
+final DEF of top run 24 gives it (``FN`` is mirrored about the vertical axis). Standard cell rows
 keep 1.08 um clear of the die edge.
 
 .. list-table::
@@ -101,7 +101,7 @@ Pins
 Every signal pin lies on the die edge. The pins of a pipe's descriptor, verdict and scan ports
 face that partition's outer edge, at the height and on the layer of the partition pin that they
 feed, so their wires cross the edge strip straight. The layers and positions below were read from
-the final DEF of top run 23 and the partition LEF of partition run 8.
+the final DEF of top run 24 and the partition LEF of partition run 9.
 
 .. list-table::
    :header-rows: 1
@@ -241,15 +241,15 @@ IR check again.
    * - routed top, partitions at 83.2 mW each, sign-off
      - 2.0% a rail
      - 1.13%
-     - top run 23
+     - top run 24
    * - partition alone at its workload, sign-off
      - 0.4% a rail
-     - 0.274% VDD, 0.279% VSS
-     - partition run 8
+     - 0.384% VDD, 0.279% VSS
+     - partition run 9
 
 The supply is the typical corner's 0.7 V. The two drops add, and the limit of 3% at 1.25 times
 the flood's power leaves 2.4% at the flood's power, of which the partitions have 0.4% and the top
-2.0%. Sign-off's power for the whole block at the workload is 671.8 mW (top run 23), with the
+2.0%. Sign-off's power for the whole block at the workload is 672.0 mW (top run 24), with the
 SRAM power taken from the configuration, so it is an estimate.
 
 Clocks
@@ -293,14 +293,14 @@ before them at the fast one.
      - Value
      - Run
    * - latency from the ``clk`` port, skew and port-register skew at the top
-     - 562 ps, 41.5 ps, 29.9 ps
-     - top run 23
+     - 566 ps, 43.1 ps, 36.2 ps
+     - top run 24
    * - insertion inside a partition, skew and port-register skew
-     - 212 ps, 19.0 ps, 9.7 ps
-     - partition run 8
+     - 209 ps, 22.4 ps, 9.6 ps
+     - partition run 9
    * - ``clk`` at the registers of the chip's descriptor and verdict ports
-     - mean 575.9 ps, all within 11.8 ps of it
-     - top run 23, flat timing
+     - mean 577.5 ps, all within 14.3 ps of it
+     - top run 24, flat timing
 
 The port budgets below count from the clock edge at a reference register of the top's own tree,
 the one nearest the mean arrival, and not from the ``clk`` pin. At SS that edge comes about 600 ps
@@ -433,7 +433,7 @@ only while the clocks are stopped.
 
 The block has 68 scan chains on ``scan_in[67:0]`` and ``scan_out[67:0]``. Bits 8p to 8p+7 belong to
 ``u_pipe<p>`` and sit on its outer edge, 798 or 799 flops each, and bits 64 to 67 are the top's
-own, 523 or 524 flops each, on the south edge (chain order of partition run 8 and top run 23). The
+own, 523 or 524 flops each, on the south edge (chain order of partition run 9 and top run 24). The
 chip will usually not bring 68 chains to pins, so it needs its own scan access, a compressor or a
 chain concatenation, designed to the 20% budgets above. Every ``scan_out`` is ANDed with ``scan_en``
 inside the block and reads 0 in functional use. The scan and MBIST procedures are in the
@@ -500,21 +500,21 @@ MBIST and the typical corner were timed on the views only.
      - Hold at FF
      - Run
    * - partition sign-off, worst over the modes
-     - +12.8 ps
-     - +10.8 ps
-     - partition run 8
+     - +17.3 ps
+     - +13.4 ps
+     - partition run 9
    * - top sign-off on the partition views, worst over the modes
-     - 0.0 ps, where ``scan_lockup_0_0`` borrows 15 ps; next path +23.4 ps
-     - +9.1 ps
-     - top run 23
+     - 0.0 ps, where ``scan_lockup_0_0`` borrows 9.3 ps; next path +41.5 ps
+     - +10.2 ps
+     - top run 24
    * - flat, functional mode
-     - +12.8 ps
-     - +7.7 ps
-     - top run 23
+     - +13.7 ps
+     - +5.7 ps
+     - top run 24
    * - port-register skew across both levels, furthest from the mean (limit 41.6 ps)
-     - 30.5 ps
-     - 17.5 ps
-     - top run 23, flat timing
+     - 26.1 ps
+     - 11.4 ps
+     - top run 24, flat timing
 
 SRAM views
 ----------
@@ -538,13 +538,53 @@ size and pins, and every result that involves them is an estimate.
 A real memory of another size or pin layout changes the partition's floorplan, its timing and the
 MBIST collars, so the partition has to be built again around it.
 
+Spare cells and revision
+------------------------
+
+Both levels carry spare clusters for metal-only changes (Solvang-IRL plan, section Spare cells).
+Each cluster holds 24 fixed RVT cells: two ``SDFHx1`` flops, four each of ``NAND2x1``,
+``NOR2x1`` and ``INVx1``, two each of ``BUFx2``, ``AOI22x1``, ``OAI22x1`` and ``XOR2xp5``, and
+one ``TIEHIx1`` and one ``TIELOx1`` whose nets ``spare_cNN_high`` and ``spare_cNN_low`` tie every
+spare input of the cluster. Outputs are open. The flops' clock pins are leaves of the clock tree,
+and their D, SE and SI are tied low, off the scan chains. Cells are named
+``spare_cNN_KIND_I``, and the hand-off lists each one by cluster and kind with its place
+(``irl_pipe/spares.txt`` and ``irl_top/spares.txt``).
+
+Cluster boxes, lower left and upper right corner in um, from the final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Boxes
+   * - ``irl_pipe``
+     - 16, ``c00`` to ``c15``
+     - rows at y = 12.69, 39.15, 65.61 and 92.07, each 3.67 x 0.81 um, near x = 11, 38 to 46,
+       65 and 92; every standard cell lies within 19.3 um of one
+   * - ``irl_top``
+     - 12, ``c00`` to ``c11``
+     - ``c00`` to ``c05`` in the centre channel at x = 118.10 (y = 68.58, 125.28, 174.96,
+       302.94, 352.62, 409.32), ``c06`` and ``c07`` in the aggregate band at (60.10, 238.95)
+       and (176.09, 238.95), ``c08`` to ``c11`` in the south strip at y = 7.56
+       (x = 28.08, 88.07, 146.99, 208.06)
+
+A metal-only change takes a spare by removing its input pins from the tie nets and routing them,
+and its output, to the logic that changes. Only the metal and via layers above the cells change.
+The spare flops need no change to the clock tree.
+
+The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bits 31 to 28) come
+from one tie cell per bit, ``u_regs.u_revision.g_bit[i]`` and ``u_tap.u_revision.g_bit[i]``, in the
+south strip. Each ``u_tie`` drives its bit, and the ``u_partner`` of the other value stands
+against it in the same row with its output open. A new revision moves the bit's wire from one
+cell's output to the other's.
+
 Open items
 ----------
 
 The release is not signed off. Its open items stand in the pending list of the sign-off
 configuration:
 
-- the partition's mutant bar over all modules, 24 of 30 caught where 26 are needed (partition
-  run 8). Five survivors act only at a bucket age tick, 2^30 core cycles after reset, and one
-  renames the words of sketch row 3, which no port or register shows,
+- the partition's mutant bar over all modules, 25 of 30 caught where 26 are needed (partition
+  run 9). The five survivors act only at a bucket age tick, 2^30 core cycles after reset,
 - the top's ``levels`` check, which waits for the partition's run to pass.

@@ -172,6 +172,16 @@ marker count.
      - 0
      - 0
      - 11,431, 56.8%; OPEN on mutants alone
+   * - run 9: 16 spare clusters fixed in the floorplan, XOR spares of ``XOR2xp5``; whole sign-off
+       (IR drop 0.384%, mutants 25 of 30)
+     - ``release_1_1.rst``
+     - sign-off
+     - +17.3
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 11,431, 57.4%; OPEN on mutants alone
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
@@ -394,6 +404,16 @@ marker count.
      - 0.0
      - 0
      - +9.1
+     - 0
+     - 0
+     - die 111,315; OPEN on levels alone
+   * - top 24: 12 spare clusters, revision tie pairs, delay cells on scan inputs whose hold is
+       short in flat timing; whole sign-off (flat FF hold +5.7)
+     - ``release_1_1.rst``
+     - sign-off
+     - 0.0
+     - 0
+     - +10.2
      - 0
      - 0
      - die 111,315; OPEN on levels alone

@@ -2,31 +2,31 @@ name,figure,value
 irl_pipe,bench_cycles,18580
 irl_pipe,bench_pipe_throughput,1
 irl_pipe,bench_verdict_latency_cycles,13
-irl_pipe,cell_area_um2,4569.55
+irl_pipe,cell_area_um2,4631.99
 irl_pipe,core_area_um2,11430.7
 irl_pipe,die_area_um2,11430.7
 irl_pipe,excepted_endpoints,0
 irl_pipe,exceptions,2
-irl_pipe,hold_slack_ns,0.010792
+irl_pipe,hold_slack_ns,0.013409
 irl_pipe,period_ns,0.833
-irl_pipe,power_mw,82.956
-irl_pipe,setup_slack_ns,0.012696
+irl_pipe,power_mw,83.002
+irl_pipe,setup_slack_ns,0.01732
 irl_pipe,synth_cells,26770
 irl_pipe,timed_endpoints,53580
-irl_pipe,wire_length_um,160267
+irl_pipe,wire_length_um,160006
 irl_top,bench_cycles,18580
 irl_top,bench_pipe_throughput,1
 irl_top,bench_verdict_latency_cycles,13
-irl_top,cell_area_um2,2129.29
+irl_top,cell_area_um2,2162.75
 irl_top,core_area_um2,109800
 irl_top,die_area_um2,111315
 irl_top,excepted_endpoints,2208
 irl_top,exceptions,13
-irl_top,hold_slack_ns,0.009121
+irl_top,hold_slack_ns,0.010175
 irl_top,max_delays_ns,0.833
 irl_top,period_ns,0.833
-irl_top,power_mw,671.776
+irl_top,power_mw,671.954
 irl_top,setup_slack_ns,0
-irl_top,synth_cells,8257
+irl_top,synth_cells,8314
 irl_top,timed_endpoints,25308
-irl_top,wire_length_um,197392
+irl_top,wire_length_um,203678
