@@ -42,3 +42,6 @@ tool_version = $(shell $(1) --version 2>/dev/null | head -n 1)
 SYNTH_VERSION := $(call tool_version,$(SYNTH_TOOL))
 PNR_VERSION := $(call tool_version,$(PNR_TOOL))
 EQUIV_VERSION := $(call tool_version,$(EQUIV_TOOL))
+
+# EQUIVALENCE OF TWO RELEASES
+include tools/eqcheck/release.mk
