@@ -106,8 +106,9 @@ endef
 # $(1) folder
 reset_run = $(call test_sim,$(1)/files.f,reset_x_tb) > $(1)/sim.log 2>&1
 
-reset-rtl:
-	$(call reset_files,$(TEST_DIR)/reset_rtl,rtl/irl_pkg.sv -y rtl -y tb/models +libext+.sv,)
+# The RTL instantiates the revision's tie cells, so the kit's cell models are read too.
+reset-rtl: $(TEST_DIR)/cells/cells.f
+	$(call reset_files,$(TEST_DIR)/reset_rtl,-f $(TEST_DIR)/cells/cells.f rtl/irl_pkg.sv -y rtl -y tb/models +libext+.sv,)
 	@$(call reset_run,$(TEST_DIR)/reset_rtl); status=$$?; grep -h "^reset check" $(TEST_DIR)/reset_rtl/sim.log; exit $$status
 
 reset-pipe: $(TEST_DIR)/cells/cells.f
@@ -355,7 +356,6 @@ revision-bad:
 # the revision tie cells read as their values. Release 1.0 is taken from git, and every other RTL
 # file must be as it was there.
 .PHONY: rev-equiv rev-equiv-bad
-include tools/eqcheck/release.mk
 
 REV_EQUIV_DIR := $(BUILD)/checks/rev_equiv
 REV_EQUIV_BASE := 10b6366
