@@ -260,6 +260,7 @@ clean-pipe:
 # partition's views from $(PIPE_DIR)/abstract.
 TOP_TARGETS :=
 -include flow/irl_top.mk
+-include flow/eco.mk
 
 all: pipe $(TOP_TARGETS)
 
