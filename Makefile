@@ -400,17 +400,39 @@ gds-readback-bad:
 	@echo "the GDS read-back rejects $(GDS_BAD): $$(tail -n 1 $(GDS_BAD).rpt)"
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels to GDS, the sign-off command on each, one whole run at a time, then the project's own
-# checks of what the command does not measure. Every step runs even after one fails, and the target
-# fails if any did.
-.PHONY: signoff signoff-top
+# Both levels of release 1.1 to GDS, the release 1.2 change on them, the sign-off command on each
+# changed level, one whole run at a time, then the project's own checks on the changed layouts.
+# Every step runs even after one fails, and the target fails if any did. signoff-1.1 does the same
+# for release 1.1's layouts.
+.PHONY: signoff signoff-top signoff-1.1 signoff-pipe-eco signoff-top-eco signoff-release
 signoff-top: $(TOP_DIR)/synth.v $(TOP_FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
-signoff: all
+signoff-pipe-eco: $(ECO_PIPE)/synth/$(PIPE).v $(ECO_PIPE_FINAL)/$(PIPE).gds $(ECO_PIPE)/abstract/$(PIPE).lef
+	signoff run signoff/$(PIPE)_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-eco: $(ECO_TOP)/synth/$(TOP).v $(ECO_TOP_FINAL)/$(TOP).gds
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff: all eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-pipe-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-1.1: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-pipe || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top port-skew port-skew-bad age-unit age-bad \
 		spare-check spare-bad revision-check revision-bad rev-equiv || status=1; \
+	exit $$status
+
+# The release bars of the changed levels, in folders of their own. Nothing may be open there, so
+# these runs fail while signoff/pending has rows.
+signoff-release: all eco
+	@status=0; \
+	signoff run signoff/$(PIPE)_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_$(PIPE) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_$(TOP) || status=1; \
 	exit $$status

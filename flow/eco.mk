@@ -57,7 +57,7 @@ $(ECO_TOP)/synth/$(TOP).v: $(ECO_TOP)/synth/inputs.sha256
 ECO_PIPE_FINAL := $(ECO_PIPE)/final
 ECO_FLOW := flow/metal_eco.tcl
 
-.PHONY: eco-pipe eco-top eco eco-masks
+.PHONY: eco-pipe eco-top eco eco-masks eco-cones
 eco: eco-pipe eco-top
 
 eco-pipe: $(ECO_PIPE_FINAL)/$(PIPE).gds $(foreach corner,SS FF,$(ECO_PIPE_FINAL)/timing_$(corner).rpt) \
@@ -162,3 +162,19 @@ eco-top: $(ECO_TOP_FINAL)/masks.rpt
 
 $(ECO)/%/final/masks.rpt: $(ECO)/%/final/%.def $(BUILD)/%/final/%.def scripts/eco_masks.py
 	python3 scripts/eco_masks.py --before $(BUILD)/$*/final/$*.def --after $< --report $@
+
+# CONES
+# The registers and ports whose support differs between release 1.1's synthesized netlist and the
+# resynthesis, with the cells of each cone. The response error changes its function but not its
+# support, so it is listed too.
+eco-cones: $(ECO_PIPE)/synth/cones.rpt $(ECO_TOP)/synth/cones.rpt
+eco-pipe: $(ECO_PIPE)/synth/cones.rpt
+eco-top: $(ECO_TOP)/synth/cones.rpt
+
+$(ECO_PIPE)/synth/cones.rpt: $(PIPE_DIR)/synth/$(PIPE).v $(ECO_PIPE)/synth/$(PIPE).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(PIPE_DIR)/synth/$(PIPE).v $(ECO_PIPE)/synth/$(PIPE).v --top $(PIPE) \
+		--show u_regs.response_error --report $@
+
+$(ECO_TOP)/synth/cones.rpt: $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP)/synth/$(TOP).v $(TOP_PARTITION_DIR)/$(PIPE).lef scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP)/synth/$(TOP).v --top $(TOP) \
+		--lef $(TOP_PARTITION_DIR)/$(PIPE).lef --report $@
