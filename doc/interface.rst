@@ -183,6 +183,34 @@ low, ``verdict_allow`` and ``verdict_reason`` are 0.
      - unavailable: MBIST is running or its drain is not over
 
 Reason 7 takes precedence over all others, then 6, then the checks in the order 1 to 5.
+The allow values in the table hold while monitor mode is off.
+
+Monitor mode
+~~~~~~~~~~~~
+
+Monitor mode is new in release 1.2. It lets an operator bring a new rate policy into
+service by first watching what the policy would deny, with no ICMP reply dropped. Each
+partition has a ``MONITOR`` bit of its own in ``VERDICT_CONTROL`` (Solvang-IRL register
+map). While the bit of pipe ``p`` is set, every verdict of that pipe has
+``verdict_allow[p]`` = 1, whatever its reason, reason 7 during MBIST included. All else
+is as with the bit clear: ``verdict_valid``, ``verdict_reason`` and the latency of 13
+cycles, every sketch counter, every bucket and aggregate debit, and every statistics and
+collision counter. A verdict with a reason other than 0 and ``verdict_allow`` = 1 tells
+the reply path what enforcement would have done. When ``verdict_valid`` is low,
+``verdict_allow`` and ``verdict_reason`` stay 0.
+
+The bit is 0 after a core reset, and MBIST leaves it as it is. A write of
+``VERDICT_CONTROL`` acts at the edge at which the partition takes the write and
+registers its answer to it. Let ``w`` be the partition's count at that edge. The
+verdict of a descriptor of count ``n`` follows the new setting when ``n + 13 > w`` and
+the old one otherwise.
+
+The edge ``w`` falls after the ring slot that brings the request and before the slot
+that carries its response, and a broadcast write reaches the eight partitions at
+different edges, so the testbench cannot see it. What it can check is this. Verdicts
+driven before the request's slot follow the old setting, and those driven after the
+response's slot the new one. In between, each pipe whose bit the write changes switches
+exactly once and never switches back.
 
 Keys and hashing
 ----------------
@@ -447,7 +475,8 @@ The TAP has a 4-bit instruction register that captures ``0001``.
      - Data register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``32'h11C1_D001``; selected in Test-Logic-Reset
+     - 32 bits, ``32'h21C1_D001`` (``32'h11C1_D001`` before release 1.2); selected in
+       Test-Logic-Reset
    * - ``MBIST_CTRL``
      - ``1000``
      - 2 bits: capture ``{running, done}``; update bit 0 = 1 starts, bit 1 = 1 aborts
@@ -513,6 +542,9 @@ Requests that meet
      - the second is answered BUSY in its own slot and must be repeated
    * - Configuration writes during MBIST
      - profile writes are answered ERROR; other registers are written
+   * - ``VERDICT_CONTROL`` write during traffic
+     - each pipe changes mode once, at the edge its partition takes the write, as in
+       monitor mode
    * - Ring requests during a core reset
      - answered ERROR at once
    * - Descriptors during a core reset

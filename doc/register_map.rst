@@ -60,6 +60,11 @@ Partition registers
      - RO
      - 0
      - refill ticks since reset, low 32 bits
+   * - ``0x005``
+     - ``VERDICT_CONTROL``
+     - RW
+     - 0
+     - ``[0]`` ``MONITOR``, every verdict of the pipe allowed and its reason kept
    * - ``0x010 + i``
      - ``CLASSIFIER_MATCH[i]``
      - RW
@@ -114,6 +119,12 @@ interface, section Profile writes), and is answered ERROR while MBIST runs or dr
 A verdict counter counts at the edge that registers the verdict. A read returns the
 counter as it stood at some edge while the request was in progress.
 
+``VERDICT_CONTROL`` is new in release 1.2. Before it, an access to offset ``0x005`` was
+answered ERROR. ``MONITOR`` puts the partition's pipe in monitor mode (Solvang-IRL
+interface, section Monitor mode), where the edge at which a write acts is also given.
+The bit is a register of its own, so no write of a policy register can change it, and a
+broadcast write sets or clears it in all eight partitions.
+
 Top registers
 -------------
 
@@ -128,8 +139,9 @@ Top registers
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x1C1D0001``
-     - ``[31:16]`` block number ``0x1C1D``, ``[15:0]`` revision ``0x0001``
+     - ``0x1C1D0002``
+     - ``[31:16]`` block number ``0x1C1D``, ``[15:0]`` revision ``0x0002`` (``0x0001``
+       before release 1.2)
    * - ``0x001``
      - ``SCRATCH``
      - RW

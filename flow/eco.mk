@@ -57,7 +57,7 @@ $(ECO_TOP)/synth/$(TOP).v: $(ECO_TOP)/synth/inputs.sha256
 ECO_PIPE_FINAL := $(ECO_PIPE)/final
 ECO_FLOW := flow/metal_eco.tcl
 
-.PHONY: eco-pipe eco-top eco eco-masks eco-cones
+.PHONY: eco-pipe eco-top eco eco-masks eco-cones eco-paths eco-picture
 eco: eco-pipe eco-top
 
 eco-pipe: $(ECO_PIPE_FINAL)/$(PIPE).gds $(foreach corner,SS FF,$(ECO_PIPE_FINAL)/timing_$(corner).rpt) \
@@ -178,3 +178,28 @@ $(ECO_PIPE)/synth/cones.rpt: $(PIPE_DIR)/synth/$(PIPE).v $(ECO_PIPE)/synth/$(PIP
 $(ECO_TOP)/synth/cones.rpt: $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP)/synth/$(TOP).v $(TOP_PARTITION_DIR)/$(PIPE).lef scripts/eco_cones.py
 	python3 scripts/eco_cones.py $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP)/synth/$(TOP).v --top $(TOP) \
 		--lef $(TOP_PARTITION_DIR)/$(PIPE).lef --report $@
+
+# PATHS THROUGH THE CHANGE
+# The grant-to-verdict slack of release 1.1 and of the change, and the worst paths through the
+# patch nets, one corner a session.
+eco-paths: $(foreach corner,SS FF,$(ECO_PIPE_FINAL)/paths_$(corner).rpt $(ECO_PIPE)/before/paths_$(corner).rpt)
+eco-pipe: eco-paths
+
+$(ECO_PIPE_FINAL)/paths_%.rpt: $(ECO_PIPE_FINAL)/$(PIPE).odb $(ECO_PIPE_FINAL)/$(PIPE).spef $(PIPE_SDC) flow/$(PIPE)/monitor_paths.tcl
+	CORNERS=$* START_DB=$< SPEF=$(ECO_PIPE_FINAL)/$(PIPE).spef SDC_FILE=$(PIPE_SDC) REPORT=$@ \
+		$(call pnr_command,flow/$(PIPE)/monitor_paths.tcl,$(@:.rpt=.log)) > /dev/null
+	@cat $@
+
+$(ECO_PIPE)/before/paths_%.rpt: $(PIPE_FINAL)/$(PIPE).odb $(PIPE_FINAL)/$(PIPE).spef $(PIPE_SDC) flow/$(PIPE)/monitor_paths.tcl
+	@mkdir -p $(@D)
+	CORNERS=$* START_DB=$< SPEF=$(PIPE_FINAL)/$(PIPE).spef SDC_FILE=$(PIPE_SDC) REPORT=$@ \
+		$(call pnr_command,flow/$(PIPE)/monitor_paths.tcl,$(@:.rpt=.log)) > /dev/null
+	@cat $@
+
+# PICTURE
+# The used spares and every rerouted net of the partition, drawn by OpenROAD from the DEF.
+eco-picture: $(ECO_PIPE_FINAL)/monitor.png
+
+$(ECO_PIPE_FINAL)/monitor.png: $(ECO_PIPE_FINAL)/$(PIPE).def $(ECO_PIPE_FINAL)/masks.rpt flow/$(PIPE)/monitor_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< USED=$(ECO_PIPE_FINAL)/spares_used.rpt MASKS=$(ECO_PIPE_FINAL)/masks.rpt IMAGE=$@ \
+		openroad -gui -no_splash flow/$(PIPE)/monitor_picture.tcl > $(@:.png=_picture.log) 2>&1
