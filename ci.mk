@@ -21,12 +21,13 @@ ci:
 
 # FUNCTION
 # Sign-off's exit code decides. Failures listed in signoff/pending leave it at 0, and any other
-# failure makes it 1.
-pipe-function:
-	signoff run signoff/$(PIPE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/pipe_function -j $(PIPE_SIGNOFF_JOBS)
+# failure makes it 1. The function of the current release is release 1.2's, whose RTL, bench and
+# model are patched copies.
+pipe-function: $(ECO_SRC)/applied
+	signoff run signoff/$(PIPE)_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/pipe_function -j $(PIPE_SIGNOFF_JOBS)
 
-top-function:
-	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top_function -j $(TOP_SIGNOFF_JOBS)
+top-function: $(ECO_SRC)/applied
+	signoff run signoff/$(TOP)_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top_function -j $(TOP_SIGNOFF_JOBS)
 
 # GATE CHECKS OF THE PLACED PARTITION
 # $(1) constraints, $(2) report
