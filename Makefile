@@ -273,24 +273,34 @@ all: pipe $(TOP_TARGETS)
 # notes. The target reads the final databases and never rebuilds them, since a stale input hash
 # would start the whole flow, and a missing file fails it instead. The folder is written anew on
 # every call, and the logs of its sessions go beside it.
-HANDOFF_DIR := $(BUILD)/handoff
+#
+# Release 1.2 is handed off: the metal change's databases, netlists, GDS and partition views, with
+# the chain order and spare listings that its own checks write.
+HANDOFF_FINAL_$(PIPE) := $(ECO_PIPE_FINAL)
+HANDOFF_FINAL_$(TOP) := $(ECO_TOP_FINAL)
+HANDOFF_PARTITION_DIR := $(ECO_PARTITION_DIR)
+HANDOFF_TEST_DIR := $(ECO_TEST_DIR)
+HANDOFF_TEST_SETTINGS = $(ECO_TEST_SETTINGS)
+HANDOFF_DIR := $(ECO)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)_logs
+HANDOFF_CHAINS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_TEST_DIR)/chains/$(level).chains)
 HANDOFF_LEVELS := $(PIPE) $(TOP)
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DOCS := doc/test.rst doc/register_map.rst doc/integration.rst
 HANDOFF_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/sdc/$(mode).sdc))
-HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(level)/final/$(level).,odb gds v spef) \
-	$(foreach mode,$(HANDOFF_MODES),sdc/$(level)/$(mode).sdc)) $(PIPE_DIR)/abstract/$(PIPE).lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib) $(HANDOFF_DOCS)
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_FINAL_$(level))/$(level).,odb gds v spef) \
+	$(foreach mode,$(HANDOFF_MODES),sdc/$(level)/$(mode).sdc) $(HANDOFF_TEST_DIR)/spares/$(level).rpt) \
+	$(HANDOFF_PARTITION_DIR)/$(PIPE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_DIR)/$(PIPE)_$(corner).lib) \
+	$(HANDOFF_CHAINS) $(HANDOFF_DOCS)
 
 # $(1) log file
 handoff_failed = { echo "handoff: session failed, see $(1)"; tail -n 5 $(1); exit 1; }
 
 # $(1) level, $(2) mode. The top is timed with the partition as its Liberty cell.
 define handoff_sdc
-	START_DB=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef SDC_FILE=sdc/$(1)/$(2).sdc \
-		$(if $(filter $(TOP),$(1)),PARTITION_DIR=$(TOP_PARTITION_DIR)) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(2).sdc \
+	START_DB=$(HANDOFF_FINAL_$(1))/$(1).odb SPEF=$(HANDOFF_FINAL_$(1))/$(1).spef SDC_FILE=sdc/$(1)/$(2).sdc \
+		$(if $(filter $(TOP),$(1)),PARTITION_DIR=$(HANDOFF_PARTITION_DIR)) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(2).sdc \
 		$(call pnr_command,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(2).log) > /dev/null \
 		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(1)_$(2).log)
 
@@ -311,20 +321,23 @@ handoff-sdc-bad:
 		echo "the hand-off SDC check missed a fault of tests/cases/handoff_bad.sdc"; cat $(HANDOFF_LOGS)/sdc_bad.log; exit 1; }
 	@echo "hand-off SDC check rejects tests/cases/handoff_bad.sdc: $$(tail -n 1 $(HANDOFF_LOGS)/sdc_bad.log)"
 
-handoff: handoff-sdc-bad chain-order spare-check
-	@for file in $(HANDOFF_INPUTS) $(PIPE_CHAINS) $(TOP_CHAINS); do \
+handoff: handoff-sdc-bad
+# Chain order and spare listings of the release's own layouts
+	@$(MAKE) --no-print-directory $(HANDOFF_TEST_SETTINGS) chain-order spare-check
+	@for file in $(HANDOFF_INPUTS); do \
 		test -f $$file || { echo "$$file is missing, so the hand-off cannot be written"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/doc $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/sdc)
 
 # Layout, netlist and extraction. The kit gives one RC corner, so each level has one SPEF.
-	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $(BUILD)/$(level)/final/$(level).,gds v spef) $(HANDOFF_DIR)/$(level);)
-	cp $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(HANDOFF_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib) \
+	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $(HANDOFF_FINAL_$(level))/$(level).,gds v spef) $(HANDOFF_DIR)/$(level);)
+	cp $(HANDOFF_PARTITION_DIR)/$(PIPE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_DIR)/$(PIPE)_$(corner).lib) \
 		$(HANDOFF_DIR)/$(PIPE)
 
 # Top views, one corner a session, written as the partition's are. The typical session writes the LEF.
 	for corner in TT SS FF; do \
-		START_DB=$(TOP_FINAL)/$(TOP).odb SPEF=$(TOP_FINAL)/$(TOP).spef SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
+		START_DB=$(HANDOFF_FINAL_$(TOP))/$(TOP).odb SPEF=$(HANDOFF_FINAL_$(TOP))/$(TOP).spef SDC_FILE=$(TOP_SDC) \
+			PARTITION_DIR=$(HANDOFF_PARTITION_DIR) \
 			CORNERS=$$corner VIEW=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.lib \
 			$(call pnr_command,flow/$(TOP)/handoff_views.tcl,$(HANDOFF_LOGS)/$(TOP)_$$corner.log) > /dev/null \
 			|| $(call handoff_failed,$(HANDOFF_LOGS)/$(TOP)_$$corner.log); \
@@ -335,19 +348,21 @@ handoff: handoff-sdc-bad chain-order spare-check
 	$(handoff_sdc_check) $(HANDOFF_SDCS)
 
 # Scan chains in shift mode
-	CORNERS=SS LEVEL=$(PIPE) NETLISTS=$(PIPE_FINAL)/$(PIPE).v SDC_FILE=sdc/$(PIPE)/shift.sdc CHAINS=$(PIPE_CHAINS) \
-		CHAIN_LOG=$(PIPE_CHAINS:.chains=.log) OUTPUT=$(HANDOFF_DIR)/$(PIPE)/scan_chains.txt \
+	CORNERS=SS LEVEL=$(PIPE) NETLISTS=$(HANDOFF_FINAL_$(PIPE))/$(PIPE).v SDC_FILE=sdc/$(PIPE)/shift.sdc \
+		CHAINS=$(HANDOFF_TEST_DIR)/chains/$(PIPE).chains CHAIN_LOG=$(HANDOFF_TEST_DIR)/chains/$(PIPE).log \
+		OUTPUT=$(HANDOFF_DIR)/$(PIPE)/scan_chains.txt \
 		$(call pnr_command,flow/handoff_chains.tcl,$(HANDOFF_LOGS)/$(PIPE)_chains.log) > /dev/null \
 		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(PIPE)_chains.log)
-	CORNERS=SS LEVEL=$(TOP) NETLISTS="$(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v" SDC_FILE=sdc/$(TOP)/shift.sdc \
-		CHAINS=$(TOP_CHAINS) CHAIN_LOG=$(TOP_CHAINS:.chains=.log) OUTPUT=$(HANDOFF_DIR)/$(TOP)/scan_chains.txt \
+	CORNERS=SS LEVEL=$(TOP) NETLISTS="$(HANDOFF_FINAL_$(PIPE))/$(PIPE).v $(HANDOFF_FINAL_$(TOP))/$(TOP).v" \
+		SDC_FILE=sdc/$(TOP)/shift.sdc CHAINS=$(HANDOFF_TEST_DIR)/chains/$(TOP).chains \
+		CHAIN_LOG=$(HANDOFF_TEST_DIR)/chains/$(TOP).log OUTPUT=$(HANDOFF_DIR)/$(TOP)/scan_chains.txt \
 		$(call pnr_command,flow/handoff_chains.tcl,$(HANDOFF_LOGS)/$(TOP)_chains.log) > /dev/null \
 		|| $(call handoff_failed,$(HANDOFF_LOGS)/$(TOP)_chains.log)
 
 	cp $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc
 
-# Spare cells by cluster and kind, with their places
-	$(foreach level,$(HANDOFF_LEVELS),cp $(SPARE_DIR)/$(level).rpt $(HANDOFF_DIR)/$(level)/spares.txt;)
+# Spare cells by cluster and kind, with their places and the ones in use marked
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_TEST_DIR)/spares/$(level).rpt $(HANDOFF_DIR)/$(level)/spares.txt;)
 
 # Manifest of every file
 	cd $(HANDOFF_DIR) && { echo "# sha256 bytes file"; find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort \
@@ -376,7 +391,7 @@ handoff-readback: handoff-readback-bad gds-readback-bad
 		tail -n 1 $(HANDOFF_READBACK)/$${level}_$$mode.rpt; \
 	done; done
 	@cat $(HANDOFF_READBACK)/*.rpt | $(readback_slack_check) || { echo "read-back slack is negative"; exit 1; }
-	@$(gds_readback) --handoff $(HANDOFF_DIR) --def $(TOP_FINAL)/$(TOP).def --report $(HANDOFF_READBACK)/gds.rpt \
+	@$(gds_readback) --handoff $(HANDOFF_DIR) --def $(HANDOFF_FINAL_$(TOP))/$(TOP).def --report $(HANDOFF_READBACK)/gds.rpt \
 		|| { echo "GDS read-back failed, see $(HANDOFF_READBACK)/gds.rpt"; exit 1; }
 
 # The fixture has a setup slack of -0.3 ps, which the check must reject.

@@ -91,7 +91,9 @@ top-early: $(TOP_DIR)/synth.v
 # FLOORPLAN RULES
 # The bad fixture has to fail on its findings. A crash of the script also exits 1, so its closing
 # count is read as well.
-floorplan-check: $(PIPE_DIR)/placed.def
+PIPE_PLACED_DEF ?= $(PIPE_DIR)/placed.def
+
+floorplan-check: $(PIPE_PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PIPE) $< --stitched
 
 floorplan-bad:

@@ -1,10 +1,14 @@
 # PRODUCTION TEST
 # The targets read the layout's netlists and DEFs but never rebuild them, since a stale input hash
 # would start the whole flow. A missing file fails the target instead. TEST_PIPE_FINAL and
-# TEST_TOP_FINAL can point at another stage, for example build/irl_top/place before the top is routed.
+# TEST_TOP_FINAL can point at another stage, for example build/irl_top/place before the top is routed,
+# or at another release, as eco-checks does.
 TEST_DIR := $(BUILD)/test
 TEST_PIPE_FINAL ?= $(PIPE_FINAL)
 TEST_TOP_FINAL ?= $(TOP_FINAL)
+TEST_RTL_DIR ?= rtl
+TEST_TB_DIR ?= tb
+TEST_MODEL_DIR ?= model
 TEST_SEED ?= 1
 TEST_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 
@@ -24,7 +28,7 @@ test_input = @test -f $(1) || { echo "$(1) is missing, so the check cannot run";
 # The kit's RVT models, and the LVT and SLVT cells as wrappers of them, with no delays.
 KIT_CELLS_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELLS = $(sort $(wildcard $(KIT_CELLS_DIR)/asap7sc7p5t_*_RVT_*.v)) $(KIT_CELLS_DIR)/empty.v
-MEMORY_MODELS := tb/models/fakeram7_64x28.sv tb/models/fakeregfile_128x64.sv
+MEMORY_MODELS := $(TEST_TB_DIR)/models/fakeram7_64x28.sv $(TEST_TB_DIR)/models/fakeregfile_128x64.sv
 
 test-cells: $(TEST_DIR)/cells/cells.f
 
@@ -108,7 +112,8 @@ reset_run = $(call test_sim,$(1)/files.f,reset_x_tb) > $(1)/sim.log 2>&1
 
 # The RTL instantiates the revision's tie cells, so the kit's cell models are read too.
 reset-rtl: $(TEST_DIR)/cells/cells.f
-	$(call reset_files,$(TEST_DIR)/reset_rtl,-f $(TEST_DIR)/cells/cells.f rtl/irl_pkg.sv -y rtl -y tb/models +libext+.sv,)
+	$(call reset_files,$(TEST_DIR)/reset_rtl,-f $(TEST_DIR)/cells/cells.f $(TEST_RTL_DIR)/irl_pkg.sv -y $(TEST_RTL_DIR) \
+		-y $(TEST_TB_DIR)/models +libext+.sv,)
 	@$(call reset_run,$(TEST_DIR)/reset_rtl); status=$$?; grep -h "^reset check" $(TEST_DIR)/reset_rtl/sim.log; exit $$status
 
 reset-pipe: $(TEST_DIR)/cells/cells.f
@@ -148,7 +153,8 @@ scan-gate-bad: $(TEST_DIR)/cells/cells.f
 
 # MBIST ON THE NETLISTS
 # The testbench's own runs with the top and partition netlists in place of the RTL. Its file list
-# loses the RTL folder, so that no module can come from there.
+# loses the RTL folder, so that no module can come from there, and takes the bench and model from
+# TEST_TB_DIR and TEST_MODEL_DIR.
 MBIST_RUNS := mbist mbist_fault mbist_abort
 MBIST_PLUSARGS_mbist := +test=mbist
 MBIST_PLUSARGS_mbist_fault := +test=mbist_fault +mbist_stuck=u_pipe5.u_destination_table.u_profile_sram \
@@ -163,7 +169,8 @@ $(addprefix mbist-netlist-,$(MBIST_RUNS)): mbist-netlist-%: $(TEST_DIR)/cells/ce
 	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
 	@mkdir -p $(TEST_DIR)/mbist
 	@{ echo "-f $(TEST_DIR)/cells/cells.f"; echo $(TEST_PIPE_FINAL)/$(PIPE).v; echo $(TEST_TOP_FINAL)/$(TOP).v; \
-		grep -v -e '^rtl/' -e '^-y' -e '^+libext' tb/irl_tb.f; } > $(TEST_DIR)/mbist/$*.f
+		grep -v -e '^rtl/' -e '^-y' -e '^+libext' tb/irl_tb.f | sed -e 's|^model/|$(TEST_MODEL_DIR)/|' -e 's|^tb/|$(TEST_TB_DIR)/|'; \
+		} > $(TEST_DIR)/mbist/$*.f
 	@$(call test_sim,$(TEST_DIR)/mbist/$*.f,irl_tb) $(MBIST_PLUSARGS_$*) > $(TEST_DIR)/mbist/$*.log 2>&1; status=$$?; \
 		grep -h "ERROR\|error\|stuck bit" $(TEST_DIR)/mbist/$*.log | head -n 8; \
 		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(TEST_DIR)/mbist/$*.log)" != "BENCH PASS" ]; then \
@@ -191,8 +198,8 @@ vt-bad:
 # $(1) folder, $(2) files read ahead of the RTL folder
 define age_files
 	@mkdir -p $(1)
-	@{ echo rtl/irl_pkg.sv; for file in $(2); do echo $$file; done; echo "-y rtl"; echo "-y tb/models"; \
-		echo "+libext+.sv"; echo tb/unit/irl_bucket_age_tb.sv; } > $(1)/files.f
+	@{ echo $(TEST_RTL_DIR)/irl_pkg.sv; for file in $(2); do echo $$file; done; echo "-y $(TEST_RTL_DIR)"; \
+		echo "-y $(TEST_TB_DIR)/models"; echo "+libext+.sv"; echo tb/unit/irl_bucket_age_tb.sv; } > $(1)/files.f
 endef
 
 # $(1) folder
@@ -209,10 +216,10 @@ age-unit:
 # catch.
 age-bad:
 	@mkdir -p $(TEST_DIR)/age_bad
-	@sed "s/age_tick && (row_age_q\[row\] != 2'd3)/age_tick \&\& (row_age_q[row] != 2'd2)/" rtl/irl_bucket_table.sv \
+	@sed "s/age_tick && (row_age_q\[row\] != 2'd3)/age_tick \&\& (row_age_q[row] != 2'd2)/" $(TEST_RTL_DIR)/irl_bucket_table.sv \
 		> $(TEST_DIR)/age_bad/irl_bucket_table.sv
-	@if cmp -s rtl/irl_bucket_table.sv $(TEST_DIR)/age_bad/irl_bucket_table.sv; then \
-		echo "the age increment was not found in rtl/irl_bucket_table.sv, so the copy is not broken"; exit 1; fi
+	@if cmp -s $(TEST_RTL_DIR)/irl_bucket_table.sv $(TEST_DIR)/age_bad/irl_bucket_table.sv; then \
+		echo "the age increment was not found in $(TEST_RTL_DIR)/irl_bucket_table.sv, so the copy is not broken"; exit 1; fi
 	$(call age_files,$(TEST_DIR)/age_bad,$(TEST_DIR)/age_bad/irl_bucket_table.sv)
 	@if $(call age_run,$(TEST_DIR)/age_bad); then echo "the age check passes a table whose rows never age to full"; exit 1; fi
 	@grep -q "^age check: FAILED, [0-9]* of [0-9]* cases wrong" $(TEST_DIR)/age_bad/sim.log \
@@ -224,11 +231,12 @@ age-bad:
 # From the flat timing run's clock reports, one a corner (make top-flat writes them). The fixture's
 # chip port set has one register 55 ps from the mean, against a limit of 41.6 ps.
 .PHONY: port-skew port-skew-bad
-PORT_SKEW_REPORTS = $(foreach corner,SS FF,$(TOP_DIR)/flat/flat_$(corner)_clocks.rpt)
+PORT_SKEW_DIR ?= $(TOP_DIR)/flat
+PORT_SKEW_REPORTS = $(foreach corner,SS FF,$(PORT_SKEW_DIR)/flat_$(corner)_clocks.rpt)
 
 port-skew:
-	$(call test_input,$(TOP_DIR)/flat/flat_SS_clocks.rpt)
-	$(call test_input,$(TOP_DIR)/flat/flat_FF_clocks.rpt)
+	$(call test_input,$(PORT_SKEW_DIR)/flat_SS_clocks.rpt)
+	$(call test_input,$(PORT_SKEW_DIR)/flat_FF_clocks.rpt)
 	python3 scripts/check_port_skew.py $(PORT_SKEW_REPORTS)
 
 port-skew-bad:
@@ -243,7 +251,7 @@ port-skew-bad:
 # Channels, edge strips, partition order and orientation, pin sides, layers and chains of the placed
 # top. The bad copy moves u_pipe0 2 um north, which widens its channel to 9.8 um.
 .PHONY: floorplan-check-top floorplan-bad-top
-TOP_PLACED_DEF := $(TOP_DIR)/placed.def
+TOP_PLACED_DEF ?= $(TOP_DIR)/placed.def
 
 floorplan-check-top:
 	$(call test_input,$(TOP_PLACED_DEF))
@@ -269,14 +277,20 @@ floorplan-bad-top:
 # The final netlists of both levels driven from the die's TAP pins alone: instruction codes, register
 # lengths, March C- order, run length, abort, core reset and the fail map of every memory. The script
 # also runs a copy of the top netlist with two fail flags crossed, which must fail.
-tap-mbist: $(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v
-	@scripts/tap_mbist_check.sh $(TEST_DIR)/tap_mbist $(PIPE_FINAL)/$(PIPE).v $(TOP_FINAL)/$(TOP).v
+tap-mbist:
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).v)
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
+	@scripts/tap_mbist_check.sh $(TEST_DIR)/tap_mbist $(TEST_PIPE_FINAL)/$(PIPE).v $(TEST_TOP_FINAL)/$(TOP).v $(REVISION_IDCODE)
 
 # SPARE CELLS
 # Every cluster of the final layouts against the plan: its mix, ties, open outputs, clock, placement
-# and, in the partition, its reach. The listing of each level goes to $(SPARE_DIR).
+# and, in the partition, its reach. SPARE_USED names the list of spares that a metal change took into
+# use. Those must be in use in the layout and no others. The listing of each level goes to $(SPARE_DIR),
+# with the used spares marked.
 .PHONY: spare-check spare-check-pipe spare-check-top spare-bad
 SPARE_DIR := $(TEST_DIR)/spares
+SPARE_USED ?=
+spare_used = $(if $(SPARE_USED),--used $(SPARE_USED))
 
 spare-check:
 	@status=0; \
@@ -286,8 +300,9 @@ spare-check:
 
 spare-check-pipe:
 	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).def)
+	$(if $(SPARE_USED),$(call test_input,$(SPARE_USED)))
 	@mkdir -p $(SPARE_DIR)
-	python3 scripts/spare_check.py $(PIPE) $(TEST_PIPE_FINAL)/$(PIPE).def --report $(SPARE_DIR)/$(PIPE).rpt
+	python3 scripts/spare_check.py $(PIPE) $(TEST_PIPE_FINAL)/$(PIPE).def $(spare_used) --report $(SPARE_DIR)/$(PIPE).rpt
 
 spare-check-top:
 	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).def)
@@ -296,29 +311,38 @@ spare-check-top:
 	python3 scripts/spare_check.py $(TOP) $(TEST_TOP_FINAL)/$(TOP).def --lef $(TOP_PARTITION_DIR)/$(PIPE).lef \
 		--report $(SPARE_DIR)/$(TOP).rpt
 
-# Two copies of the partition's DEF, one with a spare input off its tie net and one with a spare
-# output driving a gate of the design. The target passes only when the check names each fault.
+# Copies of the partition's DEF, one with a spare input off its tie net and one with a spare output
+# driving a gate of the design. With a list of used spares, a third copy has the output of a used
+# spare taken off its net. The target passes only when the check names each fault.
 SPARE_FLOAT := spare_c05_nand2_1/B
 SPARE_LOAD := spare_c05_inv_0/Y
+SPARE_OPEN := spare_c06_inv_0/Y
+SPARE_FAULTS := float load $(if $(SPARE_USED),open)
 
 spare-bad:
 	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).def)
+	$(if $(SPARE_USED),$(call test_input,$(SPARE_USED)))
 	@mkdir -p $(SPARE_DIR)/bad
 	@python3 scripts/spare_fault.py $(TEST_PIPE_FINAL)/$(PIPE).def $(SPARE_DIR)/bad/float.def --float $(SPARE_FLOAT)
 	@python3 scripts/spare_fault.py $(TEST_PIPE_FINAL)/$(PIPE).def $(SPARE_DIR)/bad/load.def --load $(SPARE_LOAD)
-	@for fault in float load; do \
-		if python3 scripts/spare_check.py $(PIPE) $(SPARE_DIR)/bad/$$fault.def > $(SPARE_DIR)/bad/$$fault.log 2>&1; then \
+	$(if $(SPARE_USED),@python3 scripts/spare_fault.py $(TEST_PIPE_FINAL)/$(PIPE).def $(SPARE_DIR)/bad/open.def --open $(SPARE_OPEN))
+	@for fault in $(SPARE_FAULTS); do \
+		if python3 scripts/spare_check.py $(PIPE) $(SPARE_DIR)/bad/$$fault.def $(spare_used) > $(SPARE_DIR)/bad/$$fault.log 2>&1; then \
 			echo "the spare check passes $(SPARE_DIR)/bad/$$fault.def"; exit 1; fi; done
 	@grep -q "^FAIL inputs: .*$(SPARE_FLOAT) unconnected" $(SPARE_DIR)/bad/float.log || { \
 		echo "the spare check failed without naming the floating input $(SPARE_FLOAT)"; grep "^FAIL" $(SPARE_DIR)/bad/float.log; exit 1; }
 	@grep -q "^FAIL outputs: .*$(SPARE_LOAD) drives " $(SPARE_DIR)/bad/load.log || { \
 		echo "the spare check failed without naming the loaded output $(SPARE_LOAD)"; grep "^FAIL" $(SPARE_DIR)/bad/load.log; exit 1; }
+	$(if $(SPARE_USED),@grep -q "^FAIL used/outputs: .*$(SPARE_OPEN) drives no pin" $(SPARE_DIR)/bad/open.log || { \
+		echo "the spare check failed without naming the open output $(SPARE_OPEN)"; grep "^FAIL" $(SPARE_DIR)/bad/open.log; exit 1; })
 	@echo "the spare check rejects the floating input: $$(grep -o '$(SPARE_FLOAT) unconnected' $(SPARE_DIR)/bad/float.log)"
 	@echo "the spare check rejects the loaded output: $$(grep -o '$(SPARE_LOAD) drives [^;]*' $(SPARE_DIR)/bad/load.log)"
+	$(if $(SPARE_USED),@echo "the spare check rejects the open output of a used spare: $$(grep -o '$(SPARE_OPEN) drives no pin' $(SPARE_DIR)/bad/open.log)")
 
 # REVISION TIES
-# The top's revision bits against the ID register and the IDCODE of the register map: a tie cell of
-# the right value for each bit, driving logic and nothing else, and its open partner beside it.
+# The top's revision bits against the ID register and the IDCODE of the register map. Each bit has a
+# pair of tie cells side by side, one of the right value driving logic and nothing else, the other
+# open. Either cell of the pair may drive, since a metal change moves a bit to the other one.
 .PHONY: revision-check revision-bad
 REVISION_DIR := $(TEST_DIR)/revision
 REVISION_ID := 0x1C1D0001
@@ -335,21 +359,30 @@ revision-check:
 	@mkdir -p $(REVISION_DIR)
 	$(call revision_check,$(TEST_TOP_FINAL)/$(TOP).v,$(TEST_TOP_FINAL)/$(TOP).def) --report $(REVISION_DIR)/$(TOP).rpt
 
-# The copy drives ID bit 0 from a NAND2 of the reset port in place of its tie cell.
+# One copy drives ID bit 0 from a NAND2 of the reset port in place of the tie cell that drives it. The
+# other moves the loads of ID bit 0 to the other cell of its pair, which gives the wrong value. Each
+# copy must fail on ID bit 0.
 REVISION_FAULT_TIE := u_regs.u_revision.g_bit[0].g_one.u_tie
+REVISION_FAULT_BIT := u_regs.u_revision.g_bit[0]
 
 revision-bad:
 	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
 	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).def)
 	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
-	@rm -rf $(REVISION_DIR)/bad
+	@rm -rf $(REVISION_DIR)/bad $(REVISION_DIR)/bad_swap
 	@python3 scripts/revision_fault.py $(TEST_TOP_FINAL)/$(TOP).v $(TEST_TOP_FINAL)/$(TOP).def $(REVISION_DIR)/bad \
 		--tie '$(REVISION_FAULT_TIE)'
-	@if $(call revision_check,$(REVISION_DIR)/bad/$(TOP).v,$(REVISION_DIR)/bad/$(TOP).def) > $(REVISION_DIR)/bad/check.log 2>&1; then \
-		echo "the revision check passes ID bit 0 driven by a gate"; exit 1; fi
+	@python3 scripts/revision_fault.py $(TEST_TOP_FINAL)/$(TOP).v $(TEST_TOP_FINAL)/$(TOP).def $(REVISION_DIR)/bad_swap \
+		--swap '$(REVISION_FAULT_BIT)'
+	@for fault in bad bad_swap; do \
+		if $(call revision_check,$(REVISION_DIR)/$$fault/$(TOP).v,$(REVISION_DIR)/$$fault/$(TOP).def) \
+			> $(REVISION_DIR)/$$fault/check.log 2>&1; then echo "the revision check passes $(REVISION_DIR)/$$fault"; exit 1; fi; done
 	@grep -q '^FAIL revision/ties: ID\[0\] has no tie cell' $(REVISION_DIR)/bad/check.log || { \
 		echo "the revision check failed without naming ID bit 0"; grep "^FAIL" $(REVISION_DIR)/bad/check.log; exit 1; }
+	@grep -q '^FAIL revision/values: ID\[0\] [^;]* giving [01] where [01] is expected' $(REVISION_DIR)/bad_swap/check.log || { \
+		echo "the revision check failed without naming the value of ID bit 0"; grep "^FAIL" $(REVISION_DIR)/bad_swap/check.log; exit 1; }
 	@echo "the revision check rejects the gate on ID bit 0: $$(grep -o 'ID\[0\] has no tie cell' $(REVISION_DIR)/bad/check.log)"
+	@echo "the revision check rejects ID bit 0 on the other cell: $$(grep -o 'ID\[0\] [^;]* is expected' $(REVISION_DIR)/bad_swap/check.log)"
 
 # RELEASE 1.1 AGAINST RELEASE 1.0
 # irl_regs and irl_tap of both releases, each synthesized and proved against the other's RTL, with
@@ -424,3 +457,24 @@ rev-equiv-bad:
 	@for proof in $(foreach module,$(REV_EQUIV_MODULES),$(module)_bad); do \
 		test "$$(cat $(REV_EQUIV_DIR)/$$proof/status)" = 1 || { echo "$$proof: the changed revision is not found unequal"; exit 1; }; done
 	@echo "rev-equiv-bad: the changed revision and version are found unequal to release 1.0"
+
+# RELEASE 1.2
+# The project checks of make signoff on the metal change's layouts, netlists, views and RTL, each with
+# its bad input, in a test folder of their own. The floorplan rules read the final DEFs, since the
+# change moved no cell. Every check runs even after one fails, and the target fails if any did.
+.PHONY: eco-checks
+ECO_TEST_DIR := $(ECO)/test
+ECO_CHECKS := test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top \
+	port-skew port-skew-bad age-unit age-bad spare-check spare-bad revision-check revision-bad
+ECO_TEST_SETTINGS = TEST_DIR=$(ECO_TEST_DIR) CI_DIR=$(ECO_TEST_DIR)/ci TEST_PIPE_FINAL=$(ECO_PIPE_FINAL) \
+	TEST_TOP_FINAL=$(ECO_TOP_FINAL) TOP_PARTITION_DIR=$(ECO_PARTITION_DIR) PIPE_PLACED_DEF=$(ECO_PIPE_FINAL)/$(PIPE).def \
+	TOP_PLACED_DEF=$(ECO_TOP_FINAL)/$(TOP).def PORT_SKEW_DIR=$(ECO_TOP)/flat TEST_RTL_DIR=$(ECO_SRC)/rtl \
+	TEST_TB_DIR=$(ECO_SRC)/tb TEST_MODEL_DIR=$(ECO_SRC)/model SPARE_USED=$(ECO_PIPE_FINAL)/spares_used.rpt \
+	REVISION_ID=0x1C1D0002 REVISION_IDCODE=0x21C1D001 \
+	'REVISION_FAULT_TIE=u_regs.u_revision.g_bit[0].g_one.u_partner'
+
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-src || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_TEST_SETTINGS) $(ECO_CHECKS) || status=1; \
+	exit $$status

@@ -10,7 +10,8 @@ note gives what the test program needs beyond them.
 
 Every figure here was read from the final netlists and DEFs of partition run 8 and top run
 23 (run record "Flow timing against sign-off"), or from simulations of those netlists
-(run record "Production test checks on the netlists").
+(run record "Production test checks on the netlists"). The chain lengths of release 1.2 were
+read from the final DEFs of its change in metal.
 
 Scan
 ----
@@ -56,7 +57,7 @@ Chains
    * - ``irl_pipe``
      - 8
      - ``scan_in[7:0]``, ``scan_out[7:0]`` of the partition
-     - 798 (chain 0) and 799
+     - 798 (chain 0) and 799, with 800 in chain 3 from release 1.2
      - one at the end of every chain
    * - ``irl_top``, through the partitions
      - 64
@@ -69,7 +70,7 @@ Chains
      - 523 (chains 64 and 66) and 524
      - two in chain 64, none in the others
 
-A partition chain runs from its ``scan_in`` pin through 798 or 799 flops to a lockup
+A partition chain runs from its ``scan_in`` pin through 798 to 800 flops to a lockup
 latch (``DLLx1``, named ``scan_lockup_<chain>``), then through an AND gate with
 ``scan_en`` and a port buffer to its ``scan_out`` pin. At the top, the partition's scan
 pins are wired to the die's ports through port buffers alone, so chains 0 to 63 are the
@@ -83,6 +84,14 @@ same AND gate and port buffer. Chain 64 starts with its ``ring_clk`` part:
 #. 363 ``clk`` flops.
 
 The other top chains hold ``clk`` flops only.
+
+The flops of the spare cell clusters (two a cluster, 32 in the partition and 24 in the top)
+are not on the chains. Their inputs are tied low and their outputs are open. Release 1.2
+takes one of them into use as the ``MONITOR`` bit of ``VERDICT_CONTROL``. That flop,
+``spare_c06_dff_0``, is scanned as an ordinary register at bit 561 of the partition's chain
+3, just before ``u_verdict.g_count[1].u_count.value[10]``, so chain 3 holds 800 flops and
+the top's chains 8p+3 hold the same 800. The other 31 spare flops of the partition and all
+24 of the top stay off the chains.
 
 A lockup latch is transparent while its clock is low, and its clock is that of the flop or
 port before it. It holds the bit through the high half of the cycle, so the flop after it
@@ -112,8 +121,8 @@ chain of L flops:
   holds the bit that entered at cycle L - k, counting cycles from 0. Its ``QN`` carries
   that bit inverted when the table's ``inverted`` column is 1.
 
-Chains of 799 and 523 flops therefore return their data inverted, and those of 798 and 524
-flops return it true. ``make chain-order`` writes the length and polarity of every chain
+Chains of 799 and 523 flops therefore return their data inverted, and those of 798, 800 and
+524 flops return it true. ``make chain-order`` writes the length and polarity of every chain
 into ``build/test/chains/irl_pipe.log`` and ``irl_top.log``, and prints the summary line of
 each level.
 
@@ -150,7 +159,7 @@ Chain order
 top's table follows each partition chain through the partition's own DEF, so it lists all
 68 chains with names ``u_pipe<p>/<instance>`` inside the partitions. The script fails when
 a chain is open, forks, loops, leaves a scan flop out or changes clock without a lockup
-latch.
+latch. A spare flop counts as a scan flop once its output drives a pin.
 
 .. list-table::
    :header-rows: 1
@@ -379,12 +388,42 @@ its 13th descriptor, 56 in all, which the run also checks through the offender c
 that puts a key of row 3 in another word than the hash names gives other verdicts for the keys
 involved, and the run fails on them.
 
+Monitor mode in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the ``mbist`` run goes on after its MBIST checks with trials of monitor mode
+(Solvang-IRL interface, section Monitor mode). Every pipe sends in every cycle from one script of
+512 cycles, with one hot key in three and a configuration under which each check can deny.
+Each verdict's reason is checked against the reference model. So is its allow bit, except
+between the slot of a ``VERDICT_CONTROL`` write and the slot of its response, where each pipe
+may change mode once and never back.
+
+#. After a core reset every ``VERDICT_CONTROL`` reads 0. A broadcast write sets ``MONITOR``,
+   and all eight partitions read it back.
+#. The script runs with a profile write that takes the port in every pipe (reason 6). An
+   ``OFFENDER_THRESHOLD`` write with bit 0 clear follows, after which ``MONITOR`` must still
+   read 1, and the script runs again through an MBIST run (reason 7). The pass fails unless it
+   gives verdicts of all eight reasons. The verdict, collision and level counters are read.
+#. A core reset must clear the bit, and the same pass runs with ``MONITOR`` clear.
+#. In mid-traffic a broadcast write sets ``MONITOR`` and another clears it. Then it is set in
+   pipe 3 alone and later in pipe 4 alone, with the neighbours enforcing.
+#. With pipe 4 monitoring, a broadcast ``OFFENDER_THRESHOLD`` write with bit 0 set and a
+   write to pipe 4 with bit 0 clear must leave every bit as it was.
+
+The ``reset`` run sets ``MONITOR`` in the odd pipes before its core reset in mid-traffic, and
+reads 0 after it. The ``registers`` run reads the reset value, writes and reads the register
+with all bits set and at random, reads a broadcast write back, and runs its statistics traffic
+with the odd pipes monitoring. Offset ``0x006`` takes the place of ``0x005`` among the
+offsets that must be answered ERROR.
+
 Checks
 ------
 
 The make fragment ``test.mk`` and the script ``scripts/tap_mbist_check.sh`` hold our own checks
 of these facts on the netlists. They read the final netlists and DEFs and never rebuild them,
-and a missing input fails the check.
+and a missing input fails the check. For release 1.2, ``make eco-checks`` runs the same
+targets on the netlists and DEFs of the change in metal, with the RTL and testbench of
+release 1.2, and writes the chain tables into ``build/eco/test/chains``.
 
 .. list-table::
    :header-rows: 1

@@ -88,112 +88,117 @@ def main():
         for bit in range(width):
             label = f"{field}[{low + bit}]"
             wanted = (expected[field] >> (low + bit)) & 1
-            ties = bits.get(bit, {}).get("tie", [])
-            if len(ties) != 1:
-                missing.append(f"{label} has {'no' if not ties else len(ties)} tie cell{'s' if ties else ''} "
-                               f"({instance}.g_bit[{bit}].g_one/g_zero.u_tie)")
+
+            # Both cells of the pair, with their output nets in the netlist and the DEF
+            cells = {}
+            for role in ("tie", "partner"):
+                found = bits.get(bit, {}).get(role, [])
+                if len(found) != 1:
+                    missing.append(f"{label} has {'no' if not found else len(found)} tie cell{'s' if found else ''} "
+                                   f"({instance}.g_bit[{bit}].g_one/g_zero.u_{role})")
+                    continue
+                branch, name = found[0]
+                master = instances[name][0]
+                kind = tie_kind(master)
+                counts["ties" if role == "tie" else "partners"] += 1
+                if kind is None:
+                    values.append(f"{label} {name} is {master}, not a tie cell")
+                    continue
+                if (branch == "one") != ((kind == "TIEHI") == (role == "tie")):
+                    values.append(f"{label} {name} is {master} under g_{branch}")
+                pin = TIE_PIN[kind]
+                net = (instances[name][1].get(pin) or [None])[0]
+                sources, sinks = net_ends.get(net, ([], [])) if net is not None else ([], [])
+                others = [end_text(end) for end in sources if end != (name, pin)]
+                if others:
+                    drivers.append(f"{label} net {net} is also driven by {', '.join(others[:3])} in the netlist")
+                cell = {"name": name, "master": master, "kind": kind, "pin": pin, "net": net, "sinks": sinks,
+                        "component": design["components"].get(name), "def_net": None, "def_sinks": []}
+                if cell["component"] is None:
+                    missing.append(f"{label} {name} is missing from the DEF")
+                else:
+                    if cell["component"]["master"] != master:
+                        values.append(f"{label} {name} is {cell['component']['master']} in the DEF and {master} "
+                                      "in the netlist")
+                    cell["def_net"] = def_nets.get((name, pin))
+                    if cell["def_net"] is not None:
+                        def_sources, cell["def_sinks"] = def_net_ends(design, masters, cell["def_net"])
+                        others = [end_text(end) for end in def_sources if end != (name, pin)]
+                        if others:
+                            drivers.append(f"{label} net {cell['def_net']} is also driven by {', '.join(others[:3])} "
+                                           "in the DEF")
+                cells[role] = cell
+            if "tie" not in bits.get(bit, {}) or len(bits[bit]["tie"]) != 1:
                 values.append(f"{label} gives no value")
                 listing.append(f"{label} {instance}.g_bit[{bit}]: no tie cell")
                 continue
-            branch, tie = ties[0]
-            master = instances[tie][0]
-            counts["ties"] += 1
-            kind = tie_kind(master)
-            if kind is None:
-                values.append(f"{label} {tie} is {master}, not a tie cell")
-                listing.append(f"{label} {tie}: {master}, not a tie cell")
+            if len(cells) == 2 and cells["tie"]["kind"] == cells["partner"]["kind"]:
+                partners.append(f"{label} partner {cells['partner']['name']} is {cells['partner']['master']}, "
+                                "wants the other tie cell")
+
+            # Driver: the one cell of the pair with loads, in the netlist and the DEF alike
+            driving = [role for role, cell in cells.items() if cell["sinks"] or cell["def_sinks"]]
+            if not driving:
+                loads.append(f"{label} no cell of the pair drives a load")
+                values.append(f"{label} gives no value")
+                listing.append(f"{label} {instance}.g_bit[{bit}]: no driver")
                 continue
-            given = TIE_VALUE[kind]
+            if len(driving) > 1:
+                loads.append(f"{label} both {cells['tie']['name']} and {cells['partner']['name']} drive loads")
+            driver = cells[driving[0]]
+            for where, sinks, net in (("netlist", driver["sinks"], driver["net"]),
+                                      ("DEF", driver["def_sinks"], driver["def_net"])):
+                if net is None:
+                    loads.append(f"{label} {driver['name']}/{driver['pin']} unconnected in the {where}")
+                elif not sinks:
+                    loads.append(f"{label} net {net} has no load in the {where}")
+            given = TIE_VALUE[driver["kind"]]
             value |= given << bit
             if given != wanted:
-                values.append(f"{label} {tie} is {master}, giving {given} where {wanted} is expected")
-            if (branch == "one") != (given == 1):
-                values.append(f"{label} {tie} is {master} under g_{branch}")
-
-            # Output net of the tie, in the netlist and the DEF
-            pin = TIE_PIN[kind]
-            net = (instances[tie][1].get(pin) or [None])[0]
-            load_count = "-"
-            if net is None:
-                loads.append(f"{label} {tie}/{pin} unconnected in the netlist")
-            else:
-                sources, sinks = net_ends.get(net, ([], []))
-                load_count = len(sinks)
-                if not sinks:
-                    loads.append(f"{label} net {net} has no load in the netlist")
-                others = [end_text(end) for end in sources if end != (tie, pin)]
-                if others:
-                    drivers.append(f"{label} net {net} is also driven by {', '.join(others[:3])} in the netlist")
-            component = design["components"].get(tie)
-            if component is None:
-                missing.append(f"{label} {tie} is missing from the DEF")
-            else:
-                if component["master"] != master:
-                    values.append(f"{label} {tie} is {component['master']} in the DEF and {master} in the netlist")
-                def_net = def_nets.get((tie, pin))
-                if def_net is None:
-                    loads.append(f"{label} {tie}/{pin} unconnected in the DEF")
-                else:
-                    sources, sinks = def_net_ends(design, masters, def_net)
-                    if not sinks:
-                        loads.append(f"{label} net {def_net} has no load in the DEF")
-                    others = [end_text(end) for end in sources if end != (tie, pin)]
-                    if others:
-                        drivers.append(f"{label} net {def_net} is also driven by {', '.join(others[:3])} in the DEF")
-
-            # Partner
-            found = [name for _, name in bits.get(bit, {}).get("partner", [])]
-            partner = found[0] if len(found) == 1 else None
-            line = f"{label} {tie[:-len('.u_tie')]}: tie {master} = {given}"
+                values.append(f"{label} {driver['name']} is {driver['master']}, giving {given} where {wanted} is expected")
+            line = f"{label} {driver['name'].rsplit('.', 1)[0]}: {driving[0]} {driver['master']} = {given}"
+            component = driver["component"]
             if component is not None and component["x"] is not None:
-                line += f" at ({component['x']:.3f}, {component['y']:.3f}) {component['status']}, drives {load_count} pin{'' if load_count == 1 else 's'}"
-            if partner is None:
-                partners.append(f"{label} has {'no' if not found else len(found)} partner{'s' if found else ''}")
-                listing.append(line + "; no partner")
+                line += (f" at ({component['x']:.3f}, {component['y']:.3f}) {component['status']}, drives "
+                         f"{len(driver['sinks'])} pin{'' if len(driver['sinks']) == 1 else 's'}")
+
+            # The other cell, open
+            open_role = "partner" if driving[0] == "tie" else "tie"
+            if open_role not in cells:
+                listing.append(line + f"; no {open_role}")
                 continue
-            counts["partners"] += 1
-            partner_master = instances[partner][0]
-            partner_kind = tie_kind(partner_master)
-            line += f"; partner {partner_master} = {TIE_VALUE.get(partner_kind, '-')}"
-            if partner_kind is None or partner_kind == kind:
-                partners.append(f"{label} partner {partner} is {partner_master}, wants the other tie cell")
-            partner_pin = TIE_PIN.get(partner_kind)
-            for net in instances[partner][1].get(partner_pin, []) if partner_pin else []:
-                sources, sinks = net_ends.get(net, ([], []))
-                others = [end_text(end) for end in sources + sinks if end != (partner, partner_pin)]
-                if net is None or others:
-                    partners.append(f"{label} partner {partner}/{partner_pin} reaches {', '.join(others[:3]) or 'a constant'}")
-            partner_component = design["components"].get(partner)
-            if partner_component is None:
-                partners.append(f"{label} partner {partner} is missing from the DEF")
-            else:
-                if partner_component["master"] != partner_master:
-                    partners.append(f"{label} partner {partner} is {partner_component['master']} in the DEF")
-                partner_net = def_nets.get((partner, partner_pin))
-                if partner_net is not None:
-                    others = [end_text(end) for end in design["nets"][partner_net] if end != (partner, partner_pin)]
-                    if others:
-                        partners.append(f"{label} partner {partner}/{partner_pin} reaches {', '.join(others[:3])} in the DEF")
+            idle = cells[open_role]
+            line += f"; open {open_role} {idle['master']} = {TIE_VALUE[idle['kind']]}"
+            ends = [end_text(end) for end in sum(net_ends.get(idle["net"], ([], [])), []) if end != (idle["name"], idle["pin"])]
+            if idle["def_net"] is not None:
+                ends += [f"{end_text(end)} in the DEF" for end in design["nets"][idle["def_net"]]
+                         if end != (idle["name"], idle["pin"])]
+            if ends:
+                partners.append(f"{label} open cell {idle['name']}/{idle['pin']} reaches {', '.join(ends[:3])}")
 
             # Placement of the pair
-            if component is None or partner_component is None:
+            tie_component, partner_component = cells["tie"]["component"], cells["partner"]["component"]
+            if tie_component is None or partner_component is None:
                 listing.append(line)
                 continue
-            if component["x"] is None or partner_component["x"] is None:
+            if tie_component["x"] is None or partner_component["x"] is None:
                 placement.append(f"{label} tie or partner unplaced")
                 listing.append(line)
                 continue
-            box = component_box(component, masters[component["master"]])
+            box = component_box(tie_component, masters[tie_component["master"]])
             other = component_box(partner_component, masters[partner_component["master"]])
             counts["pairs"] += 1
             gap = max(other[0] - box[2], box[0] - other[2], 0.0)
             centres = abs((box[0] + box[2]) / 2 - (other[0] + other[2]) / 2)
-            line += (f" at ({partner_component['x']:.3f}, {partner_component['y']:.3f}), {gap:.3f} um apart, "
+            idle_component = cells[open_role]["component"]
+            line += (f" at ({idle_component['x']:.3f}, {idle_component['y']:.3f}), {gap:.3f} um apart, "
                      f"centres {centres:.3f} um")
             if abs(box[1] - other[1]) > 1e-6:
-                placement.append(f"{label} partner {partner} is in another row ({other[1]:.3f} um against {box[1]:.3f} um)")
+                placement.append(f"{label} partner {cells['partner']['name']} is in another row ({other[1]:.3f} um "
+                                 f"against {box[1]:.3f} um)")
             elif gap > BESIDE_UM:
-                placement.append(f"{label} partner {partner} is {gap:.3f} um from its tie cell, over {BESIDE_UM:g} um")
+                placement.append(f"{label} partner {cells['partner']['name']} is {gap:.3f} um from its tie cell, "
+                                 f"over {BESIDE_UM:g} um")
             listing.append(line)
         seen[field] = (value, low, width)
 
@@ -205,13 +210,13 @@ def main():
     for line in listing:
         print(line)
     report.faults("revision/ties", missing, counts["ties"],
-                  f"{sum(width for *_, width in FIELDS)} bits, each with one tie cell in the netlist and the DEF")
+                  f"{sum(width for *_, width in FIELDS)} bits, each with a pair of tie cells in the netlist and the DEF")
     report.faults("revision/strays", strays, counts["ties"], "no other cell under the revision instances")
     report.faults("revision/values", values, counts["ties"], "every bit as expected")
-    report.faults("revision/loads", loads, counts["ties"], f"every tie output has a load ({counts['ties']} ties)")
+    report.faults("revision/loads", loads, counts["ties"], f"one cell of each pair drives logic ({counts['ties']} bits)")
     report.faults("revision/drivers", drivers, counts["ties"], "every bit's net is driven by its tie cell alone")
     report.faults("revision/partners", partners, counts["partners"],
-                  "every partner is the other tie cell, with its output open")
+                  "every pair holds both tie cells, the one not driving with its output open")
     report.faults("revision/placement", placement, counts["pairs"],
                   f"every partner in its tie cell's row, within {BESIDE_UM:g} um")
     if args.report:

@@ -65,6 +65,16 @@ class Design:
     def master(self, instance):
         return self.components.get(instance, "")
 
+    def is_chain_flop(self, instance):
+        """Every scan flop but a spare whose output drives nothing. A spare taken into use by a metal
+        change is an ordinary register and belongs on a chain."""
+        if not self.master(instance).startswith("SDF"):
+            return False
+        if not instance.startswith("spare_"):
+            return True
+        net = self.net_of.get((instance, "QN"))
+        return net is not None and len(self.nets.get(net, [])) > 1
+
     def driver(self, net):
         """The port or cell pin that drives a net."""
         drivers = []
@@ -102,11 +112,6 @@ class Design:
         for visited in seen:
             self.clock_cache[visited] = root
         return root
-
-
-def is_chain_flop(name, master):
-    """Spare flops stay off the chains."""
-    return master.startswith("SDF") and not plain(name).startswith("spare_")
 
 
 class ChainError(Exception):
@@ -212,7 +217,7 @@ def main():
         if arguments.partition_def:
             partition = Design(arguments.partition_def)
             partition_chains = {chain: trace(partition, chain) for chain in LEVELS[PARTITION]}
-            partition_flops = sum(1 for name, master in partition.components.items() if is_chain_flop(name, master))
+            partition_flops = sum(1 for name in partition.components if partition.is_chain_flop(name))
             partition_chained = sum(1 for elements, _ in partition_chains.values() for e in elements if e["kind"] == "flop")
             if partition_flops != partition_chained:
                 raise ChainError(f"{partition_chained} of the partition's {partition_flops} scan flops are on its chains")
@@ -231,7 +236,7 @@ def main():
         sys.exit(f"scan_chains: {error}")
 
     # Every scan flop of this level's own cells must sit on exactly one chain.
-    own = [name for name, master in design.components.items() if is_chain_flop(name, master)]
+    own = [name for name in design.components if design.is_chain_flop(name)]
     seen = {}
     for chain, (elements, _) in chains.items():
         for element in elements:
@@ -284,6 +289,10 @@ def main():
         parities.append(inversions % 2)
         print(f"chain {chain}: {flops} flops, {len(lockups)} lockup latches, clocks {' '.join(clocks)}, "
               f"scan_out {'inverted' if inversions % 2 else 'true'}")
+    spares = [element["instance"] for elements, _ in chains.values() for element in elements
+              if element["kind"] == "flop" and element["instance"].rpartition("/")[2].startswith("spare_")]
+    if spares:
+        print(f"scan_chains: {len(spares)} spare flops in use on the chains, first {spares[0]}")
     print(f"scan_chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all, "
           f"order in {order}")
 

@@ -5,8 +5,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from layout_files import (box_distance, component_box, grow, kit_lefs, overlap_area, pin_nets, read_def, read_lefs,
-                          signal_pins)
+from layout_files import (box_distance, component_box, grow, kit_lefs, overlap_area, pin_nets, plain, read_def,
+                          read_lefs, signal_pins)
 
 # PLAN
 MIX = {
@@ -106,6 +106,58 @@ def scan_nets(design):
     return found
 
 
+# USED SPARES
+def read_used(path):
+    """Spares of a metal change by name: function, the kind it serves as, and its connections."""
+    used = {}
+    if path is None:
+        return used
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0] == "spare" or line.startswith("#"):
+            continue
+        if len(words) < 3 or not all("=" in word for word in words[3:]):
+            raise SystemExit(f"{path}: cannot read the line '{line}'")
+        pins = dict(word.split("=", 1) for word in words[3:])
+        used[words[0]] = {"function": words[1], "serves": words[2],
+                          "pins": {pin: None if net == "-" else plain(net) for pin, net in pins.items()}}
+    return used
+
+
+def tie_owner(design, masters, net, ties):
+    """The cluster whose tie cell drives a net, or None."""
+    sources = drivers(design, masters, net)
+    for (cluster, _), source in ties.items():
+        if sources == [source]:
+            return cluster
+    return None
+
+
+def layout_use(design, masters, spares, ties):
+    """Spares that the layout uses: an output with a load, or an input on a net of the design."""
+    where = pin_nets(design)
+    found = set()
+    for name, (cluster, kind, _) in spares.items():
+        if kind in TIES:
+            continue
+        master = masters[design["components"][name]["master"]]
+        for pin in signal_pins(master, "OUTPUT"):
+            net = where.get((name, pin))
+            if net is not None and any(member != (name, pin) for member in design["nets"][net]):
+                found.add(name)
+        for pin in signal_pins(master, "INPUT"):
+            net = where.get((name, pin))
+            if net is None or (kind == "dff" and pin == "CLK"):
+                continue
+            if drivers(design, masters, net) and tie_owner(design, masters, net, ties) is None:
+                found.add(name)
+    return found
+
+
+def spare_ties(spares):
+    return {(cluster, kind): (name, TIES[kind]) for name, (cluster, kind, _) in spares.items() if kind in TIES}
+
+
 # CHECKS
 def check_names(report, design):
     spares, strays = {}, []
@@ -152,18 +204,15 @@ def check_fixed(report, design, spares):
     report.faults("spares/fixed", loose, len(spares), "spares are not FIXED", f"all {len(spares)} FIXED")
 
 
-def check_connections(report, design, masters, spares, clock_nets):
+def check_connections(report, design, masters, spares, clock_nets, used):
     where = pin_nets(design)
     scans = scan_nets(design)
-    ties = {}
-    for name, (cluster, kind, _) in spares.items():
-        if kind in TIES:
-            ties[(cluster, kind)] = (name, TIES[kind])
+    ties = spare_ties(spares)
 
-    # Inputs of the gates and flops
+    # Inputs of the unused gates and flops
     wrong, inputs = [], 0
     for name, (cluster, kind, _) in sorted(spares.items()):
-        if kind in TIES:
+        if kind in TIES or name in used:
             continue
         master = masters[design["components"][name]["master"]]
         for pin in signal_pins(master, "INPUT"):
@@ -202,10 +251,10 @@ def check_connections(report, design, masters, spares, clock_nets):
     report.faults("ties", wrong, tie_count, "tie cells reach beyond their cluster",
                   f"{tie_count} tie nets, each within its own cluster")
 
-    # Outputs
+    # Outputs of the unused ones
     wrong, outputs = [], 0
     for name, (cluster, kind, _) in sorted(spares.items()):
-        if kind in TIES:
+        if kind in TIES or name in used:
             continue
         master = masters[design["components"][name]["master"]]
         for pin in signal_pins(master, "OUTPUT"):
@@ -232,12 +281,77 @@ def check_connections(report, design, masters, spares, clock_nets):
                   f"{len(flops)} flops on {len({where.get((name, 'CLK')) for name in flops})} nets of the clock tree")
     wrong = []
     for name in flops:
+        if name in used:
+            continue
         master = masters[design["components"][name]["master"]]
         for pin in signal_pins(master, "INPUT") + signal_pins(master, "OUTPUT"):
             net = where.get((name, pin))
             if net in scans:
                 wrong.append(f"{name}/{pin} on scan net {net}")
-    report.faults("flops/scan", wrong, len(flops), "spare flops touch a scan net", "no spare flop pin on a scan net")
+    free_flops = len([name for name in flops if name not in used])
+    report.faults("flops/scan", wrong, free_flops, "unused spare flops touch a scan net",
+                  f"no pin of the {free_flops} unused spare flops on a scan net")
+
+
+def check_used(report, design, masters, spares, used):
+    """Spares of the metal change against the list that the change wrote."""
+    where = pin_nets(design)
+    ties = spare_ties(spares)
+    in_layout = layout_use(design, masters, spares, ties)
+
+    wrong = [f"{name} is used in the layout but not in the list" for name in sorted(in_layout - used.keys())]
+    wrong += [f"{name} is in the list but not a spare of this layout" for name in sorted(used) if name not in spares]
+    wrong += [f"{name} is in the list but unused in the layout" for name in sorted(used)
+              if name in spares and name not in in_layout]
+    report.faults("used/list", wrong, len(in_layout | used.keys()), "spares differ between the layout and the list",
+                  f"{len(used)} spares used in the layout, each in the list" if used else "no spare used, none listed")
+    listed = sorted(name for name in used if name in spares)
+    if not listed:
+        return
+
+    outputs, inputs, tied, connections = [], [], [], []
+    input_count = tied_count = pin_count = 0
+    for name in listed:
+        cluster, kind, _ = spares[name]
+        master = masters[design["components"][name]["master"]]
+        for pin in signal_pins(master, "OUTPUT"):
+            net = where.get((name, pin))
+            if net is None or not any(member != (name, pin) for member in design["nets"][net]):
+                outputs.append(f"{name}/{pin} drives no pin")
+        for pin in signal_pins(master, "INPUT"):
+            input_count += 1
+            net = where.get((name, pin))
+            if net is None:
+                inputs.append(f"{name}/{pin} unconnected")
+                continue
+            sources = drivers(design, masters, net)
+            if len(sources) != 1:
+                inputs.append(f"{name}/{pin} on {net}, which " + ("nothing drives" if not sources else f"{len(sources)} pins drive"))
+                continue
+            owner = tie_owner(design, masters, net, ties)
+            listed_net = used[name]["pins"].get(pin) or ""
+            listed_tie = re.fullmatch(r"spare_c(\d\d)_(low|high)", listed_net)
+            if owner is not None or listed_tie:
+                tied_count += 1
+                if owner != cluster:
+                    where_from = f"the tie net of c{owner}" if owner else "no tie net"
+                    tied.append(f"{name}/{pin} on {net}, {where_from}, not of its own cluster c{cluster}")
+                elif listed_tie and listed_tie[1] != cluster:
+                    tied.append(f"{name}/{pin} listed on {listed_net}, not a tie net of c{cluster}")
+        for pin in signal_pins(master, "INPUT") + signal_pins(master, "OUTPUT"):
+            pin_count += 1
+            listed_net = used[name]["pins"].get(pin, "absent")
+            if listed_net != where.get((name, pin)):
+                connections.append(f"{name}/{pin} on {where.get((name, pin)) or 'no net'}, "
+                                   f"the list gives {listed_net or 'no net'}")
+    report.faults("used/outputs", outputs, len(listed), "used spares drive nothing",
+                  "every used spare drives at least one pin")
+    report.faults("used/inputs", inputs, input_count, "inputs of used spares float",
+                  f"{input_count} inputs, each driven once")
+    report.faults("used/ties", tied, tied_count, "tie-held pins off their own cluster's tie nets",
+                  f"{tied_count} tie-held pins on their own cluster's tie nets")
+    report.faults("used/connections", connections, pin_count, "pins differ from the list",
+                  f"{pin_count} pins as the list gives them")
 
 
 def cluster_boxes(design, masters, clusters_by_name):
@@ -341,16 +455,29 @@ def utilization(design, masters, sites, spares):
 
 
 # REPORT FILE
-def write_listing(path, level, design, spares, boxes):
-    lines = [f"# {level}: spare cells by cluster and kind", "# cluster kind index instance master status x_um y_um orient"]
+def use_counts(spares, used):
+    counts = defaultdict(lambda: [0, 0])
+    for name, (cluster, kind, _) in spares.items():
+        counts[(cluster, kind)][name in used] += 1
+    return counts
+
+
+def write_listing(path, level, design, spares, boxes, used):
     order = list(MIX)
+    lines = [f"# {level}: spare cells by cluster and kind, {len(used)} of {len(spares)} used",
+             "# cluster kind index instance master status x_um y_um orient use function serves_as"]
     for name, (cluster, kind, index) in sorted(spares.items(), key=lambda item: (item[1][0], order.index(item[1][1]),
                                                                                  item[1][2])):
         component = design["components"][name]
         x = "-" if component["x"] is None else f"{component['x']:.3f}"
         y = "-" if component["y"] is None else f"{component['y']:.3f}"
+        use = f"used {used[name]['function']} {used[name]['serves']}" if name in used else "free - -"
         lines.append(f"c{cluster} {kind} {index} {name} {component['master']} {component['status']} {x} {y} "
-                     f"{component['orient'] or '-'}")
+                     f"{component['orient'] or '-'} {use}")
+    lines.append("# cluster kind cells used free")
+    for (cluster, kind), (free, taken) in sorted(use_counts(spares, used).items(),
+                                                 key=lambda item: (item[0][0], order.index(item[0][1]))):
+        lines.append(f"c{cluster} {kind} {free + taken} {taken} {free}")
     lines.append("# cluster x0_um y0_um x1_um y1_um")
     for cluster, box in sorted(boxes.items()):
         lines.append(f"c{cluster} " + " ".join(f"{value:.3f}" for value in box))
@@ -364,9 +491,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--used", help="the spares of a metal change, as the change lists them")
     parser.add_argument("--report")
     args = parser.parse_args()
     level = LEVELS[args.level]
+    used = read_used(args.used)
 
     masters, sites = read_lefs(kit_lefs(args.lef))
     design = read_def(args.def_file)
@@ -385,15 +514,26 @@ def main():
     kinds = Counter(kind for _, kind, _ in spares.values())
     print(f"{args.level}: {len(clusters)} clusters, {len(spares)} cells, kinds "
           + ", ".join(f"{kind} {kinds[kind]}" for kind in MIX))
+    taken = [name for name in spares if name in used]
+    print(f"{args.level}: {len(taken)} used, {len(spares) - len(taken)} unused")
+    if taken:
+        counts = use_counts(spares, used)
+        print(f"{args.level}: used by cluster " + ", ".join(
+            f"c{cluster} {sum(counts[(cluster, kind)][1] for kind in MIX)}"
+            for cluster in sorted({spares[name][0] for name in taken})))
+        print(f"{args.level}: used by kind " + ", ".join(
+            f"{kind} {sum(1 for name in taken if spares[name][1] == kind)}" for kind in MIX
+            if any(spares[name][1] == kind for name in taken)))
     check_fixed(report, design, spares)
     clock_nets = clock_tree(design, masters, args.clock)
     report.check("clock", bool(clock_nets), f"{len(clock_nets)} nets in the tree of {args.clock}" if clock_nets
                  else f"no port {args.clock} with a net")
-    check_connections(report, design, masters, spares, clock_nets)
+    check_connections(report, design, masters, spares, clock_nets, used)
+    check_used(report, design, masters, spares, used)
     boxes = check_placement(report, design, masters, spares, level)
 
     if args.report:
-        write_listing(args.report, args.level, design, spares, boxes)
+        write_listing(args.report, args.level, design, spares, boxes, used)
         print(f"listing: {args.report}")
     used = utilization(design, masters, sites, spares)
     if used:

@@ -16,7 +16,7 @@ def member(instance, pin):
     return re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)")
 
 
-def float_input(text, instance, pin):
+def take_off(text, instance, pin):
     section = nets_section(text)
     body, found = member(instance, pin).subn("", section[2])
     if found != 1:
@@ -59,10 +59,11 @@ def main():
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--float", metavar="INSTANCE/PIN", help="take the input off its net")
     fault.add_argument("--load", metavar="INSTANCE/PIN", help="give the output a gate input as its load")
+    fault.add_argument("--open", metavar="INSTANCE/PIN", help="take the output of a used spare off its net")
     args = parser.parse_args()
     text = Path(args.def_file).read_text(errors="replace")
-    if args.float:
-        text = float_input(text, *args.float.split("/"))
+    if args.float or args.open:
+        text = take_off(text, *(args.float or args.open).split("/"))
     else:
         text = load_output(text, *args.load.split("/"))
     Path(args.output).write_text(text)

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 set -u
 
-out=${1:?usage: scripts/tap_mbist_check.sh OUTPUT_DIR [PARTITION_NETLIST TOP_NETLIST]}
+out=${1:?usage: scripts/tap_mbist_check.sh OUTPUT_DIR [PARTITION_NETLIST TOP_NETLIST IDCODE]}
 pipe_netlist=${2:-build/irl_pipe/final/irl_pipe.v}
 top_netlist=${3:-build/irl_top/final/irl_top.v}
+idcode=${4:-0x11C1D001}
 cpus=${TEST_CPUS:-0-3}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
@@ -36,7 +37,7 @@ run() {
   shift 2
   mkdir -p "$out/$name"
   printf '%s\n' "-f $out/cells/cells.f" "$pipe_netlist" "$netlist" scripts/tap_mbist_tb.sv > "$out/$name/files.f"
-  taskset -c "$cpus" $(sim_command "$out/$name/files.f" tap_mbist_tb) "$@" > "$out/$name/sim.log" 2>&1 \
+  taskset -c "$cpus" $(sim_command "$out/$name/files.f" tap_mbist_tb) "+idcode=${idcode#0x}" "$@" > "$out/$name/sim.log" 2>&1 \
     && grep -q "^tap check: 0 wrong" "$out/$name/sim.log"
 }
 

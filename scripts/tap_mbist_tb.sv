@@ -7,7 +7,6 @@ module tap_mbist_tb;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime TCK_PERIOD = 40.0;
   localparam int STATUS_BITS = 66;
-  localparam logic [31:0] IDCODE_VALUE = 32'h11C1_D001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
@@ -254,8 +253,10 @@ module tap_mbist_tb;
     int start_edge;
     realtime first_start;
     bit expect_given;
+    logic [31:0] idcode;
 
     expect_given = $value$plusargs("expect_fail=%h", expected);
+    if (!$value$plusargs("idcode=%h", idcode)) idcode = 32'h11C1_D001;
     if ($value$plusargs("mbist_stuck=%s", pattern)) $display("stuck bit in memories matching %s", pattern);
 
     // Resets, with TMS high while trst_n rises
@@ -301,7 +302,7 @@ module tap_mbist_tb;
       check(captured === 4'b0001, $sformatf("instruction register captures %b", captured));
       reset_by_tms();
       scan(1'b0, 32, '0, out);
-      check(out[31:0] === IDCODE_VALUE, $sformatf("IDCODE after Test-Logic-Reset reads %08h", out[31:0]));
+      check(out[31:0] === idcode, $sformatf("IDCODE after Test-Logic-Reset reads %08h, %08h expected", out[31:0], idcode));
       for (int code = 0; code < 16; code++) begin
         int expected_length;
         load_instruction(4'(code), captured);
