@@ -220,3 +220,82 @@ any later fix must be made in metal.
        the SS library and a TT or FF session could not read them.
      - ``handoff-readback`` with ``gds-readback-bad`` (run record "Read-back of the hand-off
        views").
+
+Review of release 1.1
+---------------------
+
+Release 1.2 adds monitor mode (Solvang-IRL interface, section Monitor mode) after the RTL
+freeze, as a change in metal alone on release 1.1's layouts. Its reason is that functional
+change. The plan of the change was reviewed before the patch was made, and release 1.1 was read
+again as a release. Figures that rest on the release build are in ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The monitor bit put in a free bit of a policy register would be cleared or set by
+       every write of a trial threshold, and a broadcast of the bit would force one policy
+       on all eight pipes.
+     - high
+     - ``VERDICT_CONTROL`` at partition offset ``0x005`` holds ``MONITOR`` alone, in a
+       register of its own, and the offset's decode and its acceptance are part of the
+       patch.
+     - The ``mbist`` run writes ``OFFENDER_THRESHOLD`` with bit 0 opposite to each pipe's
+       monitor bit during a trial and reads the bit back; the ``registers`` run checks the
+       offset's reset, read, write and broadcast.
+   * - The write crosses from the ring clock and reaches the pipes at different edges, so
+       a bench that checks allow against the model's edge fails on a correct design, and
+       one that skips the verdicts around a change misses a pipe that switches back.
+     - medium
+     - The specification gives the edge at which the write acts, which the model uses.
+       The bench checks allow by the model outside the window from the request's slot to
+       its response, and inside it requires each pipe to switch exactly once and never
+       back. Reasons are checked against the model throughout.
+     - The ``mbist`` run's mid-traffic set and clear, broadcast and single-pipe; seen to
+       fail on a copy that forces allow only for reasons other than 7 and on one whose
+       bit survives a core reset.
+   * - A monitor term after the verdict register would drive ``verdict_allow`` through a
+       gate and move the port registers and their skew.
+     - medium
+     - The term goes before the verdict register. The register's input carries
+       ``agg_grant_q`` from the east pins, so its slack was measured before and after.
+     - ``make eco-paths``: ``agg_grant_q`` to ``verdict_allow`` at SS, setup 509.1 ps
+       before and 434.0 ps after, hold 131.9 and 165.6 ps (``runs/eco_1_2.rst``).
+   * - An incremental route of the patch can move clock trunks next to it, which
+       ``[frozen]`` clock_tree does not see, while flat hold at FF has only +5.7 ps.
+     - high
+     - The patch nets are routed with every other net held as special wiring, then
+       returned to ordinary nets. The clock nets keep their wires.
+     - ``[frozen]`` (62 and 8 nets rerouted, none of them a clock net); the partition's
+       insertion delay from its 1.2 views is within 0.1 ps of release 1.1's at SS and FF;
+       flat hold at FF +5.7 ps as before.
+   * - Release 1.1's sign-off runs were made on ``2636f43``, not on the candidate
+       ``9aab161``, which only reran the project checks.
+     - medium
+     - A ``make signoff`` in a fresh clone of ``07a2c21`` gave the same verdicts and
+       figures (57 min, exit 0). For release 1.2 the verdicts come from one
+       ``make signoff`` on the candidate commit itself, in a fresh clone.
+     - The release 1.2 build (``runs/release_1_2.rst``).
+   * - ``signoff run --release`` and ``make ci`` on a fresh clone were not run for
+       release 1.1.
+     - low
+     - Both are run on the release 1.2 candidate. The release bars fail while
+       ``signoff/pending`` has rows, which is expected and recorded.
+     - ``make signoff-release`` and ``make ci`` in the release build
+       (``runs/release_1_2.rst``).
+   * - The partition's VDD drop rose to 0.384% against its 0.4% share, at an SRAM clock
+       buffer at (97.0, 32.1) um, which leaves less than 10% of the share as margin.
+     - low
+     - Not changed in release 1.2, whose base layers are fixed. What the grid would need
+       and whether metal alone can give it is in ``runs/release_1_2.rst``.
+     - Sign-off's ir check in the release build.
+   * - The release 1.1 record does not say whether ``v1.1`` was tagged.
+     - low
+     - The tags made with release 1.1 did not reach the landed repository. ``v1.0``,
+       ``v1.1`` and ``v1.2`` are set on the release commits, and the records name the
+       commits, which hold whether or not a copy keeps its tags.
+     - ``git tag -l`` in the release build.

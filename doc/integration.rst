@@ -13,8 +13,9 @@ block.
 
 Figures name the run that gave them. Top run 24 and partition run 9 are the whole sign-off runs
 of the release 1.1 layouts, with their spare cells (run record "Runs"), whose final databases
-these notes describe. The IR study of the top grid is the run "top: grid alone" of the
-run table.
+these notes describe. Release 1.2 changes their metal alone (ECO run 1 of each level), and its
+sign-off runs gave the same timing, drop, clock and placement figures. The IR study of the top
+grid is the run "top: grid alone" of the run table.
 
 Outline
 -------
@@ -573,11 +574,17 @@ A metal-only change takes a spare by removing its input pins from the tie nets a
 and its output, to the logic that changes. Only the metal and via layers above the cells change.
 The spare flops need no change to the clock tree.
 
+Release 1.2 used 33 spares of clusters ``c06`` and ``c07`` in every partition for monitor mode,
+one of them the flop ``spare_c06_dff_0``, which is now on scan chain 3. The hand-off's
+``irl_pipe/spares.txt`` marks them as used. The top's spares are all unused (run record
+"Release 1.2 change in metal").
+
 The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bits 31 to 28) come
 from one tie cell per bit, ``u_regs.u_revision.g_bit[i]`` and ``u_tap.u_revision.g_bit[i]``, in the
 south strip. Each ``u_tie`` drives its bit, and the ``u_partner`` of the other value stands
 against it in the same row with its output open. A new revision moves the bit's wire from one
-cell's output to the other's.
+cell's output to the other's. Release 1.2 moved bits 0 and 1 of both fields, so ``ID`` reads
+``0x1C1D0002`` and IDCODE ``0x21C1D001``.
 
 Open items
 ----------

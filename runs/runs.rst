@@ -182,6 +182,16 @@ marker count.
      - 0
      - 0
      - 11,431, 57.4%; OPEN on mutants alone
+   * - ECO run 1: release 1.2 monitor mode on run 9's layout in metal alone, 33 spares wired;
+       whole sign-off of ``irl_pipe_eco.toml`` (IR drop 0.384%, mutants 25 of 30)
+     - ``eco_1_2.rst``
+     - sign-off
+     - +17.3
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 11,431; FAIL on mutants alone, which the new configuration had no pending row for yet
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
