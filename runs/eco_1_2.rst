@@ -204,6 +204,16 @@ unchanged in shape. Top setup at SS is 0.0 ps where the lockup latch borrows, ho
 +10.2 ps, flat timing +13.6 ps setup at SS (release 1.1: +13.7 ps) and +5.7 ps hold at FF, and
 the port-register skew 26.1 ps at SS and 11.3 ps at FF, so no boundary path needed a top spare.
 
+Sign-off's whole runs of the changed configurations gave release 1.1's figures again. ECO run
+1 of the partition: setup +17.3 ps at SS and hold +13.4 ps at FF in every mode, VDD drop 0.384%
+at ``sram_clock_buffer_4`` (97.0, 32.1) um and VSS 0.279%, power 83.0 mW, mutants 25 of 30 and 18
+of 20. Its verdict read FAIL on the mutant bar alone, because ``signoff/pending`` had no row
+for the new configuration, which is added now. Top ECO run 1: setup 0.0 ps at SS where the
+lockup latch borrows, hold +10.2 ps at FF, drop 1.13%, clock skew 43.1 ps, port skew 36.2 ps,
+latency 566 ps, power 672.0 mW, mutants 27 of 30 and 17 of 20. It failed ``levels``, which found
+no run of the changed partition, since that run lands under the configuration's name; the top's
+configuration now names its report, and ``levels`` then reads it as open on the pending row.
+
 Checks
 ------
 

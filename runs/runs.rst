@@ -427,6 +427,17 @@ marker count.
      - 0
      - 0
      - die 111,315; OPEN on levels alone
+   * - top ECO run 1: release 1.2 revision moved in metal on top 24's layout, with the changed
+       partition's views and GDS; whole sign-off of ``irl_top_eco.toml`` (flat FF hold +5.7)
+     - ``eco_1_2.rst``
+     - sign-off
+     - 0.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - die 111,315; FAIL on levels alone, which found no run of the changed partition until its
+       report was named in the configuration
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the
