@@ -160,8 +160,11 @@ eco-masks: $(ECO_PIPE_FINAL)/masks.rpt $(ECO_TOP_FINAL)/masks.rpt
 eco-pipe: $(ECO_PIPE_FINAL)/masks.rpt
 eco-top: $(ECO_TOP_FINAL)/masks.rpt
 
-$(ECO)/%/final/masks.rpt: $(ECO)/%/final/%.def $(BUILD)/%/final/%.def scripts/eco_masks.py
-	python3 scripts/eco_masks.py --before $(BUILD)/$*/final/$*.def --after $< --report $@
+$(ECO_PIPE_FINAL)/masks.rpt: $(ECO_PIPE_FINAL)/$(PIPE).def $(PIPE_FINAL)/$(PIPE).def scripts/eco_masks.py
+	python3 scripts/eco_masks.py --before $(PIPE_FINAL)/$(PIPE).def --after $< --report $@
+
+$(ECO_TOP_FINAL)/masks.rpt: $(ECO_TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).def scripts/eco_masks.py
+	python3 scripts/eco_masks.py --before $(TOP_FINAL)/$(TOP).def --after $< --report $@
 
 # CONES
 # The registers and ports whose support differs between release 1.1's synthesized netlist and the
