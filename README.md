@@ -10,12 +10,14 @@ aggregate buckets, a register-ring bridge, an IEEE 1149.1 TAP and the MBIST sequ
 
 <img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition">
 <img src="runs/irl_pipe_spares.png" width="240" alt="spare clusters of irl_pipe in red">
+<img src="runs/irl_pipe_monitor_eco.png" width="360" alt="release 1.2 patch: used spares in red, rerouted nets in yellow">
 
-The routed partition, and its 16 spare clusters in red: sketch memories on the north edge, the
-bucket tables and profile memories on the south edge. The routed top of top run 24 is in
+The routed partition, its 16 spare clusters in red (sketch memories on the north edge, the
+bucket tables and profile memories on the south edge), and the release 1.2 patch: the 33 used
+spares of clusters 6 and 7 in red and every rerouted net in yellow (partition ECO run 1). The routed top of top run 24 is in
 `runs/irl_top_routed.png`, and its spare clusters and revision tie cells in `runs/irl_top_spares.png`.
 
-**Status: not signed off.** Neither level reads SIGNOFF PASS. The partition's whole run is OPEN
+**Status: not signed off.** Neither level reads SIGNOFF PASS, in release 1.2 as in 1.1. The partition's whole run is OPEN
 on one item, its mutant bar over all modules (25 of 30 caught, 26 needed). The five survivors
 change a bucket row's age only at an age tick, which comes 2^30 core cycles after reset at the
 fastest refill setting, about 28 hours of simulation at the testbench's rate. A sixth, which
@@ -24,6 +26,27 @@ one defective sketch word (`runs/irl_pipe_mutants.rst`). The design and the muta
 they are. The top's whole run is OPEN only on `levels`, which waits for the partition to say
 PASS. Both rows stand in `signoff/pending`. Everything else that sign-off checks passes at both
 levels.
+
+**Release 1.2** (candidate `1752931`, records `runs/release_1_2.rst` and `runs/eco_1_2.rst`)
+adds monitor mode (Solvang-IRL interface, section Monitor mode) as a change in metal alone on
+release 1.1's layouts. With a pipe's `VERDICT_CONTROL.MONITOR` bit set (partition offset
+0x005), every valid verdict of that pipe is allowed and keeps its reason. Make builds release
+1.1's layouts first and then runs the change on their final databases: 33 partition spares wired
+as the register, its decode and the verdict term, and four revision bits moved at the top, so
+that `ID` reads 0x1C1D0002 and IDCODE 0x21C1D001. No cell was added, removed, resized or moved,
+and the masks from V6 up are release 1.1's (sign-off's `frozen`). What changed:
+
+- the RTL, bench and model as patches in `eco/`, applied by make to a copy; `rtl/`, `tb/` and
+  `model/` stay release 1.1's, so make still builds release 1.1;
+- sign-off configurations `signoff/irl_pipe_eco.toml` and `signoff/irl_top_eco.toml`, with the
+  same limits, a `[frozen]` table and goals of no cell added, removed, resized or moved;
+- `make signoff` signs off the changed layouts, and `make signoff-1.1` release 1.1's;
+- the project checks take the used spares, the new revision and the monitor register on chain 3
+  (`make eco-checks`), and the hand-off is that of release 1.2, with the used spares marked.
+
+What did not change: every cell and fill instance, the clock tree, the pins, the outline, the
+timing, drop and power figures of the table below, and the mutant figures. The partition's clock
+skew reads 21.5 ps in place of 22.4 ps (`runs/release_1_2.rst`).
 
 **Release 1.1** (candidate `9aab161`, record `runs/release_1_1.rst`) adds spare cells and a
 metal-programmable revision to release 1.0 while the base layers are open. The function is that
@@ -52,7 +75,9 @@ test.
 ## Targets and results
 
 "Partition run 9" and "top run 24" are the whole sign-off runs of the release 1.1 layouts at
-eight threads (`runs/runs.rst`). The release 1.1 build of candidate commit `9aab161` in a fresh
+eight threads (`runs/runs.rst`). The release 1.2 change and its whole sign-off runs (partition
+and top ECO run 1, and again in the release build of `runs/release_1_2.rst`) gave every figure of
+this table again but for the entries marked 1.2. The release 1.1 build of candidate commit `9aab161` in a fresh
 clone rebuilt both layouts byte for byte and gave every figure below again
 (`runs/release_1_1.rst`). Slacks and power rest on memory views that are typical-only, and are
 estimates. The run records under `runs/` give the report lines behind each figure.
@@ -63,7 +88,7 @@ estimates. The run records under `runs/` give the report lines behind each figur
 | Partition hold at FF, every mode | >= 0 | +13.4 ps | partition run 9 |
 | Partition DRC, LVS, routing, electrical | clean | pass | partition run 9 |
 | Partition IR drop at the workload | 0.4% per rail | 0.384% VDD, 0.279% VSS | partition run 9 |
-| Partition clock skew, port skew, latency | sign-off's clock limits | 22.4 ps, 9.6 ps, 209 ps | partition run 9 |
+| Partition clock skew, port skew, latency | sign-off's clock limits | 22.4 ps, 9.6 ps, 209 ps; 1.2: 21.5 ps, 9.5 ps, 209 ps | partition run 9, ECO run 1 |
 | Top setup at SS, every mode | WNS >= 0 | 0.0 ps where a lockup latch borrows 9.3 ps, next path +41.5 ps | top run 24 |
 | Top hold at FF, every mode | >= 0 | +10.2 ps | top run 24 |
 | Top DRC, LVS, routing, electrical | clean | pass | top run 24 |
@@ -80,8 +105,10 @@ estimates. The run records under `runs/` give the report lines behind each figur
 | Partition utilization | 56% | 56.5% final (108.0 x 105.84 um) | `make floorplan-check`, partition run 9 |
 | SLVT share | at most 32% | 6.0% partition, 14.3% top | `make vt-share`, top run 24 |
 | Spare cells | 16 clusters a partition, 12 at the top, every cell within 20 um of one in the partition | 16 x 24, 12 x 24; 19.3 um | `make spare-check`, runs 9 and 24 |
-| Revision bits | tie cell with a partner beside it | 20 bits, `ID` 0x0001 and IDCODE 0x1 | `make revision-check`, top run 24 |
-| Scan chains | 8 a partition, 4 at the top, within 5% | 798 to 799; 523 to 524 | `runs/production_test.rst` |
+| Revision bits | tie cell with a partner beside it | 20 bits; 1.2: `ID` 0x0002 and IDCODE 0x2 | `make revision-check`, top ECO run 1 |
+| 1.2: change in metal | no cell added, removed, resized or moved | 0, 0, 0, 0; 62 and 8 nets rerouted; masks from V6 up held | `frozen`, ECO runs 1 |
+| 1.2: spares used | | 33 in clusters 6 and 7 of the partition, none at the top | `make eco-checks`, `runs/eco_1_2.rst` |
+| Scan chains | 8 a partition, 4 at the top, within 5% | 1.2: 798 to 800; 523 to 524 | `runs/production_test.rst`, `make eco-checks` |
 | Scan shift, reset, MBIST on netlists | pass | 68 chains at the die and the partition's 8 shift; no unknown control output; March C- passes from the TAP pins, stuck memory reported | `make test-netlists`, top run 24 |
 | Channels and edge strips | at most 8 um | 7.82 um channels, 7.99 um strips | `make floorplan-check-top`, `runs/irl_top_place.rst` |
 | Size | about 220,000 cells, 64 memories | 222,348 at synthesis, 259,658 placed with 3,360 spares; 64 | partition run 9, top run 24 |
@@ -119,7 +146,11 @@ does not contain.
 
     make                # both levels from RTL to GDS and views
     make ci             # the checks of every landing (the test command)
-    make signoff        # every level to GDS, sign-off on each and the project's own checks
+    make signoff        # release 1.1 to GDS, the release 1.2 change, sign-off on each changed level and the project's own checks
+    make signoff-1.1    # release 1.1's layouts, sign-off on each and the project's own checks
+    make signoff-release  # the release bars of the changed levels (fail while signoff/pending has rows)
+    make eco            # the release 1.2 change on release 1.1's final databases, with its timing and views
+    make eco-checks     # the project's checks on the changed layouts and netlists
     make signoff-pipe   # the partition to GDS, then its sign-off run
     make test-netlists  # chain order, scan shift, four-state reset and MBIST on the netlists
     make port-skew      # port-register skew across both levels, from the flat timing run
@@ -127,14 +158,14 @@ does not contain.
     make spare-check    # every spare of both final layouts by cluster and kind, with its ties
     make revision-check # every revision bit, its tie cell and its partner
     make rev-equiv      # the changed RTL proved equal to release 1.0's
-    make handoff        # views, standalone SDCs, chain order, spare lists, notes and manifest in build/handoff
+    make handoff        # release 1.2's views, standalone SDCs, chain order, spare lists, notes and manifest in build/eco/handoff
     make handoff-readback  # every level and mode timed from the hand-off folder alone, GDS read back
     make top-cell-classes  # the top's inserted cells by origin and net class
 
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
 runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run on a
-fresh clone, with the partition's function run at 4 jobs and the top's at 15, passed all 17 steps
-in 21 min 40 s, and on a fresh clone of the release commit in 23 min 54 s (the top's function run
-1,434 s of it). That misses the aim of 20 minutes: the top's mutant check waits 669 s for its
+fresh clone of release 1.2's candidate, with the partition's function run at 4 jobs and the
+top's at 15, passed all 18 steps in 23 min 42 s (the top's function run 1,422 s of it,
+`runs/release_1_2.rst`). That misses the aim of 20 minutes: the top's mutant check waits 669 s for its
 proof model on one thread, and its last survivor then takes about 490 s (`runs/ci_time.rst`).
