@@ -1,0 +1,37 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_DIR)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+
+# CELLS AND REGISTERS
+# The settings of tools/synth.tcl, so that a module is built here as it is in the partition.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+# The modules of SYNTH_BLACKBOXES stay instances. A box with parameters is named by their values, as
+# the reference names it, so that a box given other values on the other side does not match.
+set options {}
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend options -blackbox $module
+}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend options -parameter $parameter
+}
+read_rtl -top $top -boxes_by_parameters {*}$options {*}$::env(SYNTH_SOURCES)
+link_design $top
+
+# CLOCKS
+foreach {clock period} $::env(SYNTH_CLOCKS) {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+
+synthesize -stages $out/stages
+write_netlist $out/$top.v
