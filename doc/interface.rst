@@ -188,7 +188,8 @@ The allow values in the table hold while monitor mode is off.
 Monitor mode
 ~~~~~~~~~~~~
 
-Monitor mode is new in release 1.2. It lets an operator bring a new rate policy into
+Monitor mode first appeared in release 1.2, made there in metal on release 1.1's base
+layers; from release 2.0 on it is part of the RTL. It lets an operator bring a new rate policy into
 service by first watching what the policy would deny, with no ICMP reply dropped. Each
 partition has a ``MONITOR`` bit of its own in ``VERDICT_CONTROL`` (Solvang-IRL register
 map). While the bit of pipe ``p`` is set, every verdict of that pipe has
@@ -475,7 +476,8 @@ The TAP has a 4-bit instruction register that captures ``0001``.
      - Data register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``32'h21C1_D001`` (``32'h11C1_D001`` before release 1.2); selected in
+     - 32 bits, ``32'h31C1_D001`` (``32'h11C1_D001`` in release 1.1, ``32'h21C1_D001`` in
+       release 1.2); selected in
        Test-Logic-Reset
    * - ``MBIST_CTRL``
      - ``1000``

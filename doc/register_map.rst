@@ -119,7 +119,8 @@ interface, section Profile writes), and is answered ERROR while MBIST runs or dr
 A verdict counter counts at the edge that registers the verdict. A read returns the
 counter as it stood at some edge while the request was in progress.
 
-``VERDICT_CONTROL`` is new in release 1.2. Before it, an access to offset ``0x005`` was
+``VERDICT_CONTROL`` first appeared in release 1.2, and is part of the RTL from release
+2.0 on. Before release 1.2, an access to offset ``0x005`` was
 answered ERROR. ``MONITOR`` puts the partition's pipe in monitor mode (Solvang-IRL
 interface, section Monitor mode), where the edge at which a write acts is also given.
 The bit is a register of its own, so no write of a policy register can change it, and a
@@ -139,9 +140,9 @@ Top registers
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x1C1D0002``
-     - ``[31:16]`` block number ``0x1C1D``, ``[15:0]`` revision ``0x0002`` (``0x0001``
-       before release 1.2)
+     - ``0x1C1D0003``
+     - ``[31:16]`` block number ``0x1C1D``, ``[15:0]`` revision ``0x0003`` (``0x0001`` in
+       release 1.1, ``0x0002`` in release 1.2)
    * - ``0x001``
      - ``SCRATCH``
      - RW

@@ -48,6 +48,7 @@ package irl_model_pkg;
   localparam bit [11:0] REFILL_SHIFT = 12'h002;
   localparam bit [11:0] STATS_CLEAR = 12'h003;
   localparam bit [11:0] TIME = 12'h004;
+  localparam bit [11:0] VERDICT_CONTROL = 12'h005;
   localparam bit [11:0] CLASSIFIER_MATCH = 12'h010;
   localparam bit [11:0] CLASSIFIER_GROUP = 12'h018;
   localparam bit [11:0] CLASS_BUCKET = 12'h020;
@@ -62,7 +63,7 @@ package irl_model_pkg;
   localparam bit [11:0] AGG_REFILL_SHIFT = 12'h002;
   localparam bit [11:0] AGG_BUCKET = 12'h010;
   localparam bit [11:0] AGG_LEVEL = 12'h018;
-  localparam bit [31:0] ID_VALUE = 32'h1C1D_0001;
+  localparam bit [31:0] ID_VALUE = 32'h1C1D_0003;
   localparam bit [3:0] BROADCAST = 4'd8;
   localparam bit [3:0] TOP = 4'd15;
 
@@ -309,6 +310,14 @@ package irl_model_pkg;
     bit [31:0] verdict_count [8];
     bit [31:0] collisions [2];
 
+    // MONITOR MODE
+    bit monitor;
+    bit monitor_before;                  // mode up to the request's slot
+    int switch_low;
+    int switch_high;
+    int first_new;                       // verdict edges seen in the window
+    int last_old;
+
     // MBIST
     bit mbist_active;
     bit mbist_started;
@@ -352,6 +361,12 @@ package irl_model_pkg;
       end
       collisions[0] = '0;
       collisions[1] = '0;
+      monitor = 0;
+      monitor_before = 0;
+      switch_low = -1;
+      switch_high = -1;
+      first_new = -1;
+      last_old = -1;
       refill.restart(0, 1);
       decay.restart(0, 0);
       time_slack = 0;
@@ -654,6 +669,46 @@ package irl_model_pkg;
       verdict_count[reason]++;
     endfunction
 
+    // MONITOR MODE
+    // A VERDICT_CONTROL write acts at an edge between the request's slot and its response, which the
+    // bench cannot see. Verdicts up to the slot keep the old mode and those after the response take
+    // the new one. In between, the verdicts shown decide, and the pipe may change mode once.
+    function void monitor_write_begin(bit value, int edge_low);
+      monitor_before = monitor;
+      monitor = value;
+      switch_low = edge_low;
+      switch_high = OPEN;
+      first_new = -1;
+      last_old = -1;
+    endfunction
+
+    function void monitor_write_end(bit value, int edge_low, int edge_high);
+      if (switch_high != OPEN) monitor_write_begin(value, edge_low);
+      switch_low = edge_low;
+      switch_high = edge_high;
+      if (first_new >= 0 && first_new <= edge_low)
+        fail($sformatf("monitor %0d shown at verdict edge %0d, not after the request's slot at %0d",
+                       monitor, first_new, edge_low));
+      if (last_old > edge_high)
+        fail($sformatf("monitor %0d still shown at verdict edge %0d, after the response at %0d",
+                       monitor_before, last_old, edge_high));
+    endfunction
+
+    function bit verdict_allow(int verdict_edge, bit [2:0] reason, verdict_t seen);
+      if (reason == REASON_ALLOW) return 1;
+      if (verdict_edge > switch_high || monitor_before == monitor) return monitor;
+      if (verdict_edge <= switch_low) return monitor_before;
+      if (seen.valid && seen.allow == monitor) begin
+        if (first_new < 0) first_new = verdict_edge;
+        return monitor;
+      end
+      if (first_new >= 0)
+        fail($sformatf("monitor back to %0d at verdict edge %0d after %0d from edge %0d", monitor_before,
+                       verdict_edge, monitor, first_new));
+      last_old = verdict_edge;
+      return monitor_before;
+    endfunction
+
     // REGISTER ACCESS
     function int write_register(bit [11:0] offset, bit [31:0] data, int edge_low, int edge_high);
       bit changed;
@@ -671,6 +726,10 @@ package irl_model_pkg;
         refill_shift = data & 32'h0000_001F;
         refill.change(edge_high + 1, refill_shift[4:0], 1);
         time_slack += edge_high - edge_low + 2;
+      end
+      else if (offset == VERDICT_CONTROL) begin
+        changed = 0;
+        monitor_write_end(data[0], edge_low, edge_high);
       end
       else if (offset == STATS_CLEAR) begin
         changed = 0;
@@ -722,7 +781,7 @@ package irl_model_pkg;
     endfunction
 
     function bit writable(bit [11:0] offset);
-      return offset <= STATS_CLEAR
+      return offset <= STATS_CLEAR || offset == VERDICT_CONTROL
           || (offset >= CLASSIFIER_MATCH && offset < CLASS_BUCKET + 8)
           || (offset >= SOURCE_PROFILE && offset < SOURCE_PROFILE + PROFILES)
           || (offset >= DESTINATION_PROFILE && offset < DESTINATION_PROFILE + PROFILES);
@@ -736,6 +795,7 @@ package irl_model_pkg;
       if (offset == OFFENDER_THRESHOLD) low_value = threshold;
       else if (offset == DECAY_CONTROL) low_value = decay_control;
       else if (offset == REFILL_SHIFT) low_value = refill_shift;
+      else if (offset == VERDICT_CONTROL) low_value = monitor;
       else if (offset == TIME) begin
         low_value = refill.count(0, edge_low - 1) - time_slack;
         high_value = refill.count(0, edge_high + 1) + time_slack;
@@ -883,7 +943,7 @@ package irl_model_pkg;
         if (d[p].valid) begin
           expected[p].valid = 1;
           expected[p].reason = reason[p];
-          expected[p].allow = reason[p] == REASON_ALLOW;
+          expected[p].allow = pipes[p].verdict_allow(count + LATENCY, reason[p], seen[p]);
           pipes[p].count_verdict(reason[p]);
         end
       end
@@ -915,6 +975,13 @@ package irl_model_pkg;
     endfunction
 
     // REGISTER ACCESS
+    // Called before the request is sent, for a write whose edge the verdicts may show.
+    function void write_begin(bit [15:0] address, bit [31:0] data, int edge_low);
+      if (address[11:0] != VERDICT_CONTROL) return;
+      for (int p = 0; p < PIPES; p++)
+        if (address[15:12] == BROADCAST || address[15:12] == p) pipes[p].monitor_write_begin(data[0], edge_low);
+    endfunction
+
     function int write_register(bit [15:0] address, bit [31:0] data, int edge_low, int edge_high);
       bit [3:0] target;
       bit [11:0] offset;

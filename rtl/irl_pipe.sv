@@ -109,6 +109,7 @@ module irl_pipe
   logic [8*3-1:0]            classifier_group;
   logic [8*32-1:0]           class_config;
   logic                      stats_clear;
+  logic                      monitor;
   logic                      source_profile_valid;
   logic                      destination_profile_valid;
   logic [PROFILE_INDEX_W-1:0] profile_write_index;
@@ -364,6 +365,7 @@ module irl_pipe
     .destination_pass       (destination_pass_q),
     .class_pass             (class_pass),
     .grant                  (agg_grant_q),
+    .monitor                (monitor),
     .source_collision       (source_collision),
     .destination_collision  (destination_collision),
     .verdict_valid          (verdict_valid),
@@ -401,6 +403,7 @@ module irl_pipe
     .classifier_group           (classifier_group),
     .class_config               (class_config),
     .stats_clear                (stats_clear),
+    .monitor                    (monitor),
     .refill_time                (refill_time),
     .class_levels               (class_levels),
     .verdict_counts             (verdict_counts),

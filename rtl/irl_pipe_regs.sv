@@ -27,6 +27,7 @@ module irl_pipe_regs
   output logic [8*3-1:0]             classifier_group,
   output logic [8*32-1:0]            class_config,
   output logic                       stats_clear,
+  output logic                       monitor,                // release 1.2: verdicts allowed, reasons kept
   input  logic [31:0]                refill_time,
   input  logic [8*16-1:0]            class_levels,
   input  logic [8*32-1:0]            verdict_counts,
@@ -39,6 +40,7 @@ module irl_pipe_regs
   localparam logic [11:0] OFFSET_REFILL = 12'h002;
   localparam logic [11:0] OFFSET_STATS_CLEAR = 12'h003;
   localparam logic [11:0] OFFSET_TIME = 12'h004;
+  localparam logic [11:0] OFFSET_VERDICT_CONTROL = 12'h005;
   localparam logic [11:0] OFFSET_SOURCE_COLLISIONS = 12'h048;
   localparam logic [11:0] OFFSET_DESTINATION_COLLISIONS = 12'h049;
 
@@ -48,6 +50,7 @@ module irl_pipe_regs
   logic        is_refill;
   logic        is_stats_clear;
   logic        is_time;
+  logic        is_verdict_control;
   logic        is_match;
   logic        is_group;
   logic        is_class_bucket;
@@ -75,6 +78,7 @@ module irl_pipe_regs
   assign is_refill = request_address == OFFSET_REFILL;
   assign is_stats_clear = request_address == OFFSET_STATS_CLEAR;
   assign is_time = request_address == OFFSET_TIME;
+  assign is_verdict_control = request_address == OFFSET_VERDICT_CONTROL;
   assign is_match = request_address[11:3] == 9'h002;
   assign is_group = request_address[11:3] == 9'h003;
   assign is_class_bucket = request_address[11:3] == 9'h004;
@@ -85,8 +89,8 @@ module irl_pipe_regs
   assign is_source_profile = request_address[11:6] == 6'h04;
   assign is_destination_profile = request_address[11:6] == 6'h08;
 
-  assign writable = is_threshold || is_decay || is_refill || is_stats_clear || is_match || is_group || is_class_bucket || is_source_profile || is_destination_profile;
-  assign readable = is_threshold || is_decay || is_refill || is_time || is_match || is_group || is_class_bucket || is_class_level || is_verdict_count || is_source_collisions || is_destination_collisions;
+  assign writable = is_threshold || is_decay || is_refill || is_stats_clear || is_verdict_control || is_match || is_group || is_class_bucket || is_source_profile || is_destination_profile;
+  assign readable = is_threshold || is_decay || is_refill || is_time || is_verdict_control || is_match || is_group || is_class_bucket || is_class_level || is_verdict_count || is_source_collisions || is_destination_collisions;
   assign accepted = request_write ? writable : readable;
   assign profile_request = request_valid && request_write && (is_source_profile || is_destination_profile);
   assign register_write = request_valid && request_write && accepted && !profile_request;
@@ -132,6 +136,16 @@ module irl_pipe_regs
 
   assign stats_clear = register_write && is_stats_clear && request_data[0];
 
+  // VERDICT CONTROL
+  // A register of its own, so that no write of a policy register can change the mode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      monitor <= 1'b0;
+    end else if (register_write && is_verdict_control) begin
+      monitor <= request_data[0];
+    end
+  end
+
   // READ DATA
   always_comb begin
     read_value = 32'd0;
@@ -146,6 +160,9 @@ module irl_pipe_regs
     end
     if (is_time) begin
       read_value = refill_time;
+    end
+    if (is_verdict_control) begin
+      read_value = {31'd0, monitor};
     end
     if (is_match) begin
       read_value = classifier_match[32*entry +: 32];

@@ -31,7 +31,7 @@ module irl_regs
 
   localparam int CLASSES = 1 << CLASS_W;
   localparam logic [15:0] BLOCK_NUMBER = 16'h1C1D;
-  localparam logic [15:0] REVISION = 16'h0001;
+  localparam logic [15:0] REVISION = 16'h0003;
   localparam logic [3:0] TARGET_BROADCAST = 4'd8;
   localparam logic [3:0] TARGET_TOP = 4'd15;
 

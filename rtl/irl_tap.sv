@@ -20,7 +20,7 @@ module irl_tap
   input  logic [PIPES*MACROS_PER_PIPE-1:0] mbist_fail       // clk, stable while done is set
 );
 
-  localparam logic [3:0] VERSION = 4'h1;
+  localparam logic [3:0] VERSION = 4'h3;
   localparam logic [27:0] IDCODE_PART = 28'h1C1_D001;        // part number, maker code and marker bit
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;

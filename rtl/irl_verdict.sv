@@ -13,6 +13,7 @@ module irl_verdict
   input  logic                destination_pass,
   input  logic                class_pass,
   input  logic                grant,                  // stage 12
+  input  logic                monitor,                // every valid verdict allowed
   input  logic                source_collision,
   input  logic                destination_collision,
   output logic                verdict_valid,          // stage 13
@@ -72,7 +73,7 @@ module irl_verdict
       verdict_reason <= REASON_ALLOW;
     end else begin
       verdict_valid <= valid_q[12];
-      verdict_allow <= valid_q[12] && (final_reason == REASON_ALLOW);
+      verdict_allow <= valid_q[12] && (monitor || (final_reason == REASON_ALLOW));
       verdict_reason <= valid_q[12] ? final_reason : REASON_ALLOW;
     end
   end

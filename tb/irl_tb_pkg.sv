@@ -155,6 +155,10 @@ package irl_tb_pkg;
 
   // REGISTER CHECKS
   class irl_check;
+    static function void writing(bit [15:0] address, bit [31:0] data);
+      model.write_begin(address, data, core_count);
+    endfunction
+
     static function void written(bit [15:0] address, bit [31:0] data, int status, int low, int high);
       int expected;
       expected = model.write_register(address, data, low, high);
