@@ -39,7 +39,7 @@ PIPE_SDC_ALL = $(sort $(PIPE_SDC) $(wildcard sdc/$(PIPE)/*.sdc))
 PIPE_MODES ?= func capture mbist
 PIPE_MODE_SDC = sdc/$(PIPE)/$(1).sdc
 PIPE_CORNERS := SS TT FF
-PIPE_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(PIPE)/settings.tcl
+PIPE_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(PIPE)/settings.tcl flow/$(PIPE)/pins.txt
 
 pipe: synth equiv floorplan place cts route eco finish final-timing gds reports abstract placed_def
 
@@ -274,14 +274,14 @@ all: pipe $(TOP_TARGETS)
 # would start the whole flow, and a missing file fails it instead. The folder is written anew on
 # every call, and the logs of its sessions go beside it.
 #
-# Release 1.2 is handed off: the metal change's databases, netlists, GDS and partition views, with
-# the chain order and spare listings that its own checks write.
-HANDOFF_FINAL_$(PIPE) := $(ECO_PIPE_FINAL)
-HANDOFF_FINAL_$(TOP) := $(ECO_TOP_FINAL)
-HANDOFF_PARTITION_DIR := $(ECO_PARTITION_DIR)
-HANDOFF_TEST_DIR := $(ECO_TEST_DIR)
-HANDOFF_TEST_SETTINGS = $(ECO_TEST_SETTINGS)
-HANDOFF_DIR := $(ECO)/handoff
+# Release 2.0 is handed off: the final databases, netlists, GDS and partition views of make, with
+# the chain order and spare listings that the project's checks write.
+HANDOFF_FINAL_$(PIPE) := $(PIPE_FINAL)
+HANDOFF_FINAL_$(TOP) := $(TOP_FINAL)
+HANDOFF_PARTITION_DIR := $(TOP_PARTITION_DIR)
+HANDOFF_TEST_DIR := $(TEST_DIR)
+HANDOFF_TEST_SETTINGS :=
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)_logs
 HANDOFF_CHAINS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_TEST_DIR)/chains/$(level).chains)
 HANDOFF_LEVELS := $(PIPE) $(TOP)
@@ -414,40 +414,61 @@ gds-readback-bad:
 		echo "the GDS read-back missed a fault of $(GDS_BAD)"; cat $(GDS_BAD).rpt; exit 1; }
 	@echo "the GDS read-back rejects $(GDS_BAD): $$(tail -n 1 $(GDS_BAD).rpt)"
 
+# RELEASE 1.1
+# Release 1.1's final layouts, whose pins, outline, macro places and bump feed points release 2.0
+# keeps. Its commit is taken from git into a folder of its own and built there by its own make, at
+# the thread count of its records.
+RELEASE_1_1 := 07a2c21
+R11_DIR := $(BUILD)/release_1.1
+R11_SRC := $(R11_DIR)/src
+R11_PIPE_DEF := $(R11_SRC)/build/$(PIPE)/final/$(PIPE).def
+R11_TOP_DEF := $(R11_SRC)/build/$(TOP)/final/$(TOP).def
+R11_BUMPS := $(R11_SRC)/flow/$(TOP)/bumps.toml
+
+# flow/LEVEL/pins.txt holds release 1.1's signal pins, which the floorplans place. pin-tables writes
+# them anew from release 1.1's final DEFs.
+.PHONY: release-1.1 pin-tables
+pin-tables: release-1.1
+	python3 scripts/pin_table.py $(R11_PIPE_DEF) flow/$(PIPE)/pins.txt --source "release 1.1's final $(PIPE) DEF" --commit $(RELEASE_1_1)
+	python3 scripts/pin_table.py $(R11_TOP_DEF) flow/$(TOP)/pins.txt --source "release 1.1's final $(TOP) DEF" --commit $(RELEASE_1_1)
+
+release-1.1: $(R11_SRC)/Makefile
+	$(MAKE) -C $(R11_SRC) --no-print-directory THREADS=8 build/$(PIPE)/final/$(PIPE).def build/$(PIPE)/final/$(PIPE).spef \
+		build/$(TOP)/final/$(TOP).def
+
+$(R11_SRC)/Makefile:
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || { \
+		echo "release 1.1 ($(RELEASE_1_1)) is not in this repository, so its layouts cannot be built"; exit 1; }
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
+	git archive $(RELEASE_1_1) | tar -x -C $(R11_SRC)
+
 # SIGN-OFF OF EVERY LEVEL
-# Both levels of release 1.1 to GDS, the release 1.2 change on them, the sign-off command on each
-# changed level, one whole run at a time, then the project's own checks on the changed layouts.
-# Every step runs even after one fails, and the target fails if any did. signoff-1.1 does the same
-# for release 1.1's layouts.
-.PHONY: signoff signoff-top signoff-1.1 signoff-pipe-eco signoff-top-eco signoff-release
+# Both levels to GDS, release 1.1's layouts for the frozen check, the sign-off command on each level,
+# one whole run at a time, then the project's own checks. Every step runs even after one fails, and
+# the target fails if any did.
+.PHONY: signoff signoff-top signoff-release project-checks
+PROJECT_CHECKS := test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top \
+	floorplan-bad-reference floorplan-bad-reference-top floorplan-bad-bumps \
+	port-skew port-skew-bad age-unit age-bad spare-check spare-bad revision-check revision-bad rtl-equiv
+
 signoff-top: $(TOP_DIR)/synth.v $(TOP_FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
-signoff-pipe-eco: $(ECO_PIPE)/synth/$(PIPE).v $(ECO_PIPE_FINAL)/$(PIPE).gds $(ECO_PIPE)/abstract/$(PIPE).lef
-	signoff run signoff/$(PIPE)_eco.toml -j $(SIGNOFF_JOBS)
+project-checks:
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 
-signoff-top-eco: $(ECO_TOP)/synth/$(TOP).v $(ECO_TOP_FINAL)/$(TOP).gds
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS)
-
-signoff: all eco
+signoff: all
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-pipe-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-signoff-1.1: all
-	@status=0; \
+	$(MAKE) --no-print-directory release-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-pipe || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top port-skew port-skew-bad age-unit age-bad \
-		spare-check spare-bad revision-check revision-bad rev-equiv || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
-# The release bars of the changed levels, in folders of their own. Nothing may be open there, so
-# these runs fail while signoff/pending has rows.
-signoff-release: all eco
+# The release bars of both levels, in folders of their own. Nothing may be open there, so these runs
+# fail while signoff/pending has rows.
+signoff-release: all release-1.1
 	@status=0; \
-	signoff run signoff/$(PIPE)_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_$(PIPE) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_$(TOP) || status=1; \
+	signoff run signoff/$(PIPE).toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_$(PIPE) || status=1; \
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_$(TOP) || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@ GATE_MODES := $(filter-out common,$(basename $(notdir $(wildcard sdc/$(PIPE)/*.s
 SCAN_OUTPUTS := scan_out
 
 .PHONY: ci pipe-function top-function gate-checks $(addprefix gate-,$(GATE_MODES)) gate-bad equiv-placed \
-	pipe-early top-early floorplan-check floorplan-bad
+	pipe-early top-early floorplan-rules floorplan-check floorplan-bad
 
 # CI lays out at four threads beside the two sign-off runs. The top's mutant runs wait some ten
 # minutes for the proof model of its mutants, and by then the partition's run and the layout are
@@ -21,13 +21,12 @@ ci:
 
 # FUNCTION
 # Sign-off's exit code decides. Failures listed in signoff/pending leave it at 0, and any other
-# failure makes it 1. The function of the current release is release 1.2's, whose RTL, bench and
-# model are patched copies.
-pipe-function: $(ECO_SRC)/applied
-	signoff run signoff/$(PIPE)_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/pipe_function -j $(PIPE_SIGNOFF_JOBS)
+# failure makes it 1.
+pipe-function:
+	signoff run signoff/$(PIPE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/pipe_function -j $(PIPE_SIGNOFF_JOBS)
 
-top-function: $(ECO_SRC)/applied
-	signoff run signoff/$(TOP)_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top_function -j $(TOP_SIGNOFF_JOBS)
+top-function:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top_function -j $(TOP_SIGNOFF_JOBS)
 
 # GATE CHECKS OF THE PLACED PARTITION
 # $(1) constraints, $(2) report
@@ -93,8 +92,22 @@ top-early: $(TOP_DIR)/synth.v
 # count is read as well.
 PIPE_PLACED_DEF ?= $(PIPE_DIR)/placed.def
 
-floorplan-check: $(PIPE_PLACED_DEF)
+# floorplan-rules checks the rules alone, as CI does, and floorplan-check also compares the SRAM
+# places and the die with release 1.1's final DEF (make release-1.1).
+RELEASE_1_1_PIPE_DEF ?= $(R11_PIPE_DEF)
+RELEASE_1_1_TOP_DEF ?= $(R11_TOP_DEF)
+RELEASE_1_1_BUMPS ?= $(R11_BUMPS)
+
+# $(1) variable that must name a file of release 1.1
+release_input = @test -n "$($(1))" && test -f "$($(1))" || { \
+	echo "$(1) names no file of release 1.1 ($($(1))), so the comparison cannot run: make release-1.1"; exit 1; }
+
+floorplan-rules: $(PIPE_PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PIPE) $< --stitched
+
+floorplan-check: $(PIPE_PLACED_DEF)
+	$(call release_input,RELEASE_1_1_PIPE_DEF)
+	python3 scripts/check_floorplan.py $(PIPE) $< --stitched --reference $(RELEASE_1_1_PIPE_DEF)
 
 floorplan-bad:
 	@mkdir -p $(CI_DIR)

@@ -2,7 +2,7 @@
 # The targets read the layout's netlists and DEFs but never rebuild them, since a stale input hash
 # would start the whole flow. A missing file fails the target instead. TEST_PIPE_FINAL and
 # TEST_TOP_FINAL can point at another stage, for example build/irl_top/place before the top is routed,
-# or at another release, as eco-checks does.
+# or at the layouts of a metal change.
 TEST_DIR := $(BUILD)/test
 TEST_PIPE_FINAL ?= $(PIPE_FINAL)
 TEST_TOP_FINAL ?= $(TOP_FINAL)
@@ -249,14 +249,18 @@ port-skew-bad:
 
 # TOP FLOORPLAN RULES
 # Channels, edge strips, partition order and orientation, pin sides, layers and chains of the placed
-# top. The bad copy moves u_pipe0 2 um north, which widens its channel to 9.8 um.
+# top, and its die, partition places and bump feed points against release 1.1's. The bad copy moves
+# u_pipe0 2 um north, which widens its channel to 9.8 um.
 .PHONY: floorplan-check-top floorplan-bad-top
 TOP_PLACED_DEF ?= $(TOP_DIR)/placed.def
 
 floorplan-check-top:
 	$(call test_input,$(TOP_PLACED_DEF))
 	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
-	python3 scripts/check_floorplan.py $(TOP) $(TOP_PLACED_DEF) --stitched --lef $(TOP_PARTITION_DIR)/$(PIPE).lef
+	$(call release_input,RELEASE_1_1_TOP_DEF)
+	$(call release_input,RELEASE_1_1_BUMPS)
+	python3 scripts/check_floorplan.py $(TOP) $(TOP_PLACED_DEF) --stitched --lef $(TOP_PARTITION_DIR)/$(PIPE).lef \
+		--reference $(RELEASE_1_1_TOP_DEF) --bumps flow/$(TOP)/bumps.toml --bumps-reference $(RELEASE_1_1_BUMPS)
 
 floorplan-bad-top:
 	$(call test_input,$(TOP_PLACED_DEF))
@@ -272,6 +276,63 @@ floorplan-bad-top:
 	@grep -q "^FAIL partitions/west/channels" $(TEST_DIR)/floorplan_bad_top/check.log || { \
 		echo "the top floorplan rules failed without naming the west channels"; tail -n 12 $(TEST_DIR)/floorplan_bad_top/check.log; exit 1; }
 	@echo "the top floorplan rules reject the moved copy: $$(grep '^FAIL partitions/west/channels' $(TEST_DIR)/floorplan_bad_top/check.log)"
+
+# RELEASE 1.1 FLOORPLAN
+# Copies of the checked inputs, each with one fault, compared with release 1.1 as the two floorplan
+# checks do. The partition copy moves the source bucket SRAM 0.5 um east, the top copy flips u_pipe3
+# to FS, and the bumps copy moves the first VDD feed point 1 um east. A bad copy is caught only if
+# its check closes with a count of failures and names the fault, so a crash is never taken for a catch.
+.PHONY: floorplan-bad-reference floorplan-bad-reference-top floorplan-bad-bumps
+BAD_SRAM := u_source_table.u_bucket_sram.u_macro
+
+# $(1) log of the bad copy's check, $(2) FAIL line it must hold
+floorplan_caught = @grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(1) || { \
+		echo "the check of the bad copy closed without a count of failures"; tail -n 12 $(1); exit 1; }; \
+	grep -q "^FAIL $(2)" $(1) || { echo "the check of the bad copy did not report $(2)"; tail -n 12 $(1); exit 1; }; \
+	echo "caught: $$(grep "^FAIL $(2)" $(1))"
+
+floorplan-bad-reference:
+	$(call test_input,$(PIPE_PLACED_DEF))
+	$(call release_input,RELEASE_1_1_PIPE_DEF)
+	@mkdir -p $(TEST_DIR)/floorplan_bad_reference
+	@sed -E 's/^( *- $(BAD_SRAM) \S+ \+ FIXED \( )([0-9]+)( [0-9]+ \) \S+ ;)$$/echo "\1$$((\2 + 500))\3"/e' $(PIPE_PLACED_DEF) \
+		> $(TEST_DIR)/floorplan_bad_reference/$(PIPE).def
+	@if cmp -s $(PIPE_PLACED_DEF) $(TEST_DIR)/floorplan_bad_reference/$(PIPE).def; then \
+		echo "$(BAD_SRAM) was not found in $(PIPE_PLACED_DEF), so the copy is not moved"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(PIPE) $(TEST_DIR)/floorplan_bad_reference/$(PIPE).def --stitched \
+		--reference $(RELEASE_1_1_PIPE_DEF) > $(TEST_DIR)/floorplan_bad_reference/check.log 2>&1; then \
+		echo "the partition floorplan passes against release 1.1 with an SRAM moved 0.5 um"; exit 1; fi
+	$(call floorplan_caught,$(TEST_DIR)/floorplan_bad_reference/check.log,reference/macros: .*$(BAD_SRAM) at)
+
+floorplan-bad-reference-top:
+	$(call test_input,$(TOP_PLACED_DEF))
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	$(call release_input,RELEASE_1_1_TOP_DEF)
+	@mkdir -p $(TEST_DIR)/floorplan_bad_reference_top
+	@sed -E 's/^( *- u_pipe3 $(PIPE) \+ FIXED \( -?[0-9]+ -?[0-9]+ \) )N ;$$/\1FS ;/' $(TOP_PLACED_DEF) \
+		> $(TEST_DIR)/floorplan_bad_reference_top/$(TOP).def
+	@if cmp -s $(TOP_PLACED_DEF) $(TEST_DIR)/floorplan_bad_reference_top/$(TOP).def; then \
+		echo "u_pipe3 in N was not found in $(TOP_PLACED_DEF), so the copy is not flipped"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(TOP) $(TEST_DIR)/floorplan_bad_reference_top/$(TOP).def --stitched \
+		--lef $(TOP_PARTITION_DIR)/$(PIPE).lef --reference $(RELEASE_1_1_TOP_DEF) \
+		> $(TEST_DIR)/floorplan_bad_reference_top/check.log 2>&1; then \
+		echo "the top floorplan passes against release 1.1 with u_pipe3 flipped"; exit 1; fi
+	$(call floorplan_caught,$(TEST_DIR)/floorplan_bad_reference_top/check.log,reference/partitions: .*u_pipe3 at [^;]* FS)
+
+floorplan-bad-bumps:
+	$(call test_input,$(TOP_PLACED_DEF))
+	$(call test_input,$(TOP_PARTITION_DIR)/$(PIPE).lef)
+	$(call release_input,RELEASE_1_1_BUMPS)
+	@mkdir -p $(TEST_DIR)/floorplan_bad_bumps
+	@awk '/^  \[/ && !moved { $$0 = sprintf("  %s %.3f, %s", $$1, $$2 + 1, $$3); moved = 1 } 1' flow/$(TOP)/bumps.toml \
+		> $(TEST_DIR)/floorplan_bad_bumps/bumps.toml
+	@if cmp -s flow/$(TOP)/bumps.toml $(TEST_DIR)/floorplan_bad_bumps/bumps.toml; then \
+		echo "flow/$(TOP)/bumps.toml holds no feed point, so the copy is not moved"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(TOP) $(TOP_PLACED_DEF) --stitched --lef $(TOP_PARTITION_DIR)/$(PIPE).lef \
+		--bumps $(TEST_DIR)/floorplan_bad_bumps/bumps.toml --bumps-reference $(RELEASE_1_1_BUMPS) \
+		> $(TEST_DIR)/floorplan_bad_bumps/check.log 2>&1; then \
+		echo "the top bump feed points pass against release 1.1 with one point moved 1 um"; exit 1; fi
+	$(call floorplan_caught,$(TEST_DIR)/floorplan_bad_bumps/check.log,reference/bumps: 1 removed and 1 added)
 
 # MBIST THROUGH THE TAP PINS
 # The final netlists of both levels driven from the die's TAP pins alone: instruction codes, register
@@ -345,8 +406,8 @@ spare-bad:
 # open. Either cell of the pair may drive, since a metal change moves a bit to the other one.
 .PHONY: revision-check revision-bad
 REVISION_DIR := $(TEST_DIR)/revision
-REVISION_ID := 0x1C1D0001
-REVISION_IDCODE := 0x11C1D001
+REVISION_ID := 0x1C1D0003
+REVISION_IDCODE := 0x31C1D001
 
 # $(1) netlist, $(2) DEF
 revision_check = python3 scripts/revision_check.py $(1) $(2) --top $(TOP) --id $(REVISION_ID) --idcode $(REVISION_IDCODE) \
@@ -384,97 +445,142 @@ revision-bad:
 	@echo "the revision check rejects the gate on ID bit 0: $$(grep -o 'ID\[0\] has no tie cell' $(REVISION_DIR)/bad/check.log)"
 	@echo "the revision check rejects ID bit 0 on the other cell: $$(grep -o 'ID\[0\] [^;]* is expected' $(REVISION_DIR)/bad_swap/check.log)"
 
-# RELEASE 1.1 AGAINST RELEASE 1.0
-# irl_regs and irl_tap of both releases, each synthesized and proved against the other's RTL, with
-# the revision tie cells read as their values. Release 1.0 is taken from git, and every other RTL
-# file must be as it was there.
-.PHONY: rev-equiv rev-equiv-bad
+# RELEASE 2.0 AGAINST RELEASE 1.2
+# Every module that irl_top elaborates, each synthesized from one release and proved against the
+# other's RTL, both ways. A proof reads every file of its release and keeps all other modules as
+# black boxes, which the checker compares at their pins, so each module is proved on its own logic
+# and its children by their own proofs. The memory macros are compared at their pins too, and the
+# tie cells of irl_revision by their Liberty functions.
+.PHONY: rtl-equiv rtl-equiv-bad
 
-REV_EQUIV_DIR := $(BUILD)/checks/rev_equiv
-REV_EQUIV_BASE := 10b6366
-REV_EQUIV_MODULES := irl_regs irl_tap
-REV_EQUIV_CHANGED := rtl/irl_regs.sv rtl/irl_tap.sv
-REV_EQUIV_NEW := rtl/irl_revision.sv
-REV_EQUIV_CLOCK_irl_regs := clk 833
-REV_EQUIV_CLOCK_irl_tap := tck 40000
+RTL_EQUIV_DIR := $(BUILD)/checks/rtl_equiv
+RTL_EQUIV_BASE := 3fe9426
+RTL_EQUIV_OLD := $(RTL_EQUIV_DIR)/release_1.2/rtl
+RTL_EQUIV_TOP := irl_top
+RTL_EQUIV_PACKAGE := irl_pkg.sv
+RTL_EQUIV_MODULES := irl_top irl_reset irl_reset_sync irl_pipe irl_pipe_timebase irl_hash irl_sketch_row irl_sketch_min \
+	irl_bucket_table irl_sram_1p_64x28 irl_sram_2p_128x64 irl_class_buckets irl_verdict irl_pipe_counter irl_pipe_regs \
+	irl_agg irl_ring_bridge irl_sync irl_regs irl_revision irl_tap irl_mbist_seq
 # The checker refuses paths through links, so the jobs run in the real folder.
-REV_EQUIV_REAL = $(shell mkdir -p $(REV_EQUIV_DIR) && cd $(REV_EQUIV_DIR) && pwd -P)
+RTL_EQUIV_REAL = $(shell mkdir -p $(RTL_EQUIV_DIR) && cd $(RTL_EQUIV_DIR) && pwd -P)
 
-# Release 1.0 into $(REV_EQUIV_DIR)/rtl_1.0
-define rev_equiv_base
-	@git cat-file -e $(REV_EQUIV_BASE)^{commit} 2>/dev/null || { \
-		echo "release 1.0 ($(REV_EQUIV_BASE)) is not in this repository, so the RTL cannot be compared"; exit 1; }
-	@rm -rf $(REV_EQUIV_DIR)/rtl_1.0 && mkdir -p $(REV_EQUIV_DIR)/rtl_1.0
-	@git archive $(REV_EQUIV_BASE) rtl | tar -x -C $(REV_EQUIV_DIR)/rtl_1.0 --strip-components=1
-	@test -f $(REV_EQUIV_DIR)/rtl_1.0/irl_pkg.sv || { echo "no RTL in $(REV_EQUIV_BASE)"; exit 1; }
+# Revision and version of release 2.0. Release 1.2's copy takes them before any proof.
+RTL_EQUIV_REVISION := 16'h0003
+RTL_EQUIV_VERSION := 4'h3
+
+# irl_revision is proved once for each set of parameters that irl_regs and irl_tap give it.
+RTL_EQUIV_UNITS := $(filter-out irl_revision,$(RTL_EQUIV_MODULES)) irl_revision.id irl_revision.version
+RTL_EQUIV_PARAMETERS_irl_revision.id := WIDTH=16 VALUE=$(RTL_EQUIV_REVISION)
+RTL_EQUIV_PARAMETERS_irl_revision.version := WIDTH=4 VALUE=$(RTL_EQUIV_VERSION)
+
+# Clocks by module, clk alone where none are named
+RTL_EQUIV_CLOCKS_irl_top := clk ring_clk tck
+RTL_EQUIV_CLOCKS_irl_reset := clk ring_clk
+RTL_EQUIV_CLOCKS_irl_ring_bridge := clk ring_clk
+RTL_EQUIV_CLOCKS_irl_tap := tck
+RTL_EQUIV_CLOCKS_irl_revision :=
+RTL_EQUIV_PERIOD_clk := 833
+RTL_EQUIV_PERIOD_ring_clk := 10000
+RTL_EQUIV_PERIOD_tck := 40000
+rtl_equiv_clocks = $(if $(filter undefined,$(origin RTL_EQUIV_CLOCKS_$(1))),clk,$(RTL_EQUIV_CLOCKS_$(1)))
+
+# $(1) RTL folder
+rtl_equiv_sources = $(addprefix $(1)/,$(RTL_EQUIV_PACKAGE) $(addsuffix .sv,$(RTL_EQUIV_MODULES)))
+
+# $(1) RTL folder, which must hold the package and one file a module and nothing else
+define rtl_equiv_files
+	@test "$$(cd $(1) && find . -type f | sed 's|^\./||' | LC_ALL=C sort | tr '\n' ' ')" \
+		= "$(sort $(RTL_EQUIV_PACKAGE) $(addsuffix .sv,$(RTL_EQUIV_MODULES))) " || { \
+		echo "$(1) holds other files than $(RTL_EQUIV_PACKAGE) and one for each module of RTL_EQUIV_MODULES:"; ls $(1); exit 1; }
 endef
 
-# $(1) proof, $(2) module, $(3) RTL folder of the reference, $(4) RTL folder of the netlist. The
-# verdict's exit code goes to $(1)/status.
-define rev_equiv_proof
-	@rm -rf $(REV_EQUIV_DIR)/$(1) && mkdir -p $(REV_EQUIV_DIR)/$(1)/in
-	@echo "create_clock -name $(word 1,$(REV_EQUIV_CLOCK_$(2))) -period $(word 2,$(REV_EQUIV_CLOCK_$(2))) [get_ports $(word 1,$(REV_EQUIV_CLOCK_$(2)))]" \
-		> $(REV_EQUIV_DIR)/$(1)/clock.sdc
-	@SYNTH_TOP=$(2) SYNTH_DIR=$(REV_EQUIV_DIR)/$(1)/synth SYNTH_SDC=$(REV_EQUIV_DIR)/$(1)/clock.sdc \
-		SYNTH_SOURCES="$(4)/irl_pkg.sv $(4)/$(2).sv" SYNTH_LIBRARY_DIR=$(4) SYNTH_LIBS="$(SYNTH_LIBS)" \
-		$(synth_command) > $(REV_EQUIV_DIR)/$(1)/synth.log 2>&1 || { echo "$(1): synthesis failed"; tail -n 5 $(REV_EQUIV_DIR)/$(1)/synth.log; exit 1; }
-	@$(call equiv_reference_command,$(2),$(REV_EQUIV_DIR)/$(1)/in/ref.v,$(3)/irl_pkg.sv $(3)/$(2).sv -y $(3),) \
-		> $(REV_EQUIV_DIR)/$(1)/reference.log 2>&1 || { echo "$(1): no reference"; tail -n 5 $(REV_EQUIV_DIR)/$(1)/reference.log; exit 1; }
-	@cp $(REV_EQUIV_DIR)/$(1)/synth/$(2).v $(REV_EQUIV_DIR)/$(1)/in/ && cp -r $(REV_EQUIV_DIR)/$(1)/synth/stages $(REV_EQUIV_DIR)/$(1)/in/stages
-	@$(call release_job_command,$(REV_EQUIV_DIR)/$(1),$(2),in/$(2).v,$(word 1,$(REV_EQUIV_CLOCK_$(2))))
-	@$(call equiv_command,$(REV_EQUIV_REAL)/$(1)) > $(REV_EQUIV_REAL)/$(1)/equiv.log 2>&1; echo $$? > $(REV_EQUIV_REAL)/$(1)/status
-	@echo "$(1): $$($(call release_verdict,$(REV_EQUIV_DIR)/$(1)/equiv.log))"
+# $(1) file, $(2) sed script that must change exactly one line of it
+define rtl_equiv_edit
+	@sed "$(2)" $(1) > $(1).new && test "$$(diff $(1) $(1).new | grep -c '^>')" = 1 || { \
+		echo "$(1): '$(2)' does not change exactly one line"; exit 1; }
+	@mv $(1).new $(1)
+endef
+
+# Release 1.2 into $(RTL_EQUIV_OLD): release 1.1's RTL and the patch of the same commit, then 2.0's
+# revision and version. Every other difference is left to the proofs.
+define rtl_equiv_base
+	@git cat-file -e $(RTL_EQUIV_BASE)^{commit} 2>/dev/null || { \
+		echo "release 1.2 ($(RTL_EQUIV_BASE)) is not in this repository, so the RTL cannot be compared"; exit 1; }
+	@rm -rf $(RTL_EQUIV_DIR)/release_1.2 && mkdir -p $(RTL_EQUIV_DIR)/release_1.2
+	@git archive $(RTL_EQUIV_BASE) rtl | tar -x -C $(RTL_EQUIV_DIR)/release_1.2
+	@git show $(RTL_EQUIV_BASE):eco/rtl.patch > $(RTL_EQUIV_DIR)/release_1.2/rtl.patch
+	@cd $(RTL_EQUIV_DIR)/release_1.2 && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < rtl.patch > patch.log || { \
+		echo "eco/rtl.patch of $(RTL_EQUIV_BASE) does not apply to its rtl/"; cat patch.log; exit 1; }
+	$(call rtl_equiv_edit,$(RTL_EQUIV_OLD)/irl_regs.sv,s/REVISION = 16'h0002;/REVISION = $(RTL_EQUIV_REVISION);/)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_OLD)/irl_tap.sv,s/VERSION = 4'h2;/VERSION = $(RTL_EQUIV_VERSION);/)
+	@grep -q -F "REVISION = $(RTL_EQUIV_REVISION);" rtl/irl_regs.sv && grep -q -F "VERSION = $(RTL_EQUIV_VERSION);" rtl/irl_tap.sv || { \
+		echo "rtl/ has another revision or version than $(RTL_EQUIV_REVISION) and $(RTL_EQUIV_VERSION)"; exit 1; }
+	$(call rtl_equiv_files,rtl)
+	$(call rtl_equiv_files,$(RTL_EQUIV_OLD))
+endef
+
+# $(1) proof, $(2) module, $(3) its parameters, $(4) RTL folder of the netlist, $(5) RTL folder of the
+# reference. The checker's exit code goes to $(1)/status.
+define rtl_equiv_proof
+	@rm -rf $(RTL_EQUIV_DIR)/$(1) && mkdir -p $(RTL_EQUIV_DIR)/$(1)/in && date +%s > $(RTL_EQUIV_DIR)/$(1)/start
+	@SYNTH_TOP=$(2) SYNTH_DIR=$(RTL_EQUIV_DIR)/$(1)/synth SYNTH_SOURCES="$(call rtl_equiv_sources,$(4))" \
+		SYNTH_BLACKBOXES="$(filter-out $(2),$(RTL_EQUIV_MODULES))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+		SYNTH_CLOCKS="$(foreach clock,$(call rtl_equiv_clocks,$(2)),$(clock) $(RTL_EQUIV_PERIOD_$(clock)))" \
+		$(release_synth_command) > $(RTL_EQUIV_DIR)/$(1)/synth.log 2>&1 || { \
+		echo "$(1): synthesis failed"; tail -n 5 $(RTL_EQUIV_DIR)/$(1)/synth.log; exit 1; }
+	@$(call release_reference_command,$(2),$(RTL_EQUIV_DIR)/$(1)/in/ref.v,$(call rtl_equiv_sources,$(5)),$(filter-out \
+		$(2),$(RTL_EQUIV_MODULES)),$(3)) > $(RTL_EQUIV_DIR)/$(1)/reference.log 2>&1 || { \
+		echo "$(1): no reference"; tail -n 5 $(RTL_EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	@cp $(RTL_EQUIV_DIR)/$(1)/synth/$(2).v $(RTL_EQUIV_DIR)/$(1)/in/ && cp -r $(RTL_EQUIV_DIR)/$(1)/synth/stages $(RTL_EQUIV_DIR)/$(1)/in/stages
+	@$(call release_job_command,$(RTL_EQUIV_DIR)/$(1),$(2),in/$(2).v,$(call rtl_equiv_clocks,$(2)))
+	@$(call equiv_command,$(RTL_EQUIV_REAL)/$(1)) > $(RTL_EQUIV_REAL)/$(1)/equiv.log 2>&1; echo $$? > $(RTL_EQUIV_REAL)/$(1)/status
+	@echo "$(1): $$(expr $$(date +%s) - $$(cat $(RTL_EQUIV_DIR)/$(1)/start)) s, $$($(call release_verdict,$(RTL_EQUIV_DIR)/$(1)/equiv.log))"
 
 endef
 
-rev-equiv: rev-equiv-bad
-	$(rev_equiv_base)
-	@test -f $(REV_EQUIV_NEW) || { echo "$(REV_EQUIV_NEW) is missing"; exit 1; }
-	@others="$$( { git ls-tree -r --name-only $(REV_EQUIV_BASE) rtl; find rtl -type f; } | sort -u \
-		| grep -v -x $(foreach file,$(REV_EQUIV_CHANGED) $(REV_EQUIV_NEW),-e $(file)))"; \
-	added="$$(find rtl -type f | sort | grep -v -x -F "$$(git ls-tree -r --name-only $(REV_EQUIV_BASE) rtl)" \
-		| grep -v -x $(foreach file,$(REV_EQUIV_NEW),-e $(file)))"; \
-	if [ -n "$$added" ]; then echo "RTL files new since release 1.0: $$added"; exit 1; fi; \
-	git diff --quiet $(REV_EQUIV_BASE) -- $$others || { echo "RTL files changed since release 1.0:"; \
-		git diff --stat $(REV_EQUIV_BASE) -- $$others; exit 1; }; \
-	echo "rtl: $$(echo $$others | wc -w) files as in release 1.0 ($(REV_EQUIV_BASE)), changed: $(REV_EQUIV_CHANGED), new: $(REV_EQUIV_NEW)"
-	$(foreach module,$(REV_EQUIV_MODULES),$(call rev_equiv_proof,$(module)_1.1_by_1.0,$(module),$(REV_EQUIV_DIR)/rtl_1.0,rtl))
-	$(foreach module,$(REV_EQUIV_MODULES),$(call rev_equiv_proof,$(module)_1.0_by_1.1,$(module),rtl,$(REV_EQUIV_DIR)/rtl_1.0))
-	@for proof in $(foreach module,$(REV_EQUIV_MODULES),$(module)_1.1_by_1.0 $(module)_1.0_by_1.1); do \
-		test "$$(cat $(REV_EQUIV_DIR)/$$proof/status)" = 0 || { echo "$$proof: not proved, see $(REV_EQUIV_DIR)/$$proof/equiv.log"; exit 1; }; done
-	@echo "rev-equiv: $(REV_EQUIV_MODULES) of release 1.1 proved equal to release 1.0 both ways"
+# $(1) proof, $(2) module or module.set, $(3) RTL folder of the netlist, $(4) RTL folder of the reference
+rtl_equiv_unit = $(call rtl_equiv_proof,$(1),$(firstword $(subst ., ,$(2))),$(RTL_EQUIV_PARAMETERS_$(2)),$(3),$(4))
 
-# Copies of the 1.1 RTL with revision 0x0002 and version 0x2. Each proof must end as not equal,
-# since no answer is not a catch.
-rev-equiv-bad:
-	$(rev_equiv_base)
-	@rm -rf $(REV_EQUIV_DIR)/rtl_bad && cp -r rtl $(REV_EQUIV_DIR)/rtl_bad
-	@sed -i "s/REVISION = 16'h0001;/REVISION = 16'h0002;/" $(REV_EQUIV_DIR)/rtl_bad/irl_regs.sv
-	@sed -i "s/VERSION = 4'h1;/VERSION = 4'h2;/" $(REV_EQUIV_DIR)/rtl_bad/irl_tap.sv
-	@for module in $(REV_EQUIV_MODULES); do cmp -s rtl/$$module.sv $(REV_EQUIV_DIR)/rtl_bad/$$module.sv \
-		&& { echo "no revision value found in rtl/$$module.sv, so the copy is not changed"; exit 1; }; done; true
-	$(foreach module,$(REV_EQUIV_MODULES),$(call rev_equiv_proof,$(module)_bad,$(module),$(REV_EQUIV_DIR)/rtl_1.0,$(REV_EQUIV_DIR)/rtl_bad))
-	@for proof in $(foreach module,$(REV_EQUIV_MODULES),$(module)_bad); do \
-		test "$$(cat $(REV_EQUIV_DIR)/$$proof/status)" = 1 || { echo "$$proof: the changed revision is not found unequal"; exit 1; }; done
-	@echo "rev-equiv-bad: the changed revision and version are found unequal to release 1.0"
+# Each box of a proof must be a module of the list, and each module below the top a box of some
+# proof, so that the list is exactly what the top elaborates.
+RTL_EQUIV_PROOFS := $(foreach unit,$(RTL_EQUIV_UNITS),$(unit)_2.0_by_1.2 $(unit)_1.2_by_2.0)
 
-# RELEASE 1.2
-# The project checks of make signoff on the metal change's layouts, netlists, views and RTL, each with
-# its bad input, in a test folder of their own. The floorplan rules read the final DEFs, since the
-# change moved no cell. Every check runs even after one fails, and the target fails if any did.
-.PHONY: eco-checks
-ECO_TEST_DIR := $(ECO)/test
-ECO_CHECKS := test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top \
-	port-skew port-skew-bad age-unit age-bad spare-check spare-bad revision-check revision-bad
-ECO_TEST_SETTINGS = TEST_DIR=$(ECO_TEST_DIR) CI_DIR=$(ECO_TEST_DIR)/ci TEST_PIPE_FINAL=$(ECO_PIPE_FINAL) \
-	TEST_TOP_FINAL=$(ECO_TOP_FINAL) TOP_PARTITION_DIR=$(ECO_PARTITION_DIR) PIPE_PLACED_DEF=$(ECO_PIPE_FINAL)/$(PIPE).def \
-	TOP_PLACED_DEF=$(ECO_TOP_FINAL)/$(TOP).def PORT_SKEW_DIR=$(ECO_TOP)/flat TEST_RTL_DIR=$(ECO_SRC)/rtl \
-	TEST_TB_DIR=$(ECO_SRC)/tb TEST_MODEL_DIR=$(ECO_SRC)/model SPARE_USED=$(ECO_PIPE_FINAL)/spares_used.rpt \
-	REVISION_ID=0x1C1D0002 REVISION_IDCODE=0x21C1D001 \
-	'REVISION_FAULT_TIE=u_regs.u_revision.g_bit[0].g_one.u_partner'
+rtl-equiv: rtl-equiv-bad
+	$(rtl_equiv_base)
+	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_2.0_by_1.2,$(unit),rtl,$(RTL_EQUIV_OLD)))
+	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_1.2_by_2.0,$(unit),$(RTL_EQUIV_OLD),rtl))
+	@status=0; for proof in $(RTL_EQUIV_PROOFS); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 0 || { \
+		echo "$$proof: not proved, see $(RTL_EQUIV_DIR)/$$proof/equiv.log"; status=1; }; done; exit $$status
+	@boxes="$$(sed -n 's/^module \([A-Za-z0-9_]*\)(.*/\1/p' $(foreach proof,$(RTL_EQUIV_PROOFS),$(RTL_EQUIV_DIR)/$(proof)/in/ref.v.boxes) \
+		| sed 's/__[0-9a-f]*$$//' | LC_ALL=C sort -u | tr '\n' ' ')"; \
+	test "$$boxes" = "$(sort $(filter-out $(RTL_EQUIV_TOP),$(RTL_EQUIV_MODULES))) " || { \
+		echo "the proofs' black boxes are not the modules below $(RTL_EQUIV_TOP): $$boxes"; exit 1; }
+	@echo "rtl-equiv: $(words $(RTL_EQUIV_MODULES)) modules of release 2.0 proved equal to release 1.2 ($(RTL_EQUIV_BASE)) both ways" \
+		"in $(words $(RTL_EQUIV_PROOFS)) proofs, with 1.2's revision and version set to $(RTL_EQUIV_REVISION) and $(RTL_EQUIV_VERSION)"
 
-eco-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-src || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO_TEST_SETTINGS) $(ECO_CHECKS) || status=1; \
-	exit $$status
+# A copy of the 2.0 RTL with the monitor term dropped from verdict_allow. irl_verdict must be found
+# unequal to release 1.2 both ways, since no answer is not a catch.
+rtl-equiv-bad:
+	$(rtl_equiv_base)
+	@rm -rf $(RTL_EQUIV_DIR)/rtl_bad && cp -r rtl $(RTL_EQUIV_DIR)/rtl_bad
+	@sed -i "s/(monitor || (final_reason == REASON_ALLOW))/(final_reason == REASON_ALLOW)/" $(RTL_EQUIV_DIR)/rtl_bad/irl_verdict.sv
+	@if cmp -s rtl/irl_verdict.sv $(RTL_EQUIV_DIR)/rtl_bad/irl_verdict.sv; then \
+		echo "the monitor term of verdict_allow was not found in rtl/irl_verdict.sv, so the copy is not broken"; exit 1; fi
+	$(call rtl_equiv_proof,irl_verdict_bad_by_1.2,irl_verdict,,$(RTL_EQUIV_DIR)/rtl_bad,$(RTL_EQUIV_OLD))
+	$(call rtl_equiv_proof,irl_verdict_1.2_by_bad,irl_verdict,,$(RTL_EQUIV_OLD),$(RTL_EQUIV_DIR)/rtl_bad)
+	@for proof in irl_verdict_bad_by_1.2 irl_verdict_1.2_by_bad; do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 1 || { \
+		echo "$$proof: verdict_allow without the monitor term is not found unequal"; exit 1; }; done
+	@echo "rtl-equiv-bad: verdict_allow without the monitor term is found unequal to release 1.2 both ways"
+
+# CLOCK AGAINST RELEASE 1.1
+# Insertion delay, the spread of register clock arrivals (sign-off's clock skew), skew over timed
+# pairs and the sinks and clock nets that moved, between release 1.1's final partition and this one.
+.PHONY: clock-compare
+CLOCK_COMPARE_DIR := $(TEST_DIR)/clock_compare
+R11_PIPE_FINAL = $(R11_SRC)/build/$(PIPE)/final
+
+clock-compare:
+	$(call test_input,$(R11_PIPE_FINAL)/$(PIPE).spef)
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).spef)
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_compare.sh $(R11_PIPE_FINAL) $(TEST_PIPE_FINAL) $(CLOCK_COMPARE_DIR) 1.1 2.0
+	@head -n 20 $(CLOCK_COMPARE_DIR)/clock_compare.rpt

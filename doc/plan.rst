@@ -472,6 +472,34 @@ A metal-only change uses a spare by cutting its pins from the tie nets and routi
 the logic that is changed. The ``spares`` table of the hand-off lists every spare by
 cluster and kind with its position.
 
+Metal changes
+~~~~~~~~~~~~~
+
+Release 1.2 was such a change on release 1.1. From release 2.0 on, make keeps the stage
+for the next one with no change loaded (``flow/eco.mk``); ``make change-pipe`` or
+``make change-top`` without one stops and says so. A change brings:
+
+- its RTL, bench and model as patches (``CHANGE_PATCHES``), which make applies to a copy
+  in ``build/change/src``; ``make change-synth`` synthesizes that copy, and
+  ``make change-cones`` lists the registers and ports whose fan-in support moved, with
+  the cells of each cone, as the list of logic to build from spares;
+- a script of edits for each level it alters (``CHANGE_PIPE_SCRIPT``,
+  ``CHANGE_TOP_SCRIPT``). ``flow/metal_change.tcl`` reads the level's final database,
+  sources the script, routes every changed net with all other nets held as special wiring,
+  checks placement and the chains, and writes the layout, its netlist and the list of
+  spares used. The script builds the logic from the procedures of ``flow/metal_eco.tcl``:
+  ``eco_gate`` takes the nearest free spare of a kind, ``eco_connect`` rewires a pin,
+  ``eco_join_chain`` splices a used spare flop into the nearest chain link, and
+  ``eco_set_revision`` moves revision bits to their partner tie cells;
+- sign-off configurations of its own whose ``[frozen]`` table starts from the final DEFs
+  and keeps ``base_layers``, ``clock_tree``, ``pins`` and ``outline``, with goals of no
+  cell added, removed, resized or moved, and the layers that must not change.
+
+``make change-masks`` lists the metal and via layers whose routing differs from the
+final layout's. The project's checks run on the changed layouts with ``TEST_PIPE_FINAL``,
+``TEST_TOP_FINAL``, ``TOP_PARTITION_DIR`` and ``SPARE_USED`` pointing at them, and
+``REVISION_ID`` and ``REVISION_IDCODE`` at the new values.
+
 Revision
 ~~~~~~~~
 
@@ -479,8 +507,9 @@ The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bit
 come from one kit tie cell per bit (module ``irl_revision``), instantiated in the RTL and
 kept by synthesis and layout. Beside each stands a tie cell of the other value with its
 output open, fixed in the same row after the first legalisation, so that moving the bit's
-wire from one cell to the other in the metal above them changes the bit. The values are
-those of release 1.0 (``ID`` reads ``0x1C1D0001`` and IDCODE is ``0x11C1D001``).
+wire from one cell to the other in the metal above them changes the bit. Release 1.2
+moved the values so; release 2.0 sets them in the RTL to ``ID`` = ``0x1C1D0003`` and
+IDCODE = ``0x31C1D001``, each bit again on its own tie cell with its partner beside it.
 
 Clock tree
 ----------

@@ -7,7 +7,7 @@ TOP_SDC ?= sdc/$(TOP)/func.sdc
 # Every mode file sources the common one, so all of them count for the layout stages' hashes.
 TOP_SDC_ALL = $(sort $(TOP_SDC) $(wildcard sdc/$(TOP)/*.sdc))
 TOP_MODES ?= func capture mbist
-TOP_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl
+TOP_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/pins.txt flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl
 
 # The partition enters as its abstract, a LEF and a Liberty view a corner, and leaves as its GDS,
 # netlist and extraction for the merge and the flat timing.

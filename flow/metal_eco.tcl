@@ -157,7 +157,10 @@ proc eco_route {stage_dir} {
   }
   puts "eco: [dict size $::eco_changed] nets routed again, [llength $held] held"
   global_route -congestion_report_file $stage_dir/congestion.rpt
+  # A level that blocks its SRAM pin columns while routing does so here too.
+  set blockages [expr {[llength [info procs block_sram_pin_columns]] ? [block_sram_pin_columns] : {}}]
   detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
   foreach net $held { $net clearSpecial }
   dict for {name net} $::eco_changed {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
@@ -224,4 +227,75 @@ proc eco_check_chains {block first_port chains share} {
   set worst [expr {max(abs([tcl::mathfunc::max {*}$lengths] - $mean), abs([tcl::mathfunc::min {*}$lengths] - $mean)) / $mean}]
   puts [format "eco: scan chains of %s flops, %.2f%% at most from the mean of %.1f" $lengths [expr {100 * $worst}] $mean]
   if {$worst > $share} { error "eco: a scan chain is more than [expr {100 * $share}]% from the mean length" }
+}
+
+# CHAIN SPLICE
+# A spare flop that takes a function joins the chain link nearest to it: the next flop's scan input
+# moves to the new register's output, and the new register takes the old link and that flop's
+# enable. Returns the flop that now follows it.
+proc eco_join_chain {register output_net} {
+  set block [ord::get_db_block]
+  lassign [$register getLocation] rx ry
+  set best {}
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set link [[$inst findITerm SI] getNet]
+    if {$link eq "NULL"} continue
+    set driver {}
+    foreach iterm [$link getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq {} || ![string match SDFH* [[$driver getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $rx, $y - $ry)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} { error "eco: no chain link near [$register getName]" }
+  set link [eco_net_of $best SI]
+  set enable [eco_net_of $best SE]
+  eco_connect $register SI $link
+  eco_connect $register SE $enable
+  eco_connect $best SI $output_net
+  puts [format "eco: %s joins the chain before %s, %.1f um away" [$register getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return $best
+}
+
+# REVISION
+# Sets a revision field of irl_revision instance STEM, WIDTH bits, to VALUE. A bit whose value
+# changes hands every load of its tie cell's net to the partner's net, which the partner drives with
+# the other value. Returns the number of bits moved.
+proc eco_set_revision {stem width value} {
+  set block [ord::get_db_block]
+  set moved 0
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set want [expr {($value >> $bit) & 1}]
+    set group [expr {[$block findInst "$stem.g_bit\\\[$bit\\\].g_one.u_tie"] ne "NULL" ? "g_one" : "g_zero"}]
+    set tie [eco_inst "$stem.g_bit\\\[$bit\\\].$group.u_tie"]
+    set partner [eco_inst "$stem.g_bit\\\[$bit\\\].$group.u_partner"]
+    set tie_net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set partner_net [[lindex [lmap iterm [$partner getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set value_now [expr {[string match TIEHI* [[$tie getMaster] getName]] ? 1 : 0}]
+    set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      set value_now [expr {!$value_now}]
+      set loads [lmap iterm [$partner_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      lassign [list $partner_net $tie_net] tie_net partner_net
+    }
+    if {$value_now == $want} continue
+    $tie_net setDoNotTouch 0
+    $partner_net setDoNotTouch 0
+    foreach iterm $loads {
+      eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $partner_net
+    }
+    $partner_net setDoNotTouch 1
+    puts [format "eco: %s bit %d now %d, %d loads moved from %s to %s" $stem $bit $want [llength $loads] \
+      [$tie_net getName] [$partner_net getName]]
+    incr moved
+  }
+  return $moved
 }

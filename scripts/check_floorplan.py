@@ -4,6 +4,7 @@ import os
 import re
 import statistics
 import sys
+import tomllib
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
@@ -456,6 +457,117 @@ def check_layers(report, design, text, settings, top_layer):
     report.check("layers/wires", not high, f"signal wires on {high}" if high else f"no signal wire above {top_layer}")
 
 
+# RELEASE 1.1 REFERENCE
+def place_text(place):
+    if place is None:
+        return "unplaced"
+    x, y, orient = place
+    return f"({x:.3f}, {y:.3f}) {orient}"
+
+
+def same_place(first, second):
+    if first is None or second is None:
+        return first == second
+    return abs(first[0] - second[0]) < 1e-6 and abs(first[1] - second[1]) < 1e-6 and first[2] == second[2]
+
+
+def read_reference(report, path, masters):
+    try:
+        reference = read_def(path)
+    except (OSError, ValueError, IndexError) as error:
+        report.check("reference/read", False, f"{path} cannot be read: {error!r}")
+        return None
+    text = Path(path).read_text(errors="replace")
+    declared = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;", text, re.M)
+    unknown = sorted({c["master"] for c in reference["components"].values()} - masters.keys())
+    problems = []
+    if not re.search(r"^\s*END\s+DESIGN\b", text, re.M):
+        problems.append("no END DESIGN, so the file is cut short")
+    if rectangle(reference["die"]) is None:
+        problems.append("no rectangular DIEAREA")
+    if not declared or int(declared[1]) != len(reference["components"]):
+        problems.append(f"{len(reference['components'])} components read, "
+                        f"{declared[1] if declared else 'no COMPONENTS section'} declared")
+    if unknown:
+        problems.append(f"no LEF for {unknown[:5]}")
+    report.check("reference/read", not problems, "; ".join(problems) if problems
+                 else f"{path}, {len(reference['components'])} instances")
+    return None if problems else reference
+
+
+def compare_instances(report, what, current, reference, wanted, required=True):
+    """Instances picked by wanted(master) must match by name, master, location and orientation."""
+    ours = {plain(name): c for name, c in current["components"].items() if wanted(c["master"])}
+    theirs = {plain(name): c for name, c in reference["components"].items() if wanted(c["master"])}
+    faults = [f"{name} removed" for name in sorted(theirs.keys() - ours.keys())]
+    faults += [f"{name} added" for name in sorted(ours.keys() - theirs.keys())]
+    for name in sorted(ours.keys() & theirs.keys()):
+        mine, old = ours[name], theirs[name]
+        if mine["master"] != old["master"]:
+            faults.append(f"{name} is {mine['master']}, was {old['master']}")
+        elif not same_place(mine["place"], old["place"]):
+            faults.append(f"{name} at {place_text(mine['place'])}, was {place_text(old['place'])}")
+    if not theirs and not ours:
+        report.check(what, not required, "none in either DEF" + (", so nothing is compared" if required else ""))
+        return
+    report.check(what, not faults, "; ".join(faults[:6]) if faults else f"{len(theirs)} match the reference in master, location and orientation")
+
+
+def check_reference(report, level, design, masters, path):
+    reference = read_reference(report, path, masters)
+    if reference is None:
+        return
+    die, old_die = rectangle(design["die"]), rectangle(reference["die"])
+    equal = die is not None and all(abs(a - b) < 1e-6 for a, b in zip(die, old_die))
+    report.check("reference/die", equal, f"die {die}" + ("" if equal else f", was {old_die}"))
+
+    def macro(name):
+        return masters[name]["class"].startswith("BLOCK") and name != "irl_pipe"
+
+    if level == "irl_pipe":
+        compare_instances(report, "reference/macros", design, reference, macro)
+    else:
+        compare_instances(report, "reference/partitions", design, reference, lambda name: name == "irl_pipe")
+        compare_instances(report, "reference/macros", design, reference, macro, required=False)
+
+
+def read_bumps(path):
+    """The set of (net, layer, x, y) feed points of a bumps file, or an error text."""
+    try:
+        sources = tomllib.loads(Path(path).read_text()).get("power", {}).get("sources")
+    except (OSError, UnicodeError, tomllib.TOMLDecodeError, AttributeError) as error:
+        return f"{path} cannot be read: {error}"
+    if not isinstance(sources, dict):
+        return f"{path} has no power sources table"
+    points = set()
+    for net, entries in sources.items():
+        if not isinstance(entries, list):
+            return f"{path}: sources.{net} is not a list"
+        for entry in entries:
+            if (not isinstance(entry, list) or len(entry) != 3 or not isinstance(entry[0], str)
+                    or not all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in entry[1:])):
+                return f"{path}: sources.{net} holds {entry!r}, not [layer, x, y]"
+            points.add((net, entry[0], round(float(entry[1]), 4), round(float(entry[2]), 4)))
+    if not points:
+        return f"{path} lists no feed point"
+    return points
+
+
+def check_bumps(report, path, reference_path):
+    current, reference = read_bumps(path), read_bumps(reference_path)
+    problems = [result for result in (current, reference) if isinstance(result, str)]
+    if problems:
+        report.check("reference/bumps", False, "; ".join(problems))
+        return
+    removed, added = sorted(reference - current), sorted(current - reference)
+    faults = [f"{net} {layer} ({x:.3f}, {y:.3f}) removed" for net, layer, x, y in removed[:4]]
+    faults += [f"{net} {layer} ({x:.3f}, {y:.3f}) added" for net, layer, x, y in added[:4]]
+    nets = sorted({point[0] for point in reference})
+    report.check("reference/bumps", not faults,
+                 f"{len(removed)} removed and {len(added)} added: " + "; ".join(faults) if faults
+                 else f"{len(current)} feed points of {', '.join(nets)} as in {reference_path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -463,7 +575,14 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stitched", action="store_true")
+    parser.add_argument("--reference")
+    parser.add_argument("--bumps")
+    parser.add_argument("--bumps-reference")
     args = parser.parse_args()
+    if bool(args.bumps) != bool(args.bumps_reference):
+        parser.error("--bumps and --bumps-reference go together")
+    if args.bumps and args.level != "irl_top":
+        parser.error("bump feed points belong to irl_top")
     settings = args.settings or f"flow/{args.level}/settings.tcl"
     text = Path(settings).read_text() if Path(settings).is_file() else ""
 
@@ -492,6 +611,10 @@ def main():
         check_chains(report, design, masters, level["chains"], args.stitched)
         check_settings(report, args.level, text)
         check_layers(report, design, text, settings, level["top_layer"])
+    if args.reference:
+        check_reference(report, args.level, design, masters, args.reference)
+    if args.bumps:
+        check_bumps(report, args.bumps, args.bumps_reference)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -8,7 +8,7 @@ step_limit=${CI_STEP_LIMIT:-2400}
 results=$ci_dir/steps
 logs=$ci_dir/logs
 
-steps=(eco-src bucket-age pipe-function top-function pipe-synth pipe-place "${gate_modes[@]/#/gate-}" gate-bad floorplan
+steps=(bucket-age pipe-function top-function pipe-synth pipe-place "${gate_modes[@]/#/gate-}" gate-bad floorplan
   floorplan-bad equiv-placed pipe-early pipe-views top-synth top-early)
 
 rm -rf "$results" "$logs"
@@ -63,11 +63,11 @@ run() {
 # with the jobs that ci.mk gives it, since the top's mutants take most of the time.
 pipe_function_lane() {
   run bucket-age -- "${make_command[@]}" age-unit age-bad
-  run pipe-function eco-src -- "${make_command[@]}" pipe-function
+  run pipe-function -- "${make_command[@]}" pipe-function
 }
 
 top_function_lane() {
-  run top-function eco-src -- "${make_command[@]}" top-function
+  run top-function -- "${make_command[@]}" top-function
 }
 
 # PARTITION LAYOUT AND ITS CHECKS
@@ -81,7 +81,7 @@ layout_lane() {
     run "gate-$mode" pipe-place -- "${make_command[@]}" "gate-$mode"
   done
   run gate-bad pipe-place -- "${make_command[@]}" gate-bad
-  run floorplan pipe-place -- "${make_command[@]}" floorplan-check
+  run floorplan pipe-place -- "${make_command[@]}" floorplan-rules
   run floorplan-bad -- "${make_command[@]}" floorplan-bad
   run equiv-placed pipe-place -- "${make_command[@]}" equiv-placed
   run pipe-early pipe-place -- "${make_command[@]}" pipe-early
@@ -94,8 +94,6 @@ layout_lane() {
 
 start=$SECONDS
 
-# The patched release 1.2 sources come first, since both function lanes read them.
-run eco-src -- "${make_command[@]}" eco-src
 pipe_function_lane &
 top_function_lane &
 layout_lane &

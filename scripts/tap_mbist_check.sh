@@ -4,7 +4,7 @@ set -u
 out=${1:?usage: scripts/tap_mbist_check.sh OUTPUT_DIR [PARTITION_NETLIST TOP_NETLIST IDCODE]}
 pipe_netlist=${2:-build/irl_pipe/final/irl_pipe.v}
 top_netlist=${3:-build/irl_top/final/irl_top.v}
-idcode=${4:-0x11C1D001}
+idcode=${4:-0x31C1D001}
 cpus=${TEST_CPUS:-0-3}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 

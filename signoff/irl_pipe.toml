@@ -10,6 +10,20 @@ synth = "$build/irl_pipe/synth/irl_pipe.v"
 def = "$build/irl_pipe/final/irl_pipe.def"
 gds = "$build/irl_pipe/final/irl_pipe.gds"
 
+# The drop keeps a margin of 10% on the partition's 0.4% share of the chip's budget. The limits table
+# can't carry the tighter bar (sign-off refuses a second value of a locked limit), so a goal on the
+# run's own figure holds it.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.36
+
+# The chip's floorplan rests on release 1.1's partition: its outline and every pin stay as they were.
+# The SRAM places are compared by make floorplan-check, since no item here judges a macro's place
+# without every other cell's.
+[frozen]
+start = "$build/release_1.1/src/build/irl_pipe/final/irl_pipe.def"
+keep = ["pins", "pin_order", "outline"]
+
 # MODES
 [[mode]]
 name = "func"

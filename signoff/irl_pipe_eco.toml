@@ -1,120 +1,0 @@
-# Release 1.2: monitor mode, made in metal alone on release 1.1's layout.
-include = "signoff/irl_pipe.limits.toml"
-name = "irl_pipe-eco"
-design = "designs/irl_pipe_eco.json"
-
-# The build folder can be moved with -D build=FOLDER, for a layout built beside the main one.
-[vars]
-build = "build"
-
-# The resynthesized release 1.2 RTL, and the changed layout.
-[files]
-synth = "$build/eco/irl_pipe/synth/irl_pipe.v"
-def = "$build/eco/irl_pipe/final/irl_pipe.def"
-gds = "$build/eco/irl_pipe/final/irl_pipe.gds"
-
-# Every cell and fill instance stays where release 1.1 put it.
-[frozen]
-start = "$build/irl_pipe/final/irl_pipe.def"
-keep = ["base_layers", "clock_tree", "pins", "outline"]
-# The partition's patch rewires M1 to M6 and the top's M1 to M4, so the chip's masks from V6 up hold.
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["sdc/irl_pipe/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/irl_pipe/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["sdc/irl_pipe/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["sdc/irl_pipe/mbist.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
-
-# PORT BUDGETS
-# The top's descriptor and verdict budgets plus 60 ps for its port buffer and edge strip.
-[[timing.port]]
-name = ["desc_*"]
-input_ns = [0.0, 0.435]
-
-[[timing.port]]
-name = ["verdict_*"]
-output_ns = [0.0, 0.390]
-
-# The wire to and from the aggregate in the centre channel, the per-class count and its setup take 500 ps.
-[[timing.port]]
-name = ["agg_req_*"]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["agg_grant"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["cfg_*", "mbist_*", "rst_n"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-# The top gives the scan ports 20% of the clock period at the die edge, the partition 30%.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-# TEST INSERTION
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
-
-# POWER
-[power]
-mode = "func"
-workload = "test=workload"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "every partition chain ends on a lockup latch, open while the clock is low, so that the next chain segment at the top takes its data on a later edge"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no asynchronous reset or clock mux for test mode to bypass; the port stands so that the partition's and the top's test ports agree"
