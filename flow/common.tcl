@@ -320,3 +320,47 @@ proc write_cell_steps {stage_dir steps} {
   }
   close $report
 }
+
+# PIN TABLE
+# Places every signal pin as a table of scripts/pin_table.py gives it, so that a layout keeps the
+# interface of the release that the table was taken from. A signal pin missing from the table, a
+# table pin that the block lacks, or other units, is an error.
+proc place_pins_from_table {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set table [dict create]
+  set units {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {DEF units, (\d+) per um} $line -> units]} continue
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 7} { close $channel; error "pins: $file: unread line: $line" }
+    dict set table [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  if {$units ne [$block getDbUnitsPerMicron]} {
+    error "pins: $file is in '$units' units per um, the block in [$block getDbUnitsPerMicron]"
+  }
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $table $name]} { error "pins: $name is not in $file" }
+    lassign [dict get $table $name] layer x0 y0 x1 y1 status
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "pins: $file gives $name the unknown layer $layer" }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM COVER COVER} $status]
+    dict unset table $name
+    incr placed
+  }
+  if {[dict size $table] > 0} {
+    error "pins: $file has [dict size $table] pins that the block lacks, such as [lrange [dict keys $table] 0 2]"
+  }
+  return $placed
+}

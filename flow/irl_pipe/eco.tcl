@@ -45,7 +45,13 @@ puts "eco: [unwire_changed_nets $block $placed] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTE
+# The SRAM pin columns are blocked on M5 as in the route stage. Without that, three markers stood at
+# an SRAM pin that a hold cell of this stage drives, through three calls of the router.
+set column_blockages [block_sram_pin_columns]
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+foreach blockage $column_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 global_connect
 check_placement -verbose
 

@@ -114,11 +114,11 @@ foreach inst [concat $sketch_rams {*}$tables] {
   lappend pin_fields [lmap value [list $x0 [$box yMin] $x1 [$box yMax]] { expr {$value / double($dbu)} }]
 }
 
-# CLOCK PIN
-# The clock enters at the middle of the east edge. The other pins are placed after global placement.
-# The pin is one track wire wide, since M4's width table has no 48 nm width.
-set clock_y [expr {0.012 + 0.048 * round(($core_height / 2.0 - 0.012) / 0.048)}]
-place_pin -pin_name clk -layer M4 -location [list [expr {$core_width - 0.024}] $clock_y] -pin_size {0.048 0.024}
+# PINS
+# Every pin stands where release 1.1 put it, since the chip's floorplan rests on them: the clock at
+# the middle of the east edge, one track wire wide, and the others as release 1.1's placer set them
+# on the free stretches of the west and east edges.
+puts "pins: [place_pins_from_table $pin_table] placed from $pin_table"
 
 # POWER GRID AND SCAN SWAP
 source $::env(FLOW_DIR)/irl_pipe/pdn.tcl

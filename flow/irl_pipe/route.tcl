@@ -38,24 +38,7 @@ repair_antennas -ratio_margin 30
 check_antennas
 
 # PIN COLUMN BLOCKAGES
-# Where an M5 track lies on an SRAM pin, the router enters the pin from M5 and pads the M4 landing
-# into the supply stripes 48 nm inside the macro. M5 is blocked over the pin columns while routing,
-# so every SRAM pin is entered on M4 from the lane.
-set m5 [[ord::get_db_tech] findLayer M5]
-set column_width [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-set column_blockages {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set x0 [$box xMin]
-  } else {
-    set x0 [expr {[$box xMax] - $column_width}]
-  }
-  lappend column_blockages [odb::dbObstruction_create $block $m5 $x0 [$box yMin] [expr {$x0 + $column_width}] [$box yMax]]
-}
+set column_blockages [block_sram_pin_columns]
 
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1

@@ -13,9 +13,8 @@ set spare_grid {4 4}                   ;# columns and rows of clusters
 set spare_reach 20.0                   ;# um, most from a row site to its nearest cluster
 
 # PINS
-set west_pins {desc_* verdict_* scan_in* scan_out*}
-set east_pins {agg_* cfg_* mbist_* rst_n scan_en test_mode}
-set pin_layers {M4 M6}
+# Release 1.1's pins, taken from its final DEF by make pin-tables
+set pin_table $::env(FLOW_DIR)/irl_pipe/pins.txt
 
 # POWER GRID
 set rail_width 0.018
@@ -41,3 +40,27 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                     ;# ps
+
+# PIN COLUMN BLOCKAGES
+# Where an M5 track lies on an SRAM pin, the router enters the pin from M5 and pads the M4 landing
+# into the supply stripes 48 nm inside the macro. M5 is blocked over the pin columns while routing,
+# so every SRAM pin is entered on M4 from the lane. Returns the blockages, which go once routed.
+proc block_sram_pin_columns {} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set column_width [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set x0 [$box xMin]
+    } else {
+      set x0 [expr {[$box xMax] - $column_width}]
+    }
+    lappend blockages [odb::dbObstruction_create $block $m5 $x0 [$box yMin] [expr {$x0 + $column_width}] [$box yMax]]
+  }
+  return $blockages
+}

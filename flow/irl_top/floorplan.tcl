@@ -287,59 +287,11 @@ puts "spares: [llength $spare_clusters] clusters"
 source $::env(FLOW_DIR)/irl_top/revision.tcl
 puts "revision: [hold_revision_ties] tie cells held"
 
-# PINS IN LINE WITH THE PARTITIONS
-# A port that meets a partition's outer pin gets a pin on the die edge at the same height
-# and on the same layer, so that its wire crosses the edge strip straight.
-set aligned 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne "irl_pipe"} continue
-    set pin_box [$iterm getBBox]
-    set inst_box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-      set outer_gap [expr {[$pin_box xMin] - [$inst_box xMin]}]
-      set x [expr {$pin_depth / 2}]
-    } else {
-      set outer_gap [expr {[$inst_box xMax] - [$pin_box xMax]}]
-      set x [expr {$die_width - $pin_depth / 2}]
-    }
-    if {$outer_gap > $dbu} continue
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-    set height [ord::dbu_to_microns [$pin_box dy]]
-    place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] -location [list $x $y] \
-      -pin_size [list $pin_depth $height]
-    incr aligned
-    break
-  }
-}
-puts "pins in line with partitions: $aligned"
-
-# SOUTH EDGE PINS
-# clk enters at the middle, under the centre channel that carries its trunk.
-place_pin -pin_name $clock_port -layer $south_pin_layer -location [list [expr {$die_width / 2}] 0] \
-  -force_to_die_boundary
-set third [expr {$die_width / 3}]
-set start 0
-foreach {group patterns} $south_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      set name [get_full_name $port]
-      if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
-        lappend names $name
-      }
-    }
-  }
-  if {[llength $names]} {
-    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $start]-[format %.3f [expr {$start + $third}]]
-  }
-  set start [expr {$start + $third}]
-}
-place_pins -hor_layers M4 -ver_layers $south_pin_layer -min_distance 0.192
+# PINS
+# Every pin stands where release 1.1 put it, since the chip's floorplan rests on them: a port that
+# meets a partition's outer pin on the die edge at the same height and layer, clk at the middle of
+# the south edge under the centre channel, and the south groups in their thirds of that edge.
+puts "pins: [place_pins_from_table $pin_table] placed from $pin_table"
 
 # OUTPUTS
 write_db $stage_dir/irl_top.odb

@@ -10,16 +10,10 @@ set site_width 0.054
 set row_height 0.27
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
-set pin_depth 0.24
 
-# Pins without a partition behind them, on the south edge from west to east. The ring
-# sits under the west column and the TAP under the east one, each beside its logic.
-set south_groups {
-  ring {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* ring_node_id*}
-  core {rst_n scan_en test_mode scan_in* scan_out*}
-  tap  {tck tms tdi trst_n tdo tdo_en}
-}
-set south_pin_layer M5
+# Release 1.1's pins, taken from its final DEF by make pin-tables: ports in line with the
+# partitions' outer pins, clk and the ring, core and TAP groups on the south edge.
+set pin_table $::env(FLOW_DIR)/irl_top/pins.txt
 set clock_port clk
 
 # Registers of the top's units are fenced by instance name. The aggregate buckets sit where
