@@ -56,5 +56,8 @@ if empty:
     sys.exit(f"merge_gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
 # OUTPUT
-layout.write(gds_file)
+# Without the write date in the library and structure headers, two writes of one DEF are equal.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"merge_gds: wrote {gds_file} with {layout.cells()} cells, dbu {layout.dbu} um")

@@ -94,5 +94,8 @@ if renamed:
     sys.exit(f"merge_gds: cells left under new names, such as {', '.join(renamed[:5])}")
 
 # OUTPUT
-layout.write(gds_file)
+# Without the write date in the library and structure headers, two writes of one DEF are equal.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"merge_gds: wrote {gds_file} with {layout.cells()} cells, {merged} kit cells joined, dbu {layout.dbu} um")
