@@ -309,7 +309,8 @@ def main():
     out("CLOCK PATHS (net: wire capacitance change at SS, fF)")
     for pin in dict.fromkeys(listed):
         path = after.clock_path(pin)
-        steps = [f"{net} {after.clock_nets['SS'][net][2] - before.clock_nets['SS'][net][2]:+.3f}" for net in path]
+        steps = [f"{net} {after.clock_nets['SS'][net][2] - before.clock_nets['SS'][net][2]:+.3f}"
+                 if net in before.clock_nets["SS"] else f"{net} (new)" for net in path]
         shifts = ", ".join(f"{corner} {after.middle(corner, pin) - before.middle(corner, pin):+.3f} ps" for corner in CORNERS)
         out(f"{pin} ({shifts}): {' > '.join(steps) if steps else 'no path found'}")
     out("")

@@ -13,12 +13,19 @@ set spare_grid {4 4}                   ;# columns and rows of clusters
 set spare_reach 20.0                   ;# um, most from a row site to its nearest cluster
 
 # PINS
-# Release 1.1's pins, taken from its final DEF by make pin-tables
+# Release 1.1's pins, taken from its final DEF by make pin-tables. The sides and layers are those
+# that make floorplan-check holds the table to.
 set pin_table $::env(FLOW_DIR)/irl_pipe/pins.txt
+set west_pins {desc_* verdict_* scan_in* scan_out*}
+set east_pins {agg_* cfg_* mbist_* rst_n scan_en test_mode}
+set pin_layers {M4 M6}
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+# M5 at half the M6 pitch, so that no row runs more than 1.08 um past its last strap of either net.
+# At 2.16 um the rows beside the east SRAMs ran 2.1 um past their last VDD strap, and the SRAM clock
+# buffers are placed at those row ends.
+set m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.16 offset 0.5}
 set sram_m5_strap {width 0.12 spacing 0.072 pitch 0.54 offset 0.3}
 

@@ -91,7 +91,9 @@ set top_tree_allowance -20.0      ;# ps at SS; below 0 the top's registers come 
 set setup_margin 20.0             ;# ps, extracted wires came out slower than global routes
 set hold_margin 5                 ;# ps, on top of the 8 ps of hold uncertainty
 set eco_hold_margin 5             ;# ps, flat timing read the partitions' port registers 3 ps worse than their views
-set scan_input_hold_extra 5.0     ;# ps, taken off the scan inputs' minimum input delay for their hold
+# Flat timing read scan_in[64] to its lockup latch 7.3 ps worse than the views in release 1.1, and at
+# +3.8 ps on release 2.0's first layout, where 5 ps added no delay cell.
+set scan_input_hold_extra 8.0     ;# ps, taken off the scan inputs' minimum input delay for their hold
 set scan_hold_cell HB1xp67_ASAP7_75t_R
 
 # ROUTE
