@@ -299,3 +299,141 @@ again as a release. Figures that rest on the release build are in ``runs/release
        ``v1.1`` and ``v1.2`` are set on the release commits, and the records name the
        commits, which hold whether or not a copy keeps its tags.
      - ``git tag -l`` in the release build.
+
+Review of release 1.2
+---------------------
+
+Release 2.0 is the next base-layer revision. Its RTL changes after the freeze, and the reason
+is the fold of release 1.2 into the base layers: monitor mode, made in metal on release 1.1's
+spares, goes into the RTL, and the revision moves to 3. The function is release 1.2's. Release
+1.2 was read again as a release, its plan for release 2.0 was reviewed, and the layouts of 2.0
+were read against release 1.1's. Figures that rest on the release build are in
+``runs/release_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The RTL changes after freeze (``rtl/irl_pipe.sv``, ``irl_pipe_regs.sv``,
+       ``irl_verdict.sv``, ``irl_regs.sv``, ``irl_tap.sv``), so a change beyond release
+       1.2's would reach the base layers unreviewed.
+     - high
+     - The change is the fold of release 1.2's patches and the revision alone. Every
+       module of 2.0 is proved equal to release 1.2's RTL, taken from the release 1.2
+       commit by git with its patch applied, in both directions, with the revision and
+       version of 1.2's copy set to 2.0's values by edits that must each change one line.
+     - ``make rtl-equiv``: 22 modules, 46 proofs, all equal; ``rtl-equiv-bad``: a copy with
+       the monitor term taken out of ``verdict_allow`` is found unequal both ways.
+   * - The partition's clock skew moved from 22.4 ps to 21.5 ps in release 1.2 with no clock
+       change, and the cause was not traced.
+     - low
+     - Traced: the spread of register arrivals is sign-off's skew. Three clock nets gained
+       capacitance from rerouted patch wires beside them, most ``clknet_4_9__f_clk``
+       (13.63 to 14.33 fF; coupling 3.02 to 3.90 fF, from the ``cfg_address_q[6]`` tap and
+       ``eco_monitor_allow_d``). Its 453 sinks came 0.94 to 1.07 ps later at SS, and the
+       block's earliest register hangs there, so the spread shrank by 0.90 ps. Release 1.1's
+       SPEF sections of the three nets put into release 1.2's SPEF give 22.37 ps at SS and
+       17.08 ps at FF again. The monitor register was already a sink and is never an extreme.
+       For release 2.0 the same comparison against release 1.1 is ``make clock-compare``.
+     - ``make clock-compare`` on release 2.0 against release 1.1 (partition run 12): the tree
+       is built anew on the new placement, 116 of 432 clock nets exist in one layout only and
+       6,403 of 6,439 sinks moved by 0.05 ps or more (-15.2 to +13.2 ps at SS), while the
+       register insertion's mean moved from 209.1 to 207.8 ps at SS and from 110.2 to 111.4 ps
+       at FF and the spread from 22.37 to 22.48 ps at SS and from 17.08 to 15.31 ps at FF; the
+       SRAM clock pins come 6.5 ps later on average at SS (173.7 to 180.2 ps).
+   * - The release build's two changed GDS files differed from the main build's in 1,230
+       and 1,542 bytes, and the difference was not traced.
+     - low
+     - Traced: two writes of one DEF differ only in the date words of the library header
+       and of every structure header (205 and 257 records of 6 differing bytes, which is
+       1,230 and 1,542). Both merge scripts now write the dates as zero, so two writes of
+       one DEF are byte-equal.
+     - The release build's GDS files against the main build's (``runs/release_2_0.rst``).
+   * - The partition's patch of release 1.2 routed its tapped nets again whole, which
+       changed M5 and M6, so the change cut M1 to M6 and V1 to V5.
+     - low
+     - Not changed. Of its 62 nets, 33 were new, 21 tapped, 4 tapped and cut, 3 cut and one
+       removed. A tap from the point of the old wire nearest each new pin needs M1 to M4 and
+       V1 to V3, so M5, M6, V4 and V5 could have stayed release 1.1's; a tap from the nearest
+       point reachable on M3 or below needs M1 to M3 and V1 to V2, which would also have held
+       M4 and V3. That count uses the layer directions alone; free M2 and M3 tracks for the
+       runs of 10 to 29 um were not tried. The stage would have to keep the old wire of a net
+       that only gains or loses pins as held wiring, route each new pin alone to it on
+       M2 and M3 and merge the wires, cut a lost pin by its own V1 via, and then check
+       connectivity, DRC and antennas, which the router did not see. The clock nets run on
+       M4 to M6, so patch wiring kept on M1 to M3 would also avoid most of the coupling of
+       the skew finding above.
+     - The tap count over release 1.2's layouts; no layout of it was made.
+   * - The partition's VDD drop of 0.384% left less than 10% of its 0.4% share as margin,
+       at ``sram_clock_buffer_4`` at (97.0, 32.1) um.
+     - medium
+     - The rows beside the east-flush SRAMs end at x = 97.632 um, where the VDD M5 strap of
+       the 2.16 um pattern only touches the rail ends and gets no via, so those 132 rows
+       were fed from x = 95.53 um with 2.1 um of open end, and the SRAM clock buffers stand
+       at such row ends. Other lane ends had 1.1 to 2.05 um open. M5 now runs at 1.08 um,
+       half the M6 pitch, so no row runs more than 1.02 um past a strap of either net. M6,
+       the pins and the SRAM places are unchanged. The bar of 0.36% is held by a goal on
+       sign-off's figure (see the tool row below).
+     - Sign-off's ir check before and after (``runs/irl_pipe_ir_2_0.rst``): the figure stays
+       0.274% VDD and 0.279% VSS at the destination profile SRAM, under the 0.36% bar, and the
+       worst standard cell falls from 1.18 to 0.88 mV (VDD) and from 0.98 to 0.67 mV (VSS);
+       ``sram_clock_buffer_4`` reads 0.87 mV, within 0.11 um of its release 1.1 place.
+   * - The hand-off and release targets read release 1.2's ECO databases and
+       configurations, which 2.0 no longer builds: left so, they stop on a missing file, and
+       after a stray metal change they would ship a top with the old revision and a
+       partition with two monitor terms.
+     - high
+     - ``make handoff``, ``handoff-readback``, ``signoff-release`` and the project checks
+       read the final databases of make and ``signoff/irl_pipe.toml`` and
+       ``signoff/irl_top.toml``. The metal change stage keeps its own folder,
+       ``build/change``, and loads no change.
+     - The release build's hand-off and read-back (``runs/release_2_0.rst``).
+   * - The top stated each partition's power as 83.2 mW (``macro_mw``), so its power and
+       drop had not followed the partition since release 1.1.
+     - medium
+     - The setting is gone; the top draws the power of the partition's own sign-off run.
+     - The top's whole run (top run 27; ``runs/release_2_0.rst``).
+   * - An IR fix that moves the partition's M6 straps would move its supply pins, which
+       ``frozen`` holds, and the top's M7 to M6 vias.
+     - high
+     - The fix is on M5 alone. M6 shapes and every pin are equal to release 1.1's.
+     - ``frozen`` with ``pins`` and ``pin_order`` against release 1.1's final DEF.
+   * - ``frozen`` started from a floorplan DEF would miss the top's grid pins and joins, and
+       would need release 1.1's routed partition views anyway.
+     - medium
+     - ``start`` is each level's release 1.1 final DEF, which ``make release-1.1`` builds
+       from the release 1.1 commit taken by git, with its own make at eight threads; the
+       rebuilt DEFs equal those of the release 1.2 build.
+     - ``frozen`` at both levels; ``make floorplan-check`` and ``floorplan-check-top`` for
+       the SRAM and partition places and the bump feed points, each with a bad copy.
+   * - The top's setup margin was not listed among the margins to keep.
+     - low
+     - Listed: at SS no more than 9.3 ps borrowed by a lockup latch, with +41.5 ps on the
+       next path, as in release 1.1.
+     - The top's whole run (top run 27; ``runs/release_2_0.rst``).
+   * - With the new netlist the pin placer moved 284 of the partition's 292 pins and 1,564 of
+       the top's 1,606, although the names, sides and layers' rules all still held, so the
+       chip's floorplan would no longer fit.
+     - high
+     - Both floorplans place every signal pin from a table of release 1.1's final DEF
+       (``flow/irl_pipe/pins.txt``, ``flow/irl_top/pins.txt``, written by
+       ``make pin-tables``), in place of the pin placer.
+     - ``frozen`` at both levels (pins, pin order, outline).
+   * - Sign-off refuses ``[limits] ir_drop_pct = 0.36`` in ``signoff/irl_pipe.toml``
+       ("already set, to another value, by an included file"), although its help says a
+       configuration's ``[limits]`` can tighten a bar.
+     - medium
+     - A ``[[goal]]`` on the run's own figure ``ir_drop_pct`` (the worse rail) with
+       ``max = 0.36`` holds the bar, and sign-off's goals check judges it; the limits item
+       stays open as a row that starts with 'tool:' in ``signoff/pending``.
+     - The partition's whole run (goals).
+   * - The partition's ECO on the routed database left three markers at an SRAM pin that one
+       of its hold cells drives, through three router calls.
+     - medium
+     - The ECO blocks the SRAM pin columns on M5 while routing, as the route stage does
+       (one shared procedure), so the router enters the pin on M4 from the lane.
+     - The ECO stage's router markers (0).

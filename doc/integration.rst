@@ -574,17 +574,17 @@ A metal-only change takes a spare by removing its input pins from the tie nets a
 and its output, to the logic that changes. Only the metal and via layers above the cells change.
 The spare flops need no change to the clock tree.
 
-Release 1.2 used 33 spares of clusters ``c06`` and ``c07`` in every partition for monitor mode,
-one of them the flop ``spare_c06_dff_0``, which is now on scan chain 3. The hand-off's
-``irl_pipe/spares.txt`` marks them as used. The top's spares are all unused (run record
-"Release 1.2 change in metal").
+Release 1.2 used 33 spares of clusters ``c06`` and ``c07`` in every partition for monitor mode.
+Release 2.0 has that logic in its RTL and renews every spare: all of them are unused, at the
+points that release 1.1 gave them, and the hand-off's ``spares.txt`` of each level lists them.
 
 The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bits 31 to 28) come
 from one tie cell per bit, ``u_regs.u_revision.g_bit[i]`` and ``u_tap.u_revision.g_bit[i]``, in the
 south strip. Each ``u_tie`` drives its bit, and the ``u_partner`` of the other value stands
 against it in the same row with its output open. A new revision moves the bit's wire from one
-cell's output to the other's. Release 1.2 moved bits 0 and 1 of both fields, so ``ID`` reads
-``0x1C1D0002`` and IDCODE ``0x21C1D001``.
+cell's output to the other's. Release 1.2 moved bits 0 and 1 of both fields in metal. Release 2.0
+sets the values in the RTL, so ``ID`` reads ``0x1C1D0003`` and IDCODE ``0x31C1D001``, each bit
+again on its own tie cell with its partner beside it.
 
 Open items
 ----------

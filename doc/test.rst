@@ -10,8 +10,8 @@ note gives what the test program needs beyond them.
 
 Every figure here was read from the final netlists and DEFs of partition run 8 and top run
 23 (run record "Flow timing against sign-off"), or from simulations of those netlists
-(run record "Production test checks on the netlists"). The chain lengths of release 1.2 were
-read from the final DEFs of its change in metal.
+(run record "Production test checks on the netlists"). The chain lengths and chain order of
+release 2.0 were read from its final DEFs by ``make chain-order``.
 
 Scan
 ----
@@ -57,7 +57,7 @@ Chains
    * - ``irl_pipe``
      - 8
      - ``scan_in[7:0]``, ``scan_out[7:0]`` of the partition
-     - 798 (chain 0) and 799, with 800 in chain 3 from release 1.2
+     - 799 (release 1.1: 798 in chain 0, 799 in the others)
      - one at the end of every chain
    * - ``irl_top``, through the partitions
      - 64
@@ -70,7 +70,7 @@ Chains
      - 523 (chains 64 and 66) and 524
      - two in chain 64, none in the others
 
-A partition chain runs from its ``scan_in`` pin through 798 to 800 flops to a lockup
+A partition chain runs from its ``scan_in`` pin through 799 flops to a lockup
 latch (``DLLx1``, named ``scan_lockup_<chain>``), then through an AND gate with
 ``scan_en`` and a port buffer to its ``scan_out`` pin. At the top, the partition's scan
 pins are wired to the die's ports through port buffers alone, so chains 0 to 63 are the
@@ -87,11 +87,11 @@ The other top chains hold ``clk`` flops only.
 
 The flops of the spare cell clusters (two a cluster, 32 in the partition and 24 in the top)
 are not on the chains. Their inputs are tied low and their outputs are open. Release 1.2
-takes one of them into use as the ``MONITOR`` bit of ``VERDICT_CONTROL``. That flop,
-``spare_c06_dff_0``, is scanned as an ordinary register at bit 561 of the partition's chain
-3, just before ``u_verdict.g_count[1].u_count.value[10]``, so chain 3 holds 800 flops and
-the top's chains 8p+3 hold the same 800. The other 31 spare flops of the partition and all
-24 of the top stay off the chains.
+took one of them into use as the ``MONITOR`` bit of ``VERDICT_CONTROL``. From release 2.0 the
+bit is a register of the RTL, ``u_regs.monitor``, stitched by placement like any other: it
+stands at bit 233 of the partition's chain 3, between
+``u_verdict.u_destination_collisions.value[3]`` and ``u_regs.threshold[5]``. Every spare flop
+of release 2.0 stays off the chains.
 
 A lockup latch is transparent while its clock is low, and its clock is that of the flop or
 port before it. It holds the bit through the high half of the cycle, so the flop after it
@@ -121,8 +121,8 @@ chain of L flops:
   holds the bit that entered at cycle L - k, counting cycles from 0. Its ``QN`` carries
   that bit inverted when the table's ``inverted`` column is 1.
 
-Chains of 799 and 523 flops therefore return their data inverted, and those of 798, 800 and
-524 flops return it true. ``make chain-order`` writes the length and polarity of every chain
+Chains of 799 and 523 flops therefore return their data inverted, and those of 524 flops
+return it true. ``make chain-order`` writes the length and polarity of every chain
 into ``build/test/chains/irl_pipe.log`` and ``irl_top.log``, and prints the summary line of
 each level.
 
@@ -421,9 +421,9 @@ Checks
 
 The make fragment ``test.mk`` and the script ``scripts/tap_mbist_check.sh`` hold our own checks
 of these facts on the netlists. They read the final netlists and DEFs and never rebuild them,
-and a missing input fails the check. For release 1.2, ``make eco-checks`` runs the same
-targets on the netlists and DEFs of the change in metal, with the RTL and testbench of
-release 1.2, and writes the chain tables into ``build/eco/test/chains``.
+and a missing input fails the check. For a change in metal, the same targets run on the
+changed netlists and DEFs with ``TEST_PIPE_FINAL`` and ``TEST_TOP_FINAL`` pointing at them
+(Solvang-IRL plan, section Metal changes).
 
 .. list-table::
    :header-rows: 1

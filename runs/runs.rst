@@ -192,6 +192,37 @@ marker count.
      - 0
      - 0
      - 11,431; FAIL on mutants alone, which the new configuration had no pending row for yet
+   * - run 10: release 2.0 RTL (monitor mode, revision 3) on release 1.1's flow; the pin placer
+       moved 284 of 292 pins against release 1.1
+     - ``release_2_0.rst``
+     - final timing
+     - +16.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 11,431
+   * - run 11: every signal pin from release 1.1's table; route hold +7.9, so the ECO added hold
+       cells, and one at an SRAM pin left 3 markers, cleared by blocking the pin columns on M5
+       in the ECO as in the route stage
+     - ``release_2_0.rst``
+     - final timing
+     - +15.0
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 11,431
+   * - run 12: M5 straps at 1.08 um; whole sign-off (IR drop 0.274% VDD, 0.279% VSS, goal 0.36%;
+       mutants 25 of 30)
+     - ``irl_pipe_ir_2_0.rst``, ``release_2_0.rst``
+     - sign-off
+     - +23.0
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 11,431, 57.7%; OPEN on mutants alone
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
