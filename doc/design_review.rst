@@ -412,8 +412,13 @@ were read against release 1.1's. Figures that rest on the release build are in
        the SRAM and partition places and the bump feed points, each with a bad copy.
    * - The top's setup margin was not listed among the margins to keep.
      - low
-     - Listed: at SS no more than 9.3 ps borrowed by a lockup latch, with +41.5 ps on the
-       next path, as in release 1.1.
+     - Listed: release 1.1 had the lockup latch ``scan_lockup_0_0`` borrow 9.3 ps at SS, with
+       +41.5 ps on the next path. Release 2.0 does not keep it: the latch borrows 23.4 ps, since
+       its scan input carries one more delay cell for flat hold (+9.7 ps flat at FF, against
+       +3.8 ps without it), and the next path, ``u_pipe1`` to ``u_agg.in_count[10]``, has
+       +10.4 ps, since the aggregate requests carry hold cells (an HB3xp67 of 83 ps on
+       ``agg_req_class[0]``): at FF the top's registers stand 0.2 ps after the partitions'
+       registers, where release 1.1 had them 4.7 ps before. Both still meet.
      - The top's whole run (top run 27; ``runs/release_2_0.rst``).
    * - With the new netlist the pin placer moved 284 of the partition's 292 pins and 1,564 of
        the top's 1,606, although the names, sides and layers' rules all still held, so the

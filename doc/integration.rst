@@ -11,10 +11,10 @@ the ports is specified in the Solvang-IRL interface, and the test program in the
 production test. These notes give what the chip team needs to place, supply, clock and test the
 block.
 
-Figures name the run that gave them. Top run 24 and partition run 9 are the whole sign-off runs
-of the release 1.1 layouts, with their spare cells (run record "Runs"), whose final databases
-these notes describe. Release 1.2 changes their metal alone (ECO run 1 of each level), and its
-sign-off runs gave the same timing, drop, clock and placement figures. The IR study of the top
+Figures name the run that gave them. Top run 27 and partition run 12 are the whole sign-off runs
+of the release 2.0 layouts (run record "Runs"), whose final databases these notes describe, and
+top run 24 and partition run 9 those of release 1.1. Release 2.0 keeps release 1.1's outline,
+pins, SRAM places, partition places and bump feed points. The IR study of the top
 grid is the run "top: grid alone" of the run table.
 
 Outline
@@ -239,19 +239,20 @@ IR check again.
      - 2.0% a rail
      - 1.22% VDD, 0.78% VSS
      - top: grid alone
-   * - routed top, partitions at 83.2 mW each, sign-off
+   * - routed top, each partition at its own run's 83.5 mW, sign-off
      - 2.0% a rail
-     - 1.13%
-     - top run 24
+     - 0.809% VDD, 1.137% VSS
+     - top run 27
    * - partition alone at its workload, sign-off
-     - 0.4% a rail
-     - 0.384% VDD, 0.279% VSS
-     - partition run 9
+     - 0.4% a rail (0.36% with 10% margin)
+     - 0.274% VDD, 0.279% VSS
+     - partition run 12
 
 The supply is the typical corner's 0.7 V. The two drops add, and the limit of 3% at 1.25 times
 the flood's power leaves 2.4% at the flood's power, of which the partitions have 0.4% and the top
-2.0%. Sign-off's power for the whole block at the workload is 672.0 mW (top run 24), with the
-SRAM power taken from the configuration, so it is an estimate.
+2.0%. Sign-off's power for the whole block at the workload is 674.4 mW (top run 27), of which
+668.0 mW are the eight partitions at the 83.5 mW of the partition's own sign-off run (partition
+run 12); the SRAMs' power is what their Liberty and the specification state, so it is an estimate.
 
 Clocks
 ------
@@ -284,8 +285,8 @@ word held stable under a synchronised handshake, and is bounded to one core cycl
 of partitions. The root drives a branch for each half of the die and a tap beside each row's pair
 of partition clock pins, so every partition pin is three equal stages below the root. The top's
 registers hang on a tree of their own, rooted beside the trunk root behind five delay buffers,
-which puts them about 25 ps after the partitions' registers at the slow corner and about 4 ps
-before them at the fast one.
+which puts them about 26 ps after the partitions' registers at the slow corner and within 1 ps
+of them at the fast one (top run 27; release 1.1 had about 24 ps after and 5 ps before).
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +295,14 @@ before them at the fast one.
      - Value
      - Run
    * - latency from the ``clk`` port, skew and port-register skew at the top
-     - 566 ps, 43.1 ps, 36.2 ps
-     - top run 24
+     - 566 ps, 20.3 ps, 12.1 ps
+     - top run 27
    * - insertion inside a partition, skew and port-register skew
-     - 209 ps, 22.4 ps, 9.6 ps
-     - partition run 9
+     - 208 ps, 22.5 ps, 6.6 ps
+     - partition run 12
    * - ``clk`` at the registers of the chip's descriptor and verdict ports
-     - mean 577.5 ps, all within 14.3 ps of it
-     - top run 24, flat timing
+     - mean 573.4 ps, all within 11.6 ps of it
+     - top run 27, flat timing
 
 The port budgets below count from the clock edge at a reference register of the top's own tree,
 the one nearest the mean arrival, and not from the ``clk`` pin. At SS that edge comes about 600 ps
@@ -501,21 +502,21 @@ MBIST and the typical corner were timed on the views only.
      - Hold at FF
      - Run
    * - partition sign-off, worst over the modes
-     - +17.3 ps
-     - +13.4 ps
-     - partition run 9
+     - +23.0 ps
+     - +14.2 ps
+     - partition run 12
    * - top sign-off on the partition views, worst over the modes
-     - 0.0 ps, where ``scan_lockup_0_0`` borrows 9.3 ps; next path +41.5 ps
-     - +10.2 ps
-     - top run 24
+     - 0.0 ps, where ``scan_lockup_0_0`` borrows 23.4 ps; next path +10.4 ps
+     - +9.7 ps
+     - top run 27
    * - flat, functional mode
-     - +13.7 ps
-     - +5.7 ps
-     - top run 24
+     - +10.4 ps
+     - +9.7 ps
+     - top run 27
    * - port-register skew across both levels, furthest from the mean (limit 41.6 ps)
-     - 26.1 ps
-     - 11.4 ps
-     - top run 24, flat timing
+     - 26.0 ps
+     - 10.6 ps
+     - top run 27, flat timing
 
 SRAM views
 ----------

@@ -469,6 +469,38 @@ marker count.
      - 0
      - die 111,315; FAIL on levels alone, which found no run of the changed partition until its
        report was named in the configuration
+   * - top 25: release 2.0 on partition run 10, the pin placer moving the top's pins with the
+       partition's; flat FF hold -7.4 ps at ``scan_lockup_0_0`` and the descriptor inputs
+     - ``release_2_0.rst``
+     - final timing
+     - +14.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - die 111,315
+   * - top 26: every pin from release 1.1's table, on partition run 11 (flat +15.0 ps setup,
+       +3.8 ps hold)
+     - ``release_2_0.rst``
+     - final timing
+     - 0.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - die 111,315
+   * - top 27: on partition run 12, 8 ps off the scan inputs' hold in the ECO; whole sign-off
+       (flat +10.4 ps setup, +9.7 ps hold; IR 0.809% VDD, 1.137% VSS with the partition's own
+       83.5 mW; power 674.4 mW)
+     - ``release_2_0.rst``
+     - sign-off
+     - 0.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - die 111,315; OPEN on levels alone; ``scan_lockup_0_0`` borrows 23.4 ps, next path
+       +10.4 ps
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the
