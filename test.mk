@@ -584,3 +584,38 @@ clock-compare:
 	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).spef)
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_compare.sh $(R11_PIPE_FINAL) $(TEST_PIPE_FINAL) $(CLOCK_COMPARE_DIR) 1.1 2.0
 	@head -n 20 $(CLOCK_COMPARE_DIR)/clock_compare.rpt
+
+# FLOOD WINDOW
+# Sign-off's power and drop are taken over the [power] window of each level's configuration. The
+# workload runs on the RTL with a probe bound into the top, which must see every pipe's descriptor
+# valid high at every edge of the window, after the pipeline has filled and before the drain.
+.PHONY: flood-window flood-window-bad
+FLOOD_DIR := $(TEST_DIR)/flood_window
+
+# $(1) folder, $(2) from_ns, $(3) to_ns
+define flood_run
+	@mkdir -p $(1)
+	@printf '%s\n' "-f $(TEST_DIR)/cells/cells.f" "-f tb/irl_tb.f" scripts/flood_window_probe.sv > $(1)/files.f
+	@$(call test_sim,$(1)/files.f,irl_tb) +test=workload +window_from_ns=$(2) +window_to_ns=$(3) > $(1)/sim.log 2>&1 || { \
+		tail -n 5 $(1)/sim.log; exit 1; }
+endef
+
+flood-window: $(TEST_DIR)/cells/cells.f
+	@for level in $(PIPE) $(TOP); do python3 scripts/flood_window.py --window signoff/$$level.toml > /dev/null || exit 1; done
+	$(call flood_run,$(FLOOD_DIR)/$(PIPE),$(word 1,$(shell python3 scripts/flood_window.py --window signoff/$(PIPE).toml)),$(word 2,$(shell python3 scripts/flood_window.py --window signoff/$(PIPE).toml)))
+	@python3 scripts/flood_window.py --log $(FLOOD_DIR)/$(PIPE)/sim.log $(shell python3 scripts/flood_window.py --window signoff/$(PIPE).toml | awk '{print "--from-ns", $$1, "--to-ns", $$2}')
+	$(call flood_run,$(FLOOD_DIR)/$(TOP),$(word 1,$(shell python3 scripts/flood_window.py --window signoff/$(TOP).toml)),$(word 2,$(shell python3 scripts/flood_window.py --window signoff/$(TOP).toml)))
+	@python3 scripts/flood_window.py --log $(FLOOD_DIR)/$(TOP)/sim.log $(shell python3 scripts/flood_window.py --window signoff/$(TOP).toml | awk '{print "--from-ns", $$1, "--to-ns", $$2}')
+
+# The window runs on by 100 ns into the drain, past the last sending edge. The target passes only
+# when the check names the edges with a descriptor valid low.
+FLOOD_BAD_FROM := $(word 1,$(shell python3 scripts/flood_window.py --window signoff/$(PIPE).toml 2>/dev/null))
+FLOOD_BAD_TO := $(shell python3 scripts/flood_window.py --window signoff/$(PIPE).toml 2>/dev/null | awk '{print $$2 + 100}')
+
+flood-window-bad: $(TEST_DIR)/cells/cells.f
+	$(call flood_run,$(FLOOD_DIR)/bad,$(FLOOD_BAD_FROM),$(FLOOD_BAD_TO))
+	@if python3 scripts/flood_window.py --log $(FLOOD_DIR)/bad/sim.log --from-ns $(FLOOD_BAD_FROM) --to-ns $(FLOOD_BAD_TO) \
+		> $(FLOOD_DIR)/bad/check.log; then echo "a window that reaches into the drain passes"; exit 1; fi
+	@grep -q "edges of the window have a descriptor valid low" $(FLOOD_DIR)/bad/check.log || { \
+		echo "the check stopped without naming the low edges"; cat $(FLOOD_DIR)/bad/check.log; exit 1; }
+	@echo "window into the drain found: $$(grep 'descriptor valid low' $(FLOOD_DIR)/bad/check.log | tail -n 1)"

@@ -96,6 +96,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 mode = "func"
 workload = "test=workload"
+# The flood's window: every pipe's descriptor valid is high from 7,244.7 to 10,575.9 ns of test=workload
+# (4,000 edges), and every verdict valid from 7,256.4 ns, once the pipeline has filled. The window starts
+# after that and ends before the last sending edge; make flood-window proves it from the workload's
+# simulation. Power and drop over the whole run, four fifths of it without traffic, are the power at rest.
+from_ns = 7260.0
+to_ns = 10570.0
 
 [[allow]]
 what = "latch"
