@@ -12,13 +12,31 @@ foreach lib $::env(SYNTH_LIBS) {
 # Weak and odd-size cells are barred as in the platform. DFFHQx4 has no scan twin, negative-edge
 # flops and latches have no place in this RTL, and scan cells and clock gates come in by layout.
 # DFFASRHQN stays allowed for the TAP and the reset synchronisers, the only asynchronous resets.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+set gate {}
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set gate $::env(SYNTH_CLOCK_GATE)
+}
+foreach flavor {R L SL} {
+  foreach cell [get_lib_cells -quiet ICG*_ASAP7_75t_$flavor] {
+    if {[get_property $cell name] ne $gate} {
+      set_dont_use [get_property $cell name]
+    }
+  }
+}
 
 # REGISTERS
 # Registers keep their names and stored polarity, so that the RTL check and the scan swap can follow them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# CLOCK GATES
+# Enables of the RTL become clock gates, each for at least SYNTH_CLOCK_GATE_BITS register bits. The
+# scan swap ties every gate's test enable to scan_en after the floorplan.
+if {$gate ne ""} {
+  set_clock_gating -cells $gate -min_bits $::env(SYNTH_CLOCK_GATE_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+}
 
 # DESIGN
 # Modules that the named sources lack are found by name in the library folder, if one is given.
