@@ -46,11 +46,18 @@ pipe: synth equiv floorplan place cts route eco finish final-timing gds reports 
 # SYNTHESIS
 synth: $(PIPE_DIR)/synth/$(PIPE).v
 
-$(eval $(call content_stamp,$(PIPE_DIR)/synth/inputs.sha256,$(PIPE_RTL_ALL) tools/synth.tcl $(PIPE_SDC),$(SYNTH_VERSION)))
+# Enables of the RTL become clock gates of at least 8 and at most 32 register bits.
+PIPE_CLOCK_GATE := ICGx2_ASAP7_75t_R
+PIPE_CLOCK_GATE_BITS := 8
+PIPE_CLOCK_GATE_MAX_BITS := 32
+
+$(eval $(call content_stamp,$(PIPE_DIR)/synth/inputs.sha256,$(PIPE_RTL_ALL) tools/synth.tcl $(PIPE_SDC),$(SYNTH_VERSION) \
+	gate $(PIPE_CLOCK_GATE) $(PIPE_CLOCK_GATE_BITS) $(PIPE_CLOCK_GATE_MAX_BITS)))
 
 $(PIPE_DIR)/synth/$(PIPE).v: $(PIPE_DIR)/synth/inputs.sha256
 	rm -rf $(@D)/stages
 	SYNTH_TOP=$(PIPE) SYNTH_DIR=$(@D) SYNTH_SDC=$(PIPE_SDC) SYNTH_SOURCES="$(PIPE_RTL)" SYNTH_LIBRARY_DIR=$(PIPE_RTL_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" \
+		SYNTH_CLOCK_GATE=$(PIPE_CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(PIPE_CLOCK_GATE_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(PIPE_CLOCK_GATE_MAX_BITS) \
 		$(synth_command) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavors.rpt
 
@@ -449,7 +456,8 @@ $(R11_SRC)/Makefile:
 .PHONY: signoff signoff-top signoff-release project-checks
 PROJECT_CHECKS := test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top \
 	floorplan-bad-reference floorplan-bad-reference-top floorplan-bad-bumps \
-	port-skew port-skew-bad age-unit age-bad spare-check spare-bad revision-check revision-bad rtl-equiv
+	port-skew port-skew-bad age-unit age-bad spare-check spare-bad revision-check revision-bad rtl-equiv \
+	flood-window flood-window-bad
 
 signoff-top: $(TOP_DIR)/synth.v $(TOP_FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)

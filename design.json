@@ -4,6 +4,7 @@
     "rtl/irl_pkg.sv",
     "rtl/irl_sync.sv",
     "rtl/irl_reset_sync.sv",
+    "rtl/irl_clock_gate.sv",
     "rtl/irl_sram_2p_128x64.sv",
     "rtl/irl_sram_1p_64x28.sv",
     "rtl/irl_pipe_timebase.sv",

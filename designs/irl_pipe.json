@@ -2,6 +2,7 @@
   "top": "irl_pipe",
   "files": [
     "rtl/irl_pkg.sv",
+    "rtl/irl_clock_gate.sv",
     "rtl/irl_sram_2p_128x64.sv",
     "rtl/irl_sram_1p_64x28.sv",
     "rtl/irl_pipe_timebase.sv",

@@ -4,6 +4,7 @@ module irl_bucket_table
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       clear,                // row ages to 3, profiles invalid
   input  logic                       age_tick,             // refill time crosses a multiple of 2^30
   input  logic                       lookup_valid,         // address stage
@@ -140,7 +141,7 @@ module irl_bucket_table
   logic [3:0]                 second_time_q;
   logic [TAG_W-1:0]           second_tag_q;
 
-  logic [1:0]                 row_age_q [ROWS];
+  logic [1:0]                 row_age [ROWS];
 
   // PROFILE BUFFER
   // Descriptors read the profile memory in every cycle they are valid, so a write waits here for a free
@@ -246,7 +247,7 @@ module irl_bucket_table
     fetch_tag_q <= read_tag_q;
     fetch_word_q <= bucket_read_data;
     fetch_profile_q <= read_forward_q ? buffer_data_q : profile_read_data;
-    fetch_live_q <= row_age_q[read_row_q] != 2'd3;
+    fetch_live_q <= row_age[read_row_q] != 2'd3;
   end
 
   // COMPARE STAGE
@@ -409,15 +410,34 @@ module irl_bucket_table
   end
 
   // ROW AGES
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      if (clear) begin
-        row_age_q[row] <= 2'd3;
-      end else if (write_valid_q && (write_row_q == 7'(row))) begin
-        row_age_q[row] <= 2'd0;
-      end else if (age_tick && (row_age_q[row] != 2'd3)) begin
-        row_age_q[row] <= row_age_q[row] + 2'd1;
+  // Sixteen rows share a clock gate, which opens on a clear, an age tick or a write into the group.
+  localparam int GROUP_ROWS = 16;
+
+  for (genvar group = 0; group < ROWS / GROUP_ROWS; group++) begin : g_age
+    logic       gated_clk;
+    logic [1:0] row_age_q [GROUP_ROWS];
+
+    irl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear || age_tick || (write_valid_q && (write_row_q[ROW_W-1:4] == 3'(group)))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      for (int offset = 0; offset < GROUP_ROWS; offset++) begin
+        if (clear) begin
+          row_age_q[offset] <= 2'd3;
+        end else if (write_valid_q && (write_row_q == 7'(group * GROUP_ROWS + offset))) begin
+          row_age_q[offset] <= 2'd0;
+        end else if (age_tick && (row_age_q[offset] != 2'd3)) begin
+          row_age_q[offset] <= row_age_q[offset] + 2'd1;
+        end
       end
+    end
+
+    for (genvar offset = 0; offset < GROUP_ROWS; offset++) begin : g_row
+      assign row_age[group * GROUP_ROWS + offset] = row_age_q[offset];
     end
   end
 

@@ -256,6 +256,7 @@ module irl_pipe
     irl_sketch_row u_sketch_row (
       .clk            (clk),
       .rst_n          (reset_n),
+      .scan_en       (scan_en),
       .clear          (clear),
       .decay_tick     (decay_tick),
       .lookup_valid   (live_q[2]),
@@ -282,6 +283,7 @@ module irl_pipe
   irl_bucket_table u_source_table (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .clear                (clear),
     .age_tick             (age_tick),
     .lookup_valid         (live_q[2]),
@@ -311,6 +313,7 @@ module irl_pipe
   irl_bucket_table u_destination_table (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .clear                (clear),
     .age_tick             (age_tick),
     .lookup_valid         (live_q[3]),

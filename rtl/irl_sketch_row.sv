@@ -4,6 +4,7 @@ module irl_sketch_row
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      clear,           // every age to 3
   input  logic                      decay_tick,      // decay tick at the coming edge
   input  logic                      lookup_valid,    // stage 2
@@ -36,7 +37,7 @@ module irl_sketch_row
   logic [6:0]                first_address_q;
   logic [63:0]               first_word_q;
   logic [63:0]               second_word_q;       // stage 7
-  logic [1:0]                age_q [WORDS];
+  logic [1:0]                word_age [WORDS];
   logic [6:0]                read_word;
   logic [1:0]                stored_age;
   logic [1:0]                next_age;
@@ -90,7 +91,7 @@ module irl_sketch_row
 
   // AGE LOOKAHEAD
   // The age is wanted as it stands after the next edge, which may bring the write of this word.
-  assign stored_age = age_q[read_word];
+  assign stored_age = word_age[read_word];
 
   always_comb begin
     if (hit_write) begin
@@ -179,16 +180,35 @@ module irl_sketch_row
   end
 
   // AGES
-  // The write edge sets the age to 1 when a decay tick falls on it.
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < WORDS; word++) begin
-      if (clear) begin
-        age_q[word] <= 2'd3;
-      end else if (write_valid_q && (write_address_q == 7'(word))) begin
-        age_q[word] <= decay_tick ? 2'd1 : 2'd0;
-      end else if (decay_tick && (age_q[word] != 2'd3)) begin
-        age_q[word] <= age_q[word] + 2'd1;
+  // Sixteen words share a clock gate, which opens on a clear, a decay tick or a write into the group.
+  // Within the group each word keeps its own select.
+  localparam int GROUP_WORDS = 16;
+
+  for (genvar group = 0; group < WORDS / GROUP_WORDS; group++) begin : g_age
+    logic       gated_clk;
+    logic [1:0] age_q [GROUP_WORDS];
+
+    irl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear || decay_tick || (write_valid_q && (write_address_q[6:4] == 3'(group)))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      for (int offset = 0; offset < GROUP_WORDS; offset++) begin
+        if (clear) begin
+          age_q[offset] <= 2'd3;
+        end else if (write_valid_q && (write_address_q == 7'(group * GROUP_WORDS + offset))) begin
+          age_q[offset] <= decay_tick ? 2'd1 : 2'd0;
+        end else if (decay_tick && (age_q[offset] != 2'd3)) begin
+          age_q[offset] <= age_q[offset] + 2'd1;
+        end
       end
+    end
+
+    for (genvar offset = 0; offset < GROUP_WORDS; offset++) begin : g_word
+      assign word_age[group * GROUP_WORDS + offset] = age_q[offset];
     end
   end
 

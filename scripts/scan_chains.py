@@ -104,6 +104,14 @@ class Design:
             if source == "PIN":
                 root = pin
                 break
+            if re.match(r"ICG", self.master(source)):
+                # A clock gate passes the clock it takes at CLK. Shift must clock every flop, so its
+                # test enable has to come from scan_en.
+                enable = self.net_of.get((source, "SE"))
+                if enable is None or not from_scan_enable(self, enable):
+                    raise ChainError(f"the clock gate {source} before {instance} has a test enable that is not scan_en")
+                net = self.net_of.get((source, "CLK"))
+                continue
             if not re.match(r"(BUF|HB|CKINV|INV)", self.master(source)):
                 raise ChainError(f"the clock of {instance} passes {self.master(source)} {source}")
             net = self.net_of.get((source, "A"))

@@ -37,25 +37,10 @@ estimate_parasitics -placement
 # beside its clock pins, fed from the tree two stages above the registers: the input net of the
 # driver of the leaf buffer nearest to the SRAM. The SRAM then arrives about one stage ahead of the
 # registers round it, and its 25 fF pins load no net of the register tree.
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {![string match clknet* [$net getName]]} {
-    continue
-  }
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    lappend leaf_buffers $driver
-  }
-}
-
 proc input_net {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [[$inst findITerm CLK] getNet]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return [$iterm getNet]
@@ -71,6 +56,47 @@ proc net_driver {net} {
   }
   return NULL
 }
+
+# A leaf below a clock gate would take the SRAM off the free-running clock, so that it missed the
+# March's edges and reads after idle cycles. Only leaves with no gate above them serve as taps.
+proc gated_above {inst} {
+  while {$inst ne "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [input_net $inst]
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+    set inst [net_driver $net]
+  }
+  return 0
+}
+
+set leaf_buffers {}
+set gated_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet* [$net getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    continue
+  }
+  if {[gated_above $driver]} {
+    incr gated_leaves
+  } else {
+    lappend leaf_buffers $driver
+  }
+}
+puts "SRAM clock taps: [llength $leaf_buffers] free-running register leaves, $gated_leaves behind clock gates"
 
 set sram_pins {}
 foreach entry $sram_clock_pins {
@@ -116,7 +142,7 @@ estimate_parasitics -placement
 set counts_tree [count_cells]
 
 set tap_report [open $stage_dir/sram_clock_taps.rpt w]
-puts $tap_report [format "%-52s %9s %9s %9s %9s %s" pin registers arrival sram lead tap]
+puts $tap_report [format "%-52s %9s %9s %9s %9s %-6s %s" pin registers arrival sram lead gated tap]
 foreach entry $sram_clock_pins {
   lassign $entry iterm cell
   set data_pins [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
@@ -130,8 +156,14 @@ foreach entry $sram_clock_pins {
   }
   set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / max([llength $arrivals], 1)}]
   set sram_arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
-  puts $tap_report [format "%-52s %9d %9.1f %9.1f %9.1f %s" [$iterm getName] [llength $arrivals] $register_arrival \
-    $sram_arrival [expr {$register_arrival - $sram_arrival}] [[input_net [net_driver [$iterm getNet]]] getName]]
+  set tap_buffer [net_driver [$iterm getNet]]
+  set gated [expr {[gated_above $tap_buffer] ? "yes" : "no"}]
+  puts $tap_report [format "%-52s %9d %9.1f %9.1f %9.1f %-6s %s" [$iterm getName] [llength $arrivals] $register_arrival \
+    $sram_arrival [expr {$register_arrival - $sram_arrival}] $gated [[input_net $tap_buffer] getName]]
+  if {$gated eq "yes"} {
+    close $tap_report
+    error "SRAM clock taps: [$iterm getName] is fed from behind a clock gate"
+  }
 }
 close $tap_report
 estimate_parasitics -placement

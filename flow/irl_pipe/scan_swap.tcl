@@ -17,6 +17,31 @@ foreach inst [$block getInsts] {
 
 set swapped [swap_scan_flops $block $plain_flops $scan_enable]
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Shift must clock every flop, so
+# each gate's SE joins scan_en, as the gates of the RTL already do.
+set gates 0
+set retied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set iterm [$inst findITerm SE]
+  if {[$iterm getNet] ne $scan_enable} {
+    set tie [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $scan_enable
+    incr retied
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+      set driver [[lindex [$tie getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+puts "scan swap: $gates clock gates, $retied test enables moved to scan_en"
+
 set other_flops 0
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {

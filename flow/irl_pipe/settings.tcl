@@ -33,7 +33,7 @@ set sram_m5_strap {width 0.12 spacing 0.072 pitch 0.54 offset 0.3}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
-set setup_margin 0.0                   ;# ps
+set setup_margin 20.0                  ;# ps
 set port_buffer BUFx2_ASAP7_75t_R
 set max_fanout 24                      ;# where the constraints give none, for the scan enable tree
 
@@ -46,7 +46,7 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
-set hold_margin 10                     ;# ps
+set hold_margin 15                     ;# ps
 
 # PIN COLUMN BLOCKAGES
 # Where an M5 track lies on an SRAM pin, the router enters the pin from M5 and pads the M4 landing

@@ -38,6 +38,7 @@ module irl_bucket_age_tb;
   irl_bucket_table u_table (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .clear                (clear),
     .age_tick             (age_tick),
     .lookup_valid         (lookup_valid),
