@@ -17,6 +17,12 @@ gds = "$build/irl_pipe/final/irl_pipe.gds"
 figure = "ir_drop_pct"
 max = 0.36
 
+# Power at the flood. Release 2.0 drew 83.49 mW over the window, 17.20 mW of it in standard cells and
+# 66.29 mW in the SRAMs. The cells must come at least 12% lower, to 15.13 mW.
+[[goal]]
+figure = "power_mw"
+max = 81.42
+
 # The chip's floorplan rests on release 1.1's partition: its outline and every pin stay as they were.
 # The SRAM places are compared by make floorplan-check, since no item here judges a macro's place
 # without every other cell's.

@@ -24,8 +24,7 @@ needed). The five survivors change a bucket row's age only at an age tick, which
 cycles after reset at the fastest refill setting, about 28 hours of simulation at the testbench's
 rate (`runs/irl_pipe_mutants.rst`); the design and the mutant draw stay as they are. The top's
 whole run is OPEN only on `levels`, which waits for the partition to say PASS. Both rows stand in
-`signoff/pending`, with a third, marked 'tool:', for the drop bar that sign-off refuses to take
-as a limit (below, Tools). Everything else that sign-off checks passes at both levels.
+`signoff/pending`. Everything else that sign-off checks passes at both levels.
 
 **Release 2.0** (candidate `e96e79f`, record `runs/release_2_0.rst`) is a base-layer
 revision. It folds release 1.2's monitor mode (Solvang-IRL interface, section Monitor mode)
@@ -134,11 +133,10 @@ between the partitions, the aggregate and the south strip (`runs/irl_top_cell_gr
 The build needs the ASAP7 platform of OpenROAD-flow-scripts (`/opt/orfs/flow/platforms/asap7`),
 OpenROAD, KLayout, Verilator, git and the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`. Sign-off is the machine's `signoff` command, which the project needs
-and does not contain. One of its items stands in for a setting it refuses: `signoff validate`
-rejects `[limits] ir_drop_pct = 0.36` in `signoff/irl_pipe.toml` ("already set, to another value,
-by an included file"), although its help says a configuration's limits can tighten a bar, so a
-goal on the run's own `ir_drop_pct` figure holds the partition's 0.36%, and the limits item stays
-open as a 'tool:' row in `signoff/pending`.
+and does not contain. The project's own bars that are tighter than the specification's limits,
+the partition's drop of 0.36% and the power at the flood, stand as goals on the runs' figures in
+`signoff/irl_pipe.toml` and `signoff/irl_top.toml`, since a limit that a locked file sets cannot
+be set a second time.
 
 ## Use
 
