@@ -238,3 +238,123 @@ separate run of the top's bench and mutant checks at 12 jobs caught 27 of 30 and
 same survivors. Its proof model took 660 s, so that figure does not come from the load of the
 other lanes. Its verdict phase took 837 s while two whole sign-off runs of other work shared the
 machine, so it is not a figure for 12 jobs.
+
+Release 2.1
+-----------
+
+Release 2.0's CI was recorded at 1,284 s, and a fresh run of ``make ci`` through ``.ci/run`` on
+release 2.0 took 1,440 s. Both miss the aim of 20 minutes, and in neither did the top's mutant
+check get its proof model. The CI's lanes are left as they are, since no change of scheduling or
+jobs brings it under 20 minutes while sign-off runs the top's mutants as it does.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The three runs below are the run of the fix above, release 2.0's CI (its log folder was kept) and
+the fresh run, each from an empty build folder. The phases of the top's mutant
+check are read from the dates of its tool logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (s)
+     - Run of the fix
+     - Release 2.0's CI
+     - Fresh run
+   * - ``make ci``
+     - 1,300
+     - 1,284
+     - 1,440
+   * - partition's function run
+     - 558
+     - 659
+     - 788
+   * - partition's proof models
+     -
+     - 72
+     - 118
+   * - layout lane, all steps
+     - 247
+     - 310
+     - 437
+   * - top, start to its proof model
+     - 50
+     - 71
+     - 99
+   * - top, proof model
+     - 669
+     - stopped after 584, out of memory
+     - stopped at 900, time-out
+   * - top, model of differences that no output uses
+     -
+     - 781
+     - stopped at 900, time-out
+   * - top, mutant verdicts
+     - 579
+     - 629, without proofs
+     - 441, without proofs or tries
+   * - top mutants caught, all and control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+The top's function run is the whole CI time in every run, and within it the single-threaded proof
+model and the verdicts after it. The partition's run and the layout lane end before the top's
+verdicts start.
+
+In release 2.0's CI the kernel stopped the proof model at 17.9 GB, while the release build's
+``make signoff`` ran beside it (``dmesg``: "Out of memory: Killed process 2458 (yosys.bin)").
+Sign-off then judged the mutants without proofs and passed the check with the note::
+
+  note: survivors were not tried for equivalence: yosys exited with -9: 7. Executing OPT_EXPR pass
+
+The fresh run had the machine to itself apart from other work's layout and sign-off runs, but
+single-threaded work ran about 1.6 times slower than in release 2.0's CI (the partition's proof
+models took 118 s against 72 s). Both of the top's models were stopped at sign-off's time-out,
+and the check passed with 26 of 30 caught, since survivor 9 was not tried::
+
+  note: survivors were not tried for equivalence: yosys had not finished after 15 minutes (patience = 3 triples every time-out)
+  note: survivors were not tried for differences that no output uses: yosys had not finished after 15 minutes (patience = 3 triples every time-out)
+
+The two models peaked at 17.4 and 17.1 GB together, when the machine had 42.3 GB in use and 6.1 GB
+available. The 1,284 s of release 2.0 and the 1,440 s here are therefore not times of the
+whole check. The run of the fix, with proofs and tries, is the only figure for that.
+
+Why 20 minutes is out of reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No mutant verdict starts before the proof model, which takes 669 s on one thread on a quiet
+machine. The verdicts then end with survivor 102, the 43rd of 50. Its chain is its proof of about
+20 s, all twelve runs (172 s), a wait of 130 to 160 s before its try and the try itself, which
+sign-off limits to 79 s of CPU.
+
+We modelled the verdict phase from release 2.0's CI, with the catching run and the run times of
+every mutant, the survivors' waits and tries, a 20 s proof for each mutant and verdicts started in
+number order on 15 shared cores. The model gives 624 s at 15 jobs, against the 579 s measured in
+the run of the fix, 594 s at 25 jobs and 567 s with a job for every mutant. Even with every mutant
+started at once, the top's run takes about 50 + 669 + 530 s, or some 1,250 s. We kept 15 jobs.
+More jobs than cores stretch every run, and a run that sign-off takes for hung counts as a catch.
+
+The rest of CI does not lie on this path. Starting the partition's run or the layout later, giving
+them fewer threads or removing work from them shortens nothing, and no layout is built twice (the
+partition is routed once, for the views that the top's synthesis reads). Making the top's proof
+model or its verdicts faster would need a change to the RTL, the testbench or sign-off's
+settings, which this work leaves as they are.
+
+Hazard
+~~~~~~
+
+The proof model's 669 s leaves 231 s below sign-off's 15-minute time-out, and the two models need
+some 35 GB together. On a loaded machine the top's mutant check can therefore lose its proofs and
+still pass, with only a note to say so. CI's verdict is then weaker than it reads. The top's
+configuration now sets ``patience = 2``, which doubles the time-out, so that a slow model is not
+cut off. Memory is left to the machine: a CI beside another job of 10 GB or more can still lose a
+model, and a CI result should be read together with the top's mutant notes in
+``build/ci/logs/top-function.log``.
+
+Not checked
+~~~~~~~~~~~
+
+- The fresh run was the only full CI run of this work. No run with proofs and tries was repeated,
+  so the figures with proofs are those of the run of the fix.
+- The model of the verdict phase was not checked against runs at 25 or more jobs.

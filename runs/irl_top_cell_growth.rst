@@ -515,3 +515,187 @@ Not checked
 - The partition pin field was not rebuilt, since its gain was estimated at about 1 mm of wire.
 - Repeater spacing was not checked against routing on M7 over the partitions, which the global
   router leaves nearly unused.
+
+Synthesis growth of release 2.0
+-------------------------------
+
+The top's synthesis gives 8,314 cells in release 1.1 (``07a2c21``) and 8,892 in release 2.0
+(``0871b37``), the 8 partitions left out. We rebuilt both with ``make top-synth`` in copies of each
+commit taken by ``git archive`` into a scratch folder of the build folder. The rule first builds
+that commit's partition to its abstract, so each top was synthesized against its own partition's
+slow view, at the pinned eight threads. Both counts came out as recorded.
+
+The netlist is flat. Registers and tie cells keep their hierarchical names, and the 6,077 and
+6,655 gates are numbered. We gave each gate the unit of the registers that its output reaches
+through other gates, and counted a gate that reaches registers of two units as shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 2.0
+     - Change
+     - Of which inverters
+   * - aggregate (``u_agg``)
+     - 4,283
+     - 4,783
+     - +500
+     - +494
+   * - register file (``u_regs``)
+     - 2,042
+     - 2,094
+     - +52
+     - +48
+   * - TAP (``u_tap``)
+     - 347
+     - 376
+     - +29
+     - +27
+   * - MBIST sequencer (``u_mbist_seq``)
+     - 390
+     - 402
+     - +12
+     - +9
+   * - ring bridge (``u_ring_bridge``)
+     - 688
+     - 696
+     - +8
+     - 0
+   * - resets (``u_reset``, ``core_rst_n``)
+     - 26
+     - 26
+     - 0
+     - 0
+   * - gates shared by two or more units
+     - 350
+     - 327
+     - -23
+     - -20
+   * - gates that reach only top ports
+     - 188
+     - 188
+     - 0
+     - 0
+   * - total
+     - 8,314
+     - 8,892
+     - +578
+     - +558
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell class
+     - Release 1.1
+     - Release 2.0
+     - Change
+   * - flops
+     - 2,197
+     - 2,197
+     - 0
+   * - inverters
+     - 1,939
+     - 2,497
+     - +558
+   * - buffers
+     - 4
+     - 4
+     - 0
+   * - AND, OR
+     - 1,199
+     - 1,305
+     - +106
+   * - NAND, NOR
+     - 220
+     - 181
+     - -39
+   * - AO, OA
+     - 1,816
+     - 1,899
+     - +83
+   * - AOI, OAI
+     - 345
+     - 250
+     - -95
+   * - full adders and majority gates
+     - 449
+     - 423
+     - -26
+   * - XOR, XNOR
+     - 103
+     - 94
+     - -9
+   * - tie cells
+     - 42
+     - 42
+     - 0
+   * - total
+     - 8,314
+     - 8,892
+     - +578
+
+Of the aggregate's extra inverters, 246 feed ``level_q``, 131 ``headroom`` and 65 ``capped_rate``.
+This bucket arithmetic and the grant logic beside it hold the top's worst paths at synthesis
+(``u_agg.in_count[*]`` to ``u_agg.level_q[*]`` and ``u_agg.first[2]`` to ``u_agg.grant[*]``). Flops and ties are the same
+in both, 21 TIEHI and 21 TIELO cells.
+
+Cause
+~~~~~
+
+The top's RTL differs between the two commits only in the values of ``REVISION`` and ``VERSION``.
+Monitor mode lies inside the partition, which the top's synthesis sees as a black box, and every
+revision bit keeps its own tie cell. We synthesized each commit's top RTL against the other
+commit's partition view, with the synthesis script as the Makefile runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top RTL
+     - Partition view
+     - Cells
+     - Worst slack (ps)
+   * - release 1.1
+     - release 1.1
+     - 8,314
+     - -92.0
+   * - release 2.0
+     - release 1.1
+     - 8,314
+     - -92.0
+   * - release 1.1
+     - release 2.0
+     - 8,892
+     - -77.7
+   * - release 2.0
+     - release 2.0
+     - 8,892
+     - -77.7
+
+The count follows the view alone. With release 2.0's RTL it is the same at one, four and eight
+threads against either view. Release
+2.0's partition has other pin timing from its own layout. Its ``agg_req_*`` outputs, for example,
+come 10 to 13 ps later after the clock (343.3 ps against 330.1 ps at SS) and its clock pin has
+7.35 fF against 9.27 fF. We also synthesized against mixed views, release 2.0's with one pin group
+taken from release 1.1's. Mixed views are not exact (all groups taken from release 1.1 gave 8,283,
+not 8,314), but they show the behaviour:
+
+- ``agg_req_*`` from release 1.1: 8,322 cells,
+- ``cfg_*`` from release 1.1: 8,388 cells,
+- the clock pin from release 1.1: 8,278 cells,
+- ``mbist_*``, ``desc_*`` or ``agg_grant`` from release 1.1: 8,892 cells,
+- ``verdict_*`` from release 1.1: 8,889 cells,
+- release 1.1's view with release 2.0's ``agg_*`` pins: 8,283 cells.
+
+The growth is therefore not the RTL fold of release 2.0, nor monitor mode or the revision-3 tie
+cells of release 1.2. Synthesis maps the aggregate's bucket arithmetic in one of two ways, of about
+8,300 and 8,900 cells, and a change of a few picoseconds at one group of partition pins switches
+between them. Against release 2.0's view it uses non-inverting gates with 558 more inverters,
+where it used inverting gates and adders against release 1.1's.
+
+Not checked
+~~~~~~~~~~~
+
+- Which of the two mappings gives the smaller top after layout was not built. Release 2.0's
+  layout and its sign-off stand on the 8,892 cells.
+- The attribution of gates by their output cone was not checked by a hierarchical synthesis.

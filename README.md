@@ -112,7 +112,9 @@ power rest on memory views that are typical-only, and are estimates. The run rec
 The requirements' 26,000 cells a partition and 12,000 at the top were estimates. The planned size
 was corrected from the measured counts by kind once both levels had routed (Solvang-IRL plan,
 section Sizing). The top's growth in layout is mostly repeaters and hold cells on the wires
-between the partitions, the aggregate and the south strip (`runs/irl_top_cell_growth.rst`).
+between the partitions, the aggregate and the south strip (`runs/irl_top_cell_growth.rst`). The
+same record traces the top's growth at synthesis since release 1.1 to the partition's timing view,
+not to the RTL.
 
 ## Layout of the repository
 
@@ -161,8 +163,10 @@ be set a second time.
 
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
-runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run, on a fresh
-clone of release 2.0's candidate with an empty build folder and an empty HOME, beside the release
-build's `make signoff`, passed all 17 steps in 21 min 24 s (the top's function run 1,284 s of it,
-`runs/release_2_0.rst`). That misses the aim of 20 minutes: the top's mutant check waits for its
-proof model on one thread, and its last survivor then runs alone (`runs/ci_time.rst`).
+runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run,
+through `.ci/run` on release 2.0 with an empty build folder, passed all 17 steps in 24 min 0 s.
+The aim of 20 minutes is out of reach while sign-off runs the top's mutant check as it does. Its
+proof model takes 669 s on one thread on a quiet machine, and the verdicts after it at least some
+530 s. On a loaded machine the model can also miss sign-off's 15-minute time-out, as in that run,
+or be stopped for want of memory, as in release 2.0's CI (21 min 24 s), and the check then passes
+without its proofs (`runs/ci_time.rst`).
