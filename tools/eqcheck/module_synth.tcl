@@ -33,5 +33,13 @@ foreach {clock period} $::env(SYNTH_CLOCKS) {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 
-synthesize -stages $out/stages
+# SYNTHESIS
+# Clock gating stays off (ICG* is barred above). A netlist with inferred gates would need the hints of
+# the gating run and clock_gates: as_enables in the job, while the RTL holds only the enables.
+# SYNTH_WORDS, where set, names the word-level netlist that a control proof takes as its reference.
+if {[info exists ::env(SYNTH_WORDS)] && $::env(SYNTH_WORDS) ne ""} {
+  synthesize -stages $out/stages -words $::env(SYNTH_WORDS)
+} else {
+  synthesize -stages $out/stages
+}
 write_netlist $out/$top.v
