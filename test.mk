@@ -13,10 +13,10 @@ TEST_SEED ?= 1
 TEST_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 
 .PHONY: test-netlists chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top \
-	reset-bad scan-gate-bad mbist-netlist test-cells tap-mbist
+	reset-bad scan-gate-bad mbist-netlist test-cells tap-mbist tap-mbist-idle-bad chain-gate-bad
 
 test-netlists: chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top reset-bad \
-	scan-gate-bad mbist-netlist tap-mbist
+	scan-gate-bad mbist-netlist tap-mbist tap-mbist-idle-bad chain-gate-bad
 
 # The simulator takes every thread it finds, so it is held to the CPUs of THREADS.
 test_sim = taskset -c $(TEST_CPUS) $(call sim_command,$(1),$(2),$(TEST_SEED))
@@ -343,6 +343,25 @@ tap-mbist:
 	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
 	@scripts/tap_mbist_check.sh $(TEST_DIR)/tap_mbist $(TEST_PIPE_FINAL)/$(PIPE).v $(TEST_TOP_FINAL)/$(TOP).v $(REVISION_IDCODE)
 
+# A copy of the partition netlist whose collar check_q registers keep their value while MBIST is idle,
+# as behind a closed clock gate. An abort by trst_n on a read leaves them loaded, so the next run
+# flags good memories. The target passes only when the abort falls on a read and that run fails.
+TAP_IDLE_BAD_DIR := $(TEST_DIR)/tap_mbist_idle_bad
+
+tap-mbist-idle-bad: $(TEST_DIR)/cells/cells.f
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).v)
+	$(call test_input,$(TEST_TOP_FINAL)/$(TOP).v)
+	@mkdir -p $(TAP_IDLE_BAD_DIR)
+	@python3 scripts/netlist_fault.py $(TEST_PIPE_FINAL)/$(PIPE).v $(TAP_IDLE_BAD_DIR)/$(PIPE).v --idle-hold check_q
+	@printf '%s\n' "-f $(TEST_DIR)/cells/cells.f" $(TAP_IDLE_BAD_DIR)/$(PIPE).v $(TEST_TOP_FINAL)/$(TOP).v scripts/tap_mbist_tb.sv \
+		> $(TAP_IDLE_BAD_DIR)/files.f
+	@if $(call test_sim,$(TAP_IDLE_BAD_DIR)/files.f,tap_mbist_tb) +idcode=$(REVISION_IDCODE:0x%=%) \
+		> $(TAP_IDLE_BAD_DIR)/sim.log 2>&1; then echo "the TAP check passes collars that hold check_q while idle"; exit 1; fi
+	@grep -q "^ok: trst_n aborts the March after operation [0-9]*, a read" $(TAP_IDLE_BAD_DIR)/sim.log \
+		&& grep -q "^wrong: a run after an abort on a read reads done 1 running 0 flags [0-9a-f]*" $(TAP_IDLE_BAD_DIR)/sim.log || { \
+		echo "the TAP check stopped without failing the run after an abort on a read"; tail -n 8 $(TAP_IDLE_BAD_DIR)/sim.log; exit 1; }
+	@echo "held compare registers found: $$(grep '^wrong: a run after an abort on a read' $(TAP_IDLE_BAD_DIR)/sim.log)"
+
 # SPARE CELLS
 # Every cluster of the final layouts against the plan: its mix, ties, open outputs, clock, placement
 # and, in the partition, its reach. SPARE_USED names the list of spares that a metal change took into
@@ -445,17 +464,17 @@ revision-bad:
 	@echo "the revision check rejects the gate on ID bit 0: $$(grep -o 'ID\[0\] has no tie cell' $(REVISION_DIR)/bad/check.log)"
 	@echo "the revision check rejects ID bit 0 on the other cell: $$(grep -o 'ID\[0\] [^;]* is expected' $(REVISION_DIR)/bad_swap/check.log)"
 
-# RELEASE 2.0 AGAINST RELEASE 1.2
+# RELEASE 2.1 AGAINST RELEASE 2.0
 # Every module that irl_top elaborates, each synthesized from one release and proved against the
 # other's RTL, both ways. A proof reads every file of its release and keeps all other modules as
 # black boxes, which the checker compares at their pins, so each module is proved on its own logic
 # and its children by their own proofs. The memory macros are compared at their pins too, and the
 # tie cells of irl_revision by their Liberty functions.
-.PHONY: rtl-equiv rtl-equiv-bad
+.PHONY: rtl-equiv rtl-equiv-bad rtl-equiv-enables rtl-equiv-outputs-bad rtl-equiv-controls-bad
 
 RTL_EQUIV_DIR := $(BUILD)/checks/rtl_equiv
-RTL_EQUIV_BASE := 3fe9426
-RTL_EQUIV_OLD := $(RTL_EQUIV_DIR)/release_1.2/rtl
+RTL_EQUIV_BASE := 0871b37
+RTL_EQUIV_OLD := $(RTL_EQUIV_DIR)/release_2.0/rtl
 RTL_EQUIV_TOP := irl_top
 RTL_EQUIV_PACKAGE := irl_pkg.sv
 RTL_EQUIV_MODULES := irl_top irl_reset irl_reset_sync irl_pipe irl_pipe_timebase irl_hash irl_sketch_row irl_sketch_min \
@@ -464,14 +483,10 @@ RTL_EQUIV_MODULES := irl_top irl_reset irl_reset_sync irl_pipe irl_pipe_timebase
 # The checker refuses paths through links, so the jobs run in the real folder.
 RTL_EQUIV_REAL = $(shell mkdir -p $(RTL_EQUIV_DIR) && cd $(RTL_EQUIV_DIR) && pwd -P)
 
-# Revision and version of release 2.0. Release 1.2's copy takes them before any proof.
-RTL_EQUIV_REVISION := 16'h0003
-RTL_EQUIV_VERSION := 4'h3
-
 # irl_revision is proved once for each set of parameters that irl_regs and irl_tap give it.
 RTL_EQUIV_UNITS := $(filter-out irl_revision,$(RTL_EQUIV_MODULES)) irl_revision.id irl_revision.version
-RTL_EQUIV_PARAMETERS_irl_revision.id := WIDTH=16 VALUE=$(RTL_EQUIV_REVISION)
-RTL_EQUIV_PARAMETERS_irl_revision.version := WIDTH=4 VALUE=$(RTL_EQUIV_VERSION)
+RTL_EQUIV_PARAMETERS_irl_revision.id := WIDTH=16 VALUE=16'h0003
+RTL_EQUIV_PARAMETERS_irl_revision.version := WIDTH=4 VALUE=4'h3
 
 # Clocks by module, clk alone where none are named
 RTL_EQUIV_CLOCKS_irl_top := clk ring_clk tck
@@ -484,93 +499,180 @@ RTL_EQUIV_PERIOD_ring_clk := 10000
 RTL_EQUIV_PERIOD_tck := 40000
 rtl_equiv_clocks = $(if $(filter undefined,$(origin RTL_EQUIV_CLOCKS_$(1))),clk,$(RTL_EQUIV_CLOCKS_$(1)))
 
-# $(1) RTL folder
-rtl_equiv_sources = $(addprefix $(1)/,$(RTL_EQUIV_PACKAGE) $(addsuffix .sv,$(RTL_EQUIV_MODULES)))
+# OUTPUTS PROOFS
+# A module whose registers may hold other values than release 2.0's in cycles that no later stage
+# reads (a stage register that gains its valid as enable) is proved at its outputs alone, from a
+# reset held for RTL_EQUIV_RESET_CYCLES edges, with no register paired. The others keep the proof
+# that relates their registers, which fails on such a module without an answer.
+RTL_EQUIV_OUTPUTS ?= irl_sketch_row irl_bucket_table
+RTL_EQUIV_RESET_CYCLES := 2
+RTL_EQUIV_RESET := rst_n
+rtl_equiv_kind = $(if $(filter $(firstword $(subst ., ,$(1))),$(RTL_EQUIV_OUTPUTS)),outputs,registers)
 
-# $(1) RTL folder, which must hold the package and one file a module and nothing else
+# CONTROL PROOFS
+# The modules with several clocks are proved once more with their registers paired by name against
+# the word-level netlist of the other release, so that the checker looks for glitches on all their
+# clocks at once. It then refuses a clock or clear that does not come from one input or synchronizer
+# through buffers and clock gates, and a pulse on a clock, clear or wired port that the reference
+# lacks. The proofs above leave glitches on these modules unchecked.
+RTL_EQUIV_CONTROLS := $(foreach module,$(RTL_EQUIV_MODULES),$(if $(word 2,$(call rtl_equiv_clocks,$(module))),$(module)))
+
+# The clock gate wrapper is new in release 2.1 and has no counterpart in 2.0. It is read with the
+# modules that instantiate it, so their proofs see the kit's gate cell, and is proved by none alone.
+RTL_EQUIV_INLINE := irl_clock_gate
+
+# $(1) RTL folder
+rtl_equiv_sources = $(addprefix $(1)/,$(RTL_EQUIV_PACKAGE) $(addsuffix .sv,$(RTL_EQUIV_MODULES))) \
+	$(wildcard $(addprefix $(1)/,$(addsuffix .sv,$(RTL_EQUIV_INLINE))))
+
+# $(1) RTL folder, which must hold the package and one file a module and nothing else, $(2) files
+# that it holds besides
 define rtl_equiv_files
 	@test "$$(cd $(1) && find . -type f | sed 's|^\./||' | LC_ALL=C sort | tr '\n' ' ')" \
-		= "$(sort $(RTL_EQUIV_PACKAGE) $(addsuffix .sv,$(RTL_EQUIV_MODULES))) " || { \
+		= "$(sort $(RTL_EQUIV_PACKAGE) $(addsuffix .sv,$(RTL_EQUIV_MODULES)) $(2)) " || { \
 		echo "$(1) holds other files than $(RTL_EQUIV_PACKAGE) and one for each module of RTL_EQUIV_MODULES:"; ls $(1); exit 1; }
 endef
 
-# $(1) file, $(2) sed script that must change exactly one line of it
-define rtl_equiv_edit
-	@sed "$(2)" $(1) > $(1).new && test "$$(diff $(1) $(1).new | grep -c '^>')" = 1 || { \
-		echo "$(1): '$(2)' does not change exactly one line"; exit 1; }
-	@mv $(1).new $(1)
-endef
-
-# Release 1.2 into $(RTL_EQUIV_OLD): release 1.1's RTL and the patch of the same commit, then 2.0's
-# revision and version. Every other difference is left to the proofs.
+# Release 2.0's rtl/ into $(RTL_EQUIV_OLD), as its commit holds it
 define rtl_equiv_base
 	@git cat-file -e $(RTL_EQUIV_BASE)^{commit} 2>/dev/null || { \
-		echo "release 1.2 ($(RTL_EQUIV_BASE)) is not in this repository, so the RTL cannot be compared"; exit 1; }
-	@rm -rf $(RTL_EQUIV_DIR)/release_1.2 && mkdir -p $(RTL_EQUIV_DIR)/release_1.2
-	@git archive $(RTL_EQUIV_BASE) rtl | tar -x -C $(RTL_EQUIV_DIR)/release_1.2
-	@git show $(RTL_EQUIV_BASE):eco/rtl.patch > $(RTL_EQUIV_DIR)/release_1.2/rtl.patch
-	@cd $(RTL_EQUIV_DIR)/release_1.2 && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < rtl.patch > patch.log || { \
-		echo "eco/rtl.patch of $(RTL_EQUIV_BASE) does not apply to its rtl/"; cat patch.log; exit 1; }
-	$(call rtl_equiv_edit,$(RTL_EQUIV_OLD)/irl_regs.sv,s/REVISION = 16'h0002;/REVISION = $(RTL_EQUIV_REVISION);/)
-	$(call rtl_equiv_edit,$(RTL_EQUIV_OLD)/irl_tap.sv,s/VERSION = 4'h2;/VERSION = $(RTL_EQUIV_VERSION);/)
-	@grep -q -F "REVISION = $(RTL_EQUIV_REVISION);" rtl/irl_regs.sv && grep -q -F "VERSION = $(RTL_EQUIV_VERSION);" rtl/irl_tap.sv || { \
-		echo "rtl/ has another revision or version than $(RTL_EQUIV_REVISION) and $(RTL_EQUIV_VERSION)"; exit 1; }
-	$(call rtl_equiv_files,rtl)
-	$(call rtl_equiv_files,$(RTL_EQUIV_OLD))
+		echo "release 2.0 ($(RTL_EQUIV_BASE)) is not in this repository, so the RTL cannot be compared"; exit 1; }
+	@rm -rf $(RTL_EQUIV_DIR)/release_2.0 && mkdir -p $(RTL_EQUIV_DIR)/release_2.0
+	@git archive $(RTL_EQUIV_BASE) rtl | tar -x -C $(RTL_EQUIV_DIR)/release_2.0
+	@python3 scripts/rtl_equiv_ports.py $(RTL_EQUIV_OLD)
+	$(call rtl_equiv_files,rtl,$(addsuffix .sv,$(RTL_EQUIV_INLINE)))
+	$(call rtl_equiv_files,$(RTL_EQUIV_OLD),)
+endef
+
+# $(1) RTL folder of the netlist, $(2) module, $(3) its parameters, $(4) output folder, $(5) word-level
+# netlist to write as well, or nothing
+define rtl_equiv_synth
+	@SYNTH_TOP=$(2) SYNTH_DIR=$(4) SYNTH_SOURCES="$(call rtl_equiv_sources,$(1))" SYNTH_WORDS="$(5)" \
+		SYNTH_BLACKBOXES="$(filter-out $(2),$(RTL_EQUIV_MODULES))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+		SYNTH_CLOCKS="$(foreach clock,$(call rtl_equiv_clocks,$(2)),$(clock) $(RTL_EQUIV_PERIOD_$(clock)))" \
+		$(release_synth_command) > $(4).log 2>&1 || { echo "$(4): synthesis failed"; tail -n 5 $(4).log; exit 1; }
 endef
 
 # $(1) proof, $(2) module, $(3) its parameters, $(4) RTL folder of the netlist, $(5) RTL folder of the
-# reference. The checker's exit code goes to $(1)/status.
+# reference, $(6) kind of proof (registers, outputs or controls). The checker's exit code goes to
+# $(1)/status.
 define rtl_equiv_proof
 	@rm -rf $(RTL_EQUIV_DIR)/$(1) && mkdir -p $(RTL_EQUIV_DIR)/$(1)/in && date +%s > $(RTL_EQUIV_DIR)/$(1)/start
-	@SYNTH_TOP=$(2) SYNTH_DIR=$(RTL_EQUIV_DIR)/$(1)/synth SYNTH_SOURCES="$(call rtl_equiv_sources,$(4))" \
-		SYNTH_BLACKBOXES="$(filter-out $(2),$(RTL_EQUIV_MODULES))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" \
-		SYNTH_CLOCKS="$(foreach clock,$(call rtl_equiv_clocks,$(2)),$(clock) $(RTL_EQUIV_PERIOD_$(clock)))" \
-		$(release_synth_command) > $(RTL_EQUIV_DIR)/$(1)/synth.log 2>&1 || { \
-		echo "$(1): synthesis failed"; tail -n 5 $(RTL_EQUIV_DIR)/$(1)/synth.log; exit 1; }
+	$(call rtl_equiv_synth,$(4),$(2),$(3),$(RTL_EQUIV_DIR)/$(1)/synth,)
 	@$(call release_reference_command,$(2),$(RTL_EQUIV_DIR)/$(1)/in/ref.v,$(call rtl_equiv_sources,$(5)),$(filter-out \
 		$(2),$(RTL_EQUIV_MODULES)),$(3)) > $(RTL_EQUIV_DIR)/$(1)/reference.log 2>&1 || { \
 		echo "$(1): no reference"; tail -n 5 $(RTL_EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	$(if $(filter controls,$(6)),$(call rtl_equiv_synth,$(5),$(2),$(3),$(RTL_EQUIV_DIR)/$(1)/words,$(RTL_EQUIV_DIR)/$(1)/in/words.v))
 	@cp $(RTL_EQUIV_DIR)/$(1)/synth/$(2).v $(RTL_EQUIV_DIR)/$(1)/in/ && cp -r $(RTL_EQUIV_DIR)/$(1)/synth/stages $(RTL_EQUIV_DIR)/$(1)/in/stages
-	@$(call release_job_command,$(RTL_EQUIV_DIR)/$(1),$(2),in/$(2).v,$(call rtl_equiv_clocks,$(2)))
+	@$(call release_job_command,$(RTL_EQUIV_DIR)/$(1),$(2),in/$(2).v,$(call rtl_equiv_clocks,$(2)),$(6),$(RTL_EQUIV_RESET),$(RTL_EQUIV_RESET_CYCLES))
 	@$(call equiv_command,$(RTL_EQUIV_REAL)/$(1)) > $(RTL_EQUIV_REAL)/$(1)/equiv.log 2>&1; echo $$? > $(RTL_EQUIV_REAL)/$(1)/status
-	@echo "$(1): $$(expr $$(date +%s) - $$(cat $(RTL_EQUIV_DIR)/$(1)/start)) s, $$($(call release_verdict,$(RTL_EQUIV_DIR)/$(1)/equiv.log))"
+	@echo "$(1): $(6), $$(expr $$(date +%s) - $$(cat $(RTL_EQUIV_DIR)/$(1)/start)) s, $$($(call release_verdict,$(RTL_EQUIV_DIR)/$(1)/equiv.log))"
 
 endef
 
 # $(1) proof, $(2) module or module.set, $(3) RTL folder of the netlist, $(4) RTL folder of the reference
-rtl_equiv_unit = $(call rtl_equiv_proof,$(1),$(firstword $(subst ., ,$(2))),$(RTL_EQUIV_PARAMETERS_$(2)),$(3),$(4))
+rtl_equiv_unit = $(call rtl_equiv_proof,$(1),$(firstword $(subst ., ,$(2))),$(RTL_EQUIV_PARAMETERS_$(2)),$(3),$(4),$(call \
+	rtl_equiv_kind,$(2)))
+
+# $(1) proofs, $(2) exit code that each must end with, $(3) what the check says when one does not
+define rtl_equiv_expect
+	@for proof in $(1); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = $(2) || { \
+		echo "$$proof: $(3), see $(RTL_EQUIV_DIR)/$$proof/equiv.log"; exit 1; }; done
+endef
 
 # Each box of a proof must be a module of the list, and each module below the top a box of some
 # proof, so that the list is exactly what the top elaborates.
-RTL_EQUIV_PROOFS := $(foreach unit,$(RTL_EQUIV_UNITS),$(unit)_2.0_by_1.2 $(unit)_1.2_by_2.0)
+RTL_EQUIV_PROOFS := $(foreach unit,$(RTL_EQUIV_UNITS),$(unit)_2.1_by_2.0 $(unit)_2.0_by_2.1)
+RTL_EQUIV_CONTROL_PROOFS := $(foreach module,$(RTL_EQUIV_CONTROLS),$(module)_controls_2.1_by_2.0 $(module)_controls_2.0_by_2.1)
 
-rtl-equiv: rtl-equiv-bad
+rtl-equiv: rtl-equiv-bad rtl-equiv-enables rtl-equiv-outputs-bad rtl-equiv-controls-bad
 	$(rtl_equiv_base)
-	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_2.0_by_1.2,$(unit),rtl,$(RTL_EQUIV_OLD)))
-	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_1.2_by_2.0,$(unit),$(RTL_EQUIV_OLD),rtl))
-	@status=0; for proof in $(RTL_EQUIV_PROOFS); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 0 || { \
+	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_2.1_by_2.0,$(unit),rtl,$(RTL_EQUIV_OLD)))
+	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_2.0_by_2.1,$(unit),$(RTL_EQUIV_OLD),rtl))
+	$(foreach module,$(RTL_EQUIV_CONTROLS),$(call rtl_equiv_proof,$(module)_controls_2.1_by_2.0,$(module),,rtl,$(RTL_EQUIV_OLD),controls))
+	$(foreach module,$(RTL_EQUIV_CONTROLS),$(call rtl_equiv_proof,$(module)_controls_2.0_by_2.1,$(module),,$(RTL_EQUIV_OLD),rtl,controls))
+	@status=0; for proof in $(RTL_EQUIV_PROOFS) $(RTL_EQUIV_CONTROL_PROOFS); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 0 || { \
 		echo "$$proof: not proved, see $(RTL_EQUIV_DIR)/$$proof/equiv.log"; status=1; }; done; exit $$status
 	@boxes="$$(sed -n 's/^module \([A-Za-z0-9_]*\)(.*/\1/p' $(foreach proof,$(RTL_EQUIV_PROOFS),$(RTL_EQUIV_DIR)/$(proof)/in/ref.v.boxes) \
 		| sed 's/__[0-9a-f]*$$//' | LC_ALL=C sort -u | tr '\n' ' ')"; \
 	test "$$boxes" = "$(sort $(filter-out $(RTL_EQUIV_TOP),$(RTL_EQUIV_MODULES))) " || { \
 		echo "the proofs' black boxes are not the modules below $(RTL_EQUIV_TOP): $$boxes"; exit 1; }
-	@echo "rtl-equiv: $(words $(RTL_EQUIV_MODULES)) modules of release 2.0 proved equal to release 1.2 ($(RTL_EQUIV_BASE)) both ways" \
-		"in $(words $(RTL_EQUIV_PROOFS)) proofs, with 1.2's revision and version set to $(RTL_EQUIV_REVISION) and $(RTL_EQUIV_VERSION)"
+	@echo "rtl-equiv: $(words $(RTL_EQUIV_MODULES)) modules proved equal to release 2.0 ($(RTL_EQUIV_BASE)) both ways in" \
+		"$(words $(RTL_EQUIV_PROOFS)) proofs, $(words $(filter $(RTL_EQUIV_OUTPUTS),$(RTL_EQUIV_MODULES))) of them at their outputs alone," \
+		"and $(words $(RTL_EQUIV_CONTROLS)) with several clocks checked for glitches in $(words $(RTL_EQUIV_CONTROL_PROOFS)) more"
 
-# A copy of the 2.0 RTL with the monitor term dropped from verdict_allow. irl_verdict must be found
-# unequal to release 1.2 both ways, since no answer is not a catch.
+# A copy of the RTL with the monitor term dropped from verdict_allow. irl_verdict must be found
+# unequal to release 2.0 both ways, since no answer is not a catch.
 rtl-equiv-bad:
 	$(rtl_equiv_base)
 	@rm -rf $(RTL_EQUIV_DIR)/rtl_bad && cp -r rtl $(RTL_EQUIV_DIR)/rtl_bad
 	@sed -i "s/(monitor || (final_reason == REASON_ALLOW))/(final_reason == REASON_ALLOW)/" $(RTL_EQUIV_DIR)/rtl_bad/irl_verdict.sv
 	@if cmp -s rtl/irl_verdict.sv $(RTL_EQUIV_DIR)/rtl_bad/irl_verdict.sv; then \
 		echo "the monitor term of verdict_allow was not found in rtl/irl_verdict.sv, so the copy is not broken"; exit 1; fi
-	$(call rtl_equiv_proof,irl_verdict_bad_by_1.2,irl_verdict,,$(RTL_EQUIV_DIR)/rtl_bad,$(RTL_EQUIV_OLD))
-	$(call rtl_equiv_proof,irl_verdict_1.2_by_bad,irl_verdict,,$(RTL_EQUIV_OLD),$(RTL_EQUIV_DIR)/rtl_bad)
-	@for proof in irl_verdict_bad_by_1.2 irl_verdict_1.2_by_bad; do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 1 || { \
-		echo "$$proof: verdict_allow without the monitor term is not found unequal"; exit 1; }; done
-	@echo "rtl-equiv-bad: verdict_allow without the monitor term is found unequal to release 1.2 both ways"
+	$(call rtl_equiv_proof,irl_verdict_bad_by_2.0,irl_verdict,,$(RTL_EQUIV_DIR)/rtl_bad,$(RTL_EQUIV_OLD),registers)
+	$(call rtl_equiv_proof,irl_verdict_2.0_by_bad,irl_verdict,,$(RTL_EQUIV_OLD),$(RTL_EQUIV_DIR)/rtl_bad,registers)
+	$(call rtl_equiv_expect,irl_verdict_bad_by_2.0 irl_verdict_2.0_by_bad,1,verdict_allow without the monitor term is not found unequal)
+	@echo "rtl-equiv-bad: verdict_allow without the monitor term is found unequal to release 2.0 both ways"
+
+# $(1) folder of the copy, $(2) fixture, $(3) module that it replaces
+define rtl_equiv_fixture
+	@rm -rf $(1) && cp -r rtl $(1) && cp $(2) $(1)/$(3).sv
+	@if cmp -s rtl/$(3).sv $(1)/$(3).sv; then echo "$(2) is rtl/$(3).sv, so the copy is not changed"; exit 1; fi
+endef
+
+# A copy of irl_verdict whose reason registers load only behind the stage valid. The proof that
+# relates the registers must end without a pass on a reason register that parts in a reachable state,
+# while the outputs proof must pass both ways.
+RTL_EQUIV_ENABLES := tests/cases/irl_verdict_stage_enables.sv
+
+rtl-equiv-enables:
+	$(rtl_equiv_base)
+	$(call rtl_equiv_fixture,$(RTL_EQUIV_DIR)/rtl_enables,$(RTL_EQUIV_ENABLES),irl_verdict)
+	$(call rtl_equiv_proof,irl_verdict_enables_by_2.0,irl_verdict,,$(RTL_EQUIV_DIR)/rtl_enables,$(RTL_EQUIV_OLD),registers)
+	@test "$$(cat $(RTL_EQUIV_DIR)/irl_verdict_enables_by_2.0/status)" != 0 || { \
+		echo "irl_verdict_enables_by_2.0: the registers are related although the reason registers hold other values"; exit 1; }
+	@test -n "$$($(call release_register_parted,$(RTL_EQUIV_DIR)/irl_verdict_enables_by_2.0/equiv.log,reason_q\[1[0-2]\]))" || { \
+		echo "irl_verdict_enables_by_2.0: ended without naming the reason registers"; \
+		tail -n 3 $(RTL_EQUIV_DIR)/irl_verdict_enables_by_2.0/equiv.log; exit 1; }
+	$(call rtl_equiv_proof,irl_verdict_enables_outputs_by_2.0,irl_verdict,,$(RTL_EQUIV_DIR)/rtl_enables,$(RTL_EQUIV_OLD),outputs)
+	$(call rtl_equiv_proof,irl_verdict_2.0_by_enables_outputs,irl_verdict,,$(RTL_EQUIV_OLD),$(RTL_EQUIV_DIR)/rtl_enables,outputs)
+	$(call rtl_equiv_expect,irl_verdict_enables_outputs_by_2.0 irl_verdict_2.0_by_enables_outputs,0,the outputs proof fails)
+	@echo "rtl-equiv-enables: with the reason registers behind the stage valid, the register proof ends on" \
+		"'$$($(call release_register_parted,$(RTL_EQUIV_DIR)/irl_verdict_enables_by_2.0/equiv.log,reason_q\[1[0-2]\]))'," \
+		"and the outputs proof passes both ways"
+
+# A copy of irl_class_buckets whose level loads only on a debit or a refill, so that a BURST written
+# below the level takes effect at the next refill tick instead of the next edge. The outputs proof
+# must find levels unequal both ways.
+RTL_EQUIV_OUTPUTS_BAD := tests/cases/irl_class_buckets_burst_bad.sv
+
+rtl-equiv-outputs-bad:
+	$(rtl_equiv_base)
+	$(call rtl_equiv_fixture,$(RTL_EQUIV_DIR)/rtl_outputs_bad,$(RTL_EQUIV_OUTPUTS_BAD),irl_class_buckets)
+	$(call rtl_equiv_proof,irl_class_buckets_bad_by_2.0,irl_class_buckets,,$(RTL_EQUIV_DIR)/rtl_outputs_bad,$(RTL_EQUIV_OLD),outputs)
+	$(call rtl_equiv_proof,irl_class_buckets_2.0_by_bad,irl_class_buckets,,$(RTL_EQUIV_OLD),$(RTL_EQUIV_DIR)/rtl_outputs_bad,outputs)
+	$(call rtl_equiv_expect,irl_class_buckets_bad_by_2.0 irl_class_buckets_2.0_by_bad,1,a level that misses a lowered BURST is not found unequal)
+	@for proof in irl_class_buckets_bad_by_2.0 irl_class_buckets_2.0_by_bad; do \
+		test -n "$$($(call release_port_differs,$(RTL_EQUIV_DIR)/$$proof/equiv.log,levels))" || { \
+		echo "$$proof: unequal without a difference at levels"; exit 1; }; done
+	@echo "rtl-equiv-outputs-bad: a class level that misses a lowered BURST is found unequal both ways:" \
+		"$$($(call release_port_differs,$(RTL_EQUIV_DIR)/irl_class_buckets_bad_by_2.0/equiv.log,levels))"
+
+# A copy of irl_ring_bridge whose ring output valid is cleared by the ring reset synchronizer's output
+# ANDed with the core reset, two clocks apart. The control proof must reject its netlist on that clear.
+rtl-equiv-controls-bad:
+	$(rtl_equiv_base)
+	@rm -rf $(RTL_EQUIV_DIR)/rtl_controls_bad && cp -r rtl $(RTL_EQUIV_DIR)/rtl_controls_bad
+	@sed -i -e 's/^  always_ff @(posedge ring_clk or negedge ring_clear_n) begin$$/  wire out_clear_n = ring_clear_n \&\& rst_n;\n\n  always_ff @(posedge ring_clk or negedge out_clear_n) begin/' \
+		-e 's/^    if (!ring_clear_n) begin$$/    if (!out_clear_n) begin/' $(RTL_EQUIV_DIR)/rtl_controls_bad/irl_ring_bridge.sv
+	@test "$$(diff rtl/irl_ring_bridge.sv $(RTL_EQUIV_DIR)/rtl_controls_bad/irl_ring_bridge.sv | grep -c '^<')" = 2 || { \
+		echo "the clear of out_valid was not found in rtl/irl_ring_bridge.sv, so the copy is not broken"; exit 1; }
+	$(call rtl_equiv_proof,irl_ring_bridge_controls_bad_by_2.0,irl_ring_bridge,,$(RTL_EQUIV_DIR)/rtl_controls_bad,$(RTL_EQUIV_OLD),controls)
+	$(call rtl_equiv_expect,irl_ring_bridge_controls_bad_by_2.0,3,a clear from two clocks is not rejected)
+	@test -n "$$($(call release_control_refused,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_by_2.0/equiv.log,out_valid))" || { \
+		echo "irl_ring_bridge_controls_bad_by_2.0: rejected without naming the clear of out_valid"; exit 1; }
+	@echo "rtl-equiv-controls-bad: the clear of out_valid from two clocks is rejected:" \
+		"$$($(call release_control_refused,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_by_2.0/equiv.log,out_valid))"
 
 # CLOCK AGAINST RELEASE 1.1
 # Insertion delay, the spread of register clock arrivals (sign-off's clock skew), skew over timed
@@ -619,3 +721,99 @@ flood-window-bad: $(TEST_DIR)/cells/cells.f
 	@grep -q "edges of the window have a descriptor valid low" $(FLOOD_DIR)/bad/check.log || { \
 		echo "the check stopped without naming the low edges"; cat $(FLOOD_DIR)/bad/check.log; exit 1; }
 	@echo "window into the drain found: $$(grep 'descriptor valid low' $(FLOOD_DIR)/bad/check.log | tail -n 1)"
+
+# POWER BY REGISTER GROUP
+# The load counts come from the RTL on the workload, with generated probes of every register group and
+# the memory probes of scripts/power_sram_probe.sv. The power comes from sign-off's whole run (rest) and
+# its run over the flood window (flood), which are read and never rerun here.
+POWER_DIR := $(BUILD)/power
+POWER_REST_DIR := $(BUILD)/power_rest
+POWER_PIPE_REST ?= $(POWER_REST_DIR)/$(PIPE)
+POWER_PIPE_FLOOD ?= $(BUILD)/signoff/$(PIPE)
+POWER_TOP_REST ?= $(POWER_REST_DIR)/$(TOP)
+POWER_TOP_FLOOD ?= $(BUILD)/signoff/$(TOP)
+POWER_PIPE_SYNTH ?= $(PIPE_DIR)/synth/$(PIPE).v
+POWER_TOP_SYNTH ?= $(TOP_DIR)/synth/$(TOP).v
+POWER_FROM_NS ?= 7260
+POWER_TO_NS ?= 10570
+POWER_TRUNCATE_LINE ?= 90000
+
+.PHONY: power-groups power-groups-bad power-rest
+
+# POWER AT REST
+# Sign-off's power over the whole workload, with no window: each level's configuration without its
+# from_ns and to_ns, run for the power item alone. The top takes each partition at the partition's
+# own rest figure, since it would otherwise draw the recorded figure, which is the flood's.
+# $(1) level, $(2) extra arguments of the configuration script
+define power_rest_run
+	@python3 scripts/rest_config.py signoff/$(1).toml $(POWER_REST_DIR)/$(1)_rest.toml $(2)
+	@signoff run $(POWER_REST_DIR)/$(1)_rest.toml --only power --out $(POWER_REST_DIR)/$(1) -j $(SIGNOFF_JOBS) \
+		> $(POWER_REST_DIR)/$(1).log 2>&1 || { tail -n 20 $(POWER_REST_DIR)/$(1).log; exit 1; }
+	@grep '^figures:' $(POWER_REST_DIR)/$(1).log | cut -c 1-100
+endef
+
+power-rest:
+	@mkdir -p $(POWER_REST_DIR)
+	$(call power_rest_run,$(PIPE),)
+	$(call power_rest_run,$(TOP),--macro $(PIPE)=$(POWER_REST_DIR)/$(PIPE)/report.json)
+
+power_tables = python3 scripts/power_groups.py tables --level $(1) --netlist $(2) --synth $(3) --rest $(4) \
+	--flood $(5) --counts $(POWER_DIR)/sim.log --limits signoff/$(6).limits.toml --output $(7)
+
+power-groups: $(TEST_DIR)/cells/cells.f
+	@for file in $(TEST_PIPE_FINAL)/$(PIPE).v $(TEST_TOP_FINAL)/$(TOP).v $(POWER_PIPE_SYNTH) $(POWER_TOP_SYNTH) \
+		$(POWER_PIPE_REST)/report.json $(POWER_PIPE_FLOOD)/report.json $(POWER_TOP_REST)/report.json \
+		$(POWER_TOP_FLOOD)/report.json; do test -f $$file || { echo "$$file is missing, so the check cannot run"; exit 1; }; done
+	@mkdir -p $(POWER_DIR)
+	@python3 scripts/power_groups.py probe --pipe-netlist $(TEST_PIPE_FINAL)/$(PIPE).v \
+		--top-netlist $(TEST_TOP_FINAL)/$(TOP).v --pipe-signoff $(POWER_PIPE_REST) --top-signoff $(POWER_TOP_REST) \
+		--output $(POWER_DIR)/groups_probe.sv
+	@{ echo "-f $(TEST_DIR)/cells/cells.f"; echo "-f $(TEST_TB_DIR)/irl_tb.f"; echo $(POWER_DIR)/groups_probe.sv; \
+		echo scripts/power_sram_probe.sv; } > $(POWER_DIR)/files.f
+	@$(call test_sim,$(POWER_DIR)/files.f,irl_tb) +test=workload +power_from_ns=$(POWER_FROM_NS) \
+		+power_to_ns=$(POWER_TO_NS) > $(POWER_DIR)/sim.log 2>&1 || { tail -n 12 $(POWER_DIR)/sim.log; exit 1; }
+	@grep -q "^BENCH PASS" $(POWER_DIR)/sim.log || { echo "the workload did not pass"; tail -n 12 $(POWER_DIR)/sim.log; exit 1; }
+	@$(call power_tables,pipe,$(TEST_PIPE_FINAL)/$(PIPE).v,$(POWER_PIPE_SYNTH),$(POWER_PIPE_REST),$(POWER_PIPE_FLOOD),$(PIPE),$(POWER_DIR)/$(PIPE).rst)
+	@$(call power_tables,top,$(TEST_TOP_FINAL)/$(TOP).v,$(POWER_TOP_SYNTH),$(POWER_TOP_REST),$(POWER_TOP_FLOOD),$(TOP),$(POWER_DIR)/$(TOP).rst)
+
+# The partition's whole-run table cut off inside a row.
+power-groups-bad:
+	$(call test_input,$(POWER_DIR)/sim.log)
+	$(call test_input,$(POWER_PIPE_REST)/power/instances.tsv)
+	@rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/rest/power
+	@cp $(POWER_PIPE_REST)/report.json $(POWER_DIR)/bad/rest/
+	@cp $(POWER_PIPE_REST)/power/power.tcl $(POWER_PIPE_REST)/power/clocks.log $(POWER_PIPE_REST)/power/*.lib \
+		$(POWER_DIR)/bad/rest/power/
+	@head -n $(POWER_TRUNCATE_LINE) $(POWER_PIPE_REST)/power/instances.tsv > $(POWER_DIR)/bad/rest/power/instances.tsv
+	@sed -n '$(shell expr $(POWER_TRUNCATE_LINE) + 1)p' $(POWER_PIPE_REST)/power/instances.tsv | cut -f 1-3 \
+		>> $(POWER_DIR)/bad/rest/power/instances.tsv
+	@if $(call power_tables,pipe,$(TEST_PIPE_FINAL)/$(PIPE).v,$(POWER_PIPE_SYNTH),$(POWER_DIR)/bad/rest,$(POWER_DIR)/bad/rest,$(PIPE),$(POWER_DIR)/bad/$(PIPE).rst) \
+		> $(POWER_DIR)/bad/tables.log 2>&1; then echo "the power tables pass a cut-off instances.tsv"; exit 1; fi
+	@grep -q "instances.tsv:$(shell expr $(POWER_TRUNCATE_LINE) + 1): unparsed line" $(POWER_DIR)/bad/tables.log || { \
+		echo "the power tables failed without naming the cut-off line"; cat $(POWER_DIR)/bad/tables.log; exit 1; }
+	@echo "cut-off table rejected: $$(cat $(POWER_DIR)/bad/tables.log)"
+
+# CLOCK GATES IN THE CHAIN TRACER
+# Two copies of the partition DEF: one clock gate with its test enable cut from scan_en, and one
+# turned into an AND gate. The target passes only when the tracer refuses each for its own reason.
+.PHONY: chain-gate-bad
+CHAIN_GATE_BAD_DIR := $(TEST_DIR)/chain_gate_bad
+
+chain-gate-bad:
+	$(call test_input,$(TEST_PIPE_FINAL)/$(PIPE).def)
+	@mkdir -p $(CHAIN_GATE_BAD_DIR)
+	@gate=$$(awk '$$1 == "-" && $$3 ~ /^ICG/ { print $$2; exit }' $(TEST_PIPE_FINAL)/$(PIPE).def); \
+	test -n "$$gate" || { echo "the partition DEF holds no clock gate, so no copy can be made"; exit 1; }; \
+	sed "s/( $$gate SE )//" $(TEST_PIPE_FINAL)/$(PIPE).def > $(CHAIN_GATE_BAD_DIR)/enable.def; \
+	sed "s/^\( *- $$gate \)ICG[A-Za-z0-9_]*/\1AND2x2_ASAP7_75t_R/" $(TEST_PIPE_FINAL)/$(PIPE).def > $(CHAIN_GATE_BAD_DIR)/and.def; \
+	for copy in enable and; do \
+		if cmp -s $(TEST_PIPE_FINAL)/$(PIPE).def $(CHAIN_GATE_BAD_DIR)/$$copy.def; then echo "the $$copy copy is unchanged"; exit 1; fi; \
+		if python3 scripts/scan_chains.py --level $(PIPE) --def $(CHAIN_GATE_BAD_DIR)/$$copy.def \
+			--order $(CHAIN_GATE_BAD_DIR)/$$copy.chains --include $(CHAIN_GATE_BAD_DIR)/$$copy.svh \
+			> $(CHAIN_GATE_BAD_DIR)/$$copy.log 2>&1; then echo "the tracer passes the $$copy copy"; exit 1; fi; \
+	done; \
+	grep -q "has a test enable that is not scan_en" $(CHAIN_GATE_BAD_DIR)/enable.log || { \
+		echo "the tracer failed the enable copy for another reason"; tail -n 3 $(CHAIN_GATE_BAD_DIR)/enable.log; exit 1; }; \
+	grep -q "passes AND2x2_ASAP7_75t_R $$gate" $(CHAIN_GATE_BAD_DIR)/and.log || { \
+		echo "the tracer failed the AND copy for another reason"; tail -n 3 $(CHAIN_GATE_BAD_DIR)/and.log; exit 1; }; \
+	echo "chain tracer: $$gate refused with its test enable cut and as an AND gate"

@@ -442,3 +442,115 @@ were read against release 1.1's. Figures that rest on the release build are in
      - The ECO blocks the SRAM pin columns on M5 while routing, as the route stage does
        (one shared procedure), so the router enters the pin on M4 from the lane.
      - The ECO stage's router markers (0).
+
+Review of release 2.0
+---------------------
+
+Release 2.1 lowers the partition's power by clock gating, with release 2.0's function, ports,
+registers and testbench (Solvang-IRL plan, section Clock gating). Release 2.0 was read again as a
+release, and its plan for 2.1 was reviewed. Figures that rest on the release build are in
+``runs/release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The pending row ``irl_pipe_config:limits:ir_drop_pct`` named no failing item. Sign-off
+       refuses to set a limit a second time over a locked file's value, and ``signoff help
+       limits`` allows a limits file only to set a bar in one direction.
+     - low
+     - The row is gone, and the README's Tools paragraph says that the project's tighter bars
+       (drop 0.36%, power at the flood) stand as goals on the runs' figures.
+     - The partition's whole run (goals; pending list).
+   * - Top margins lost against release 1.1 (lockup latch 23.4 ps borrowed, next path
+       +10.4 ps, flat setup +10.4 ps, top hold +9.7 ps). The 83 ps HB3xp67 on
+       ``agg_req_class[0]`` did not come from the 5 ps clock move: replayed on top run 27's
+       tree, the path met hold by 15.1 ps at FF before repair, and the repair went on past
+       its margin (322 cells at +7.8 ps, 945 in all), padding 623 endpoints that already met.
+       The delay-cell loop balanced at SS only, so the FF offset followed the number of cells
+       it took (+0.2 ps with 3 cells, -4.7 ps with 5 in release 1.1).
+     - high
+     - Hold repair at every top stage runs with a margin just under zero and carries the real
+       margin as hold uncertainty while it runs, so it pads no endpoint that meets. The loop
+       reads both corners from the partition's own views and balances at FF, then sizes its
+       last cell to trim the lead (``top_tree_lead`` -6 ps, chosen from a trial run). The ECO
+       margin goes from 5 to 12 ps, since without padding it sets sign-off's hold. Top hold at
+       FF and flat hold return; the lockup latch, its next path and flat setup stay short of
+       release 1.1, listed in the release record.
+     - The top's whole run; flat timing (``make all``).
+   * - The top's synthesis grew from 8,314 to 8,892 cells without a trace.
+     - low
+     - Traced: 558 more inverters, 500 cells in the aggregate's bucket arithmetic. The top's
+       RTL differs only in constants; 2.0's RTL with 1.1's partition view gives 8,314 cells
+       and 1.1's RTL with 2.0's view 8,892, so synthesis maps the arithmetic two ways and the
+       partition's pin timing picks one.
+     - ``runs/irl_top_cell_growth.rst``.
+   * - Release 2.0's CI ran ``make ci`` directly, not through ``.ci/run``.
+     - medium
+     - ``.ci/run`` was run in a fresh clone of release 2.0 with an empty build folder and an
+       empty HOME (1,440 s, 17 of 17), and again for release 2.1.
+     - ``runs/ci_time.rst``; ``runs/release_2_1.rst``.
+   * - ``irl_top``, ``irl_reset`` and ``irl_ring_bridge`` were proved with the checker's
+       control rule off, so glitches on their clocks and resets went unchecked.
+     - medium
+     - ``make rtl-equiv`` proves these three once more with the rule on for all their clocks,
+       registers paired by name against a word-level netlist of the other release. Proofs
+       with one clock and the others held give no answer in the checker. A copy whose ring
+       output valid is cleared by the AND of two resets is refused.
+     - ``make rtl-equiv``, ``rtl-equiv-controls-bad``.
+   * - CI took 21 min 24 s against its 20-minute aim, and release 2.0's CI lost the top's
+       mutant proof model to memory, so that check passed without its proofs.
+     - medium
+     - Not brought under 20 minutes: the top's single-threaded proof model (669 s) and the
+       verdicts after it (about 530 s) run one after the other, and no schedule shortens them.
+       The top's configuration sets ``patience = 2``, so a slow model is not cut off; a CI
+       beside another large job can still lose one to memory.
+     - ``runs/ci_time.rst``.
+   * - Plan review: power and drop averaged over a run four fifths without traffic, so a gate
+       enabled by the stage valid could save in the idle part alone.
+     - high
+     - ``[power]`` window over the flood at both levels (7,260 to 10,570 ns), proved by
+       ``make flood-window`` with a window into the drain as its bad input. Release 2.0 was
+       measured again on it (83.49 mW, standard cells 17.20 mW; drop 0.279% and 1.137%,
+       both under the specification's limits, so the earlier drop figures stand). The power
+       at rest comes from its own run (``make power-rest``).
+     - Both levels' ``power`` and ``ir``; ``runs/power_2_0.rst``.
+   * - Plan review: an MBIST collar gated on the active bit alone would keep ``check_q`` at 1
+       after an abort on a read, and flag a good memory on the next run.
+     - high
+     - The collars stay ungated (their compare registers load at every edge). ``tap-mbist``
+       gains an abort by ``trst_n`` on a read and a clean run after it, and a netlist whose
+       ``check_q`` holds while MBIST is idle fails it.
+     - ``make tap-mbist``, ``tap-mbist-idle-bad``.
+   * - Plan review: an enable of "tick or debit" on a class level misses a BURST write's cut at
+       the next edge.
+     - medium
+     - No hand-written enable on a level: the class and aggregate levels keep a free clock,
+       and synthesis gates only from each register's own load condition. A copy whose level
+       loads only on a debit or refill is found unequal at its outputs.
+     - ``make rtl-equiv``, ``rtl-equiv-outputs-bad``.
+   * - Plan review: the SRAM clock taps and the chain tracer assumed no gate in the tree.
+     - medium
+     - Taps come only from leaves with no gate above them (each SRAM pin listed in the tap
+       report, the stage fails on a gated tap). The tracer follows a gate from CLK to GCLK
+       when its test enable comes from ``scan_en`` and refuses any other cell; a DEF copy with
+       a gate's SE cut and one with a gate made an AND are refused.
+     - CTS stage report; ``make chain-order``, ``chain-gate-bad``.
+   * - Plan review: a partition at 80.5 mW puts the top over 650 mW, and gated top nets would
+       escape the top's tree build.
+     - medium
+     - The top's goal is eight times the partition's goal plus the top's own 6.37 mW at the
+       flood. The top has no gates, so its tree build lists the same nets.
+     - The top's whole run (goals).
+   * - The age gates' new RTL brings four control mutants that the locked testbench does not
+       catch (the write select of a word age stuck at 1 or 0, and an age's saturation test
+       inverted), so the control share falls from 18 of 20 to 16 of 20, while the share over
+       all modules rises to 29 of 30.
+     - medium
+     - Listed, since the testbench is locked. Each changes only an age's value, seen at a
+       decay or age tick as a counter or bucket that is not reset.
+     - The partition's whole run (mutants).

@@ -532,6 +532,77 @@ clock-to-output, and this skew covers most of it without a delay cell on each of
 936 memory inputs of a partition. The memory input paths have the setup slack to pay
 for it.
 
+Clock gating
+------------
+
+Release 2.0 clocked every flop at every edge, and the partition's standard cells drew 17.2 mW at
+the flood, most of it in the clock pins of flops that hold their value and in the tree that drives
+them (``runs/power_2_0.rst``). Release 2.1 gates the groups that hold their value in most cycles.
+A gate is the kit's integrated clock gate ``ICGx2_ASAP7_75t_R``. Its test enable is ``scan_en``,
+so shift clocks every flop, and in capture the enables act as in function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops per gate
+     - Enable
+     - Made by
+   * - Sketch word ages
+     - 32 (8 a row)
+     - 32
+     - ``clear``, ``decay_tick``, or ``write_valid_q`` with the write address in the gate's
+       16 words
+     - RTL, ``irl_clock_gate``
+   * - Bucket row ages
+     - 16 (8 a table)
+     - 32
+     - ``clear``, ``age_tick``, or ``write_valid_q`` with the write row in the gate's 16 rows
+     - RTL, ``irl_clock_gate``
+   * - Configuration, thresholds and profile registers (``irl_pipe_regs``)
+     - 19
+     - up to 32
+     - the register's own write enable or reset
+     - synthesis
+   * - Statistics and collision counters
+     - 20
+     - 16
+     - the counter's own increment, clear or reset
+     - synthesis
+   * - Profile write buffers
+     - 6
+     - 9 to 17
+     - the buffer's own load or reset
+     - synthesis
+
+An age changes only on a clear, a tick or a write of its own word, and each of these opens its
+gate, so the group enable covers every edge at which release 2.0's age register loads. Inside the
+group each word keeps its own select, and its register holds exactly release 2.0's value. The
+clear holds the core reset and the end of MBIST, whether by completion or abort. Synthesis forms
+the other gates from the load condition of each register, reset included, so these registers also
+load at exactly the edges of release 2.0. A register write with a later effect, such as a BURST
+write that cuts a level at the next edge, is therefore never held back, and the class and
+aggregate levels, which load at every edge, keep their free clock. A set of fewer than 8 bits
+behind one enable gets no gate, since the gate's own clock power would cost about what it saves.
+
+Ungated: the pipeline stages, both bypasses, the class buckets and the timebase, which load at
+every edge at the flood; the MBIST collars, whose compare registers load at every edge so that an
+abort on a read leaves no stale ``check_q``; the descriptor, verdict and aggregate port registers,
+which carry the port-register skew across both levels; and the spare flops, which a metal change
+may need. The top has no gates, and its tree build lists the same nets as in release 2.0.
+
+Gates stand in the tree where the placer puts them, beside their flops. The tree builder balances
+the branches behind them against the free ones. The memories' clock taps are taken only from
+leaves with no gate above them, so every SRAM keeps the free-running clock, and the tap report
+says so for each pin. The gates' setup and hold checks are timed by sign-off in every mode at both
+corners. The gate enables come from registers through at most a comparator and an OR.
+
+The RTL of release 2.1 is proved equal to release 2.0 module by module with ``make rtl-equiv``. The
+two modules with RTL gates are proved at their outputs from reset, since their age registers moved
+into the gate groups. Sign-off's ``equiv`` proves the netlist with its inferred gates equal to the
+2.1 RTL.
+
 Production test
 ---------------
 

@@ -347,6 +347,12 @@ set some, so an aborted run can never be read as a pass. A core reset also ends 
 clears ``done`` and the flags. A start during a run is ignored. Each of these was seen on
 the netlists.
 
+An abort can fall on a read, and the collar's compare register then holds the read's check
+as MBIST stops. The next run needs no core reset before it, so every collar register must
+follow its inputs while MBIST is idle, and a clock gate that holds the compare registers
+closed outside MBIST would make that run flag good memories. On the netlists three March
+operations still reach ``u_pipe0`` after ``trst_n`` falls.
+
 Memory faults in simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -456,12 +462,17 @@ changed netlists and DEFs with ``TEST_PIPE_FINAL`` and ``TEST_TOP_FINAL`` pointi
        through the die's TAP pins: instruction capture, IDCODE, the length of the register
        behind each of the 16 codes, the March C- operations at ``u_pipe0``'s pins, the reason 7
        window, the least wait that reads ``done``, the three aborts, a core reset and a start
-       during a run. Then one run a memory position with a stuck bit in that memory of every
-       partition, and one a partition with a stuck bit in all its memories, each of which must
-       read exactly its flags
+       during a run, then an abort by ``trst_n`` on a read of the March followed by a run with no
+       core reset between, which must read no flag. Then one run a memory position with a stuck
+       bit in that memory of every partition, and one a partition with a stuck bit in all its
+       memories, each of which must read exactly its flags
    * - the same script, last run
      - a copy of the top netlist whose ``u_pipe5`` fail flags 5 and 7 are crossed, which must
        read flag 45 where 47 is expected
+   * - ``tap-mbist-idle-bad``
+     - the same script's first run on a partition netlist copy whose collar ``check_q`` registers
+       keep their value while ``mbist_active`` is low, which must fail the run after the abort on
+       a read
    * - ``age-unit``
      - one bucket table with ``age_tick`` driven by the testbench, since the partition steps
        the row age once in 2^30 refill ticks

@@ -7,6 +7,7 @@ from pathlib import Path
 INSTANCE = re.compile(r"^ *(\w+) +(\\\S+ |\w+) *\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\((.*?)\)", re.S)
 HOLD_INVERTER = "INVx1_ASAP7_75t_R"
+IDLE_SELECT = "AO32x1_ASAP7_75t_R"
 
 
 def plain(name):
@@ -93,6 +94,43 @@ def hold(netlist, port):
     return f"{instance} behind {port} holds its value"
 
 
+def spelled(net):
+    """An escaped name ends at white space, so it keeps a space before the next character."""
+    return f"{net} " if net.startswith("\\") else net
+
+
+def idle_hold(netlist, register, active, reset):
+    """Every collar register of that name loads only while MBIST is active, and otherwise keeps its value
+    until a reset clears it."""
+    levels = {}
+    for source in (active, reset):
+        found = [name for name in netlist.instances if re.fullmatch(re.escape(source) + r"\$\w+", name)]
+        if len(found) != 1 or not netlist.instances[found[0]]["cell"].startswith("SDF"):
+            sys.exit(f"netlist_fault: no single register {source} in the netlist")
+        # The flop has only QN, which is the inactive level.
+        levels[source] = spelled(netlist.instances[found[0]]["pins"]["QN"])
+    flops = [name for name in netlist.instances if re.fullmatch(r"(.*\.)?" + re.escape(register) + r"\$\w+", name)
+             and netlist.instances[name]["cell"].startswith("SDF")]
+    if not flops:
+        sys.exit(f"netlist_fault: no register {register} in the netlist")
+
+    idle = levels[active]
+    lines = [" wire fixture_idle_active;", " wire fixture_idle_out_of_reset;",
+             f" {HOLD_INVERTER} fixture_idle_active_inverter (.A({idle}), .Y(fixture_idle_active));",
+             f" {HOLD_INVERTER} fixture_idle_reset_inverter (.A({levels[reset]}), .Y(fixture_idle_out_of_reset));"]
+    for number, flop in enumerate(flops):
+        pins = netlist.instances[flop]["pins"]
+        data, output = spelled(pins["D"]), spelled(pins["QN"])
+        held, loaded = f"fixture_idle_q_{number}", f"fixture_idle_d_{number}"
+        netlist.connect(flop, "D", loaded)
+        lines += [f" wire {held};", f" wire {loaded};",
+                  f" {HOLD_INVERTER} fixture_idle_hold_{number} (.A({output}), .Y({held}));",
+                  f" {IDLE_SELECT} fixture_idle_select_{number} (.A1({idle}), .A2({held}), .A3(fixture_idle_out_of_reset),"
+                  f" .B1(fixture_idle_active), .B2({data}), .Y({loaded}));"]
+    netlist.add(lines)
+    return f"{len(flops)} {register} registers hold their value while {active} is low"
+
+
 def ungate(netlist):
     """The scan output gates pass the chain ends whatever scan_en is: each AND becomes an OR."""
     gates = [name for name in netlist.instances if re.fullmatch(r"scan_out_gate_\d+", name)]
@@ -118,6 +156,9 @@ def main():
     parser.add_argument("--chains", help="chain order table, for --bypass")
     parser.add_argument("--hold", metavar="PORT")
     parser.add_argument("--ungate", action="store_true")
+    parser.add_argument("--idle-hold", metavar="REGISTER", help="collar registers that keep their value while MBIST is idle")
+    parser.add_argument("--active", default="mbist_active_q", help="register whose high level lets them load, for --idle-hold")
+    parser.add_argument("--reset", default="reset_n", help="register whose low level clears them, for --idle-hold")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -127,8 +168,10 @@ def main():
         what = hold(netlist, arguments.hold)
     elif arguments.ungate:
         what = ungate(netlist)
+    elif arguments.idle_hold:
+        what = idle_hold(netlist, arguments.idle_hold, arguments.active, arguments.reset)
     else:
-        sys.exit("netlist_fault: give --bypass CHAIN POSITION with --chains, --hold PORT or --ungate")
+        sys.exit("netlist_fault: give --bypass CHAIN POSITION with --chains, --hold PORT, --ungate or --idle-hold REGISTER")
     Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.output).write_text(netlist.text)
     print(f"netlist_fault: {what}, in {arguments.output}")

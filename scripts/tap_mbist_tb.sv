@@ -12,6 +12,8 @@ module tap_mbist_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam int PROGRAM_WAIT = 40;          // Run-Test/Idle cycles of the test program
   localparam int FIRST_WAIT = 10;
+  localparam int ABORT_AFTER = 300;          // operations before the abort on a read, inside elements 1 to 4
+  localparam int ABORT_LEAD = 3;             // operations that reach u_pipe0 after trst_n falls
 
   // CLOCKS
   logic clk = 1'b0;
@@ -238,6 +240,19 @@ module tap_mbist_tb;
     end
   end
 
+  // LAST OPERATION AT THE PARTITION PINS
+  // Kept across runs, with a count of the operations since the last clear of the collars.
+  logic last_write;
+  int run_operations = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_pipe0.mbist_clear === 1'b1) run_operations = 0;
+    if (dut.u_pipe0.mbist_op_valid === 1'b1) begin
+      last_write = dut.u_pipe0.mbist_op_write;
+      run_operations++;
+    end
+  end
+
   // SEQUENCE
   initial begin
     string pattern;
@@ -251,6 +266,7 @@ module tap_mbist_tb;
     int length;
     int first_done;
     int start_edge;
+    int abort_operation;
     realtime first_start;
     bit expect_given;
     logic [31:0] idcode;
@@ -393,6 +409,32 @@ module tap_mbist_tb;
       idle(PROGRAM_WAIT);
       read_status(done, running, fail);
       check(done === 1'b1 && fail === '0, "a start after the aborts runs to done");
+
+      // ABORT ON A READ
+      // trst_n falls where the last March operation to reach the collars is a read, so that their compare
+      // registers are loaded when MBIST stops. The next run, with no core reset between, must read no
+      // flag. The trigger is the operation ABORT_LEAD ahead of that read, and the count is read a quarter
+      // cycle after the edge, once the monitor has taken the trigger in.
+      write_control(1'b1, 1'b0);
+      do @(posedge clk);
+      while (!(run_operations >= ABORT_AFTER && dut.u_pipe0.mbist_op_valid === 1'b1
+               && dut.u_pipe0.mbist_op_write === ABORT_LEAD[0]));
+      #(CLK_PERIOD / 4);
+      abort_operation = run_operations;
+      tms = 1'b1;
+      trst_n = 1'b0;
+      repeat (40) @(posedge clk);
+      check(last_write === 1'b0 && run_operations == abort_operation + ABORT_LEAD,
+            $sformatf("trst_n aborts the March after operation %0d, a %s, %0d after the trigger", run_operations,
+                      last_write ? "write" : "read", run_operations - abort_operation));
+      @(negedge tck);
+      trst_n = 1'b1;
+      step(1'b0, 1'b0, unused);
+      write_control(1'b1, 1'b0);
+      idle(PROGRAM_WAIT);
+      read_status(done, running, fail);
+      check(done === 1'b1 && running === 1'b0 && fail === '0,
+            $sformatf("a run after an abort on a read reads done %b running %b flags %016h", done, running, fail));
     end
 
     $display("tap check: %0d wrong", errors);
