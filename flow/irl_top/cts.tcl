@@ -123,37 +123,97 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE WITH THE PARTITIONS
-# At the slow corner the top's registers should come no earlier than the partitions' ones less the
-# allowance, so that the partition outputs into the top keep their time. Each delay cell goes
-# between the top root and the tree and adds about one cell's delay to every top register.
-proc clock_offset {} {
+# Hold between the levels is decided at FF, where a delay cell adds about half what it adds at SS,
+# so the top's registers are balanced there against each partition's own FF insertion. They are
+# to lead the partitions' registers by top_tree_lead. Delay cells go in between the top root and
+# the tree until the lead is reached, and the size of the last one is then chosen for the lead.
+proc scene_report {command} {
+  sta::redirect_string_begin
+  {*}$command
+  return [sta::redirect_string_end]
+}
+
+proc late_rise {command} {
+  set text [scene_report $command]
+  if {![regexp {\^\)? ?r? ?[-0-9.]+:([-0-9.]+)} $text -> value]} {
+    error "cts: no late rise in '$text'"
+  }
+  return $value
+}
+
+proc clock_offset {corner} {
   set top {}
   foreach cell [all_registers -clock clk] {
     if {[get_property $cell ref_name] eq "irl_pipe"} continue
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      lappend top [get_property $pin arrival_max_rise]
+      lappend top [late_rise [list report_arrival -scene $corner -digits 3 $pin]]
     }
   }
   set partitions {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == irl_pipe" *] -filter "name == clk"] {
-    lappend partitions [expr {[get_property $pin arrival_max_rise] + \
-      [partition_insertion SS [get_property $pin slew_max_rise]]}]
+    set slew [late_rise [list report_slews -scenes $corner -digits 3 $pin]]
+    lappend partitions [expr {[late_rise [list report_arrival -scene $corner -digits 3 $pin]] + \
+      [partition_insertion $corner $slew]}]
   }
   expr {[tcl::mathop::+ {*}$top] / [llength $top] - [tcl::mathop::+ {*}$partitions] / [llength $partitions]}
 }
 
-set offset [clock_offset]
-puts [format "cts: top registers %+.1f ps from the partitions' registers at SS" $offset]
-set delays 0
-while {$offset < -$top_tree_allowance && $delays < 6} {
-  insert_buffer -net [$top_root_net getName] -buffer_cell $top_tree_delay \
+proc report_offsets {label} {
+  set offsets [dict create]
+  foreach corner $::corners {
+    dict set offsets $corner [clock_offset $corner]
+  }
+  puts [format "cts: %s, top registers %+.1f ps at SS and %+.1f ps at FF from the partitions' registers" \
+    $label [dict get $offsets SS] [dict get $offsets FF]]
+  return [dict get $offsets FF]
+}
+
+# A cell goes in while the lead is short by more than half the step of the cell before it.
+set target [expr {-$top_tree_lead}]
+set offset [report_offsets "no delay cells"]
+set step 0.0
+set delays {}
+while {$offset + $step / 2 < $target && [llength $delays] < $top_tree_delays_max} {
+  lappend delays [insert_buffer -net [$top_root_net getName] -buffer_cell $top_tree_delay \
     -location [list [expr {$trunk_x / $dbu}] [expr {$root_y / $dbu}]] -buffer_name clock_top_delay \
-    -net_name clock_top_delay_net
-  incr delays
+    -net_name clock_top_delay_net]
   detailed_placement
   estimate_parasitics -placement
-  set offset [clock_offset]
-  puts [format "cts: %d delay cells, top registers %+.1f ps from the partitions' registers at SS" $delays $offset]
+  set previous $offset
+  set offset [report_offsets "[llength $delays] delay cells"]
+  set step [expr {$offset - $previous}]
+}
+if {$offset + $step / 2 < $target} {
+  error "cts: $top_tree_delays_max delay cells leave the top's registers [format %.1f [expr {$target - $offset}]] ps short of their lead at FF"
+}
+
+# The delay cell that drives the tree sets most of the step, so its size trims the lead.
+if {[llength $delays] > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match clock_top_delay* [$inst getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      [$iterm getInst] getName
+    }]
+    if {[lsearch -glob $loads clock_top_delay*] < 0} {
+      set last $inst
+    }
+  }
+  set best_master [[$last getMaster] getName]
+  set best_offset $offset
+  foreach master $top_tree_trim_cells {
+    $last swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set trial [clock_offset FF]
+    if {abs($trial - $target) < abs($best_offset - $target)} {
+      set best_master $master
+      set best_offset $trial
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best_master]
+  detailed_placement
+  estimate_parasitics -placement
+  report_offsets "last delay cell $best_master"
 }
 estimate_parasitics -placement
 set counts_tree [count_cells]
@@ -168,11 +228,8 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 set counts_setup [count_cells]
 
-# Scan enable and test mode are freed for hold repair, so that shift and capture paths get it too.
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use {HB*}
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $::env(SDC_FILE) $hold_margin
 detailed_placement
 check_placement -verbose
 set counts_hold [count_cells]

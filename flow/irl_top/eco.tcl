@@ -79,9 +79,7 @@ if {$setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_before < $eco_hold_margin || [dict size $hold_cells] > 0} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  unset_dont_use {HB*}
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $::env(SDC_FILE) $eco_hold_margin
   read_constraints $::env(SDC_FILE)
 }
 
@@ -97,7 +95,7 @@ set scan_hold_cells 0
 foreach port [get_ports scan_in*] {
   for {set cells 0} {$cells < 3} {incr cells} {
     set path [find_timing_paths -from $port -path_delay min]
-    if {[llength $path] == 0 || [get_property [lindex $path 0] slack] >= $eco_hold_margin} break
+    if {[llength $path] == 0 || [get_property [lindex $path 0] slack] >= $hold_margin} break
     insert_buffer -load_pins [get_property [lindex $path 0] endpoint] -buffer_cell $scan_hold_cell \
       -buffer_name scan_hold -net_name scan_hold_net
     incr scan_hold_cells

@@ -30,3 +30,18 @@ proc partition_insertion {corner slew} {
   set y1 [lindex $values $i]
   expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
+
+# HOLD REPAIR
+# With a margin of zero or more the repair also pads ends that already meet hold, and it sized those
+# cells from the slack of the whole net: on u_pipe1/agg_req_class[0] it put an HB3xp67, 38 ps at FF and
+# 83 ps at SS, on a pin whose worst hold path met by 15 ps. The repair is therefore given a margin just
+# below zero, and the margin that it is to keep goes into the hold uncertainty while it runs. Scan enable
+# and test mode are free, so that shift and capture paths get their share.
+proc repair_hold {sdc margin} {
+  set ::hold_repair_margin $margin
+  read_constraints $sdc
+  unset ::hold_repair_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin -0.01
+}

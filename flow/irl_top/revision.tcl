@@ -39,8 +39,17 @@ proc hold_revision_ties {} {
 proc fix_revision_ties {} {
   set block [ord::get_db_block]
   set moved 0
+  set ties {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(.*u_revision\.g_bit\\?\[\d+\\?\]\.g_(one|zero))\.u_tie$} [$inst getName] -> stem]} continue
+    if {[regexp {^(.*u_revision\.g_bit\\?\[\d+\\?\]\.g_(one|zero))\.u_tie$} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend ties $inst
+    }
+  }
+
+  # Every tie cell is fixed first, so that no partner lands on a tie that is not yet fixed.
+  foreach inst $ties {
+    regexp {^(.*)\.u_tie$} [$inst getName] -> stem
     set partner [$block findInst $stem.u_partner]
     set box [$inst getBBox]
     set width [[$partner getMaster] getWidth]

@@ -17,13 +17,10 @@ global_route -allow_congestion -congestion_report_file $stage_dir/congestion_fir
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-# Setup is repaired with the functional case analysis. Scan enable and test mode are then freed, so
-# that hold repair covers shift and capture paths too.
+# Setup is repaired with the functional case analysis.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $::env(SDC_FILE) $hold_margin
 detailed_placement
 check_placement -verbose
 set counts_repair [count_cells]

@@ -3,7 +3,13 @@ create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup 25 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+# The flow's hold repair sets hold_repair_margin and reads these constraints again, so that the
+# repair aims that far past the uncertainty with a margin of its own below zero.
+set hold_uncertainty 8
+if {[info exists ::hold_repair_margin]} {
+  set hold_uncertainty [expr {$hold_uncertainty + $::hold_repair_margin}]
+}
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # The flow sets clock_tree_built once the tree exists and then reads this file again, so that
 # the port budgets below pick up a reference register on the built tree.
