@@ -223,6 +223,17 @@ marker count.
      - 0
      - 0
      - 11,431, 57.7%; OPEN on mutants alone
+   * - run 13: release 2.1, 48 RTL age gates and 45 inferred gates, flow margins 20 ps setup and
+       15 ps hold; whole sign-off with power over the flood's window (79.20 mW, goal 81.42;
+       78.94 mW at rest; IR 0.279%; mutants 29 of 30, control 16 of 20)
+     - ``release_2_1.rst``
+     - sign-off
+     - +33.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 11,431, 57.4%; every check passes but the pending row of mutants, which no longer fails
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
@@ -501,6 +512,17 @@ marker count.
      - 0
      - die 111,315; OPEN on levels alone; ``scan_lockup_0_0`` borrows 23.4 ps, next path
        +10.4 ps
+   * - top 28: on partition run 13, hold repair without padding, tree balanced at FF against the
+       partition's views; sign-off without bench, coverage, mutants and drc (flat +5.5 ps setup at
+       ``scan_lockup_0_0``, +5.7 ps hold; power 639.6 mW at the flood, IR 1.078%)
+     - ``release_2_1.rst``
+     - sign-off
+     - 0.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - die 111,315; 24 checks pass, goals wait for the bench's figures
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the
