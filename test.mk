@@ -195,17 +195,17 @@ vt-bad:
 # in 2^30 refill ticks and no whole run gets that far.
 .PHONY: age-unit age-bad
 
-# $(1) folder, $(2) files read ahead of the RTL folder
+# $(1) folder, $(2) files read ahead of the RTL folder. The kit's cell models give the clock gates.
 define age_files
 	@mkdir -p $(1)
-	@{ echo $(TEST_RTL_DIR)/irl_pkg.sv; for file in $(2); do echo $$file; done; echo "-y $(TEST_RTL_DIR)"; \
+	@{ echo "-f $(TEST_DIR)/cells/cells.f"; echo $(TEST_RTL_DIR)/irl_pkg.sv; for file in $(2); do echo $$file; done; echo "-y $(TEST_RTL_DIR)"; \
 		echo "-y $(TEST_TB_DIR)/models"; echo "+libext+.sv"; echo tb/unit/irl_bucket_age_tb.sv; } > $(1)/files.f
 endef
 
 # $(1) folder
 age_run = $(call test_sim,$(1)/files.f,irl_bucket_age_tb) > $(1)/sim.log 2>&1
 
-age-unit:
+age-unit: $(TEST_DIR)/cells/cells.f
 	$(call age_files,$(TEST_DIR)/age_unit,)
 	@$(call age_run,$(TEST_DIR)/age_unit) && grep -q "^age check: [0-9]* cases passed" $(TEST_DIR)/age_unit/sim.log || { \
 		grep -h "^wrong: " $(TEST_DIR)/age_unit/sim.log | head -n 12; tail -n 3 $(TEST_DIR)/age_unit/sim.log; exit 1; }
@@ -214,9 +214,9 @@ age-unit:
 # The copy of the table saturates the age at 2, so ticks alone never make a row full. The target
 # passes only when the testbench names the row after three ticks, so that a crash is not taken for a
 # catch.
-age-bad:
+age-bad: $(TEST_DIR)/cells/cells.f
 	@mkdir -p $(TEST_DIR)/age_bad
-	@sed "s/age_tick && (row_age_q\[row\] != 2'd3)/age_tick \&\& (row_age_q[row] != 2'd2)/" $(TEST_RTL_DIR)/irl_bucket_table.sv \
+	@sed "s/age_tick && (row_age_q\[offset\] != 2'd3)/age_tick \&\& (row_age_q[offset] != 2'd2)/" $(TEST_RTL_DIR)/irl_bucket_table.sv \
 		> $(TEST_DIR)/age_bad/irl_bucket_table.sv
 	@if cmp -s $(TEST_RTL_DIR)/irl_bucket_table.sv $(TEST_DIR)/age_bad/irl_bucket_table.sv; then \
 		echo "the age increment was not found in $(TEST_RTL_DIR)/irl_bucket_table.sv, so the copy is not broken"; exit 1; fi
