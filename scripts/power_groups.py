@@ -371,7 +371,7 @@ def pipe_group(instance):
     match = re.match(r"g_row\[\d+\]\.u_sketch_row\.(\w+)", name)
     if match:
         field = match.group(1)
-        if field == "age_q":
+        if field == "age_q" or re.match(r"g_age\[\d+\]\.age_q", name.split(".u_sketch_row.", 1)[1]):
             return "sketch ages"
         if re.match(r"(write|first|second)_", field):
             return "sketch bypass"
@@ -388,7 +388,7 @@ def pipe_group(instance):
     if match:
         base = 0 if match.group(1) == "source" else 1
         field = match.group(2)
-        if field == "row_age_q":
+        if field == "row_age_q" or re.match(r"g_age\[\d+\]\.row_age_q", name.split("_table.", 1)[1]):
             return "bucket row ages"
         if re.match(r"(write|first|second)_", field):
             return "bucket bypass"
@@ -825,7 +825,8 @@ class Level:
         self.flops = [name for name, cell in self.netlist.cells.items()
                       if name not in self.physical and self.cells[cell].sequential]
         self.macros = [name for name, cell in self.netlist.cells.items()
-                       if name not in self.physical and not self.cells[cell].sequential and self.cells[cell].clocks]
+                       if name not in self.physical and not self.cells[cell].sequential and self.cells[cell].clocks
+                       and not cell.startswith("ICG")]
         missing = [name for name in self.flops if name not in self.tree.flop_clock]
         if missing:
             fail(f"{netlist_path}: {len(missing)} registers take no clock from the tree, {missing[0]} first")

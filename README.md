@@ -8,11 +8,12 @@ bucket of its pipe and an aggregate class bucket shared by all pipes. The block 
 ASAP7 as eight hardened partitions (`irl_pipe`) and a top level (`irl_top`) with the
 aggregate buckets, a register-ring bridge, an IEEE 1149.1 TAP and the MBIST sequencer.
 
-<img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition of release 2.0">
+<img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition of release 2.1">
 <img src="runs/irl_pipe_ir_before.png" width="300" alt="partition drop map on release 1.1's grid">
 <img src="runs/irl_pipe_ir_after.png" width="300" alt="partition drop map on release 2.0's grid">
 
-The routed partition of release 2.0 (partition run 12), and its drop map at the
+The routed partition of release 2.1 (partition run 13, drawn by `flow/picture.tcl` from its final
+DEF), and release 2.0's drop map at the
 workload on release 1.1's grid (M5 straps 2.16 um apart) and on its own (1.08 um), both rails, with
 the SRAMs outlined (partition run 12; `runs/irl_pipe_ir_2_0.rst`). The routed top is in
 `runs/irl_top_routed.png`, and release 1.1's spare clusters, which releases 2.0 and 2.1 place at
