@@ -365,8 +365,12 @@ timing, below sign-off's +33.7 ps; hold agrees. The bad read-back report and the
 Release bars and CI
 -------------------
 
-``make signoff-release`` was still running when this record was written; its result is added
-below once it ends. With one row in ``signoff/pending`` the top's release bar must fail on it.
+``make signoff-release`` (57 min 58 s) ran ``signoff run --release`` on both configurations. The
+partition passes its release bar, and the top fails it on its pending row, as it must, since the
+release bars leave nothing open::
+
+  SIGNOFF PASS irl_pipe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF FAIL irl_top (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
 
 ``.ci/run`` in a second fresh clone of ``da45de4``, with an empty build folder and an empty HOME,
 installed its packages and passed all 17 steps in 840 s (14 min 0 s), started beside the release
@@ -390,7 +394,7 @@ Times
    * - ``make handoff-readback``
      - 31 s
    * - ``make signoff-release``
-     - running
+     - 57 min 58 s
    * - ``.ci/run`` (second clone, beside ``make signoff``)
      - 14 min 0 s
 
