@@ -13,11 +13,14 @@ SCAN_OUTPUTS := scan_out
 # CI lays out at four threads beside the two sign-off runs. The top's mutant runs wait some ten
 # minutes for the proof model of its mutants, and by then the partition's run and the layout are
 # done, so the top takes every core for them and the partition keeps few.
-ci: THREADS = 4
+# The thread count is part of every stage's content stamp, so CI builds in a folder of its own.
+# Otherwise a main build's stage made at eight threads would be replaced by one made at four.
+CI_BUILD := $(BUILD)/ci/layout
+
 ci: export PIPE_SIGNOFF_JOBS = 4
 ci: export TOP_SIGNOFF_JOBS = 15
 ci:
-	@MAKE="$(MAKE)" GATE_MODES="$(GATE_MODES)" scripts/ci.sh $(CI_DIR)
+	@MAKE="$(MAKE) BUILD=$(CI_BUILD) CI_DIR=$(CI_DIR) THREADS=4" GATE_MODES="$(GATE_MODES)" scripts/ci.sh $(CI_DIR)
 
 # FUNCTION
 # Sign-off's exit code decides. Failures listed in signoff/pending leave it at 0, and any other
@@ -82,10 +85,10 @@ $(EQUIV_PLACED)/passed: $(EQUIV_PLACED)/inputs.sha256
 # EARLY SIGN-OFF
 # Constraints and taps of the placed partition, and the constraints of the synthesized top.
 pipe-early: $(PIPE_DIR)/placed.def
-	signoff run signoff/$(PIPE).toml --early $< --out $(CI_DIR)/pipe_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(PIPE).toml -D build=$(BUILD) --early $< --out $(CI_DIR)/pipe_early -j $(SIGNOFF_JOBS)
 
 top-early: $(TOP_DIR)/synth.v
-	signoff run signoff/$(TOP).toml --early $< --out $(CI_DIR)/top_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out $(CI_DIR)/top_early -j $(SIGNOFF_JOBS)
 
 # FLOORPLAN RULES
 # The bad fixture has to fail on its findings. A crash of the script also exits 1, so its closing
