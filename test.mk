@@ -227,6 +227,55 @@ age-bad: $(TEST_DIR)/cells/cells.f
 		echo "the age check stopped without finding the row after three ticks"; tail -n 12 $(TEST_DIR)/age_bad/sim.log; exit 1; }
 	@echo "broken age increment found: $$(grep '^wrong: three ticks, ' $(TEST_DIR)/age_bad/sim.log)"
 
+# CLOCK GATE WRAPPER
+# The wrapper with the kit's own gate model, on directed and random enables.
+.PHONY: gate-unit gate-unit-bad
+GATE_DIR := $(TEST_DIR)/clock_gate
+
+# $(1) folder, $(2) wrapper source
+define gate_files
+	@mkdir -p $(1)
+	@{ echo "-f $(TEST_DIR)/cells/cells.f"; echo $(2); echo tb/unit/irl_clock_gate_tb.sv; } > $(1)/files.f
+endef
+
+# $(1) folder
+gate_run = $(call test_sim,$(1)/files.f,irl_clock_gate_tb) > $(1)/sim.log 2>&1
+
+gate-unit: $(TEST_DIR)/cells/cells.f
+	$(call gate_files,$(GATE_DIR)/unit,$(TEST_RTL_DIR)/irl_clock_gate.sv)
+	@$(call gate_run,$(GATE_DIR)/unit) && grep -q "^clock gate check: [0-9]* cases passed" $(GATE_DIR)/unit/sim.log || { \
+		grep -h "^wrong: " $(GATE_DIR)/unit/sim.log | head -n 12; tail -n 3 $(GATE_DIR)/unit/sim.log; exit 1; }
+	@grep -h "^clock gate check: " $(GATE_DIR)/unit/sim.log
+
+# Two copies of the wrapper: a plain AND of clock and enable, and the kit's gate with its test enable
+# tied low. The target passes only when the testbench fails each on the first directed case that the
+# copy gets wrong, so that a crash is not taken for a catch.
+GATE_BAD_CASE_and := enable rises while the clock is high
+GATE_BAD_CASE_test := test enable with enable low
+
+gate-unit-bad: $(TEST_DIR)/cells/cells.f
+	@mkdir -p $(GATE_DIR)/and $(GATE_DIR)/test
+	@sed '/^  ICGx2_ASAP7_75t_R u_gate (/,/^  );/c\  assign gated_clk = clk \& enable;' $(TEST_RTL_DIR)/irl_clock_gate.sv \
+		> $(GATE_DIR)/and/irl_clock_gate.sv
+	@sed "s/^\(    \.SE *\)(test_enable)/\1(1'b0)/" $(TEST_RTL_DIR)/irl_clock_gate.sv > $(GATE_DIR)/test/irl_clock_gate.sv
+	@grep -q "^  assign gated_clk = clk & enable;" $(GATE_DIR)/and/irl_clock_gate.sv && ! grep -q ICG $(GATE_DIR)/and/irl_clock_gate.sv || { \
+		echo "the gate instance was not found in $(TEST_RTL_DIR)/irl_clock_gate.sv, so the AND copy is not made"; exit 1; }
+	@test "$$(diff $(TEST_RTL_DIR)/irl_clock_gate.sv $(GATE_DIR)/test/irl_clock_gate.sv | grep -c "^> *\.SE *(1'b0)")" = 1 || { \
+		echo "the test enable pin was not found in $(TEST_RTL_DIR)/irl_clock_gate.sv, so the tied copy is not made"; exit 1; }
+	$(call gate_files,$(GATE_DIR)/and,$(GATE_DIR)/and/irl_clock_gate.sv)
+	$(call gate_files,$(GATE_DIR)/test,$(GATE_DIR)/test/irl_clock_gate.sv)
+	@if $(call gate_run,$(GATE_DIR)/and); then echo "the clock gate check passes a plain AND of clock and enable"; exit 1; fi
+	@if $(call gate_run,$(GATE_DIR)/test); then echo "the clock gate check passes a gate with its test enable tied low"; exit 1; fi
+	@for copy in and test; do \
+		case $$copy in and) name="$(GATE_BAD_CASE_and)";; test) name="$(GATE_BAD_CASE_test)";; esac; \
+		grep -q "^clock gate check: FAILED, [0-9]* of [0-9]* cases wrong" $(GATE_DIR)/$$copy/sim.log \
+			&& grep -q "^wrong: $$name, " $(GATE_DIR)/$$copy/sim.log || { \
+			echo "the clock gate check stopped on the $$copy copy without failing '$$name'"; \
+			tail -n 12 $(GATE_DIR)/$$copy/sim.log; exit 1; }; \
+		echo "$$copy copy: $$(grep '^clock gate check: ' $(GATE_DIR)/$$copy/sim.log)"; \
+		echo "$$copy copy: $$(grep -m 1 "^wrong: $$name, " $(GATE_DIR)/$$copy/sim.log)"; \
+	done
+
 # PORT-REGISTER SKEW ACROSS THE LEVELS
 # From the flat timing run's clock reports, one a corner (make top-flat writes them). The fixture's
 # chip port set has one register 55 ps from the mean, against a limit of 41.6 ps.

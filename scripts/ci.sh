@@ -8,7 +8,7 @@ step_limit=${CI_STEP_LIMIT:-2400}
 results=$ci_dir/steps
 logs=$ci_dir/logs
 
-steps=(bucket-age pipe-function top-function pipe-synth pipe-place "${gate_modes[@]/#/gate-}" gate-bad floorplan
+steps=(bucket-age clock-gate pipe-function top-function pipe-synth pipe-place "${gate_modes[@]/#/gate-}" gate-bad floorplan
   floorplan-bad equiv-placed pipe-early pipe-views top-synth top-early)
 
 rm -rf "$results" "$logs"
@@ -63,6 +63,7 @@ run() {
 # with the jobs that ci.mk gives it, since the top's mutants take most of the time.
 pipe_function_lane() {
   run bucket-age -- "${make_command[@]}" age-unit age-bad
+  run clock-gate -- "${make_command[@]}" gate-unit gate-unit-bad
   run pipe-function -- "${make_command[@]}" pipe-function
 }
 
