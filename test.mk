@@ -16,7 +16,7 @@ TEST_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 	reset-bad scan-gate-bad mbist-netlist test-cells tap-mbist tap-mbist-idle-bad chain-gate-bad
 
 test-netlists: chain-order scan-shift-pipe scan-shift-top scan-shift-bad reset-rtl reset-pipe reset-top reset-bad \
-	scan-gate-bad mbist-netlist tap-mbist tap-mbist-idle-bad chain-gate-bad
+	scan-gate-bad mbist-netlist tap-mbist tap-mbist-idle-bad chain-gate-bad scan-input-cone scan-input-cone-bad
 
 # The simulator takes every thread it finds, so it is held to the CPUs of THREADS.
 test_sim = taskset -c $(TEST_CPUS) $(call sim_command,$(1),$(2),$(TEST_SEED))
@@ -866,3 +866,67 @@ chain-gate-bad:
 	grep -q "passes AND2x2_ASAP7_75t_R $$gate" $(CHAIN_GATE_BAD_DIR)/and.log || { \
 		echo "the tracer failed the AND copy for another reason"; tail -n 3 $(CHAIN_GATE_BAD_DIR)/and.log; exit 1; }; \
 	echo "chain tracer: $$gate refused with its test enable cut and as an AND gate"
+
+# SCAN INPUT CONES
+# The top's final netlist with every partition copy linked to the partition's final netlist, as in
+# flat timing. Through buffers, inverters and lockup latches, every scan input must reach only SI pins
+# of scan flops whose SE comes from scan_en at even polarity. The setup false path from scan_in in
+# func, capture and mbist relies on this, because case analysis on scan_en leaves the path into a
+# lockup latch's D pin.
+.PHONY: scan-input-cone scan-input-cone-bad
+SCAN_CONE_DIR := $(TEST_DIR)/scan_cone
+SCAN_CONE_TOP_NETLIST ?= $(TEST_TOP_FINAL)/$(TOP).v
+SCAN_CONE_PIPE_NETLIST ?= $(TOP_PARTITION_FINAL)/$(PIPE).v
+SCAN_CONE_LIBERTY = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+SCAN_CONE_LEF = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+SCAN_CONE_INPUTS := 68 # one first flop a chain
+SCAN_CONE_PARTITIONS := 8
+
+# $(1) top netlist, $(2) partition netlist, $(3) report
+scan_cone_check = python3 scripts/scan_input_cone.py --top $(TOP) --netlist $(1) --netlist $(2) \
+	$(foreach file,$(SCAN_CONE_LIBERTY),--liberty $(file)) $(foreach file,$(SCAN_CONE_LEF),--lef $(file)) \
+	--scan-inputs $(SCAN_CONE_INPUTS) --flops $(SCAN_CONE_INPUTS) --partitions $(SCAN_CONE_PARTITIONS) --report $(3)
+
+scan-input-cone:
+	$(call test_input,$(SCAN_CONE_TOP_NETLIST))
+	$(call test_input,$(SCAN_CONE_PIPE_NETLIST))
+	@mkdir -p $(SCAN_CONE_DIR)
+	@$(call scan_cone_check,$(SCAN_CONE_TOP_NETLIST),$(SCAN_CONE_PIPE_NETLIST),$(SCAN_CONE_DIR)/$(TOP).rpt)
+
+# Three copies, each with one fault. In the partition, the port buffer of scan_in[0] also drives a
+# functional D pin, so each of the eight copies must fail there. In the top, the port buffer of
+# scan_in[66] drives a functional D pin, and the first flop after scan_in[65] has its SE on a tie-low
+# cell. The target passes only when the check names each fault.
+SCAN_CONE_BAD_DIR := $(SCAN_CONE_DIR)/bad
+
+scan-input-cone-bad:
+	$(call test_input,$(SCAN_CONE_TOP_NETLIST))
+	$(call test_input,$(SCAN_CONE_PIPE_NETLIST))
+	@rm -rf $(SCAN_CONE_BAD_DIR) && mkdir -p $(SCAN_CONE_BAD_DIR)
+	@python3 scripts/scan_cone_fault.py $(SCAN_CONE_PIPE_NETLIST) $(SCAN_CONE_BAD_DIR)/pipe_data/$(PIPE).v \
+		--module $(PIPE) --port 'scan_in[0]' --functional > $(SCAN_CONE_BAD_DIR)/pipe_data.flop
+	@python3 scripts/scan_cone_fault.py $(SCAN_CONE_TOP_NETLIST) $(SCAN_CONE_BAD_DIR)/top_data/$(TOP).v \
+		--module $(TOP) --port 'scan_in[66]' --functional > $(SCAN_CONE_BAD_DIR)/top_data.flop
+	@python3 scripts/scan_cone_fault.py $(SCAN_CONE_TOP_NETLIST) $(SCAN_CONE_BAD_DIR)/top_tie/$(TOP).v \
+		--module $(TOP) --port 'scan_in[65]' --tie > $(SCAN_CONE_BAD_DIR)/top_tie.flop
+	@if $(call scan_cone_check,$(SCAN_CONE_TOP_NETLIST),$(SCAN_CONE_BAD_DIR)/pipe_data/$(PIPE).v,$(SCAN_CONE_BAD_DIR)/pipe_data.rpt) \
+		> $(SCAN_CONE_BAD_DIR)/pipe_data.log 2>&1; then echo "the scan input cone check passes $(SCAN_CONE_BAD_DIR)/pipe_data"; exit 1; fi
+	@if $(call scan_cone_check,$(SCAN_CONE_BAD_DIR)/top_data/$(TOP).v,$(SCAN_CONE_PIPE_NETLIST),$(SCAN_CONE_BAD_DIR)/top_data.rpt) \
+		> $(SCAN_CONE_BAD_DIR)/top_data.log 2>&1; then echo "the scan input cone check passes $(SCAN_CONE_BAD_DIR)/top_data"; exit 1; fi
+	@if $(call scan_cone_check,$(SCAN_CONE_BAD_DIR)/top_tie/$(TOP).v,$(SCAN_CONE_PIPE_NETLIST),$(SCAN_CONE_BAD_DIR)/top_tie.rpt) \
+		> $(SCAN_CONE_BAD_DIR)/top_tie.log 2>&1; then echo "the scan input cone check passes $(SCAN_CONE_BAD_DIR)/top_tie"; exit 1; fi
+	@flop=$$(cat $(SCAN_CONE_BAD_DIR)/pipe_data.flop); \
+	found=$$(grep -F "/$$flop/D (" $(SCAN_CONE_BAD_DIR)/pipe_data.log | grep -c "^scan_input_cone: FAIL scan_in\[[0-9]*\]: u_pipe[0-7]/.* is a functional D pin$$"); \
+	test "$$found" -eq $(SCAN_CONE_PARTITIONS) || { \
+		echo "the check named $$flop/D in $$found partition copies, not $(SCAN_CONE_PARTITIONS)"; tail -n 3 $(SCAN_CONE_BAD_DIR)/pipe_data.log; exit 1; }; \
+	echo "functional D pin in the partition refused in $$found copies: $$(grep -F "/$$flop/D (" $(SCAN_CONE_BAD_DIR)/pipe_data.log | head -n 1)"
+	@flop=$$(cat $(SCAN_CONE_BAD_DIR)/top_data.flop); \
+	grep -F ": $$flop/D (" $(SCAN_CONE_BAD_DIR)/top_data.log | grep -q "^scan_input_cone: FAIL scan_in\[66\]: .* is a functional D pin$$" || { \
+		echo "the check failed the top's copy without naming $$flop/D"; tail -n 3 $(SCAN_CONE_BAD_DIR)/top_data.log; exit 1; }; \
+	echo "functional D pin in the top refused: $$(grep -F ": $$flop/D (" $(SCAN_CONE_BAD_DIR)/top_data.log)"
+	@flop=$$(cat $(SCAN_CONE_BAD_DIR)/top_tie.flop); \
+	grep -F " $$flop/SI (" $(SCAN_CONE_BAD_DIR)/top_tie.log | grep -q "^scan_input_cone: FAIL scan_in\[65\]: .* its scan enable is tied by " || { \
+		echo "the check failed the tied copy without naming $$flop"; tail -n 3 $(SCAN_CONE_BAD_DIR)/top_tie.log; exit 1; }; \
+	echo "tied scan enable refused: $$(grep -F " $$flop/SI (" $(SCAN_CONE_BAD_DIR)/top_tie.log)"

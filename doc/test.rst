@@ -181,6 +181,40 @@ latch. A spare flop counts as a scan flop once its output drives a pin.
    * - ``inverted``
      - 1 when the cell's output carries the complement of the bit as it entered
 
+Scan input cones
+~~~~~~~~~~~~~~~~
+
+In func, capture and mbist, ``scan_en`` is held at 0 by case analysis, which deselects every
+``SI`` pin but leaves the path from ``scan_in[64]`` into the D pin of ``scan_lockup_0_0``
+timed. A setup false path from ``scan_in*`` in those modes is only safe when no scan input
+reaches anything but a deselected ``SI`` pin. ``make scan-input-cone`` proves this on the
+flat netlist, the top's final netlist with each ``u_pipe<p>`` linked to the partition's
+final netlist as flat timing links them.
+
+From each of the 68 scan inputs the check walks forward through buffers, inverters and the
+D to Q path of the ``scan_lockup_*`` latches, and into a partition at its ``scan_in`` pins
+only. Every pin that it reaches must be the ``SI`` pin of a scan flop whose ``SE`` pin is
+fed from the ``scan_en`` port through buffers and an even number of inverters, the
+partition's ``scan_en`` port included. The cells are sorted by the functions in the kit's
+Liberty files, so a scan flop is a flip-flop whose next state follows ``SI`` only while
+``SE`` is 1. Any other pin reached fails the check by name, for example a functional D pin,
+a gate input, a clock pin, an output port or another partition pin. The check also fails
+on a missing file, a netlist statement it cannot read, a cell without Liberty or LEF pin
+directions, fewer than 68 scan inputs, fewer than 8 partition copies and fewer than 68
+first flops. On the final netlists each scan input reaches exactly one ``SI`` pin, with
+``scan_lockup_0_0`` before the one of chain 64. The report is
+``build/test/scan_cone/irl_top.rpt``.
+
+``make scan-input-cone-bad`` runs the check on three copies made from the real netlists.
+In the partition, the port buffer of ``scan_in[0]`` also drives a functional D pin, which
+must fail in all eight copies. In the top, the port buffer of ``scan_in[66]`` drives a
+functional D pin, and in a third copy the first flop of chain 65 has its ``SE`` pin on a
+tie-low cell.
+
+The check follows the structure alone. It does not read the constraints, so the case
+analysis on ``scan_en`` in each mode is checked by timing. The chains past their first flop
+are the subject of ``make chain-order``.
+
 Memory BIST
 -----------
 
