@@ -212,7 +212,8 @@ reports: $(foreach stage,place cts,$(foreach mode,$(PIPE_MODES),$(PIPE_DIR)/repo
 # From the routed and filled partition, each corner in its own session. The constraints drop their
 # driving cells when the views are written, so that the clock port's driver is not counted into
 # every arc.
-abstract views: $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib)
+abstract views: $(PIPE_DIR)/abstract/$(PIPE).lef $(foreach corner,$(PIPE_CORNERS),$(PIPE_DIR)/abstract/$(PIPE)_$(corner).lib) \
+	$(foreach corner,SS FF,$(PIPE_DIR)/abstract/$(PIPE)_$(corner)_insertion.txt)
 
 $(eval $(call content_stamp,$(PIPE_DIR)/abstract/inputs.sha256,$(PIPE_FINAL)/$(PIPE).odb $(PIPE_FINAL)/$(PIPE).spef \
 	$(PIPE_SDC_ALL) $(PIPE_FLOW) flow/$(PIPE)/abstract.tcl,$(PNR_VERSION)))
@@ -223,6 +224,17 @@ $(PIPE_DIR)/abstract/$(PIPE)_%.lib: $(PIPE_DIR)/abstract/inputs.sha256
 
 # The typical session also writes the LEF.
 $(PIPE_DIR)/abstract/$(PIPE).lef: $(PIPE_DIR)/abstract/$(PIPE)_TT.lib
+
+# CLOCK INSERTION
+# The mean clock arrival of the partition's registers at SS and FF, one corner a session. The top
+# balances its own registers against these means.
+$(eval $(call content_stamp,$(PIPE_DIR)/abstract/insertion.sha256,$(PIPE_FINAL)/$(PIPE).odb $(PIPE_FINAL)/$(PIPE).spef \
+	$(PIPE_SDC_ALL) $(PIPE_FLOW) flow/register_arrivals.tcl flow/$(PIPE)/insertion.tcl,$(PNR_VERSION)))
+
+$(PIPE_DIR)/abstract/$(PIPE)_%_insertion.txt: $(PIPE_DIR)/abstract/insertion.sha256
+	START_DB=$(PIPE_FINAL)/$(PIPE).odb SPEF=$(PIPE_FINAL)/$(PIPE).spef SDC_FILE=$(PIPE_SDC) CORNERS=$* REPORT=$@ \
+		$(call pnr_command,flow/$(PIPE)/insertion.tcl,$(@:.txt=.log)) > /dev/null
+	@cat $@
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
@@ -456,7 +468,7 @@ $(R11_SRC)/Makefile:
 .PHONY: signoff signoff-top signoff-release project-checks
 PROJECT_CHECKS := test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top \
 	floorplan-bad-reference floorplan-bad-reference-top floorplan-bad-bumps \
-	port-skew port-skew-bad age-unit age-bad spare-check spare-bad revision-check revision-bad rtl-equiv \
+	port-skew port-skew-bad top-flat top-flat-bad age-unit age-bad gate-unit gate-unit-bad spare-check spare-bad revision-check revision-bad rtl-equiv \
 	flood-window flood-window-bad
 
 signoff-top: $(TOP_DIR)/synth.v $(TOP_FINAL)/$(TOP).gds

@@ -296,6 +296,18 @@ port-skew-bad:
 		echo "the port-register skew check failed without naming the chip port set"; cat $(TEST_DIR)/port_skew_bad.log; exit 1; }
 	@echo "the port-register skew check rejects tests/cases/port_skew_bad.rpt: $$(grep 'chip_ports' $(TEST_DIR)/port_skew_bad.log)"
 
+# FLAT MARGINS
+# The bad report is release 2.1's flat setup at SS, +5.5 ps at the lockup latch, against the +13.7 ps
+# target.
+.PHONY: top-flat-bad
+top-flat-bad:
+	@mkdir -p $(TEST_DIR)
+	@if python3 scripts/check_flat_timing.py --setup SS tests/cases/flat_bad_SS.rpt $(TOP_FLAT_SETUP_PS) \
+		> $(TEST_DIR)/flat_bad.log 2>&1; then echo "tests/cases/flat_bad_SS.rpt passes the flat margin check"; exit 1; fi
+	@grep -q "^flat timing: setup at SS .* FAIL$$" $(TEST_DIR)/flat_bad.log || { \
+		echo "the flat margin check failed without naming the setup miss"; cat $(TEST_DIR)/flat_bad.log; exit 1; }
+	@echo "the flat margin check rejects tests/cases/flat_bad_SS.rpt: $$(grep '^flat timing: setup' $(TEST_DIR)/flat_bad.log)"
+
 # TOP FLOORPLAN RULES
 # Channels, edge strips, partition order and orientation, pin sides, layers and chains of the placed
 # top, and its die, partition places and bump feed points against release 1.1's. The bad copy moves

@@ -519,12 +519,16 @@ balanced to the partitions' insertion delay from their timing views. The trunk c
 from the clock pin to a root between the two middle rows, which drives one branch for
 each half of the die and a tap beside each row's pair of clock pins, so every partition
 pin is three equal stages below the root. The top's own registers hang on one tree of
-their own, rooted beside the trunk root and built for balance alone. Its depth matches
-a partition's insertion behind its pin, and delay cells in front of it put the top's
-registers 20 ps after the partitions' registers at the slow corner. The longest paths into
-the top (the aggregate requests) need that, and at the fast corner, where the top's tree
-runs relatively faster, it keeps the top's registers within a few ps of the partitions',
-which the descriptor ports' hold needs. In a partition,
+their own, rooted beside the trunk root and built for balance alone. Delay cells in front
+of it bring the mean clock arrival of the top's registers to that of the partitions'
+registers at the fast corner. A partition's registers arrive at its pin's arrival plus their
+mean insertion, which the partition's flow writes beside its views for each corner. Every
+port budget counts from the register
+nearest the mean arrival. The top's sign-off takes that mean over the top's registers alone
+and flat timing over both levels, where the partitions' registers are the many, so the two
+references and the port budgets measured from them agree only when the means do. The same
+gap, if the top's registers end up later than the mean over both levels, is taken off the
+scan inputs' minimum input delay when the ECO checks their hold. In a partition,
 the memory clock pins hang on the register tree rather than a separate macro tree,
 tapped so that they arrive about 50 ps before the registers that drive their inputs.
 The memory views hold 50 ps of hold at every corner, more than a fast-corner
@@ -610,7 +614,10 @@ Production test
   mean length, stitched by placement after global placement. A lockup latch stands
   where a chain passes between ``clk`` and ``ring_clk`` registers and at the end of
   every partition chain. The TAP is not scanned, and no chain ends on a synchroniser's
-  first stage.
+  first stage. In the functional, capture and MBIST modes ``scan_en`` is low, so a scan
+  input reaches only deselected scan inputs of flops. Setup from ``scan_in`` is false in
+  those modes, and hold stays checked. ``make scan-input-cone`` proves the premise on the
+  flat netlist.
 - Memory BIST: a March C- pass over all 64 memories in parallel at the core clock,
   broadcast from the sequencer at the top over a pipelined bus to a collar in every
   memory wrapper. Each collar keeps a sticky fail flag. MBIST is started and read out

@@ -7,25 +7,28 @@ TOP_SDC ?= sdc/$(TOP)/func.sdc
 # Every mode file sources the common one, so all of them count for the layout stages' hashes.
 TOP_SDC_ALL = $(sort $(TOP_SDC) $(wildcard sdc/$(TOP)/*.sdc))
 TOP_MODES ?= func capture mbist
-TOP_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/pins.txt flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl
+TOP_FLOW := flow/platform.tcl flow/common.tcl flow/spares.tcl flow/$(TOP)/revision.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/pins.txt flow/$(TOP)/partition_views.tcl flow/$(TOP)/fences.tcl flow/register_arrivals.tcl
 
 # The partition enters as its abstract, a LEF and a Liberty view a corner, and leaves as its GDS,
 # netlist and extraction for the merge and the flat timing.
 TOP_PARTITION_DIR ?= $(PIPE_DIR)/abstract
 TOP_PARTITION_FINAL ?= $(PIPE_DIR)/final
 TOP_PARTITION_VIEWS = $(TOP_PARTITION_DIR)/$(PIPE).lef $(foreach corner,SS TT FF,$(TOP_PARTITION_DIR)/$(PIPE)_$(corner).lib)
+# The mean clock insertion of the partition's registers, for the tree's balance and the scan inputs' hold.
+TOP_PARTITION_INSERTION = $(foreach corner,SS FF,$(TOP_PARTITION_DIR)/$(PIPE)_$(corner)_insertion.txt)
 
 TOP_TARGETS += top
+TOP_FLAT_REPORTS = $(foreach corner,SS FF,$(TOP_DIR)/flat/flat_$(corner).rpt)
 .PHONY: top top-synth top-floorplan top-pdn top-bumps top-bumps-update top-ir top-place top-reports top-placed-def \
 	top-cts top-route top-eco top-finish top-final-timing top-gds top-clocks top-flat top-cell-classes top-pictures clean-top
 
-top: top-synth top-bumps top-ir top-placed-def top-reports top-gds top-final-timing top-clocks top-flat
+top: top-synth top-bumps top-ir top-placed-def top-reports top-gds top-final-timing top-clocks $(TOP_FLAT_REPORTS)
 
 # SYNTHESIS
 # The partition is a black box, known to synthesis by its slow view.
 top-synth: $(TOP_DIR)/synth.v
 
-$(eval $(call content_stamp,$(TOP_DIR)/synth/inputs.sha256,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) \
+$(eval $(call content_stamp,$(TOP_DIR)/synth/inputs.sha256,$(TOP_RTL) tools/synth.tcl $(TOP_SDC_ALL) \
 	$(TOP_PARTITION_DIR)/$(PIPE)_SS.lib,$(SYNTH_VERSION)))
 
 $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.sha256
@@ -101,7 +104,7 @@ $(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/place/inputs.sha256
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 
 $(eval $(call content_stamp,$(TOP_DIR)/cts/inputs.sha256,$(TOP_DIR)/place/$(TOP).odb $(TOP_SDC_ALL) \
-	$(TOP_FLOW) $(TOP_PARTITION_VIEWS) flow/$(TOP)/cts.tcl,$(PNR_VERSION)))
+	$(TOP_FLOW) $(TOP_PARTITION_VIEWS) $(TOP_PARTITION_INSERTION) flow/$(TOP)/cts.tcl,$(PNR_VERSION)))
 
 $(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha256
 	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/place/$(TOP).odb SDC_FILE=$(TOP_SDC) PARTITION_DIR=$(TOP_PARTITION_DIR) \
@@ -137,7 +140,7 @@ top-eco: $(TOP_DIR)/eco/$(TOP).odb
 
 $(eval $(call content_stamp,$(TOP_DIR)/eco/inputs.sha256,$(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/extracted.spef \
 	$(TOP_SDC_ALL) $(TOP_FLOW) \
-	$(TOP_PARTITION_VIEWS) flow/$(TOP)/eco.tcl $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef),$(PNR_VERSION)))
+	$(TOP_PARTITION_VIEWS) $(TOP_PARTITION_INSERTION) flow/$(TOP)/eco.tcl $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef),$(PNR_VERSION)))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
 	STAGE_DIR=$(@D) START_DB=$(TOP_DIR)/route/$(TOP).odb ROUTED_SPEF=$(TOP_DIR)/route/extracted.spef SDC_FILE=$(TOP_SDC) \
@@ -208,8 +211,14 @@ $(TOP_FINAL)/clocks_%.rpt: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef flow
 
 # FLAT TIMING
 # The top and every copy of the partition from their final netlists and extractions, one corner a
-# session, in the functional mode.
-top-flat: $(foreach corner,SS FF,$(TOP_DIR)/flat/flat_$(corner).rpt)
+# session, in the functional mode. Sign-off times one level at a time, so the margins across the
+# levels are held here, at release 1.1's: setup at SS and hold at FF.
+TOP_FLAT_SETUP_PS := 13.7
+TOP_FLAT_HOLD_PS := 5.7
+
+top-flat: $(TOP_FLAT_REPORTS)
+	python3 scripts/check_flat_timing.py --setup SS $(TOP_DIR)/flat/flat_SS.rpt $(TOP_FLAT_SETUP_PS) \
+		--hold FF $(TOP_DIR)/flat/flat_FF.rpt $(TOP_FLAT_HOLD_PS)
 
 $(TOP_DIR)/flat/flat_%.rpt: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_PARTITION_FINAL)/$(PIPE).v $(TOP_PARTITION_FINAL)/$(PIPE).spef \
 		flow/$(TOP)/flat_timing.tcl

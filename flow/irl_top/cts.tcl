@@ -123,38 +123,33 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE WITH THE PARTITIONS
-# Hold between the levels is decided at FF, where a delay cell adds about half what it adds at SS,
-# so the top's registers are balanced there against each partition's own FF insertion. They are
-# to lead the partitions' registers by top_tree_lead. Delay cells go in between the top root and
-# the tree until the lead is reached, and the size of the last one is then chosen for the lead.
-proc scene_report {command} {
-  sta::redirect_string_begin
-  {*}$command
-  return [sta::redirect_string_end]
-}
+# Every port budget counts from the register nearest the mean clock arrival. The top's sign-off takes
+# that mean over the top's registers alone, flat timing over both levels, where the partitions'
+# registers are the many. The top's registers are therefore brought to the mean arrival of the
+# partitions' registers, each partition's at its clock pin plus the mean insertion from its table,
+# so that both references, and the port budgets measured from them, agree. The balance is made at FF,
+# where hold between the levels is decided. Delay cells go in between the top root and the tree
+# until the offset is reached, and the size of the last one is then chosen for it.
+source $::env(FLOW_DIR)/register_arrivals.tcl
 
-proc late_rise {command} {
-  set text [scene_report $command]
-  if {![regexp {\^\)? ?r? ?[-0-9.]+:([-0-9.]+)} $text -> value]} {
-    error "cts: no late rise in '$text'"
+proc partition_mean_insertion {corner} {
+  global mean_insertion
+  if {![info exists mean_insertion($corner)]} {
+    set channel [open $::env(PARTITION_DIR)/irl_pipe_${corner}_insertion.txt]
+    set text [read $channel]
+    close $channel
+    if {![regexp {registers \d+ mean ([-0-9.]+)} $text -> mean_insertion($corner)]} {
+      error "cts: no mean insertion in $::env(PARTITION_DIR)/irl_pipe_${corner}_insertion.txt"
+    }
   }
-  return $value
+  return $mean_insertion($corner)
 }
 
 proc clock_offset {corner} {
-  set top {}
-  foreach cell [all_registers -clock clk] {
-    if {[get_property $cell ref_name] eq "irl_pipe"} continue
-    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      lappend top [late_rise [list report_arrival -scene $corner -digits 3 $pin]]
-    }
-  }
-  set partitions {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == irl_pipe" *] -filter "name == clk"] {
-    set slew [late_rise [list report_slews -scenes $corner -digits 3 $pin]]
-    lappend partitions [expr {[late_rise [list report_arrival -scene $corner -digits 3 $pin]] + \
-      [partition_insertion $corner $slew]}]
-  }
+  set top [register_arrivals clk $corner]
+  set partitions [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == irl_pipe" *] -filter "name == clk"] {
+    expr {[mid_rise $pin clk $corner] + [partition_mean_insertion $corner]}
+  }]
   expr {[tcl::mathop::+ {*}$top] / [llength $top] - [tcl::mathop::+ {*}$partitions] / [llength $partitions]}
 }
 
@@ -168,9 +163,10 @@ proc report_offsets {label} {
   return [dict get $offsets FF]
 }
 
-# A cell goes in while the lead is short by more than half the step of the cell before it.
-set target [expr {-$top_tree_lead}]
+set target 0.0
 set offset [report_offsets "no delay cells"]
+
+# A cell goes in while the offset is short by more than half the step of the cell before it.
 set step 0.0
 set delays {}
 while {$offset + $step / 2 < $target && [llength $delays] < $top_tree_delays_max} {
@@ -184,10 +180,10 @@ while {$offset + $step / 2 < $target && [llength $delays] < $top_tree_delays_max
   set step [expr {$offset - $previous}]
 }
 if {$offset + $step / 2 < $target} {
-  error "cts: $top_tree_delays_max delay cells leave the top's registers [format %.1f [expr {$target - $offset}]] ps short of their lead at FF"
+  error "cts: $top_tree_delays_max delay cells leave the top's registers [format %.1f [expr {$target - $offset}]] ps short of their offset at FF"
 }
 
-# The delay cell that drives the tree sets most of the step, so its size trims the lead.
+# The delay cell that drives the tree sets most of the step, so its size trims the offset.
 if {[llength $delays] > 0} {
   foreach inst [$block getInsts] {
     if {![string match clock_top_delay* [$inst getName]]} continue

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/irl_top/settings.tcl
 source $::env(FLOW_DIR)/irl_top/partition_views.tcl
+source $::env(FLOW_DIR)/register_arrivals.tcl
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 
@@ -39,16 +40,18 @@ set placed [lock_placement $block]
 # is repaired with scan enable and test mode free as in the route stage.
 global_route -start_incremental
 
-# HOLD CELLS ON SETUP MISSES
-# Hold repair ahead of routing can leave delay cells on a path that misses setup once the wires are
-# extracted, while its hold has slack to spare. Those cells come out, and the hold repair below puts
-# back what hold needs. Their nets lose their wires, since the router keeps no merged net whole.
+# HOLD CELLS ON SETUP PATHS
+# Hold repair ahead of routing works on estimates and can leave delay cells on a path that falls short
+# of its setup margin once the wires are extracted, while its hold has slack to spare (two HB3xp67,
+# 166 ps at SS, where 8 ps at FF would have served). Those cells come out of every path under the
+# margin, and the hold repair below puts back what hold needs. Their nets lose their wires, since the
+# router keeps no merged net whole.
 set hold_cells [dict create]
-if {$setup_before < 0} {
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+if {$setup_before < $eco_setup_margin} {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-      if {[string match HB* [get_property $cell ref_name]]} {
+      if {[string match HB* [get_property $cell ref_name]] || [string match hold* [get_full_name $cell]]} {
         dict set hold_cells [get_full_name $cell] 1
       }
     }
@@ -75,8 +78,8 @@ foreach name $hold_cell_nets {
 puts "eco: [dict size $hold_cells] hold cells taken off setup misses"
 
 repair_design
-if {$setup_before < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+if {$setup_before < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$hold_before < $eco_hold_margin || [dict size $hold_cells] > 0} {
   repair_hold $::env(SDC_FILE) $eco_hold_margin
@@ -85,10 +88,30 @@ if {$hold_before < $eco_hold_margin || [dict size $hold_cells] > 0} {
 
 # SCAN INPUT HOLD
 # Flat timing takes a port budget's reference register from the registers of both levels, where the
-# views offer only the top's, and read the scan inputs 7.3 ps worse than the views. A scan input whose
-# hold misses the margin with its minimum input delay lowered gets a delay cell in front of its
-# partition pin. Hold repair would not serve, because once it runs it lifts every port path of the
-# partitions well past the margin (852 cells).
+# views offer only the top's. The scan inputs' minimum input delay is lowered by the gap between the
+# two means at FF, with each partition's registers at its clock pin's arrival plus their mean
+# insertion from the partition's table. A scan input whose hold then misses the margin gets a delay
+# cell in front of its partition pin. Hold repair would not serve, because once it runs it lifts
+# every port path of the partitions well past the margin (852 cells).
+set channel [open $::env(PARTITION_DIR)/irl_pipe_FF_insertion.txt]
+set text [read $channel]
+close $channel
+if {![regexp {registers (\d+) mean ([-0-9.]+)} $text -> partition_count partition_mean]} {
+  error "eco: no register count and mean in $::env(PARTITION_DIR)/irl_pipe_FF_insertion.txt"
+}
+set top_arrivals [register_arrivals clk FF]
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set flat_sum [tcl::mathop::+ {*}$top_arrivals]
+set flat_count [llength $top_arrivals]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == irl_pipe" *] -filter "name == clk"] {
+  set flat_sum [expr {$flat_sum + $partition_count * ([mid_rise $pin clk FF] + $partition_mean)}]
+  incr flat_count $partition_count
+}
+set flat_mean [expr {$flat_sum / $flat_count}]
+set scan_input_hold_extra [expr {max(0.0, $top_mean - $flat_mean)}]
+puts [format "eco: mean clock arrival at FF %.1f ps over the top's %d registers and %.1f ps over both levels, so the scan inputs' hold allowance is %.1f ps" \
+  $top_mean [llength $top_arrivals] $flat_mean $scan_input_hold_extra]
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_input_hold_extra}] [get_ports scan_in*]
 set scan_hold_cells 0

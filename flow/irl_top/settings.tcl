@@ -90,18 +90,16 @@ set top_tree_delay BUFx4f_ASAP7_75t_R ;# delay cell in front of the top's own tr
 set top_tree_delays_max 8
 set top_tree_trim_cells {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set setup_margin 20.0             ;# ps, extracted wires came out slower than global routes
-# The lead is read on placement estimates at FF, and a negative one puts the top's registers after the
-# partitions'. At -6 ps the final extraction had them 2.9 ps ahead, and at 0 ps the route stage left the
-# centre channel with 666 router markers.
-set top_tree_lead -6.0            ;# ps
+# Release 1.1's +41.5 ps on the functional paths at SS, with room for extracted wires, which came out
+# slower than global routes.
+set setup_margin 50.0             ;# ps
 set hold_margin 5                 ;# ps, on top of the 8 ps of hold uncertainty
 # Hold repair pads no end that meets its margin, so the margin on extracted wires is sign-off's bar
 # for the top's hold at FF, release 1.1's +10.2 ps, with 0.8 ps for the fill and the final extraction.
 set eco_hold_margin 12            ;# ps
-# Flat timing read scan_in[64] to its lockup latch 7.3 ps worse than the views in release 1.1, and at
-# +3.8 ps on release 2.0's first layout, where 5 ps added no delay cell.
-set scan_input_hold_extra 8.0     ;# ps, taken off the scan inputs' minimum input delay for their hold
+# The ECO's setup margin is release 1.1's +41.5 ps on the functional paths at SS, with 3.5 ps for the
+# fill and the final extraction.
+set eco_setup_margin 45.0         ;# ps
 set scan_hold_cell HB1xp67_ASAP7_75t_R
 
 # ROUTE

@@ -73,6 +73,13 @@ if {!$scan_enable} {
   set_false_path -setup -through [get_pins u_pipe*/scan_out*]
 }
 
+# With scan_en low every scan input reaches only scan inputs of scan flops, directly or through a
+# lockup latch, and each of those flops selects its D pin, so no data from scan_in is captured in
+# this mode. make scan-input-cone proves that on the flat netlist. Hold stays checked.
+if {!$scan_enable} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
 # RESETS
 # The core and ring resets are released through their own synchronisers, and trst_n clears the TAP
 # directly while TMS is held high. Only the wire needs a bound, and hold against an unclocked pin means nothing.
