@@ -438,6 +438,7 @@ gds-readback-bad:
 # keeps. Its commit is taken from git into a folder of its own and built there by its own make, at
 # the thread count of its records.
 RELEASE_1_1 := 07a2c21
+RELEASE_2_1 := 7318a74
 R11_DIR := $(BUILD)/release_1.1
 R11_SRC := $(R11_DIR)/src
 R11_PIPE_DEF := $(R11_SRC)/build/$(PIPE)/final/$(PIPE).def
@@ -468,7 +469,7 @@ $(R11_SRC)/Makefile:
 .PHONY: signoff signoff-top signoff-release project-checks
 PROJECT_CHECKS := test-netlists vt-share vt-bad floorplan-check floorplan-bad floorplan-check-top floorplan-bad-top \
 	floorplan-bad-reference floorplan-bad-reference-top floorplan-bad-bumps \
-	port-skew port-skew-bad top-flat top-flat-bad age-unit age-bad gate-unit gate-unit-bad spare-check spare-bad revision-check revision-bad rtl-equiv \
+	port-skew port-skew-bad top-flat top-flat-bad bench-models bench-models-bad mutants-compare mutants-compare-bad age-unit age-bad gate-unit gate-unit-bad spare-check spare-bad revision-check revision-bad rtl-equiv \
 	flood-window flood-window-bad
 
 signoff-top: $(TOP_DIR)/synth.v $(TOP_FINAL)/$(TOP).gds

@@ -308,6 +308,45 @@ top-flat-bad:
 		echo "the flat margin check failed without naming the setup miss"; cat $(TEST_DIR)/flat_bad.log; exit 1; }
 	@echo "the flat margin check rejects tests/cases/flat_bad_SS.rpt: $$(grep '^flat timing: setup' $(TEST_DIR)/flat_bad.log)"
 
+# RELEASE 2.1'S TESTBENCH ON THIS RELEASE'S MEMORY MODELS
+# With no fault plusargs beyond its own, the earlier bench must log the same lines on both sets of
+# models. The bad set reads bit 0 of every word of the small memory as 1 with no plusarg at all.
+.PHONY: bench-models bench-models-bad
+bench-models:
+	scripts/bench_models.sh $(RELEASE_2_1) tb/models $(TEST_DIR)/bench_models
+
+bench-models-bad:
+	@rm -rf $(TEST_DIR)/bench_models_bad && mkdir -p $(TEST_DIR)/bench_models_bad/models
+	@cp tb/models/*.sv $(TEST_DIR)/bench_models_bad/models/
+	@sed -i 's/rd_out <= memory\[addr_in\]/rd_out <= memory[addr_in] | 28'"'"'d1/' $(TEST_DIR)/bench_models_bad/models/fakeram7_64x28.sv
+	@if cmp -s tb/models/fakeram7_64x28.sv $(TEST_DIR)/bench_models_bad/models/fakeram7_64x28.sv; then \
+		echo "the read of tb/models/fakeram7_64x28.sv was not found, so the bad models are not made"; exit 1; fi
+	@if scripts/bench_models.sh $(RELEASE_2_1) $(TEST_DIR)/bench_models_bad/models $(TEST_DIR)/bench_models_bad/out \
+		> $(TEST_DIR)/bench_models_bad/check.log 2>&1; then echo "the bench models check passes the bad models"; exit 1; fi
+	@grep -q ": differs, " $(TEST_DIR)/bench_models_bad/check.log || { \
+		echo "the bench models check failed without a differing run"; tail -n 12 $(TEST_DIR)/bench_models_bad/check.log; exit 1; }
+	@echo "the bench models check rejects the bad models: $$(grep -c ': differs, ' $(TEST_DIR)/bench_models_bad/check.log) runs differ"
+
+# MUTANTS OF RELEASE 2.1, ROW BY ROW
+# Release 2.1's tables come from sign-off's mutant check on its release commit (runs/mutants_2_1).
+# The bad table marks one of this build's caught mutants as survived.
+.PHONY: mutants-compare mutants-compare-bad
+mutants-compare:
+	$(call test_input,$(BUILD)/signoff/$(PIPE)/mutants/mutants.csv)
+	$(call test_input,$(BUILD)/signoff/$(TOP)/mutants/mutants.csv)
+	python3 scripts/mutant_compare.py $(PIPE) runs/mutants_2_1/$(PIPE).csv $(BUILD)/signoff/$(PIPE)/mutants/mutants.csv
+	python3 scripts/mutant_compare.py $(TOP) runs/mutants_2_1/$(TOP).csv $(BUILD)/signoff/$(TOP)/mutants/mutants.csv
+
+mutants-compare-bad:
+	@mkdir -p $(TEST_DIR)
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$3 == "caught" { $$3 = "survived"; done = 1 } { print }' \
+		runs/mutants_2_1/$(PIPE).csv > $(TEST_DIR)/mutants_bad.csv
+	@if python3 scripts/mutant_compare.py $(PIPE) runs/mutants_2_1/$(PIPE).csv $(TEST_DIR)/mutants_bad.csv \
+		> $(TEST_DIR)/mutants_bad.log 2>&1; then echo "the mutant comparison passes a table with a lost catch"; exit 1; fi
+	@grep -q "^  lost all " $(TEST_DIR)/mutants_bad.log || { \
+		echo "the mutant comparison failed without naming the lost mutant"; cat $(TEST_DIR)/mutants_bad.log; exit 1; }
+	@echo "the mutant comparison rejects a table with a lost catch: $$(grep '^  lost' $(TEST_DIR)/mutants_bad.log | cut -c 1-100)"
+
 # TOP FLOORPLAN RULES
 # Channels, edge strips, partition order and orientation, pin sides, layers and chains of the placed
 # top, and its die, partition places and bump feed points against release 1.1's. The bad copy moves
