@@ -81,7 +81,7 @@
       "+test=steal",
       "+test=reset",
       "+test=mbist",
-      "+test=mbist_fault +mbist_stuck=u_pipe5.u_destination_table.u_profile_sram +word_fault=u_pipe0.g_row_3.u_sketch_row +word_fault_address=37 +word_fault_bit=19 +word_fault_value=0",
+      "+test=mbist_fault +mbist_stuck=u_pipe5.u_destination_table.u_profile_sram +word_fault=u_pipe0.g_row_3.u_sketch_row +word_fault_address=37 +word_fault_bit=19 +word_fault_value=0 +coupling_fault=u_pipe +coupling_fault_aggressor=22 +coupling_fault_victim=41 +coupling_fault_bit=12",
       "+test=mbist_abort",
       "+test=aggregate",
       "+test=registers",

@@ -390,8 +390,9 @@ operations still reach ``u_pipe0`` after ``trst_n`` falls.
 Memory faults in simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench's memory models can hold two kinds of fault, chosen by plusargs. Both act on the
-data that a read returns, in RTL and netlist runs alike.
+The testbench's memory models can hold three kinds of fault, chosen by plusargs, in RTL and
+netlist runs alike. The stuck bit and the word fault act on the data that a read returns, and the
+coupling fault on the stored words.
 
 .. list-table::
    :header-rows: 1
@@ -405,26 +406,39 @@ data that a read returns, in RTL and netlist runs alike.
    * - ``+word_fault_address=A``, ``+word_fault_bit=B``, ``+word_fault_value=V``
      - the word, the bit (0 to 63, or 0 to 27 in a profile memory) and the value of the word
        fault, all three required
+   * - ``+coupling_fault=PATTERN``
+     - a write that takes bit B of the aggressor word from 0 to 1 sets bit B of the victim word,
+       in each memory that matches, for the aggressor's first five writes
+   * - ``+coupling_fault_aggressor=A``, ``+coupling_fault_victim=V``, ``+coupling_fault_bit=B``
+     - the two words and the bit of the coupling fault, all three required
 
 A pattern is a list of instance names separated by dots. Each name must appear, in order, in the
 instance path once everything but letters and digits is removed, so ``u_pipe0.g_row_3.u_sketch_row``
 matches ``g_row[3]`` in the RTL and the flattened names of a netlist. A matching memory that is
 given no complete word fault, or an address or bit that it does not hold, prints so and gets none.
 
-The ``mbist_fault`` run of the testbench places both kinds:
+A March C- pass writes every word five times, so the coupling fault lasts for one pass. With the
+aggressor below the victim, only the ascending r0, w1 element (element 1) reads the victim after
+the aggressor has risen. A pass with every element descending, or one that never reads, misses it.
+
+The ``mbist_fault`` run of the testbench places all three kinds:
 
 - a stuck bit in ``u_pipe5.u_destination_table.u_profile_sram``, which the reference model does
   not hold, so pipe 5 gets no traffic apart from the start of the first MBIST run;
 - bit 19 of word 37 at 0 in sketch row 3 of ``u_pipe0``, which is bit 3 of the lane 1 counter.
-  The reference model holds this defect, so pipe 0 keeps its traffic.
+  The reference model holds this defect, so pipe 0 keeps its traffic;
+- a coupling fault in all 64 memories, from bit 12 of word 22 to bit 12 of word 41.
 
-MBIST must report flags 3 and 47 and no others. The defect shows only in a word read from the
-memory, because the row's bypass serves a word written up to three edges before its read, and the
-model follows the same rule. At the end of the run pipe 0 gets decay off, an offender threshold of
-12 and 20 rounds of eight keys on lane 1 of row 3, one on word 37 and one on each word that
-differs from it in one address bit. Each word comes round every eighth cycle. The key of word 37
-never counts past 8 in that row and is never an offender, and every other key is an offender from
-its 13th descriptor, 56 in all, which the run also checks through the offender count. A design
+The run starts with an MBIST pass of its own, before any profile or descriptor writes a memory,
+and that pass must report all 64 flags. The coupling fault is then spent.
+
+The later MBIST runs must report flags 3 and 47 and no others. The word fault shows only in a word
+read from the memory, because the row's bypass serves a word written up to three edges before its
+read, and the model follows the same rule. At the end of the run pipe 0 gets decay off, an offender
+threshold of 12 and 20 rounds of eight keys on lane 1 of row 3, one on word 37 and one on each word
+that differs from it in one address bit. Each word comes round every eighth cycle. The key of word
+37 never counts past 8 in that row and is never an offender, and every other key is an offender
+from its 13th descriptor, 56 in all, which the run also checks through the offender count. A design
 that puts a key of row 3 in another word than the hash names gives other verdicts for the keys
 involved, and the run fails on them.
 

@@ -1219,9 +1219,44 @@ package irl_tb_tests_pkg;
       end
       else if (!defective_word(expected_failures(pattern))) end_run();
       else begin
+        coupling_pass(pattern);
         run_mbist(pattern);
         end_run();
       end
+    endtask
+
+    // COUPLING FAULT PASS
+    // The memory models hold the coupling fault for one March pass only, so this pass runs first,
+    // before any profile write or descriptor reaches a memory.
+    task coupling_pass(input string stuck_pattern);
+      string pattern;
+      bit [63:0] failures;
+      int aggressor;
+      int victim;
+      int started;
+
+      if (!$value$plusargs("coupling_fault=%s", pattern)) return;
+      aggressor = -1;
+      victim = -1;
+      void'($value$plusargs("coupling_fault_aggressor=%d", aggressor));
+      void'($value$plusargs("coupling_fault_victim=%d", victim));
+
+      // Only the ascending r0, w1 element reads a victim above its aggressor after the aggressor rises.
+      if (aggressor < 0 || victim <= aggressor || victim >= 64) begin
+        report_error($sformatf("coupling fault aggressor %0d victim %0d: the victim must lie above the aggressor, under 64",
+                               aggressor, victim));
+        return;
+      end
+
+      failures = expected_failures(pattern) | expected_failures(stuck_pattern);
+      if (fault_row >= 0) failures[8 * fault_pipe + fault_row] = 1'b1;
+      note($sformatf("coupling fault in %s, word %0d rising sets word %0d, expected fail flags %h",
+                     pattern, aggressor, victim, failures));
+      start(6'h0E, 10);
+      mbist_start();
+      started = update_count;
+      mbist_wait(started);
+      check_status(failures, 1'b1);
     endtask
 
     // MONITOR MODE

@@ -14,6 +14,11 @@ module fakeram7_64x28 (
   logic [5:0]  fault_address;
   int          fault_bit;
   logic        fault_value;
+  logic        coupling_fault;        // a rising aggressor bit sets the victim bit
+  logic [5:0]  aggressor_address;
+  logic [5:0]  victim_address;
+  int          coupling_bit;
+  int          aggressor_writes;
 
   // STUCK BIT INJECTION
   function automatic string letters_and_digits(input string text);
@@ -97,6 +102,36 @@ module fakeram7_64x28 (
     end
   end
 
+  // COUPLING FAULT
+  // Bit B of the victim word is set whenever bit B of the aggressor word is written from 0 to 1. The
+  // fault lasts for the aggressor's first five writes, which are those of one March C- pass, so a run
+  // that starts MBIST ahead of any other write sees a sound memory afterwards.
+  initial begin
+    string pattern;
+    int aggressor;
+    int victim;
+    coupling_fault = 1'b0;
+    aggressor_address = '0;
+    victim_address = '0;
+    coupling_bit = 0;
+    aggressor_writes = 0;
+    if ($value$plusargs("coupling_fault=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      aggressor = -1;
+      victim = -1;
+      coupling_bit = -1;
+      void'($value$plusargs("coupling_fault_aggressor=%d", aggressor));
+      void'($value$plusargs("coupling_fault_victim=%d", victim));
+      void'($value$plusargs("coupling_fault_bit=%d", coupling_bit));
+      coupling_fault = aggressor >= 0 && aggressor < 64 && victim >= 0 && victim < 64 && aggressor != victim
+                       && coupling_bit >= 0 && coupling_bit < 28;
+      aggressor_address = 6'(aggressor);
+      victim_address = 6'(victim);
+      if (coupling_fault) $display("%m: bit %0d of word %0d rising sets it in word %0d", coupling_bit, aggressor, victim);
+      else $display("%m: coupling fault aggressor %0d victim %0d bit %0d not held, no fault set", aggressor, victim, coupling_bit);
+      if (!coupling_fault) coupling_bit = 0;
+    end
+  end
+
   // PORT
   // A write cycle returns the old word at the same address.
   always_ff @(posedge clk) begin
@@ -107,6 +142,10 @@ module fakeram7_64x28 (
       end
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (coupling_fault && aggressor_writes < 5 && addr_in == aggressor_address) begin
+          if (!memory[addr_in][coupling_bit] && wd_in[coupling_bit]) memory[victim_address][coupling_bit] <= 1'b1;
+          aggressor_writes <= aggressor_writes + 1;
+        end
       end
     end
   end

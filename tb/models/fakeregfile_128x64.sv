@@ -17,6 +17,11 @@ module fakeregfile_128x64 (
   logic [6:0]  fault_address;
   int          fault_bit;
   logic        fault_value;
+  logic        coupling_fault;        // a rising aggressor bit sets the victim bit
+  logic [6:0]  aggressor_address;
+  logic [6:0]  victim_address;
+  int          coupling_bit;
+  int          aggressor_writes;
 
   // STUCK BIT INJECTION
   function automatic string letters_and_digits(input string text);
@@ -100,6 +105,36 @@ module fakeregfile_128x64 (
     end
   end
 
+  // COUPLING FAULT
+  // Bit B of the victim word is set whenever bit B of the aggressor word is written from 0 to 1. The
+  // fault lasts for the aggressor's first five writes, which are those of one March C- pass, so a run
+  // that starts MBIST ahead of any other write sees a sound memory afterwards.
+  initial begin
+    string pattern;
+    int aggressor;
+    int victim;
+    coupling_fault = 1'b0;
+    aggressor_address = '0;
+    victim_address = '0;
+    coupling_bit = 0;
+    aggressor_writes = 0;
+    if ($value$plusargs("coupling_fault=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      aggressor = -1;
+      victim = -1;
+      coupling_bit = -1;
+      void'($value$plusargs("coupling_fault_aggressor=%d", aggressor));
+      void'($value$plusargs("coupling_fault_victim=%d", victim));
+      void'($value$plusargs("coupling_fault_bit=%d", coupling_bit));
+      coupling_fault = aggressor >= 0 && aggressor < 128 && victim >= 0 && victim < 128 && aggressor != victim
+                       && coupling_bit >= 0 && coupling_bit < 64;
+      aggressor_address = 7'(aggressor);
+      victim_address = 7'(victim);
+      if (coupling_fault) $display("%m: bit %0d of word %0d rising sets it in word %0d", coupling_bit, aggressor, victim);
+      else $display("%m: coupling fault aggressor %0d victim %0d bit %0d not held, no fault set", aggressor, victim, coupling_bit);
+      if (!coupling_fault) coupling_bit = 0;
+    end
+  end
+
   // READ PORT
   // Read during a write to the same address returns the old word.
   always_ff @(posedge rclk) begin
@@ -115,6 +150,11 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (coupling_fault && aggressor_writes < 5 && waddr_in == aggressor_address) begin
+        if (!memory[waddr_in][coupling_bit] && wmask_in[coupling_bit] && wdata_in[coupling_bit])
+          memory[victim_address][coupling_bit] <= 1'b1;
+        aggressor_writes <= aggressor_writes + 1;
+      end
     end
   end
 
