@@ -834,6 +834,7 @@ package irl_tb_tests_pkg;
       drain();
       for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
       age_sweep();
+      age_edges();
       end_run();
     endtask
 
@@ -968,6 +969,96 @@ package irl_tb_tests_pkg;
         check_read(partition_address(p, SOURCE_COLLISIONS));
         check_read(partition_address(p, DESTINATION_COLLISIONS));
       end
+    endtask
+
+    // AGE EDGES
+    // Ticks fall at every odd edge. Each key runs the slots of age_edge_slots with slot 0 at an odd
+    // count (K the key, H its hot key, - the key with valid low). Slots 0 and 1 take the word from age 3 to a
+    // count of 2. Slot 4 reads the age stored by slot 1 with a tick at its own age edge, so the count is
+    // halved once. Its write lands on a tick one tick after the last, and slot 7 must read age 1. Slot
+    // 10 writes on a tick again, the next tick passes with no write in any row, and slot 15 must read
+    // age 2. With the threshold at 1 each of these counts decides the verdict.
+    function key_t top_word_key(bit [11:0] vrf, int row);
+      key_t k;
+      int index [SKETCH_ROWS];
+      for (int r = 0; r < SKETCH_ROWS; r++) index[r] = (r == row) ? {7'd127, 2'd0} : {7'd0, 2'd3};
+      k.vrf = vrf;
+      k.src = source_prefix(vrf, -1, -1, index);
+      k.dst = random.next();
+      return k;
+    endfunction
+
+    task age_edge_slots(input key_t keys [PIPES], input key_t hot [PIPES]);
+      string slots;
+      group_t g;
+      slots = "KKHHKHHKHHK--HHK";
+      for (int slot = 0; slot < slots.len(); slot++) begin
+        for (int p = 0; p < PIPES; p++)
+          case (slots[slot])
+            "K": g[p] = key_descriptor(keys[p], 1, 16'h0800);
+            "H": g[p] = key_descriptor(hot[p], 1, 16'h0800);
+            default: begin
+              g[p] = key_descriptor(keys[p], 1, 16'h0800);
+              g[p].valid = 0;
+            end
+          endcase
+        send(g);
+      end
+    endtask
+
+    // The aligned abort of tick_aborts tests one row in each pipe. It is repeated with the row under
+    // test turned, so that every row of every pipe sees its clear on a decay tick.
+    task tick_rows(input realtime span, input int drain_edges, input int gap);
+      int index [SKETCH_ROWS];
+      int row;
+      for (int turn = 1; turn < SKETCH_ROWS; turn++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          row = (p + 1 + turn) % SKETCH_ROWS;
+          for (int w = 0; w < 64; w++) begin
+            for (int r = 0; r < SKETCH_ROWS; r++) index[r] = (r == row) ? {w[6:0], w[1:0]} : {7'd100, 2'd0};
+            tick_words[p][w].src = source_prefix(tick_words[p][w].vrf, -1, -1, index);
+          end
+          for (int r = 0; r < SKETCH_ROWS; r++) index[r] = (r == row) ? {7'd120, 2'd0} : {7'd100, 2'd0};
+          tick_pump[p].src = source_prefix(tick_pump[p].vrf, -1, -1, index);
+        end
+        tick_abort(1, span, drain_edges, gap);
+      end
+    endtask
+
+    // Word 127 is the hot word of the sweep keys, so its own keys take word 0 in the other rows. Idle
+    // slots carry the key rather than noise, since the write address register loads from idle fields
+    // too, and the tick in the gap must find the word's own address there.
+    task age_edges();
+      key_t keys [PIPES];
+      key_t hot [PIPES];
+      key_t top_keys [PIPES][SKETCH_ROWS];
+      key_t top_hot [PIPES];
+      group_t g;
+      for (int p = 0; p < PIPES; p++) begin
+        for (int r = 0; r < SKETCH_ROWS; r++) top_keys[p][r] = top_word_key(sweep_hot[p].vrf, r);
+        top_hot[p] = top_word_key(sweep_hot[p].vrf, -1);
+      end
+      broadcast(OFFENDER_THRESHOLD, 32'd1);
+      broadcast(DECAY_CONTROL, 32'h0000_0101);
+      idle(10);
+      noise_on_idle = 0;
+      while ((core_count + 2) % 2 != 1) idle(1);
+      note($sformatf("age edges from descriptor count %0d", core_count + 2));
+      for (int w = 0; w < WORDS; w++) begin
+        if (w == WORDS - 1) begin
+          for (int p = 0; p < PIPES; p++) g[p] = key_descriptor(top_hot[p], 1, 16'h0800);
+          repeat (8) send(g);
+        end
+        for (int r = 0; r < SKETCH_ROWS; r++) begin
+          for (int p = 0; p < PIPES; p++) begin
+            keys[p] = (w == WORDS - 1) ? top_keys[p][r] : sweep_keys[p][r][w];
+            hot[p] = (w == WORDS - 1) ? top_hot[p] : sweep_hot[p];
+          end
+          age_edge_slots(keys, hot);
+        end
+      end
+      drain();
+      noise_on_idle = 1;
     endtask
 
     // MBIST
@@ -1775,6 +1866,7 @@ package irl_tb_tests_pkg;
       gap = 0;
       tick_abort(0, span, drain_edges, gap);
       tick_abort(1, span, drain_edges, gap);
+      tick_rows(span, drain_edges, gap);
     endtask
 
     // AGGREGATE
