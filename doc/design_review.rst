@@ -554,3 +554,146 @@ release, and its plan for 2.1 was reviewed. Figures that rest on the release bui
      - Listed, since the testbench is locked. Each changes only an age's value, seen at a
        decay or age tick as a counter or bucket that is not reset.
      - The partition's whole run (mutants).
+
+Review of release 2.1
+---------------------
+
+Release 2.2 is a verification and closure release with release 2.1's function, RTL, ports,
+registers and partition layout. Release 2.1 was read again as a release, and the plan for 2.2
+was reviewed. Figures that rest on the release build are in ``runs/release_2_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The top's lockup latch ``scan_lockup_0_0`` borrowed 21.4 ps at SS on a path from
+       ``scan_in[64]``, and flat setup was +5.5 ps at the same latch. The scan ports' budget
+       names no mode, so the constraints timed ``scan_in`` against the 0.833 ns clock in the
+       functional, capture and MBIST modes, where ``scan_en`` is low and every scan input is
+       deselected. Case analysis cannot remove the path, since the latch's D pin comes
+       straight from the port buffer.
+     - high
+     - A setup false path from ``scan_in*`` in those modes, with its comment, and hold still
+       checked. Its premise is proved on the flat netlist, with each partition copy linked
+       in: every endpoint reached from the 68 scan inputs, through buffers and lockup
+       latches, is the scan input of a scan flop whose scan enable lies in the cone of
+       ``scan_en`` (68 flops, one latch). Copies with a scan input also on a functional D
+       pin, in a partition and in the top, and with a scan enable tied low, are refused.
+     - ``make scan-input-cone``, ``scan-input-cone-bad``; the top's whole run (exceptions,
+       goals); ``make top-flat``.
+   * - The next functional path, ``u_regs.chain_rdata[57]``, fell from +41.5 ps in release
+       1.1 to +23.9 ps. It carried two HB3xp67 hold cells, 166 ps at SS, where its hold at
+       FF needed about 8 ps. The cells came from hold repair on placement and global-route
+       estimates, with the top's tree balanced late against the partitions. Release 1.1
+       left the route stage with this path at -16.7 ps, so its ECO took the hold cells off
+       and put back what hold needed. Release 2.1's route stage ended at -0.0 ps, and the
+       ECO, which took hold cells only off paths that missed setup, kept them.
+     - medium
+     - The ECO takes hold cells off every path under its setup margin (45 ps) and repairs
+       setup to that margin before hold repair puts back what hold needs. The route and tree
+       stages repair setup to 50 ps, release 1.1's +41.5 ps with room for extracted wires.
+       The tree is balanced as below, which puts the top's registers about 24 ps earlier than
+       in 2.1, and the tree stage's hold repair inserted 1 cell where 2.1's inserted 243.
+     - The top's whole run (slack, goals on setup at SS in the func, capture and mbist modes).
+   * - The top tree's lead of -6 ps was chosen from a trial run, and the scan inputs' hold
+       allowance was a fixed 8 ps. Both came from one cause: the tree was balanced to each
+       partition's largest insertion (its view's ``max_clock_tree_path``), about 20 ps after
+       the mean of the partition's registers, while every port budget counts from the
+       register nearest the mean arrival, over the top's registers in the views and over
+       both levels in flat timing.
+     - medium
+     - The partition's flow writes the mean insertion of its registers beside its views,
+       one corner a session. The top's registers are balanced to the mean arrival of the
+       partitions' registers at FF (offset 0), so that the two references agree. The ECO
+       derives the scan inputs' hold allowance from the same two means (0 ps when the top's
+       registers lie before the mean over both levels). A trial that balanced hold between
+       the levels instead put the top's registers 83 ps early at SS and failed flat setup at
+       the descriptor ports by 20 ps, which showed that the two references must agree.
+     - ``make top-flat``, ``port-skew``; the top's whole run (clocks, slack).
+   * - Sign-off reads 0.0 ps wherever a latch borrows, so release 2.1's release bar passed on
+       the top's timing with every margin missed.
+     - medium
+     - Goals in the top's configuration: setup at SS of at least +41.5 ps in the func,
+       capture and mbist modes, and hold of at least +10.2 ps. ``make top-flat``, run by
+       ``make signoff``, fails below +13.7 ps setup at SS or +5.7 ps hold at FF, and
+       rejects release 2.1's flat report. ``make port-skew`` holds the port registers of
+       both levels within 41.6 ps of each set's mean, as before.
+     - The top's whole run (goals); ``make top-flat``, ``top-flat-bad``, ``port-skew``,
+       ``port-skew-bad``.
+   * - The top's synthesis stamp held ``func.sdc`` but not ``common.sdc``, which every mode
+       file sources, so a change there left the synthesized netlist in place in an existing
+       build while a fresh build would synthesize again.
+     - low
+     - The stamp holds every mode file.
+     - ``make top-synth`` (stamp).
+   * - A project-check target rebuilt the main build's partition floorplan and placement at
+       four threads, since ``make ci`` sets four and the thread count is part of every
+       stage's content stamp.
+     - low
+     - CI lays out in a build folder of its own (``build/ci/layout``), and its early sign-off
+       runs take that folder as a variable.
+     - ``make ci`` then ``make signoff`` in one checkout (record).
+   * - ``irl_clock_gate`` was proved only inside its modules.
+     - low
+     - A unit test with the kit's cell model: the enable is taken while the clock is low,
+       with no glitch or cut pulse when it changes while the clock is high, and the test
+       enable forces the clock through (20,043 cycles). A plain AND of clock and enable and a
+       gate with its test enable tied low are refused.
+     - ``make gate-unit``, ``gate-unit-bad``; CI.
+   * - Release 2.1's top caught 25 of 30 mutants over all modules, against 26 needed, and the
+       control share fell to 16 of 20 at both levels (18 and 17 in release 2.0). Each survivor
+       sits in one instance: ``u_pipe3.mbist_op_write_q`` stuck at 1, the sequencer's
+       down-count test stuck at 1, ``check_q`` of one profile collar stuck at 0 in its compare,
+       the clock of one age gate inverted, an age read from the neighbouring word, and in
+       control logic the write select of a word age, a clear that does not block the decay
+       step, a row age's saturation test and a ring bridge request term.
+     - high
+     - The testbench grows, and no check was removed. The ``mbist_fault`` run places a
+       coupling fault in all 64 memories that only the ascending read-0, write-1 element
+       finds, and checks that every one of the 64 fail flags reads 1. The ``reset`` run gains
+       a pass that looks up each word of every row in every pipe on its own age edge, and
+       ``mbist_abort`` rotates its aligned abort so that every row's clear falls on a decay
+       tick. Results: the top catches 30 of 30 over all
+       modules and 17 of 20 in control logic, the partition 29 of 30 and 19 of 20 (17 of 20
+       in a run on a loaded machine, where one replacement was not drawn, see below). The
+       survivors that stand: the partition's row age step (shown only at an age tick, at
+       least 2^30 core cycles after reset) and a row age's saturation test (the first age
+       tick); the top's row age saturation test (the first age tick), a bucket row's clear
+       that a write cannot reach in the functional mode, and the ring bridge's request term,
+       which no test was written for.
+     - Both levels' whole runs (mutants, coverage); ``make mutants-compare``,
+       ``mutants-compare-bad``; ``runs/release_2_2.rst``.
+   * - Plan review: a survivor sits in one instance, so a defect in ``u_pipe0``'s memories
+       leaves a collar's mutant in another pipe alive.
+     - high
+     - The coupling fault goes into every memory of every pipe, each flag is checked, and the
+       age tests run in all eight pipes and every row. Applied by hand in each of the eight
+       pipes and each of the 16 profile collars, the two MBIST mutants fail the run every time.
+     - The top's whole run (mutants).
+   * - Plan review: with the down-count test stuck at 1 every element descends and the run
+       keeps its length, so a fault that only a descending element finds is still found.
+     - high
+     - The coupling fault's aggressor (word 22) lies below its victim (word 41) at bit 12, so
+       only the ascending element 1 reads the victim after the aggressor rises. The fault is
+       armed for the aggressor's first five writes, one March pass.
+     - The top's whole run (mutants); ``mbist_fault``.
+   * - Plan review: counts alone cannot show that no catch was lost, since a merged run can
+       lose a catch that a new test hides.
+     - medium
+     - ``make mutants-compare`` reads release 2.1's tables (``runs/mutants_2_1``) against a
+       whole run's, row by row, and fails on a lost catch. ``make bench-models`` runs
+       release 2.1's bench with its own twelve runs on both sets of memory models and fails
+       unless every log matches. Each refuses its bad input.
+     - ``make mutants-compare``, ``bench-models`` and their bad inputs.
+   * - An equivalence proof of a mutant that runs out of time leaves the mutant a survivor
+       and draws no replacement. On a loaded machine the proof of the partition's control
+       mutant 106 (a collar's lost reset) did so, and the control draw lost its caught
+       replacement 112 (17 of 20 where a quiet run gave 19 of 20).
+     - low
+     - The partition's configuration sets ``patience = 2``, as the top's does, which doubles
+       the proofs' time-outs.
+     - The partition's whole run (mutants); ``make mutants-compare``.

@@ -1,6 +1,11 @@
 include = "signoff/irl_pipe.limits.toml"
 design = "designs/irl_pipe.json"
 
+# A mutant's equivalence proof that runs out of time counts as a survivor, and no replacement is
+# drawn. On a loaded machine the proof of a collar's lost reset (control mutant 106) took over the
+# minute and the control draw lost a caught replacement, so the time-outs are doubled.
+patience = 2
+
 # The build folder can be moved with -D build=FOLDER, for a layout built beside the main one.
 [vars]
 build = "build"
