@@ -17,16 +17,16 @@ irl_pipe,wire_length_um,156123
 irl_top,bench_cycles,18580
 irl_top,bench_pipe_throughput,1
 irl_top,bench_verdict_latency_cycles,13
-irl_top,cell_area_um2,2091.25
+irl_top,cell_area_um2,2136.58
 irl_top,core_area_um2,109800
 irl_top,die_area_um2,111315
-irl_top,excepted_endpoints,2208
-irl_top,exceptions,13
-irl_top,hold_slack_ns,0.012921
+irl_top,excepted_endpoints,2412
+irl_top,exceptions,14
+irl_top,hold_slack_ns,0.012981
 irl_top,max_delays_ns,0.833
 irl_top,period_ns,0.833
 irl_top,power_mw,639.574
-irl_top,setup_slack_ns,0
+irl_top,setup_slack_ns,0.059888
 irl_top,synth_cells,8292
-irl_top,timed_endpoints,25308
-irl_top,wire_length_um,201161
+irl_top,timed_endpoints,25104
+irl_top,wire_length_um,202916
