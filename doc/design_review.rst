@@ -597,7 +597,7 @@ was reviewed. Figures that rest on the release build are in ``runs/release_2_2.r
        setup to that margin before hold repair puts back what hold needs. The route and tree
        stages repair setup to 50 ps, release 1.1's +41.5 ps with room for extracted wires.
        The tree is balanced as below, which puts the top's registers about 24 ps earlier than
-       in 2.1, and the tree stage's hold repair inserted 1 cell where 2.1's inserted 243.
+       in 2.1, and the tree stage's hold repair inserted 69 cells where 2.1's inserted 244.
      - The top's whole run (slack, goals on setup at SS in the func, capture and mbist modes).
    * - The top tree's lead of -6 ps was chosen from a trial run, and the scan inputs' hold
        allowance was a fixed 8 ps. Both came from one cause: the tree was balanced to each

@@ -523,6 +523,29 @@ marker count.
      - 0
      - 0
      - die 111,315; 24 checks pass, goals wait for the bench's figures
+   * - top 29: trial on partition run 13, setup from ``scan_in`` false in the core-clock modes,
+       the tree placed where the worst hold into and out of the partitions is equal (top
+       registers 83 ps before the partitions' at SS); flat setup -20.0 ps at the descriptor ports
+     - ``release_2_2.rst``
+     - final
+     - +42.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - die 111,315; not kept
+   * - top 30: on partition run 13, the tree balanced to the partitions' mean register arrival
+       from their insertion tables, hold cells off paths under the ECO's 45 ps margin (flat
+       +27.6 ps setup, +13.0 ps hold; port-register skew 24.4 ps); sign-off of design, bench,
+       size, placement, routing, power and timing
+     - ``release_2_2.rst``
+     - sign-off
+     - +59.9
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - die 111,315; release 2.2's layout
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the
