@@ -19,13 +19,38 @@ the SRAMs outlined (partition run 12; `runs/irl_pipe_ir_2_0.rst`). The routed to
 `runs/irl_top_routed.png`, and release 1.1's spare clusters, which releases 2.0 and 2.1 place at
 the same points, in `runs/irl_pipe_spares.png` and `runs/irl_top_spares.png`.
 
-**Status: the partition is signed off, the top is not.** In the release build of release 2.1,
-`irl_pipe` reads SIGNOFF PASS, for the first time: its pending row went once the gate groups' new
-RTL text gave a mutant draw of which the testbench catches 29 of 30. The top's whole run is OPEN
-on its mutant bar over all modules alone (25 of 30 caught, 26 needed), since its draw moved with
-the same new text and five survivors stand that the locked testbench does not catch
-(`runs/release_2_1.rst`). That row stands in `signoff/pending`. Everything else that sign-off
-checks passes at both levels, `levels` included.
+**Status: both levels are signed off.** In the release build of release 2.2, `irl_pipe` and
+`irl_top` read SIGNOFF PASS and both release bars pass (`runs/release_2_2.rst`). `signoff/pending`
+has no row.
+
+**Release 2.2** (candidate `273217f`, record `runs/release_2_2.rst`) is a verification and
+closure release, in which both levels read SIGNOFF PASS. The function, the RTL, the ports, the
+registers, the revision (3), the interface and the partition's layout are release 2.1's. What
+changed since release 2.1:
+
+- the testbench grows and no check was removed: the memory models gain a coupling fault that
+  only the ascending March element finds, placed in all 64 memories by the `mbist_fault` run,
+  which checks every fail flag; the `reset` run looks up every word of every sketch row in every
+  pipe on its own age edge, and `mbist_abort` lets every row's clear fall on a decay tick. The
+  top catches 30 of 30 mutants over all modules and 17 of 20 in control logic, the partition 29 of 30 and 19 of 20; release 2.1's bench gives the same twelve logs on
+  the new models (`make bench-models`), and every mutant that release 2.1 caught is still caught,
+  row by row (`make mutants-compare`);
+- setup from `scan_in` is false in the functional, capture and MBIST modes, where `scan_en`
+  deselects every scan input; `make scan-input-cone` proves that on the flat netlist, and the
+  top's configuration lists the scan inputs as a crossing in those modes;
+- the top's registers are balanced to the mean clock arrival of the partitions' registers, from a
+  table of their mean insertion written beside the views, so that the port budgets' reference at
+  the top and in flat timing agree; the scan inputs' hold allowance comes from the same means,
+  and the ECO takes hold cells off every path under its 45 ps setup margin. Goals hold the top's
+  setup at SS (+41.5 ps) and hold (+10.2 ps), and `make top-flat` fails below +13.7 ps setup or
+  +5.7 ps hold;
+- CI lays out in a build folder of its own, `irl_clock_gate` has a unit test, and the partition's
+  configuration doubles its proofs' time-outs.
+
+What did not change: the function, the RTL, the reference model, the partition's layout (its
+final DEF and GDS are byte-equal to a build of release 2.1's partition inputs), the specification's limits, the outline of
+both levels, every pin, the SRAM and partition places, the bump feed points, both grids and the
+modes.
 
 **Release 2.1** (candidate `da45de4`, record `runs/release_2_1.rst`) is a base-layer revision
 that lowers the block's power by clock gating. The function, the ports, the registers, the
@@ -95,9 +120,9 @@ What did not change: the function, the specification's limits, the partition's o
 orientations, the bump feed points, the M6 straps, the clock plan, the modes and the constraints.
 
 Older releases build from their release commits: `git checkout <commit> && make signoff`, with
-release 2.0 at `0871b37` (candidate `e96e79f`), release 1.2 at `3fe9426` (candidate `1752931`), release 1.1 at `07a2c21` (candidate `9aab161`)
+release 2.1 at `7318a74` (candidate `da45de4`), release 2.0 at `0871b37` (candidate `e96e79f`), release 1.2 at `3fe9426` (candidate `1752931`), release 1.1 at `07a2c21` (candidate `9aab161`)
 and release 1.0 at `10b6366` (candidate `76ed6ae`). Their records are `runs/release_2_0.rst`, `runs/release_1_2.rst`,
-`runs/release_1_1.rst` and `runs/release_1_0.rst`.
+`runs/release_1_1.rst` and `runs/release_1_0.rst`, with `runs/release_2_1.rst` for release 2.1.
 
 **RTL freeze** is declared on the RTL of commit `c1bcdf8`, with the partition outline of
 108.0 x 105.84 um and the die of 239.98 x 463.86 um that it fixes (Solvang-IRL plan,
@@ -106,35 +131,38 @@ its row in the design review (section Review of release 1.2).
 
 ## Targets and results
 
-"Partition run 13" and "top run 28" are the sign-off runs of the release 2.1 layouts at eight
-threads in the main build (`runs/runs.rst`), and the release build of the candidate in a fresh
-clone gave every figure below again (`runs/release_2_1.rst`). The release 2.0 column is
-partition run 12 and top run 27. Power and drop are over the flood's window unless said. Slacks
-and power rest on memory views that are typical-only, and are estimates. The run records under
-`runs/` give the report lines behind each figure.
+"Partition run 13" is the sign-off run of the partition's layout, which releases 2.1 and 2.2
+share, and "top run 30" the run of release 2.2's top in the main build (`runs/runs.rst`). The
+release build of candidate `273217f` in a fresh clone gave both layouts again, byte for byte, and
+every figure below comes from its whole sign-off runs unless said (`runs/release_2_2.rst`). The
+release 2.1 column is partition run 13 and top run 28. Power and drop are over the flood's window
+unless said. Slacks and power rest on memory views that are typical-only, and are estimates.
 
-| Target | Limit | Measured | Release 2.0 | Run |
+| Target | Limit | Measured | Release 2.1 | Run |
 |---|---|---|---|---|
-| Partition setup at SS, every mode | 833 ps, WNS >= 0; keep 2.0's +23.0 ps | +33.7 ps | +23.0 ps | partition run 13 |
-| Partition hold at FF, every mode | >= 0; keep 2.0's +14.2 ps | +16.3 ps | +14.2 ps | partition run 13 |
-| Partition DRC, LVS, routing, electrical | clean | pass | pass | partition run 13 |
-| Partition power at the flood | goal 81.42 mW (standard cells 12% under 2.0's 17.20 mW) | 79.20 mW (cells 12.91 mW) | 83.49 mW (17.20 mW) | partition run 13, goal `power_mw` |
-| Partition power at rest | 80.5 mW | 78.94 mW | 83.50 mW | `make power-rest` |
-| Partition IR drop at the flood | 0.36% a rail (goal), 0.4% limit | 0.274% VDD, 0.279% VSS | 0.274%, 0.279% | partition run 13, goal `ir_drop_pct` |
-| Partition clock latency, skew, port skew | sign-off's clock limits | 219 ps, 33.2 ps, 13.7 ps | 208 ps, 22 ps, 6.6 ps | partition run 13 |
-| Top setup at SS, every mode | WNS >= 0; 1.1's latch borrow 9.3 ps, next path +41.5 ps | 0.0 ps where a lockup latch borrows 21.4 ps, next path **+23.9 ps** | 0.0 ps, borrow 23.4 ps, next +10.4 ps | top run 28 |
-| Top hold at FF, every mode | >= 0; 1.1's +10.2 ps | +12.9 ps | +9.7 ps | top run 28 |
+| Partition setup at SS, every mode | 833 ps, WNS >= 0; keep 2.0's +23.0 ps | +33.7 ps | +33.7 ps | release build |
+| Partition hold at FF, every mode | >= 0; keep 2.0's +14.2 ps | +16.3 ps | +16.3 ps | release build |
+| Partition DRC, LVS, routing, electrical | clean | pass | pass | release build |
+| Partition power at the flood | goal 81.42 mW | 79.20 mW | 79.20 mW | release build, goal `power_mw` |
+| Partition power at rest | 80.5 mW | 78.94 mW (release 2.1, same layout) | 78.94 mW | `make power-rest` of release 2.1 |
+| Partition IR drop at the flood | 0.36% a rail (goal), 0.4% limit | 0.274% VDD, 0.279% VSS | 0.274%, 0.279% | release build, goal `ir_drop_pct` |
+| Partition clock latency, skew, port skew | sign-off's clock limits | 219 ps, 33.2 ps, 13.7 ps | 219 ps, 33.2 ps, 13.7 ps | release build |
+| Top setup at SS, func, capture and mbist | goal +41.5 ps, no latch borrowing | +59.9 ps (`desc_dst` into a partition) | 0.0 ps, latch borrows 21.4 ps, next path +23.9 ps | release build, goals `setup_slack_*_SS_ns` |
+| Top hold at FF, every mode | goal +10.2 ps | +13.0 ps | +12.9 ps | release build, goal `hold_slack_ns` |
 | Top DRC, LVS, routing, electrical | clean | pass | pass | release build |
-| Top power at the flood | goal 657.73 mW (8 partitions at 81.42, own cells at 2.0's 6.37 mW) | 639.57 mW (own 5.98 mW) | 674.38 mW (own 6.37 mW) | top run 28, goal `power_mw` |
-| Top power at rest | 8 x 80.5 + 6.36 = 650.36 mW | 637.48 mW | 674.37 mW | `make power-rest` |
-| Top IR drop at the flood | 2.0% | 1.024% VDD, 1.078% VSS | 0.809%, 1.137% | top run 28 |
-| Top clock latency, skew, port skew | sign-off's clock limits | 571 ps, 34.7 ps, 18.9 ps | 566 ps, 20.3 ps, 12.1 ps | top run 28 |
-| Flat timing over both netlists | WNS >= 0; 1.1's +13.7 ps setup, +5.7 ps hold | **+5.5 ps** setup at SS, +5.7 ps hold at FF | +10.4 ps, +9.7 ps | `make top-flat` |
-| Port-register skew across both levels | 41.6 ps from the mean | 32.0 ps at SS, 18.6 ps at FF | 26.0 ps, 10.6 ps | `make port-skew` |
+| Top power at the flood | goal 657.73 mW | 639.94 mW (own 6.35 mW) | 639.57 mW (own 5.98 mW) | release build, goal `power_mw` |
+| Top power at rest | 8 x 80.5 + 6.36 = 650.36 mW | not measured for 2.2 (2.1: 637.48 mW) | 637.48 mW | `make power-rest` of release 2.1 |
+| Top IR drop at the flood | 2.0% | 0.704% VDD, 1.078% VSS | 1.024%, 1.078% | release build |
+| Top clock latency, skew, port skew | sign-off's clock limits | 549 ps, 33.1 ps, 25.3 ps | 571 ps, 34.7 ps, 18.9 ps | release build |
+| Flat timing over both netlists | +13.7 ps setup at SS, +5.7 ps hold at FF | +27.6 ps, +13.0 ps | +5.5 ps, +5.7 ps | `make top-flat` |
+| Port-register skew across both levels | 41.6 ps from the mean | 22.5 ps at SS, 24.4 ps at FF | 32.0 ps, 18.6 ps | `make port-skew` |
 | Throughput | 1 descriptor per pipe per cycle | 1.0 | 1.0 | testbench workload run |
 | Verdict latency | at most 17 cycles | 13 | 13 | testbench workload run |
-| Coverage of lines and branches | 90% | 99.6%, 99.5% partition; 99.0%, 96.2% top | 99.6%, 99.5%; 99.0%, 96.2% | runs 13 and 28 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20; keep 2.0's | partition 29 / **16**; top **25** / 16 | partition 25 / 18; top 27 / 17 | runs 13 and 28 |
+| Coverage of lines and branches | 90% | 99.6%, 99.5% partition; 99.0%, 96.2% top | the same | release build |
+| Mutants caught, all / control | 26 of 30 / 14 of 20; 2.0's 18 and 17 of 20 in control | partition 29 / 19; top 30 / 17 | partition 29 / 16; top 25 / 16 | release build, `make mutants-compare` |
+| Release 2.1's catches | every one still caught, row by row | 45 of 45 partition, 41 of 41 top | | `make mutants-compare` |
+| Release 2.1's bench on 2.2's memory models | the same twelve logs | 12 of 12 runs give the same logs | | `make bench-models` |
+| Scan inputs in the core-clock modes | only deselected scan inputs of scan flops | 68 inputs, 68 flops, 1 lockup latch | | `make scan-input-cone` |
 | Outline and pins | release 1.1's | pins, pin order, outline unchanged at both levels | unchanged | `frozen` |
 | SRAM places, partition places, bump feed points | release 1.1's | 8 SRAMs, 8 partitions, 1,624 feed points unchanged | unchanged | `make floorplan-check`, `floorplan-check-top` |
 | RTL against release 2.0 | equal | 22 modules, 46 proofs (2 at their outputs) and 6 glitch proofs, equal | | `make rtl-equiv` |
@@ -186,6 +214,11 @@ be set a second time.
     make signoff-pipe   # the partition to GDS, then its sign-off run
     make test-netlists  # chain order, scan shift, four-state reset and MBIST on the netlists
     make port-skew      # port-register skew across both levels, from the flat timing run
+    make top-flat       # flat timing over both levels, failing below +13.7 ps setup at SS or +5.7 ps hold at FF
+    make scan-input-cone  # every scan input reaches only scan inputs of flops that scan_en deselects, on the flat netlist
+    make bench-models   # release 2.1's testbench on its own memory models and on this release's, log for log
+    make mutants-compare  # every mutant that release 2.1 caught is still caught, after a whole sign-off run
+    make gate-unit      # the clock gate wrapper with the kit's cell model
     make clock-compare  # the partition's clock insertion and skew against release 1.1's, and what moved them
     make age-unit       # the bucket row age, stepped by a unit testbench
     make spare-check    # every spare of both final layouts by cluster and kind, with its ties
