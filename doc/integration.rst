@@ -454,7 +454,7 @@ The block has its own IEEE 1149.1 TAP controller with a 4-bit instruction regist
      - Data register
    * - ``IDCODE``
      - ``0001``, selected in Test-Logic-Reset
-     - 32 bits, ``32'h11C1_D001``
+     - 32 bits, ``32'h31C1_D001``
    * - ``MBIST_CTRL``
      - ``1000``
      - 2 bits

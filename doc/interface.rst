@@ -336,7 +336,8 @@ the access writes nothing, so the row keeps its credit and time for valid profil
 access that writes nothing counts no collision.
 
 The destination check is made only for its debit: a descriptor that failed an earlier
-check still refreshes the destination row (steps 1, 4 and 5) without a debit.
+check still refreshes the destination row (steps 1, 4 and 5) without a debit. An
+offender likewise refreshes the source row (steps 1, 4 and 5) without a debit.
 
 Class buckets
 ~~~~~~~~~~~~~
@@ -396,11 +397,16 @@ The three clocks are asynchronous to each other, and each reset can be applied a
    * - ``ring_rst_n``
      - asynchronously
      - ring words are neither taken nor forwarded, ``ring_out_valid`` is low
-     - the ring word at the 4th rising ``ring_clk`` edge after ``ring_rst_n`` rises
+     - the ring word at the 4th rising ``ring_clk`` edge after ``ring_rst_n`` rises;
+       words at the earlier edges are neither taken nor forwarded
    * - ``trst_n``
      - asynchronously, at the TAP controller directly
      - the TAP is in Test-Logic-Reset; a running MBIST is aborted
      - the TMS value at the first rising ``tck`` edge after ``trst_n`` rises
+
+Any ``rst_n`` pulse resets the core. The ring half sees a pulse of at least one
+``ring_clk`` period, and a request in progress at a shorter one may be carried out after
+it and answered OK.
 
 A core reset clears all state: every sketch age and bucket age becomes 3, every
 profile becomes invalid, class and aggregate levels and all registers take their reset
@@ -441,19 +447,22 @@ unchanged, one ``ring_clk`` cycle later.
      - register address (see the register map)
    * - 31:0
      - ``DATA``
-     - write data, or read data in a read response; 0 in a write response
+     - write data in a write request, ignored in a read request; read data in an OK read
+       response; 0 in every other response
 
 A request with ``RSP`` = 0 and ``NODE`` equal to ``ring_node_id`` is taken by this
 node. The node answers each request it takes with exactly one response, with the same
 ``WRITE``, ``TAG`` and ``ADDR``:
 
 - While the core is not ready (in reset, or until the core-ready flag has crossed into
-  ``ring_clk``, at most 4 ring cycles after the core leaves reset), the response is
-  ERROR, sent in the request's own slot, and the core sees nothing.
+  ``ring_clk``, at most 4 ring cycles after the edge of count 0), the response is ERROR,
+  also when an earlier request is in progress. It is sent in the request's own slot,
+  and the core sees nothing.
 - While an earlier request of this node is still in progress, the response is BUSY,
   sent in the request's own slot, and the request is dropped. The master must repeat it.
 - Otherwise the request is carried out and its response (OK or ERROR) is sent in the
-  first empty slot after it completes.
+  first empty slot after it completes. The ring must bring empty slots, since the node
+  sends answers in no other slot.
 
 A request is in progress from the slot that brought it until the slot that carries
 its response. If the core enters reset during a request, that request is answered
@@ -461,7 +470,8 @@ ERROR and may or may not have been carried out. A request whose response had not
 sent when ``ring_rst_n`` fell may or may not have been carried out, and gets no
 response. Writes and reads through the ring complete in order, so a read after a write
 to the same register returns the new value. A profile write may take up to 256 core
-cycles plus the crossing.
+cycles plus the crossing. Any other access is answered within 12 ring cycles of its
+request's slot, given empty slots.
 
 Memory BIST through the TAP
 ---------------------------
@@ -501,11 +511,13 @@ addresses 64 and above. ``done`` is set at the end, and each fail flag that is s
 names a memory that read a wrong word. ``fail[8p + j]`` belongs to pipe ``p``, with
 ``j`` = 0 to 3 the sketch rows, 4 the source bucket table, 5 the source profiles, 6 the
 destination bucket table, and 7 the destination profiles. The fail flags read 0 while
-``done`` is clear. A run takes under 1,700 core cycles.
+``done`` is clear. A run takes under 1,700 core cycles. The partitions' drain after
+``done`` is not part of the run, so a start in it begins a new run.
 
 An abort (``MBIST_CTRL`` bit 1, Test-Logic-Reset or ``trst_n``) ends the run at once
-and leaves ``done`` clear. A core reset also ends a run, and clears ``done`` and every
-fail flag.
+and leaves ``done`` clear. With no run in progress an abort changes nothing. An abort
+that meets the completion may end the run either way, and the status and the verdicts
+agree. A core reset also ends a run, and clears ``done`` and every fail flag.
 
 While MBIST runs and for the drain after it, each partition denies every descriptor
 with reason 7 and changes no state for it. MBIST owns the memories from the edge it
@@ -517,7 +529,8 @@ and the registers keep their values. A profile write that arrives while MBIST ru
 drains is answered ERROR and not carried out; other register writes are carried out.
 The start and end are seen in the core clock two to four ``clk`` cycles after the TAP
 update, so the testbench cannot tell the exact first and last descriptor with reason
-7; all descriptors between those edges get it.
+7; all descriptors between those edges get it. The first descriptor with reason 7 is the
+one taken two edges after the edge at which the sequencer takes the start.
 
 Requests that meet
 ------------------

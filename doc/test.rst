@@ -236,7 +236,7 @@ and ``tdo_en`` is high in Shift-DR and Shift-IR only.
    * - ``IDCODE``, selected in Test-Logic-Reset
      - ``0001``
      - 32
-     - ``32'h11C1_D001``
+     - ``32'h31C1_D001``
      -
    * - ``MBIST_CTRL``
      - ``1000``
