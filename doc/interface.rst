@@ -293,10 +293,9 @@ Each sketch row ``r`` holds 128 words of four 16-bit counters, and a 2-bit age f
 each word. A valid descriptor that does not get reason 7 updates word ``idx[8:2]`` in
 every row:
 
-1. The age is the number of decay ticks, at most 3, at the edges from the word's last
-   write (that edge included) to the descriptor's count plus 4 (included). The last
-   write is at the writing descriptor's count plus 6. A word not written since reset
-   or since MBIST ends has age 3.
+1. The age is the number of decay ticks, at most 3, at the edges after the previous
+   update's count plus 4, up to the descriptor's count plus 4 (included). A word not
+   updated since reset or since MBIST ends has age 3.
 2. The four counters are shifted right by the age, and an age of 3 clears them.
 3. The counter in lane ``idx[1:0]`` is incremented, saturating at 65535.
 4. The word is written back.
@@ -465,11 +464,13 @@ node. The node answers each request it takes with exactly one response, with the
   sends answers in no other slot.
 
 A request is in progress from the slot that brought it until the slot that carries
-its response. If the core enters reset during a request, that request is answered
-ERROR and may or may not have been carried out. A request whose response had not been
-sent when ``ring_rst_n`` fell may or may not have been carried out, and gets no
-response. Writes and reads through the ring complete in order, so a read after a write
-to the same register returns the new value. A profile write may take up to 256 core
+its response. If the core enters reset during a request, the request may or may not
+have been carried out. Its response is ERROR when it leaves after the 4th rising
+``ring_clk`` edge that follows the 4th rising ``clk`` edge after ``rst_n`` falls. An
+earlier response is OK or ERROR, and an OK read response carries the register's
+value. A request whose response had not been sent when ``ring_rst_n`` fell may or may
+not have been carried out, and gets no response. Writes and reads through the ring
+complete in order, so a read after a write to the same register returns the new value. A profile write may take up to 256 core
 cycles plus the crossing. Any other access is answered within 12 ring cycles of its
 request's slot, given empty slots.
 
@@ -517,7 +518,9 @@ destination bucket table, and 7 the destination profiles. The fail flags read 0 
 An abort (``MBIST_CTRL`` bit 1, Test-Logic-Reset or ``trst_n``) ends the run at once
 and leaves ``done`` clear. With no run in progress an abort changes nothing. An abort
 that meets the completion may end the run either way, and the status and the verdicts
-agree. A core reset also ends a run, and clears ``done`` and every fail flag.
+agree. A core reset also ends a run and clears ``done``, so the fail flags read 0. A
+Capture-DR in the first three rising ``tck`` edges after the 4th rising ``clk`` edge
+after ``rst_n`` falls can still read ``done`` with the last run's fail flags.
 
 While MBIST runs and for the drain after it, each partition denies every descriptor
 with reason 7 and changes no state for it. MBIST owns the memories from the edge it

@@ -57,7 +57,7 @@ Chains
    * - ``irl_pipe``
      - 8
      - ``scan_in[7:0]``, ``scan_out[7:0]`` of the partition
-     - 799 (release 1.1: 798 in chain 0, 799 in the others)
+     - 815 in the even chains, 816 in the odd ones
      - one at the end of every chain
    * - ``irl_top``, through the partitions
      - 64
@@ -70,7 +70,7 @@ Chains
      - 523 (chains 64 and 66) and 524
      - two in chain 64, none in the others
 
-A partition chain runs from its ``scan_in`` pin through 799 flops to a lockup
+A partition chain runs from its ``scan_in`` pin through 815 or 816 flops to a lockup
 latch (``DLLx1``, named ``scan_lockup_<chain>``), then through an AND gate with
 ``scan_en`` and a port buffer to its ``scan_out`` pin. At the top, the partition's scan
 pins are wired to the die's ports through port buffers alone, so chains 0 to 63 are the
@@ -121,7 +121,7 @@ chain of L flops:
   holds the bit that entered at cycle L - k, counting cycles from 0. Its ``QN`` carries
   that bit inverted when the table's ``inverted`` column is 1.
 
-Chains of 799 and 523 flops therefore return their data inverted, and those of 524 flops
+Chains of 815 and 523 flops therefore return their data inverted, and those of 816 and 524 flops
 return it true. ``make chain-order`` writes the length and polarity of every chain
 into ``build/test/chains/irl_pipe.log`` and ``irl_top.log``, and prints the summary line of
 each level.
@@ -378,7 +378,7 @@ Abort
 An update of ``MBIST_CTRL`` with bit 1 set, Test-Logic-Reset or ``trst_n`` ends a run at
 once. ``done`` stays clear and the fail flags then read 0, even when the run before had
 set some, so an aborted run can never be read as a pass. A core reset also ends a run and
-clears ``done`` and the flags. A start during a run is ignored. Each of these was seen on
+clears ``done``, after which the flags read 0. A start during a run is ignored. Each of these was seen on
 the netlists.
 
 An abort can fall on a read, and the collar's compare register then holds the read's check
@@ -434,13 +434,19 @@ and that pass must report all 64 flags. The coupling fault is then spent.
 
 The later MBIST runs must report flags 3 and 47 and no others. The word fault shows only in a word
 read from the memory, because the row's bypass serves a word written up to three edges before its
-read, and the model follows the same rule. At the end of the run pipe 0 gets decay off, an offender
-threshold of 12 and 20 rounds of eight keys on lane 1 of row 3, one on word 37 and one on each word
+read, and the model follows the same rule. Then pipe 0 gets decay off, an offender threshold of
+12 and 20 rounds of eight keys on lane 1 of row 3, one on word 37 and one on each word
 that differs from it in one address bit. Each word comes round every eighth cycle. The key of word
 37 never counts past 8 in that row and is never an offender, and every other key is an offender
 from its 13th descriptor, 56 in all, which the run also checks through the offender count. A design
 that puts a key of row 3 in another word than the hash names gives other verdicts for the keys
 involved, and the run fails on them.
+
+The run ends with nine MBIST runs, each read through ``MBIST_STATUS`` with a core reset of 10 to 15
+``clk`` cycles that falls 90, 80, 70, 60, 50, 30, 10, 4 or 0 ns before the Capture-DR edge. Each
+read must give ``done`` 1 with flags 3 and 47, or ``done`` 0 with no flag, and both must occur.
+Because ``done`` reaches the TAP through two ``tck`` flops, every read but the one with the fall at
+90 ns gives ``done`` 1.
 
 Monitor mode in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +475,34 @@ reads 0 after it. The ``registers`` run reads the reset value, writes and reads 
 with all bits set and at random, reads a broadcast write back, and runs its statistics traffic
 with the odd pipes monitoring. Offset ``0x006`` takes the place of ``0x005`` among the
 offsets that must be answered ERROR.
+
+Core reset during a ring read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring half takes a read's answer at the third ``ring_clk`` edge after the core's acknowledge,
+about 40 ns after the request's slot. The ``reset`` run reads ``ID`` 61 times with a core reset of
+10 to 15 ``clk`` cycles that falls from the slot to 60 ns after it, in steps of 1 ns. Each answer
+must be ERROR or OK with 0x1C1D0003, and both must occur.
+
+Sketch decay and class bucket writes in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before its saturation phase the ``sketch`` run sends one key in every pipe with everything
+but the offender check open. The decay alone bounds the estimate here, so we check that no
+verdict has reason 1, as well as checking each verdict against the reference model.
+
+- With ``DECAY_CONTROL`` at 0x103, pipe p sends the key at the counts n with n mod 8 = p,
+  60 descriptors each. Across the pipes the decay tick falls at every edge between a
+  descriptor's read and its write-back. One tick falls between two descriptors of a pipe, so
+  every estimate is 1. The pass runs twice, at thresholds 3 and 1.
+- With ``DECAY_CONTROL`` at 0x10A, every pipe sends the key at every edge for 7,000 cycles.
+  Halved at each tick, the estimate never exceeds 2,048, which is the threshold of pipes 1
+  to 7. Pipe 0 has a threshold of 5,000.
+
+After its single refill the ``registers`` run sets ``REFILL_SHIFT`` to 0 and every class to
+RATE 3 and BURST 4. Once a level reads 4, a broadcast write sets RATE 0 with a BURST from 5 to
+24, and the level must still read 4. This is done twice with other BURST values, and each class
+is read in two partitions.
 
 Checks
 ------

@@ -285,7 +285,8 @@ package irl_model_pkg;
 
     // SKETCH
     bit [15:0] counter [SKETCH_ROWS][WORDS][LANES];
-    int last_write [SKETCH_ROWS][WORDS];
+    int last_write [SKETCH_ROWS][WORDS];   // edge of the last write
+    int last_age [SKETCH_ROWS][WORDS];     // age edge of the last writer
 
     // DEFECTIVE SKETCH WORD
     // A memory bit that reads a fixed value. It is a defect, so resets and MBIST keep it.
@@ -386,6 +387,7 @@ package irl_model_pkg;
       for (int r = 0; r < SKETCH_ROWS; r++)
         for (int w = 0; w < WORDS; w++) begin
           last_write[r][w] = -1;
+          last_age[r][w] = -1;
           for (int l = 0; l < LANES; l++) counter[r][w][l] = '0;
         end
       for (int t = 0; t < 2; t++) begin
@@ -474,13 +476,14 @@ package irl_model_pkg;
           counter[r][word][fault_bit / 16][fault_bit % 16] = fault_value;
         if (last_write[r][word] < 0) age = 3;
         else begin
-          ticks = decay.count(last_write[r][word], count + AGE_EDGE);
+          ticks = decay.count(last_age[r][word] + 1, count + AGE_EDGE);
           age = (ticks > 3) ? 3 : int'(ticks);
         end
         for (int l = 0; l < LANES; l++)
           counter[r][word][l] = (age == 3) ? 16'd0 : counter[r][word][l] >> age;
         if (counter[r][word][lane] != 16'hFFFF) counter[r][word][lane]++;
         last_write[r][word] = count + WRITE_EDGE;
+        last_age[r][word] = count + AGE_EDGE;
         if (int'(counter[r][word][lane]) < estimate) estimate = int'(counter[r][word][lane]);
       end
       return estimate;

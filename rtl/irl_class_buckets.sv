@@ -43,11 +43,13 @@ module irl_class_buckets
   end
 
   // LEVELS
-  // The refill of the coming edge is registered a cycle ahead. The plain and the debited level and their
-  // burst caps are all formed from flops, so the late debit only selects.
+  // The refill of the coming edge is registered a cycle ahead, and BURST with it, so that RATE and BURST
+  // of one write take effect at the same edge. The plain and the debited level and their burst caps are
+  // all formed from flops, so the late debit only selects.
   for (genvar c = 0; c < 8; c++) begin : g_class
     logic [15:0] rate;
     logic [15:0] burst;
+    logic [15:0] burst_q;
     logic [15:0] gain_q;
     logic [15:0] gain_less_q;
     logic [15:0] plain;
@@ -64,7 +66,9 @@ module irl_class_buckets
       if (!rst_n) begin
         gain_q <= 16'd0;
         gain_less_q <= 16'hFFFF;
+        burst_q <= 16'd0;
       end else begin
+        burst_q <= burst;
         gain_q <= refill_tick_early ? rate : 16'd0;
         gain_less_q <= refill_tick_early ? (rate - 16'd1) : 16'hFFFF;
       end
@@ -73,7 +77,7 @@ module irl_class_buckets
     // The debited sum wraps below zero only when the level is 0, and then no debit is made.
     assign plain = level_q[c] + gain_q;
     assign debited = level_q[c] + gain_less_q;
-    assign headroom = {2'b00, level_q[c]} + {2'b00, gain_q} + {2'b00, ~burst};
+    assign headroom = {2'b00, level_q[c]} + {2'b00, gain_q} + {2'b00, ~burst_q};
     assign plain_over = headroom >= 18'h10000;
     assign debited_over = headroom >= 18'h10001;
     assign debit_here = debit && (check_class == 3'(c));
@@ -82,9 +86,9 @@ module irl_class_buckets
       if (!rst_n) begin
         level_q[c] <= 16'd0;
       end else if (debit_here) begin
-        level_q[c] <= debited_over ? burst : debited;
+        level_q[c] <= debited_over ? burst_q : debited;
       end else begin
-        level_q[c] <= plain_over ? burst : plain;
+        level_q[c] <= plain_over ? burst_q : plain;
       end
     end
 

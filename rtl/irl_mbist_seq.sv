@@ -225,10 +225,11 @@ module irl_mbist_seq
     fail_in <= mbist_fail;
   end
 
+  // The flags have no reset: a core reset clears done, and the TAP still sees done high through its
+  // synchroniser for up to two tck cycles and samples the flags then. It reads them as 0 once the
+  // synchronised done is low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (finish && !abort_event) begin
+    if (rst_n && finish && !abort_event) begin
       fail <= fail_in;
     end
   end

@@ -33,8 +33,8 @@ module irl_ring_bridge
   logic ring_ready;                                   // ring_clk
   logic core_ack;                                     // clk, four-phase acknowledge
   logic core_ready;                                   // clk
-  logic core_error;                                   // clk, held with core_ack
-  logic [CFG_DATA_W-1:0] core_rdata;                  // clk, held with core_ack
+  logic core_error;                                   // clk, held with core_ack and after it
+  logic [CFG_DATA_W-1:0] core_rdata;                  // clk, held with core_ack and after it
   logic held_write;                                   // ring_clk, held with ring_request
   logic [15:0] held_addr;
   logic [CFG_DATA_W-1:0] held_data;
@@ -177,6 +177,8 @@ module irl_ring_bridge
     CORE_ACK
   } core_state_e;
 
+  // The response word has no reset: a core reset drops core_ack at once, but the ring half still sees
+  // the acknowledge through u_sync_ack for up to two ring cycles and takes the word then.
   core_state_e core_state;
   logic request_seen;
   logic armed;                                        // request seen low since reset
@@ -189,8 +191,6 @@ module irl_ring_bridge
       core_state <= CORE_IDLE;
       core_ready <= 1'b0;
       core_ack <= 1'b0;
-      core_error <= 1'b0;
-      core_rdata <= '0;
       armed <= 1'b0;
       abandoned <= 1'b0;
       req_valid <= 1'b0;

@@ -33,6 +33,7 @@ module irl_sketch_row
   logic                      write_valid_q;       // stage 5
   logic [6:0]                write_address_q;
   logic [63:0]               write_word_q;
+  logic                      write_tick_q;        // a decay tick fell at the edge that loaded stage 5
   logic                      first_valid_q;       // stage 6
   logic [6:0]                first_address_q;
   logic [63:0]               first_word_q;
@@ -90,12 +91,14 @@ module irl_sketch_row
   assign hit_first = first_valid_q && (first_address_q == read_word);
 
   // AGE LOOKAHEAD
-  // The age is wanted as it stands after the next edge, which may bring the write of this word.
+  // The age is wanted as it stands after the next edge, which may bring the write of this word. A word's
+  // age counts the decay ticks after its writer's age edge: the tick that loaded the write register and
+  // the tick at the write.
   assign stored_age = word_age[read_word];
 
   always_comb begin
     if (hit_write) begin
-      next_age = decay_tick ? 2'd1 : 2'd0;
+      next_age = {1'b0, write_tick_q} + {1'b0, decay_tick};
     end else if (decay_tick && (stored_age != 2'd3)) begin
       next_age = stored_age + 2'd1;
     end else begin
@@ -133,8 +136,9 @@ module irl_sketch_row
     end
   end
 
-  // A word taken from the write register was written no earlier than this edge, so its age is 0.
-  assign age = from_write_q ? 2'd0 : update_age_q;
+  // A word taken from the write register was aged up to the edge before this one, so its age is the tick
+  // at this edge.
+  assign age = from_write_q ? {1'b0, write_tick_q} : update_age_q;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [15:0] counter;
@@ -173,6 +177,7 @@ module irl_sketch_row
   always_ff @(posedge clk) begin
     write_address_q <= update_index_q[8:2];
     write_word_q <= updated_word;
+    write_tick_q <= decay_tick;
     count <= updated_count;
     first_address_q <= write_address_q;
     first_word_q <= write_word_q;
@@ -200,7 +205,7 @@ module irl_sketch_row
         if (clear) begin
           age_q[offset] <= 2'd3;
         end else if (write_valid_q && (write_address_q == 7'(group * GROUP_WORDS + offset))) begin
-          age_q[offset] <= decay_tick ? 2'd1 : 2'd0;
+          age_q[offset] <= {1'b0, write_tick_q} + {1'b0, decay_tick};
         end else if (decay_tick && (age_q[offset] != 2'd3)) begin
           age_q[offset] <= age_q[offset] + 2'd1;
         end

@@ -50,6 +50,7 @@ module irl_tb_core (
       driven[p] = '0;
       measure_verdicts[p] = 0;
       unavailable[p] = 0;
+      for (int k = 0; k < 8; k++) pipe_reason_seen[p][k] = 0;
     end
     for (int k = 0; k < 8; k++) reason_seen[k] = 0;
   end
@@ -164,6 +165,7 @@ module irl_tb_core (
         if (seen[p].valid && !zero_expected) begin
           verdicts_seen++;
           reason_seen[seen[p].reason]++;
+          pipe_reason_seen[p][seen[p].reason]++;
           if ((seen[p].reason == REASON_UNAVAILABLE) != unavailable[p]) begin
             unavailable[p] = seen[p].reason == REASON_UNAVAILABLE;
             if (p == 0 && !unavailable[p]) available_count = edge_count - LATENCY;

@@ -52,6 +52,7 @@ package irl_tb_pkg;
   int measure_verdicts [PIPES];
   int verdicts_seen = 0;
   int reason_seen [8];
+  int pipe_reason_seen [PIPES][8];
   int available_count = -1;              // first descriptor of pipe 0 after its last reason 7
 
   // RING SIDE

@@ -330,9 +330,76 @@ package irl_tb_tests_pkg;
         send(g);
       end
       drain();
+      decay_window();
       for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 1));
       saturation(sets);
       end_run();
+    endtask
+
+    // the verdicts of every pipe since earlier, as many as given and none with reason 1
+    task expect_no_offender(input string phase, input int earlier [PIPES][8], input int verdicts);
+      int total;
+      int offenders;
+      for (int p = 0; p < PIPES; p++) begin
+        total = 0;
+        for (int k = 0; k < 8; k++) total += pipe_reason_seen[p][k] - earlier[p][k];
+        offenders = pipe_reason_seen[p][REASON_OFFENDER] - earlier[p][REASON_OFFENDER];
+        if (total != verdicts)
+          report_error($sformatf("bench: %s gave %0d verdicts in pipe %0d, expected %0d", phase, total, p, verdicts));
+        if (offenders != 0)
+          report_error($sformatf("%s: %0d offender verdicts in pipe %0d, expected none", phase, offenders, p));
+      end
+    endtask
+
+    // DECAY WINDOW
+    // One key, with each decay tick falling at a different point of its words' read and write-back
+    // in each pipe. The decay alone bounds the estimate, so the verdicts are checked for reason 1
+    // directly as well as against the model.
+    task decay_window();
+      key_t key;
+      int earlier [PIPES][8];
+      int threshold;
+      int now;
+      group_t g;
+
+      key = new_key(random.next(), -1, -1);
+      broadcast(DECAY_CONTROL, 32'h0000_0103);
+
+      // Pipe p sends at the counts n with n mod 8 = p, so one tick falls between its descriptors and
+      // every estimate is 1. The first pass leaves a margin and the second has the bound itself.
+      for (int pass = 0; pass < 2; pass++) begin
+        threshold = (pass == 0) ? 3 : 1;
+        broadcast(OFFENDER_THRESHOLD, threshold);
+        idle(40);
+        earlier = pipe_reason_seen;
+        for (int t = 0; t < 8 * 60; t++) begin
+          now = core_count + 2;
+          g = empty_group();
+          g[now % 8] = key_descriptor(key, 0, any_icmp());
+          send(g);
+        end
+        drain();
+        expect_no_offender($sformatf("one flow at the decay rate, threshold %0d", threshold), earlier, 60);
+      end
+
+      // Every pipe sends the key at every edge with a tick every 1024 edges. Halved at each tick, the
+      // estimate never passes 2048, which the other pipes take as their threshold.
+      broadcast(DECAY_CONTROL, 32'h0000_010A);
+      broadcast(OFFENDER_THRESHOLD, 32'd2048);
+      write(partition_address(0, OFFENDER_THRESHOLD), 32'd5000);
+      idle(20);
+      earlier = pipe_reason_seen;
+      for (int t = 0; t < 7000; t++) begin
+        for (int p = 0; p < PIPES; p++) g[p] = key_descriptor(key, 0, any_icmp());
+        send(g);
+      end
+      drain();
+      expect_no_offender("one flow at full rate", earlier, 7000);
+
+      // Every word is taken to age 3, because a tick inside the window of the next decay write would
+      // otherwise halve these counters in the design and not in the model, or the reverse.
+      broadcast(DECAY_CONTROL, 32'h0000_0100);
+      idle(8);
     endtask
 
     task hammer(input key_t keys [PIPES], input int cycles, input int gap_percent);
@@ -833,9 +900,53 @@ package irl_tb_tests_pkg;
       random_traffic(pool, 300, 80);
       drain();
       for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
+      read_reset_sweep();
       age_sweep();
       age_edges();
       end_run();
+    endtask
+
+    // CORE RESET ACROSS A READ
+    // The ring half takes a read's answer at the third ring edge after the core's acknowledge, about
+    // 40 ns after the slot, so a fall of rst_n shortly before that edge must still give the register's
+    // value or ERROR. Each fall lands less than a clock period after its target, a quarter period
+    // after a falling edge, clear of the edge that samples it.
+    task read_reset_sweep();
+      int id;
+      int ok_answers;
+      int error_answers;
+      realtime slot;
+
+      ok_answers = 0;
+      error_answers = 0;
+      for (int delay = 0; delay <= 60; delay++) begin
+        @(posedge ring_fall);
+        #1.0;
+        id = send_word(request_word(0, 6'(delay), top_address(ID), 0));
+        slot = $realtime + 14.0;
+        #(14.0 + delay - clock_period / 4.0);
+        core_reset_assert();
+        idle(9 + random.below(6));
+        core_reset_release();
+        wait_outcome(id, 400);
+
+        if (results[id].outcome != OUTCOME_RESPONSE)
+          report_error($sformatf("ID read with rst_n falling %.3f ns after its slot: outcome %0d",
+                                 core_fall_time - slot, results[id].outcome));
+        else if (results[id].status == STATUS_ERROR)
+          error_answers++;
+        else if (results[id].status == STATUS_OK && results[id].data == ID_VALUE)
+          ok_answers++;
+        else
+          report_error($sformatf("ID read with rst_n falling %.3f ns after its slot: status %0d data %h",
+                                 core_fall_time - slot, results[id].status, results[id].data));
+        idle(20);
+        repeat (6) @(posedge ring_rise);
+      end
+
+      note($sformatf("ID reads across a core reset: %0d OK, %0d ERROR", ok_answers, error_answers));
+      if (ok_answers == 0 || error_answers == 0)
+        report_error("the core resets across ID reads gave only one kind of answer");
     endtask
 
     // AGE SWEEP
@@ -1312,8 +1423,66 @@ package irl_tb_tests_pkg;
       else begin
         coupling_pass(pattern);
         run_mbist(pattern);
+        status_reset_sweep(pattern);
         end_run();
       end
+    endtask
+
+    // STATUS ACROSS A CORE RESET
+    // done reaches the TAP two tck edges late, so a status read still shows done 1 when rst_n falls up
+    // to about two tck periods before its Capture-DR edge. The flags must then be the run's own.
+    task status_reset_sweep(input string pattern);
+      realtime leads [] = '{90.0, 80.0, 70.0, 60.0, 50.0, 30.0, 10.0, 4.0, 0.0};
+      bit [63:0] failures;
+      bit [127:0] out;
+      int started;
+      int done_reads;
+      int clear_reads;
+      realtime tck_period;
+      realtime capture_edge;
+
+      failures = expected_failures(pattern);
+      if (fault_row >= 0) failures[8 * fault_pipe + fault_row] = 1'b1;
+      done_reads = 0;
+      clear_reads = 0;
+      foreach (leads[i]) begin
+        mbist_start();
+        started = update_count;
+        mbist_wait(started);
+        if (i == 0) check_status(failures, 1'b1);
+
+        // tck is timed on two idle edges, and the third edge of the scan is Capture-DR
+        instruction(4'b1001);
+        fork
+          begin
+            clock_only(1'b0);
+            clock_only(1'b0);
+            scan_dr(66, '0, out);
+          end
+          begin
+            @(posedge tap_rise);
+            tck_period = $realtime;
+            @(posedge tap_rise);
+            tck_period = $realtime - tck_period;
+            capture_edge = $realtime + 3.0 * tck_period;
+            #(capture_edge - leads[i] - $realtime - clock_period / 4.0);
+            core_reset_assert();
+            idle(9 + random.below(6));
+            core_reset_release();
+          end
+        join
+
+        if (out[1] != 1'b0 || out[65:2] != (out[0] ? failures : 64'd0))
+          report_error($sformatf("MBIST_STATUS with rst_n falling %.3f ns before Capture-DR: done %0d running %0d fail %h",
+                                 capture_edge - core_fall_time, out[0], out[1], out[65:2]));
+        if (out[0]) done_reads++;
+        else clear_reads++;
+        idle(20);
+      end
+
+      note($sformatf("MBIST_STATUS across a core reset: %0d reads with done, %0d without", done_reads, clear_reads));
+      if (done_reads == 0 || clear_reads == 0)
+        report_error("the core resets across MBIST_STATUS reads gave only one kind of status");
     endtask
 
     // COUPLING FAULT PASS
@@ -2079,6 +2248,7 @@ package irl_tb_tests_pkg;
         for (int k = 0; k < 8; k++) check_read(partition_address(p, VERDICT_COUNT + 12'(k)));
 
       single_refill();
+      burst_raise();
 
       // TAP instructions
       reset_by_trst(60.0);
@@ -2121,6 +2291,33 @@ package irl_tb_tests_pkg;
       end
       for (int p = 0; p < PIPES; p++)
         for (int c = 0; c < 8; c++) check_read(partition_address(p, CLASS_LEVEL + 12'(c)));
+    endtask
+
+    // Each class is written to RATE 0 and a BURST above its full level of 4, with a refill tick at
+    // every edge. Neither the old nor the new setting moves the level, so it must still read 4.
+    task burst_raise();
+      bit [31:0] level;
+      int pipe;
+      int burst [8];
+      broadcast(REFILL_SHIFT, 32'd0);
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 8; c++) burst[c] = 5 + (7 * c + 11 * round) % 20;
+        for (int c = 0; c < 8; c++) broadcast(CLASS_BUCKET + 12'(c), bucket_value(3, 4));
+        for (int c = 0; c < 8; c++) begin
+          pipe = (c + 4 * round) % PIPES;
+          level = 0;
+          for (int k = 0; k < 4 && level != 4; k++) read(partition_address(pipe, CLASS_LEVEL + 12'(c)), level);
+          if (level != 4) report_error($sformatf("class %0d of pipe %0d never reached its BURST of 4", c, pipe));
+        end
+        for (int c = 0; c < 8; c++) broadcast(CLASS_BUCKET + 12'(c), bucket_value(0, burst[c]));
+        for (int c = 0; c < 8; c++) begin
+          pipe = (c + 4 * round) % PIPES;
+          read(partition_address(pipe, CLASS_LEVEL + 12'(c)), level);
+          if (level != 4)
+            report_error($sformatf("class %0d of pipe %0d reads %0d after RATE 0 BURST %0d, expected 4", c, pipe, level,
+                                   burst[c]));
+        end
+      end
     endtask
 
     // RANDOM TRAFFIC
