@@ -697,3 +697,57 @@ was reviewed. Figures that rest on the release build are in ``runs/release_2_2.r
      - The partition's configuration sets ``patience = 2``, as the top's does, which doubles
        the proofs' time-outs.
      - The partition's whole run (mutants); ``make mutants-compare``.
+
+Review of release 2.2
+---------------------
+
+Release 2.3 mends four faults that tests at the ports of release 2.2 found against the
+interface and the register map, and nothing else. Both levels are laid out again from the
+mended RTL. Figures that rest on the release build are in ``runs/release_2_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A decay tick at a descriptor's count plus 5 fell between the sketch word's age edge
+       (count plus 4) and its write (count plus 6) and was counted in no window. A word hit
+       at every cycle was never decayed, and a steady flow became an offender or not by its
+       phase against the tick. The interface's window and the reference model had the same
+       gap.
+     - high
+     - ``irl_sketch_row`` registers the tick with the write word and counts it into the
+       written age and into both bypassed ages. The interface and the model count the ticks
+       after the previous update's count plus 4.
+     - ``sketch`` run: one flow at the decay rate in every phase, one at full rate, with no
+       offender verdict allowed.
+   * - A core reset cleared the ring bridge's response word on the edge that dropped the
+       acknowledge, which the ring half still saw through its synchroniser, so a read was
+       answered OK with data 0.
+     - high
+     - The response word has no reset and changes only as the acknowledge rises. The
+       interface bounds the time after ``rst_n`` falls within which a response can be OK.
+     - ``reset`` run: a core reset swept in 1 ns steps across an ``ID`` read.
+   * - A core reset cleared the MBIST fail flags on the edge that cleared ``done``, while the
+       TAP still saw ``done`` through its synchroniser, so ``MBIST_STATUS`` could read a
+       failed run as a pass.
+     - high
+     - The fail flags have no reset and change only at the edge that sets ``done``.
+     - ``mbist_fault`` run: a core reset swept before the Capture-DR of a status read.
+   * - A ``CLASS_BUCKET`` write gave one refill of the old RATE under the new BURST, since
+       the refill was registered from RATE a cycle ahead and BURST was not.
+     - low
+     - BURST is registered beside the refill, as the aggregate buckets do.
+     - ``registers`` run: RATE 0 with 16 BURST values over a level of 4.
+   * - A probe of the other tick windows found one more: a bucket row's age samples at the
+       lookup and is set to 0 at the write, so an age tick (a 2^30 crossing of the refill
+       count) between the two is dropped.
+     - low
+     - Not mended. Ticks come 2^30 refill ticks apart, so at most one is lost and the fourth
+       crossing still ages the row to 3. Before that the elapsed time ``T - TS`` is exact and
+       exceeds every ``BURST``, so the credit and the verdicts equal the interface's. The
+       argument is a reading of the RTL and a unit probe, not a proof.
+     - No test at the ports can show it.
