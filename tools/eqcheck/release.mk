@@ -38,3 +38,13 @@ release_verdict = tail -n 1 $(1) | sed 's/^\[[^]]*\] \[[a-z]*\] \[[a-z]*\] //' |
 release_register_parted = grep -o "$(2)[^ ]* differs whatever value an x takes, in a state that the candidate can come to" $(1) | head -n 1
 release_port_differs = grep -o "Found difference for PO: $(2)[^ ]*" $(1) | head -n 1
 release_control_refused = grep -o "candidate-controls-not-plain $(2)[^ ]* does not come from one input that is no clock" $(1) | head -n 1
+
+# INPUTS HELD
+# $(1) folder, $(2) inputs held, each as name=value. They go into the job that release_job_command
+# wrote, and a pass names them.
+release_constants_command = test -z "$(strip $(2))" || echo "constants: {$(foreach constant,$(2),'$(word \
+	1,$(subst =, ,$(constant)))': $(word 2,$(subst =, ,$(constant))),)}" | sed 's/,}$$/}/' >> $(1)/job.yaml
+
+# The finding of log $(1) where input $(2), held, still reaches the clear or preset of register $(3)
+# in the netlist and not in the reference, or nothing
+release_control_hazard = grep -o "control-hazard $(2) reaches $(3)[^ ]* or preset, which it does not in the golden" $(1) | head -n 1
