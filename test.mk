@@ -618,6 +618,25 @@ rtl_equiv_kind = $(if $(filter $(firstword $(subst ., ,$(1))),$(RTL_EQUIV_OUTPUT
 # lacks. The proofs above leave glitches on these modules unchecked.
 RTL_EQUIV_CONTROLS := $(foreach module,$(RTL_EQUIV_MODULES),$(if $(word 2,$(call rtl_equiv_clocks,$(module))),$(module)))
 
+# MENDED MODULES
+# Four modules differ from release 2.0 by design. irl_ring_bridge and irl_mbist_seq are proved equal
+# both ways with the core reset rst_n held at 1, in the control proof of irl_ring_bridge too. That
+# proves all that they do outside a core reset, the ring half with its own reset and clear included,
+# and nothing that a core reset does. Each is proved once more with rst_n free, one way, and must be
+# found unequal at the port named, so that a lost change is seen.
+# irl_sketch_row and irl_class_buckets have no such proof, and theirs must find them unequal both ways.
+# Neither is proved against release 2.0. The sketch row's write_tick_q has no reset, and from reset
+# with decay_tick at 0 the checker relates no registers and gives no answer. The class buckets take a
+# written BURST one edge later, which only a BURST held at one value would hide.
+RTL_EQUIV_HELD_irl_ring_bridge := rst_n=1
+RTL_EQUIV_HELD_irl_mbist_seq := rst_n=1
+RTL_EQUIV_HELD := $(foreach module,$(RTL_EQUIV_MODULES),$(if $(RTL_EQUIV_HELD_$(module)),$(module)))
+RTL_EQUIV_UNEQUAL := irl_sketch_row irl_class_buckets
+RTL_EQUIV_DIFFERS_irl_sketch_row := count
+RTL_EQUIV_DIFFERS_irl_class_buckets := levels
+RTL_EQUIV_DIFFERS_irl_ring_bridge := ring_out_data
+RTL_EQUIV_DIFFERS_irl_mbist_seq := fail
+
 # The clock gate wrapper is new in release 2.1 and has no counterpart in 2.0. It is read with the
 # modules that instantiate it, so their proofs see the kit's gate cell, and is proved by none alone.
 RTL_EQUIV_INLINE := irl_clock_gate
@@ -655,8 +674,8 @@ define rtl_equiv_synth
 endef
 
 # $(1) proof, $(2) module, $(3) its parameters, $(4) RTL folder of the netlist, $(5) RTL folder of the
-# reference, $(6) kind of proof (registers, outputs or controls). The checker's exit code goes to
-# $(1)/status.
+# reference, $(6) kind of proof (registers, outputs or controls), $(7) inputs held, as name=value. The
+# checker's exit code goes to $(1)/status.
 define rtl_equiv_proof
 	@rm -rf $(RTL_EQUIV_DIR)/$(1) && mkdir -p $(RTL_EQUIV_DIR)/$(1)/in && date +%s > $(RTL_EQUIV_DIR)/$(1)/start
 	$(call rtl_equiv_synth,$(4),$(2),$(3),$(RTL_EQUIV_DIR)/$(1)/synth,)
@@ -666,14 +685,15 @@ define rtl_equiv_proof
 	$(if $(filter controls,$(6)),$(call rtl_equiv_synth,$(5),$(2),$(3),$(RTL_EQUIV_DIR)/$(1)/words,$(RTL_EQUIV_DIR)/$(1)/in/words.v))
 	@cp $(RTL_EQUIV_DIR)/$(1)/synth/$(2).v $(RTL_EQUIV_DIR)/$(1)/in/ && cp -r $(RTL_EQUIV_DIR)/$(1)/synth/stages $(RTL_EQUIV_DIR)/$(1)/in/stages
 	@$(call release_job_command,$(RTL_EQUIV_DIR)/$(1),$(2),in/$(2).v,$(call rtl_equiv_clocks,$(2)),$(6),$(RTL_EQUIV_RESET),$(RTL_EQUIV_RESET_CYCLES))
+	@$(call release_constants_command,$(RTL_EQUIV_DIR)/$(1),$(7))
 	@$(call equiv_command,$(RTL_EQUIV_REAL)/$(1)) > $(RTL_EQUIV_REAL)/$(1)/equiv.log 2>&1; echo $$? > $(RTL_EQUIV_REAL)/$(1)/status
-	@echo "$(1): $(6), $$(expr $$(date +%s) - $$(cat $(RTL_EQUIV_DIR)/$(1)/start)) s, $$($(call release_verdict,$(RTL_EQUIV_DIR)/$(1)/equiv.log))"
+	@echo "$(1): $(6)$(if $(strip $(7)), with $(strip $(7)) held), $$(expr $$(date +%s) - $$(cat $(RTL_EQUIV_DIR)/$(1)/start)) s, $$($(call release_verdict,$(RTL_EQUIV_DIR)/$(1)/equiv.log))"
 
 endef
 
 # $(1) proof, $(2) module or module.set, $(3) RTL folder of the netlist, $(4) RTL folder of the reference
 rtl_equiv_unit = $(call rtl_equiv_proof,$(1),$(firstword $(subst ., ,$(2))),$(RTL_EQUIV_PARAMETERS_$(2)),$(3),$(4),$(call \
-	rtl_equiv_kind,$(2)))
+	rtl_equiv_kind,$(2)),$(RTL_EQUIV_HELD_$(2)))
 
 # $(1) proofs, $(2) exit code that each must end with, $(3) what the check says when one does not
 define rtl_equiv_expect
@@ -685,22 +705,36 @@ endef
 # proof, so that the list is exactly what the top elaborates.
 RTL_EQUIV_PROOFS := $(foreach unit,$(RTL_EQUIV_UNITS),$(unit)_2.1_by_2.0 $(unit)_2.0_by_2.1)
 RTL_EQUIV_CONTROL_PROOFS := $(foreach module,$(RTL_EQUIV_CONTROLS),$(module)_controls_2.1_by_2.0 $(module)_controls_2.0_by_2.1)
+RTL_EQUIV_UNEQUAL_PROOFS := $(foreach module,$(RTL_EQUIV_UNEQUAL),$(module)_2.1_by_2.0 $(module)_2.0_by_2.1) \
+	$(foreach module,$(RTL_EQUIV_HELD),$(module)_unconstrained_2.1_by_2.0)
+RTL_EQUIV_EQUAL_PROOFS := $(filter-out $(RTL_EQUIV_UNEQUAL_PROOFS),$(RTL_EQUIV_PROOFS) $(RTL_EQUIV_CONTROL_PROOFS))
 
 rtl-equiv: rtl-equiv-bad rtl-equiv-enables rtl-equiv-outputs-bad rtl-equiv-controls-bad
 	$(rtl_equiv_base)
 	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_2.1_by_2.0,$(unit),rtl,$(RTL_EQUIV_OLD)))
 	$(foreach unit,$(RTL_EQUIV_UNITS),$(call rtl_equiv_unit,$(unit)_2.0_by_2.1,$(unit),$(RTL_EQUIV_OLD),rtl))
-	$(foreach module,$(RTL_EQUIV_CONTROLS),$(call rtl_equiv_proof,$(module)_controls_2.1_by_2.0,$(module),,rtl,$(RTL_EQUIV_OLD),controls))
-	$(foreach module,$(RTL_EQUIV_CONTROLS),$(call rtl_equiv_proof,$(module)_controls_2.0_by_2.1,$(module),,$(RTL_EQUIV_OLD),rtl,controls))
-	@status=0; for proof in $(RTL_EQUIV_PROOFS) $(RTL_EQUIV_CONTROL_PROOFS); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 0 || { \
-		echo "$$proof: not proved, see $(RTL_EQUIV_DIR)/$$proof/equiv.log"; status=1; }; done; exit $$status
+	$(foreach module,$(RTL_EQUIV_CONTROLS),$(call rtl_equiv_proof,$(module)_controls_2.1_by_2.0,$(module),,rtl,$(RTL_EQUIV_OLD),controls,$(RTL_EQUIV_HELD_$(module))))
+	$(foreach module,$(RTL_EQUIV_CONTROLS),$(call rtl_equiv_proof,$(module)_controls_2.0_by_2.1,$(module),,$(RTL_EQUIV_OLD),rtl,controls,$(RTL_EQUIV_HELD_$(module))))
+	$(foreach module,$(RTL_EQUIV_HELD),$(call rtl_equiv_proof,$(module)_unconstrained_2.1_by_2.0,$(module),,rtl,$(RTL_EQUIV_OLD),$(call rtl_equiv_kind,$(module))))
+	@status=0; for proof in $(RTL_EQUIV_EQUAL_PROOFS); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 0 || { \
+		echo "$$proof: not proved, see $(RTL_EQUIV_DIR)/$$proof/equiv.log"; status=1; }; done; \
+	for proof in $(RTL_EQUIV_UNEQUAL_PROOFS); do test "$$(cat $(RTL_EQUIV_DIR)/$$proof/status)" = 1 || { \
+		echo "$$proof: not found unequal, see $(RTL_EQUIV_DIR)/$$proof/equiv.log"; status=1; }; done; exit $$status
+	@$(foreach module,$(RTL_EQUIV_UNEQUAL) $(RTL_EQUIV_HELD),for proof in $(filter $(module)_%,$(RTL_EQUIV_UNEQUAL_PROOFS)); do \
+		differs="$$($(call release_port_differs,$(RTL_EQUIV_DIR)/$$proof/equiv.log,$(RTL_EQUIV_DIFFERS_$(module))))"; \
+		test -n "$$differs" || { echo "$$proof: unequal without a difference at $(RTL_EQUIV_DIFFERS_$(module))"; exit 1; }; \
+		echo "$$proof: $$differs"; done;) true
 	@boxes="$$(sed -n 's/^module \([A-Za-z0-9_]*\)(.*/\1/p' $(foreach proof,$(RTL_EQUIV_PROOFS),$(RTL_EQUIV_DIR)/$(proof)/in/ref.v.boxes) \
 		| sed 's/__[0-9a-f]*$$//' | LC_ALL=C sort -u | tr '\n' ' ')"; \
 	test "$$boxes" = "$(sort $(filter-out $(RTL_EQUIV_TOP),$(RTL_EQUIV_MODULES))) " || { \
 		echo "the proofs' black boxes are not the modules below $(RTL_EQUIV_TOP): $$boxes"; exit 1; }
-	@echo "rtl-equiv: $(words $(RTL_EQUIV_MODULES)) modules proved equal to release 2.0 ($(RTL_EQUIV_BASE)) both ways in" \
-		"$(words $(RTL_EQUIV_PROOFS)) proofs, $(words $(filter $(RTL_EQUIV_OUTPUTS),$(RTL_EQUIV_MODULES))) of them at their outputs alone," \
-		"and $(words $(RTL_EQUIV_CONTROLS)) with several clocks checked for glitches in $(words $(RTL_EQUIV_CONTROL_PROOFS)) more"
+	@echo "rtl-equiv: $(words $(RTL_EQUIV_MODULES)) modules compared with release 2.0 ($(RTL_EQUIV_BASE)) both ways in" \
+		"$(words $(RTL_EQUIV_PROOFS)) proofs, $(words $(filter $(RTL_EQUIV_OUTPUTS),$(RTL_EQUIV_MODULES))) of them at their outputs alone:" \
+		"$(words $(filter-out $(RTL_EQUIV_HELD) $(RTL_EQUIV_UNEQUAL),$(RTL_EQUIV_MODULES))) equal," \
+		"$(words $(RTL_EQUIV_HELD)) equal with an input held ($$(echo '$(foreach module,$(RTL_EQUIV_HELD),$(module) with $(RTL_EQUIV_HELD_$(module));)' \
+		| sed -e 's/;$$//' -e 's/;/,/g')) and unequal without it, $(words $(RTL_EQUIV_UNEQUAL)) unequal ($(RTL_EQUIV_UNEQUAL));" \
+		"$(words $(RTL_EQUIV_CONTROLS)) with several clocks checked for glitches in $(words $(RTL_EQUIV_CONTROL_PROOFS)) more" \
+		"$(foreach module,$(filter $(RTL_EQUIV_HELD),$(RTL_EQUIV_CONTROLS)),($(module) with $(RTL_EQUIV_HELD_$(module)) held))"
 
 # A copy of the RTL with the monitor term dropped from verdict_allow. irl_verdict must be found
 # unequal to release 2.0 both ways, since no answer is not a catch.
@@ -760,7 +794,8 @@ rtl-equiv-outputs-bad:
 		"$$($(call release_port_differs,$(RTL_EQUIV_DIR)/irl_class_buckets_bad_by_2.0/equiv.log,levels))"
 
 # A copy of irl_ring_bridge whose ring output valid is cleared by the ring reset synchronizer's output
-# ANDed with the core reset, two clocks apart. The control proof must reject its netlist on that clear.
+# ANDed with the core reset, two clocks apart. The control proof must reject its netlist on that clear,
+# and with the input held as in the proof of the real module it must still end without a pass on it.
 rtl-equiv-controls-bad:
 	$(rtl_equiv_base)
 	@rm -rf $(RTL_EQUIV_DIR)/rtl_controls_bad && cp -r rtl $(RTL_EQUIV_DIR)/rtl_controls_bad
@@ -772,8 +807,14 @@ rtl-equiv-controls-bad:
 	$(call rtl_equiv_expect,irl_ring_bridge_controls_bad_by_2.0,3,a clear from two clocks is not rejected)
 	@test -n "$$($(call release_control_refused,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_by_2.0/equiv.log,out_valid))" || { \
 		echo "irl_ring_bridge_controls_bad_by_2.0: rejected without naming the clear of out_valid"; exit 1; }
+	$(call rtl_equiv_proof,irl_ring_bridge_controls_bad_held_by_2.0,irl_ring_bridge,,$(RTL_EQUIV_DIR)/rtl_controls_bad,$(RTL_EQUIV_OLD),controls,$(RTL_EQUIV_HELD_irl_ring_bridge))
+	$(call rtl_equiv_expect,irl_ring_bridge_controls_bad_held_by_2.0,2,a clear from two clocks is not caught with $(RTL_EQUIV_HELD_irl_ring_bridge))
+	@test -n "$$($(call release_control_hazard,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_held_by_2.0/equiv.log,rst_n,out_valid))" || { \
+		echo "irl_ring_bridge_controls_bad_held_by_2.0: ended without naming rst_n at the clear of out_valid"; exit 1; }
 	@echo "rtl-equiv-controls-bad: the clear of out_valid from two clocks is rejected:" \
-		"$$($(call release_control_refused,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_by_2.0/equiv.log,out_valid))"
+		"$$($(call release_control_refused,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_by_2.0/equiv.log,out_valid))," \
+		"and with $(RTL_EQUIV_HELD_irl_ring_bridge) held:" \
+		"$$($(call release_control_hazard,$(RTL_EQUIV_DIR)/irl_ring_bridge_controls_bad_held_by_2.0/equiv.log,rst_n,out_valid))"
 
 # CLOCK AGAINST RELEASE 1.1
 # Insertion delay, the spread of register clock arrivals (sign-off's clock skew), skew over timed

@@ -751,3 +751,12 @@ mended RTL. Figures that rest on the release build are in ``runs/release_2_3.rst
        exceeds every ``BURST``, so the credit and the verdicts equal the interface's. The
        argument is a reading of the RTL and a unit probe, not a proof.
      - No test at the ports can show it.
+   * - ``make rtl-equiv`` proves the RTL equal to release 2.0, and the four mended modules
+       now differ from it by design.
+     - medium
+     - The ring bridge and the MBIST sequencer are proved equal with ``rst_n`` held high,
+       which leaves what a core reset does to them unproved, and must be found unequal with
+       it free. The sketch row and the class buckets must be found unequal both ways and
+       have no proof against release 2.0: with ``decay_tick`` held at 0 the checker gave
+       no answer for the sketch row, whose new ``write_tick_q`` has no reset.
+     - ``make rtl-equiv``; the directed tests above for what it leaves out.

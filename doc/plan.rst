@@ -607,6 +607,11 @@ two modules with RTL gates are proved at their outputs from reset, since their a
 into the gate groups. Sign-off's ``equiv`` proves the netlist with its inferred gates equal to the
 2.1 RTL.
 
+Four modules have since changed function on purpose, and ``make rtl-equiv`` proves the ring bridge
+and the MBIST sequencer equal to release 2.0 only with the core reset ``rst_n`` held high, so what a
+core reset does to them is not proved. The sketch row and the class buckets must be found unequal,
+and neither has a proof against release 2.0.
+
 Production test
 ---------------
 

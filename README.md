@@ -210,7 +210,7 @@ be set a second time.
     make signoff        # both levels, release 1.1's layouts, sign-off on each level and the project's own checks
     make signoff-release  # the release bars of both levels (fail while signoff/pending has rows)
     make release-1.1    # release 1.1's final layouts from its commit, for frozen and the floorplan comparison
-    make rtl-equiv      # every module proved equal to release 2.0's RTL, both ways, with glitch checks on the modules with several clocks
+    make rtl-equiv      # every module compared with release 2.0's RTL, both ways, with glitch checks on the modules with several clocks (Solvang-IRL plan, section Clock gating, on the four that differ)
     make signoff-pipe   # the partition to GDS, then its sign-off run
     make test-netlists  # chain order, scan shift, four-state reset and MBIST on the netlists
     make port-skew      # port-register skew across both levels, from the flat timing run
