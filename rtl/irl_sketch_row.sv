@@ -200,14 +200,18 @@ module irl_sketch_row
       .gated_clk   (gated_clk)
     );
 
+    // A write restarts the age from the tick that loaded the write register, and a tick at the write
+    // then counts as at any other edge.
     always_ff @(posedge gated_clk) begin
       for (int offset = 0; offset < GROUP_WORDS; offset++) begin
+        logic [1:0] base;
+        base = (write_valid_q && (write_address_q == 7'(group * GROUP_WORDS + offset))) ? {1'b0, write_tick_q} : age_q[offset];
         if (clear) begin
           age_q[offset] <= 2'd3;
-        end else if (write_valid_q && (write_address_q == 7'(group * GROUP_WORDS + offset))) begin
-          age_q[offset] <= {1'b0, write_tick_q} + {1'b0, decay_tick};
-        end else if (decay_tick && (age_q[offset] != 2'd3)) begin
-          age_q[offset] <= age_q[offset] + 2'd1;
+        end else if (decay_tick && (base != 2'd3)) begin
+          age_q[offset] <= base + 2'd1;
+        end else begin
+          age_q[offset] <= base;
         end
       end
     end
