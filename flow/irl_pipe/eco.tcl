@@ -34,7 +34,9 @@ if {$setup_before < $setup_margin} {
 if {$hold_before < $hold_margin} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_dont_use {HB*}
-  repair_timing -hold -hold_margin $hold_margin
+  # Hold cells go only where the path keeps its setup margin, since a short path often shares its D
+  # pin with a long one.
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   read_constraints $::env(SDC_FILE)
 }
 detailed_placement
