@@ -435,7 +435,7 @@ only while the clocks are stopped.
 
 The block has 68 scan chains on ``scan_in[67:0]`` and ``scan_out[67:0]``. Bits 8p to 8p+7 belong to
 ``u_pipe<p>`` and sit on its outer edge, 815 or 816 flops each, and bits 64 to 67 are the top's
-own, 523 or 524 flops each, on the south edge (chain order of partition run 14 and top run 31). The
+own, 523 or 524 flops each, on the south edge (chain order of partition run 16 and top run 32). The
 chip will usually not bring 68 chains to pins, so it needs its own scan access, a compressor or a
 chain concatenation, designed to the 20% budgets above. Every ``scan_out`` is ANDed with ``scan_en``
 inside the block and reads 0 in functional use. The scan and MBIST procedures are in the
