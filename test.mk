@@ -330,7 +330,9 @@ bench-models-bad:
 
 # MUTANTS OF RELEASE 2.1, ROW BY ROW
 # Release 2.1's tables come from sign-off's mutant check on its release commit (runs/mutants_2_1).
-# The bad table marks one of this build's caught mutants as survived.
+# Rows are matched without their line numbers. Where the RTL changed since release 2.1, the draw can
+# lack an earlier row, and such a row is listed as not drawn and not compared. The bad table marks
+# one of this build's caught mutants as survived.
 .PHONY: mutants-compare mutants-compare-bad
 mutants-compare:
 	$(call test_input,$(BUILD)/signoff/$(PIPE)/mutants/mutants.csv)

@@ -760,3 +760,11 @@ mended RTL. Figures that rest on the release build are in ``runs/release_2_3.rst
        have no proof against release 2.0: with ``decay_tick`` held at 0 the checker gave
        no answer for the sketch row, whose new ``write_tick_q`` has no reset.
      - ``make rtl-equiv``; the directed tests above for what it leaves out.
+   * - ``make mutants-compare`` matched release 2.1's mutant rows by their change text, which
+       names the line, and the mends move lines and change expressions in four modules, so rows
+       of the sketch row went missing.
+     - medium
+     - Rows are matched without their line numbers. An earlier row that the new draw lacks is
+       listed as not drawn and not compared, and the check fails when no earlier row is drawn
+       at all. The not-drawn rows and their verdicts before are in the release record.
+     - ``make mutants-compare``, ``mutants-compare-bad``.

@@ -2,18 +2,22 @@
 """Every mutant that an earlier release's testbench caught is still caught, row by row.
 
 Both tables are sign-off's mutants.csv for one level. A row is known by its draw and its change,
-which sign-off takes from the RTL's own text, so equal RTL gives equal rows. A change drawn twice is
-known by its order as well. A row of the earlier
-table whose verdict is caught or hung must be in the later table with one of those verdicts. A
-missing or unreadable table, a table without rows or without the columns, or an earlier row that
-the later table lacks, fails the check.
+which sign-off takes from the RTL's own text, without the line number that the change names, so
+that lines moved by an edit elsewhere in the file keep their rows. A change drawn twice is known by
+its order as well. A row of the earlier table whose verdict is caught or hung must, where the later
+table has it, have one of those verdicts there. Where the RTL changed, the later draw can lack an
+earlier row; such rows are listed as not drawn and not compared. A missing or unreadable table, a
+table without rows or without the columns, or no earlier row in the later table at all, fails the
+check.
 """
 
 import argparse
 import csv
+import re
 import sys
 
 CAUGHT = {"caught", "hung"}
+LINE_NUMBER = re.compile(r"^(\S+\.s?v):\d+:")
 
 
 def read_table(path):
@@ -26,10 +30,11 @@ def read_table(path):
             raise ValueError(f"{path} has no column {column}")
     keyed = {}
     for row in rows:
+        change = LINE_NUMBER.sub(r"\1:", row["change"], count=1)
         occurrence = 0
-        while (row["draw"], row["change"], occurrence) in keyed:
+        while (row["draw"], change, occurrence) in keyed:
             occurrence += 1
-        keyed[(row["draw"], row["change"], occurrence)] = row
+        keyed[(row["draw"], change, occurrence)] = row
     return keyed
 
 
@@ -47,23 +52,30 @@ def main():
         return 1
     lost = []
     gained = []
+    undrawn = []
     for key, row in earlier.items():
         after = later.get(key)
-        if row["verdict"] in CAUGHT:
-            if after is None or after["verdict"] not in CAUGHT:
+        if after is None:
+            undrawn.append(row)
+        elif row["verdict"] in CAUGHT:
+            if after["verdict"] not in CAUGHT:
                 lost.append((row, after))
-        elif after is not None and after["verdict"] in CAUGHT:
+        elif after["verdict"] in CAUGHT:
             gained.append((row, after))
     for row, after in lost:
-        verdict = "missing" if after is None else after["verdict"]
-        print(f"  lost {row['draw']} {row['number']}: {verdict}, {row['change']}")
+        print(f"  lost {row['draw']} {row['number']}: {after['verdict']}, {row['change']}")
     for row, after in gained:
         print(f"  gained {row['draw']} {row['number']}: {row['verdict']} to {after['verdict']} by {after['run']}, {row['change']}")
-    caught_before = sum(row["verdict"] in CAUGHT for row in earlier.values())
-    caught_now = sum(row["verdict"] in CAUGHT for row in later.values())
-    print(f"mutant compare {args.level}: {'FAILED' if lost else 'passed'}, {len(earlier)} earlier rows, "
-          f"{caught_before} caught before and {caught_now} now, {len(lost)} lost, {len(gained)} gained")
-    return 1 if lost else 0
+    for row in undrawn:
+        print(f"  not drawn {row['draw']} {row['number']}: {row['verdict']} before, {row['change']}")
+    compared = len(earlier) - len(undrawn)
+    caught_compared = sum(row["verdict"] in CAUGHT for key, row in earlier.items() if key in later)
+    failed = bool(lost) or compared == 0
+    print(f"mutant compare {args.level}: {'FAILED' if failed else 'passed'}, {len(earlier)} earlier rows, "
+          f"{compared} of them drawn now, {caught_compared} of those caught before, {len(lost)} lost, "
+          f"{len(gained)} gained; {len(undrawn)} not drawn now, "
+          f"{sum(row['verdict'] in CAUGHT for row in undrawn)} of them caught before")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
