@@ -768,3 +768,18 @@ mended RTL. Figures that rest on the release build are in ``runs/release_2_3.rst
        listed as not drawn and not compared, and the check fails when no earlier row is drawn
        at all. The not-drawn rows and their verdicts before are in the release record.
      - ``make mutants-compare``, ``mutants-compare-bad``.
+   * - The first layout of the mends placed the partition at 58.8% of its frozen outline, over
+       the floorplan rules' 56 +- 2%: the sketch row's written age, a sum of two ticks, gave
+       each of the 512 words of a partition a next-state function of its own (28,267 cells at
+       synthesis against 25,641).
+     - medium
+     - A write restarts the age from the first tick and the second counts as an ordinary
+       increment, proved equal to the sum by the equivalence checker: 26,340 cells, placed at
+       56.5%.
+     - CI's ``floorplan`` step; the release build's whole runs.
+   * - The partition's ECO then put a hold cell on a class level's D pin, needed by the short
+       path from the registered BURST and shared by the level loop, and setup at SS fell to
+       +11.8 ps, under release 2.0's +23.0 ps.
+     - medium
+     - The ECO's hold repair keeps the 20 ps setup margin: +29.9 ps setup, +16.3 ps hold.
+     - The partition's whole run (slack); the README's setup target.

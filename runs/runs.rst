@@ -234,6 +234,35 @@ marker count.
      - 0
      - 0
      - 11,431, 57.4%; every check passes but the pending row of mutants, which no longer fails
+   * - run 14: the four mends of release 2.3 (128 BURST registers, 4 tick registers), 28,267 cells
+       at synthesis; whole sign-off passes but the record (cell area, cells, wire length)
+     - ``release_2_3.rst``
+     - final
+     - +34.7
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 11,431, 60.1%; placed at 58.8%, over the floorplan rules' 56 +- 2%
+   * - run 15: the sketch's written age folded into each word's increment, 26,340 cells; the ECO's
+       hold repair puts a hold cell on a class level's D pin
+     - ``release_2_3.rst``
+     - final
+     - +11.8
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 11,431; placed at 56.5%
+   * - run 16: the ECO's hold repair keeps the 20 ps setup margin; whole sign-off
+     - ``release_2_3.rst``
+     - sign-off
+     - +29.9
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 11,431, 58.3%; release 2.3's layout
    * - top: grid alone, static IR at 400 mW (VDD 1.12%, VSS 0.70%)
      - ``irl_top_ir_grid.rst``
      - power grid
@@ -546,6 +575,24 @@ marker count.
      - 0
      - 0
      - die 111,315; release 2.2's layout
+   * - top 31: on partition run 14 (flat +34.7 ps setup, +13.1 ps hold)
+     - ``release_2_3.rst``
+     - final
+     - +62.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - die 111,315
+   * - top 32: on partition run 16 (flat +29.9 ps setup, +13.0 ps hold); whole sign-off
+     - ``release_2_3.rst``
+     - sign-off
+     - +80.8
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - die 111,315; release 2.3's layout
 
 Runs A to D and the run of the current RTL were timed after the tree with global-route
 parasitics, the two runs between them with placement estimates. The worst path of the run of the

@@ -8,20 +8,55 @@ bucket of its pipe and an aggregate class bucket shared by all pipes. The block 
 ASAP7 as eight hardened partitions (`irl_pipe`) and a top level (`irl_top`) with the
 aggregate buckets, a register-ring bridge, an IEEE 1149.1 TAP and the MBIST sequencer.
 
-<img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition of release 2.1">
+<img src="runs/irl_pipe_routed.png" width="240" alt="routed irl_pipe partition of release 2.3">
 <img src="runs/irl_pipe_ir_before.png" width="300" alt="partition drop map on release 1.1's grid">
 <img src="runs/irl_pipe_ir_after.png" width="300" alt="partition drop map on release 2.0's grid">
 
-The routed partition of release 2.1 (partition run 13, drawn by `flow/picture.tcl` from its final
+The routed partition of release 2.3 (partition run 16, drawn by `flow/picture.tcl` from its final
 DEF), and release 2.0's drop map at the
 workload on release 1.1's grid (M5 straps 2.16 um apart) and on its own (1.08 um), both rails, with
 the SRAMs outlined (partition run 12; `runs/irl_pipe_ir_2_0.rst`). The routed top is in
 `runs/irl_top_routed.png`, and release 1.1's spare clusters, which releases 2.0 and 2.1 place at
 the same points, in `runs/irl_pipe_spares.png` and `runs/irl_top_spares.png`.
 
-**Status: both levels are signed off.** In the release build of release 2.2, `irl_pipe` and
-`irl_top` read SIGNOFF PASS and both release bars pass (`runs/release_2_2.rst`). `signoff/pending`
+**Status: both levels are signed off.** In the release build of release 2.3, `irl_pipe` and
+`irl_top` read SIGNOFF PASS and both release bars pass (`runs/release_2_3.rst`). `signoff/pending`
 has no row.
+
+**Release 2.3** (candidate `9624342`, record `runs/release_2_3.rst`) mends four faults of the RTL
+that tests at the ports of release 2.2 found, and lays both levels out again from the mended RTL.
+What changed since release 2.2:
+
+- a decay tick that fell between a sketch word's age edge and its write (a descriptor's count
+  plus 5) was counted in no window, so a word hit at every cycle never decayed. `irl_sketch_row`
+  now counts it into the written age and into both bypassed ages, and the interface's offender
+  filter (step 1) and the reference model count the ticks after the previous update's count plus 4;
+- a core reset no longer clears the ring bridge's response word or the MBIST fail flags, which the
+  other clock reads under a synchronised acknowledge or `done` that it still saw after the reset.
+  A read is no longer answered OK with data 0, and `MBIST_STATUS` no longer reads a failed run as a
+  pass. The interface gives the time after `rst_n` falls within which a response can still be OK;
+- `CLASS_BUCKET` takes RATE and BURST at the same edge (BURST is registered beside the refill);
+- each fault has a directed test in the existing bench runs (`sketch`, `reset`, `mbist_fault`,
+  `registers`) that fails on release 2.2's RTL, and all twelve runs pass;
+- the interface, the integration notes and the production test notes gain thirteen corrections
+  (IDCODE `32'h31C1_D001` in both TAP tables, and the register ring, reset, bucket and MBIST
+  statements that a testbench author needs);
+- `make rtl-equiv` proves 18 modules equal to release 2.0 as before, the ring bridge and the MBIST
+  sequencer equal with `rst_n` held high, and finds the sketch row and the class buckets unequal,
+  without a proof for them (design review, section Review of release 2.2);
+- the partition has 132 more flops (6,564 registers, scan chains of 815 and 816 flops) and
+  synthesizes to 26,340 cells (25,633 in release 2.2), placed at 56.5% of the frozen outline. Its
+  ECO's hold repair keeps the 20 ps setup margin, so that no hold cell lands on a setup-critical
+  D pin. The sign-off record holds the new sizes;
+- `make mutants-compare` matches release 2.1's mutant rows without their line numbers and lists,
+  without comparing them, the rows that the new draw lacks (4 caught rows of the partition's and
+  3 of the top's, all but one in the sketch row's age logic).
+
+No separate ECO or metal change was needed: both levels were rebuilt from RTL by the flow, whose
+scripted ECO stage on the routed database closes each level, and the metal change stage stays with
+no change loaded. What did not change: the ports, the register map, the revision (3), the
+constraints, the flow's settings, the specification's limits, the outline of both levels, every pin, the SRAM and
+partition places, the bump feed points, both grids and the modes.
 
 **Release 2.2** (candidate `273217f`, record `runs/release_2_2.rst`) is a verification and
 closure release, in which both levels read SIGNOFF PASS. The function, the RTL, the ports, the
@@ -120,9 +155,10 @@ What did not change: the function, the specification's limits, the partition's o
 orientations, the bump feed points, the M6 straps, the clock plan, the modes and the constraints.
 
 Older releases build from their release commits: `git checkout <commit> && make signoff`, with
-release 2.1 at `7318a74` (candidate `da45de4`), release 2.0 at `0871b37` (candidate `e96e79f`), release 1.2 at `3fe9426` (candidate `1752931`), release 1.1 at `07a2c21` (candidate `9aab161`)
+release 2.2 at `afc36b0` (candidate `273217f`), release 2.1 at `7318a74` (candidate `da45de4`), release 2.0 at `0871b37` (candidate `e96e79f`), release 1.2 at `3fe9426` (candidate `1752931`), release 1.1 at `07a2c21` (candidate `9aab161`)
 and release 1.0 at `10b6366` (candidate `76ed6ae`). Their records are `runs/release_2_0.rst`, `runs/release_1_2.rst`,
-`runs/release_1_1.rst` and `runs/release_1_0.rst`, with `runs/release_2_1.rst` for release 2.1.
+`runs/release_1_1.rst` and `runs/release_1_0.rst`, with `runs/release_2_1.rst` and
+`runs/release_2_2.rst` for releases 2.1 and 2.2.
 
 **RTL freeze** is declared on the RTL of commit `c1bcdf8`, with the partition outline of
 108.0 x 105.84 um and the die of 239.98 x 463.86 um that it fixes (Solvang-IRL plan,
@@ -131,46 +167,46 @@ its row in the design review (section Review of release 1.2).
 
 ## Targets and results
 
-"Partition run 13" is the sign-off run of the partition's layout, which releases 2.1 and 2.2
-share, and "top run 30" the run of release 2.2's top in the main build (`runs/runs.rst`). The
-release build of candidate `273217f` in a fresh clone gave both layouts again, byte for byte, and
-every figure below comes from its whole sign-off runs unless said (`runs/release_2_2.rst`). The
-release 2.1 column is partition run 13 and top run 28. Power and drop are over the flood's window
-unless said. Slacks and power rest on memory views that are typical-only, and are estimates.
+"Partition run 16" and "top run 32" are the runs of release 2.3's layouts in the main build
+(`runs/runs.rst`). The release build of candidate `9624342` in a fresh clone gave both layouts
+again, byte for byte, and every figure below comes from its whole sign-off runs unless said
+(`runs/release_2_3.rst`). The release 2.2 column is partition run 13 and top run 30. Power and
+drop are over the flood's window unless said. Slacks and power rest on memory views that are
+typical-only, and are estimates.
 
-| Target | Limit | Measured | Release 2.1 | Run |
+| Target | Limit | Measured | Release 2.2 | Run |
 |---|---|---|---|---|
-| Partition setup at SS, every mode | 833 ps, WNS >= 0; keep 2.0's +23.0 ps | +33.7 ps | +33.7 ps | release build |
+| Partition setup at SS, every mode | 833 ps, WNS >= 0; keep 2.0's +23.0 ps | +29.9 ps | +33.7 ps | release build |
 | Partition hold at FF, every mode | >= 0; keep 2.0's +14.2 ps | +16.3 ps | +16.3 ps | release build |
 | Partition DRC, LVS, routing, electrical | clean | pass | pass | release build |
-| Partition power at the flood | goal 81.42 mW | 79.20 mW | 79.20 mW | release build, goal `power_mw` |
-| Partition power at rest | 80.5 mW | 78.94 mW (release 2.1, same layout) | 78.94 mW | `make power-rest` of release 2.1 |
+| Partition power at the flood | goal 81.42 mW | 79.40 mW | 79.20 mW | release build, goal `power_mw` |
+| Partition power at rest | 80.5 mW | not measured for 2.3 (2.1: 78.94 mW) | not measured | `make power-rest` of release 2.1 |
 | Partition IR drop at the flood | 0.36% a rail (goal), 0.4% limit | 0.274% VDD, 0.279% VSS | 0.274%, 0.279% | release build, goal `ir_drop_pct` |
-| Partition clock latency, skew, port skew | sign-off's clock limits | 219 ps, 33.2 ps, 13.7 ps | 219 ps, 33.2 ps, 13.7 ps | release build |
-| Top setup at SS, func, capture and mbist | goal +41.5 ps, no latch borrowing | +59.9 ps (`desc_dst` into a partition) | 0.0 ps, latch borrows 21.4 ps, next path +23.9 ps | release build, goals `setup_slack_*_SS_ns` |
-| Top hold at FF, every mode | goal +10.2 ps | +13.0 ps | +12.9 ps | release build, goal `hold_slack_ns` |
+| Partition clock latency, skew, port skew | sign-off's clock limits | 217 ps, 23.5 ps, 8.9 ps | 219 ps, 33.2 ps, 13.7 ps | release build |
+| Top setup at SS, func, capture and mbist | goal +41.5 ps, no latch borrowing | +80.8 ps | +59.9 ps | release build, goals `setup_slack_*_SS_ns` |
+| Top hold at FF, every mode | goal +10.2 ps | +13.0 ps | +13.0 ps | release build, goal `hold_slack_ns` |
 | Top DRC, LVS, routing, electrical | clean | pass | pass | release build |
-| Top power at the flood | goal 657.73 mW | 639.94 mW (own 6.35 mW) | 639.57 mW (own 5.98 mW) | release build, goal `power_mw` |
-| Top power at rest | 8 x 80.5 + 6.36 = 650.36 mW | not measured for 2.2 (2.1: 637.48 mW) | 637.48 mW | `make power-rest` of release 2.1 |
-| Top IR drop at the flood | 2.0% | 0.704% VDD, 1.078% VSS | 1.024%, 1.078% | release build |
-| Top clock latency, skew, port skew | sign-off's clock limits | 549 ps, 33.1 ps, 25.3 ps | 571 ps, 34.7 ps, 18.9 ps | release build |
-| Flat timing over both netlists | +13.7 ps setup at SS, +5.7 ps hold at FF | +27.6 ps, +13.0 ps | +5.5 ps, +5.7 ps | `make top-flat` |
-| Port-register skew across both levels | 41.6 ps from the mean | 22.5 ps at SS, 24.4 ps at FF | 32.0 ps, 18.6 ps | `make port-skew` |
+| Top power at the flood | goal 657.73 mW | 641.25 mW (own 6.05 mW) | 639.94 mW (own 6.35 mW) | release build, goal `power_mw` |
+| Top power at rest | 8 x 80.5 + 6.36 = 650.36 mW | not measured for 2.3 (2.1: 637.48 mW) | not measured | `make power-rest` of release 2.1 |
+| Top IR drop at the flood | 2.0% | 0.813% VDD, 1.081% VSS | 0.704%, 1.078% | release build |
+| Top clock latency, skew, port skew | sign-off's clock limits | 556 ps, 27.5 ps, 16.2 ps | 549 ps, 33.1 ps, 25.3 ps | release build |
+| Flat timing over both netlists | +13.7 ps setup at SS, +5.7 ps hold at FF | +29.9 ps, +13.0 ps | +27.6 ps, +13.0 ps | `make top-flat` |
+| Port-register skew across both levels | 41.6 ps from the mean | 12.6 ps at SS, 17.8 ps at FF | 22.5 ps, 24.4 ps | `make port-skew` |
 | Throughput | 1 descriptor per pipe per cycle | 1.0 | 1.0 | testbench workload run |
 | Verdict latency | at most 17 cycles | 13 | 13 | testbench workload run |
-| Coverage of lines and branches | 90% | 99.6%, 99.5% partition; 99.0%, 96.2% top | the same | release build |
-| Mutants caught, all / control | 26 of 30 / 14 of 20; 2.0's 18 and 17 of 20 in control | partition 29 / 19; top 30 / 17 | partition 29 / 16; top 25 / 16 | release build, `make mutants-compare` |
-| Release 2.1's catches | every one still caught, row by row | 45 of 45 partition, 41 of 41 top | | `make mutants-compare` |
-| Release 2.1's bench on 2.2's memory models | the same twelve logs | 12 of 12 runs give the same logs | | `make bench-models` |
-| Scan inputs in the core-clock modes | only deselected scan inputs of scan flops | 68 inputs, 68 flops, 1 lockup latch | | `make scan-input-cone` |
+| Coverage of lines and branches | 90% | 99.6%, 99.5% partition; 99.5%, 96.4% top | 99.6%, 99.5%; 99.0%, 96.2% | release build |
+| Mutants caught, all / control | 26 of 30 / 14 of 20; 2.0's 18 and 17 of 20 in control | partition 29 / 18; top 30 / 17 | partition 29 / 19; top 30 / 17 | release build |
+| Release 2.1's catches | every one still caught where drawn | 41 of 41 drawn partition, 38 of 38 top; 4 and 3 not drawn | 45 of 45, 41 of 41 | `make mutants-compare` |
+| Release 2.1's bench on this release's memory models | the same twelve logs | 12 of 12 runs give the same logs | 12 of 12 | `make bench-models` |
+| Scan inputs in the core-clock modes | only deselected scan inputs of scan flops | 68 inputs, 68 flops, 1 lockup latch | 68, 68, 1 | `make scan-input-cone` |
 | Outline and pins | release 1.1's | pins, pin order, outline unchanged at both levels | unchanged | `frozen` |
 | SRAM places, partition places, bump feed points | release 1.1's | 8 SRAMs, 8 partitions, 1,624 feed points unchanged | unchanged | `make floorplan-check`, `floorplan-check-top` |
-| RTL against release 2.0 | equal | 22 modules, 46 proofs (2 at their outputs) and 6 glitch proofs, equal | | `make rtl-equiv` |
+| RTL against release 2.0 | equal where the function is | 18 modules equal; ring bridge and MBIST sequencer equal with `rst_n` held high; sketch row and class buckets unequal, unproved | 22 modules equal | `make rtl-equiv` |
 | Revision | `ID` 0x1C1D0003, IDCODE 0x31C1D001 | unchanged, on the RTL, the final netlists and their 20 tie cells | the same | bench, `gatesim`, `tap-mbist`, `make revision-check` |
 | Spare cells | 16 clusters a partition, 12 at the top, all unused | 16 x 24, 12 x 24, all unused, at release 1.1's places | the same | `make spare-check` |
-| Scan chains | 8 a partition, 4 at the top, within 5% | 8 of 799; 523 to 524; every gate's test enable on `scan_en` | the same | `make chain-order`, `chain-gate-bad` |
+| Scan chains | 8 a partition, 4 at the top, within 5% | 8 of 815 or 816; 523 to 524; every gate's test enable on `scan_en` | 8 of 799 | `make chain-order`, `chain-gate-bad` |
 | Scan shift, reset, MBIST on netlists | pass | 68 chains at the die and the partition's 8 shift; no unknown control output; March C- passes from the TAP pins, also after an abort on a read | pass | `make test-netlists` |
-| Size | about 220,000 cells, 64 memories | 213,356 at synthesis (25,633 a partition, 8,292 at the top); 64 memories | 221,348 | runs 13 and 28 |
+| Size | about 220,000 cells, 64 memories | 219,099 at synthesis (26,340 a partition, 8,379 at the top); 218,973 at sign-off; 64 memories | 213,356 | runs 16 and 32 |
 
 The requirements' 26,000 cells a partition and 12,000 at the top were estimates. The planned size
 was corrected from the measured counts by kind once both levels had routed (Solvang-IRL plan,
@@ -232,8 +268,9 @@ be set a second time.
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
 runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run,
-through `.ci/run` on release 2.1's candidate with an empty build folder and an empty HOME, beside
-the release build's `make signoff`, passed all 17 steps in 14 min 0 s (`runs/release_2_1.rst`).
+through `.ci/run` on commit `a7aedf6` of release 2.3 with an empty build folder and an empty HOME,
+beside the release build's top sign-off run, passed all 18 steps in 21 min 10 s
+(`runs/release_2_3.rst`).
 The top's mutant check sets the pace: its proof model is built on one thread, and on a loaded
 machine it can take longer or run out of memory, when the check passes without its proofs with a
 note only (`runs/ci_time.rst`).
