@@ -265,7 +265,8 @@ CI
 which CI does not run), with an empty build folder and an empty HOME, beside the release build's
 top run: 18 of 18 steps in 1,270 s (21 min 10 s), over the 20-minute aim. Its first run, on
 ``f825d2d`` with the layout of partition run 14, failed one step, ``floorplan`` (utilization
-58.8% against 56 +- 2%), which partition run 15 answered.
+58.8% against 56 +- 2%), which partition run 15 answered. After the release commit (``e1c9f76``), ``.ci/run`` in a third
+fresh clone of it, on an idle machine, passed 18 of 18 steps in 826 s (13 min 46 s).
 
 Hand-off
 --------
@@ -296,7 +297,8 @@ Misses and weaknesses
   mended, and the argument that no verdict shows it is not a proof.
 - Survivors with no test: top 94 (ring bridge request fields) and partition 110 (the reset value
   of ``refill_tick``, new in this draw, argued unobservable before the age tick).
-- CI took 21 min 10 s beside the release build, over the 20-minute aim.
+- CI took 21 min 10 s beside the release build, over the 20-minute aim (13 min 46 s alone on the
+  release commit).
 - The twelve bench runs take 40.5 s at the top's whole run, over sign-off's 40 s.
 - Power at rest was not measured for releases 2.2 and 2.3.
 - The read-back's top hold is 1.5 ps under sign-off's; not traced.
