@@ -466,8 +466,8 @@ node. The node answers each request it takes with exactly one response, with the
 A request is in progress from the slot that brought it until the slot that carries
 its response. If the core enters reset during a request, the request may or may not
 have been carried out. Its response is ERROR when it leaves after the 4th rising
-``ring_clk`` edge that follows the 4th rising ``clk`` edge after ``rst_n`` falls. An
-earlier response is OK or ERROR, and an OK read response carries the register's
+``ring_clk`` edge that follows the 4th rising ``clk`` edge after ``rst_n`` falls,
+unless the ``rst_n`` pulse is shorter than one ``ring_clk`` period. An earlier response is OK or ERROR, and an OK read response carries the register's
 value. A request whose response had not been sent when ``ring_rst_n`` fell may or may
 not have been carried out, and gets no response. Writes and reads through the ring
 complete in order, so a read after a write to the same register returns the new value. A profile write may take up to 256 core
