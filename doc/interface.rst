@@ -391,7 +391,8 @@ The three clocks are asynchronous to each other, and each reset can be applied a
      - asynchronously
      - no descriptor is taken, ``verdict_valid`` is low from the 4th rising ``clk``
        edge after ``rst_n`` falls, verdicts due before that are given;
-       ring requests for this node are answered ERROR; MBIST is stopped
+       ring requests for this node are answered ERROR while the core is not ready
+       (Register ring); MBIST is stopped
      - the descriptor at the 6th rising ``clk`` edge after ``rst_n`` rises
    * - ``ring_rst_n``
      - asynchronously
@@ -404,8 +405,8 @@ The three clocks are asynchronous to each other, and each reset can be applied a
      - the TMS value at the first rising ``tck`` edge after ``trst_n`` rises
 
 Any ``rst_n`` pulse resets the core. The ring half sees a pulse of at least one
-``ring_clk`` period, and a request in progress at a shorter one may be carried out after
-it and answered OK.
+``ring_clk`` period. At a shorter one the core may stay ready for the ring throughout,
+and a request in progress or taken at it may be carried out after it and answered OK.
 
 A core reset clears all state: every sketch age and bucket age becomes 3, every
 profile becomes invalid, class and aggregate levels and all registers take their reset
@@ -453,10 +454,13 @@ A request with ``RSP`` = 0 and ``NODE`` equal to ``ring_node_id`` is taken by th
 node. The node answers each request it takes with exactly one response, with the same
 ``WRITE``, ``TAG`` and ``ADDR``:
 
-- While the core is not ready (in reset, or until the core-ready flag has crossed into
-  ``ring_clk``, at most 4 ring cycles after the edge of count 0), the response is ERROR,
-  also when an earlier request is in progress. It is sent in the request's own slot,
-  and the core sees nothing.
+- While the core is not ready, the response is ERROR, also when an earlier request is
+  in progress. It is sent in the request's own slot, and the core sees nothing. The
+  core-ready flag crosses into ``ring_clk`` both ways: the core is not ready at the
+  latest from the 4th rising ``ring_clk`` edge that follows the 4th rising ``clk`` edge
+  after ``rst_n`` falls, if ``rst_n`` is still low at that edge (a request in an earlier
+  slot may be taken), until the flag has crossed back, at most 4 ring cycles after the
+  edge of count 0.
 - While an earlier request of this node is still in progress, the response is BUSY,
   sent in the request's own slot, and the request is dropped. The master must repeat it.
 - Otherwise the request is carried out and its response (OK or ERROR) is sent in the
@@ -564,6 +568,6 @@ Requests that meet
      - each pipe changes mode once, at the edge its partition takes the write, as in
        monitor mode
    * - Ring requests during a core reset
-     - answered ERROR at once
+     - answered ERROR in their own slot while the core is not ready (Register ring)
    * - Descriptors during a core reset
      - not taken, no verdict

@@ -57,11 +57,13 @@ module irl_tb_ring (
   end
 
   // CORE READINESS
-  // Requests are answered ERROR at once while the core is in reset. The ready
-  // flag takes up to four ring cycles to cross either way, and the core leaves
-  // reset at the sixth clock edge after release.
+  // Requests are answered ERROR at once while the core is not ready. The ready
+  // flag takes up to four ring cycles to cross either way, also when rst_n has
+  // risen again by then, and the core leaves reset at the sixth clock edge after
+  // release. A pulse shorter than one ring cycle may not reach the ring half.
   function automatic int readiness(realtime now);
-    if (core_in_reset) return (now - core_fall_time < 4.0 * ring_period + 1.0) ? UNCERTAIN : NOT_READY;
+    if (now - core_fall_time < 4.0 * ring_period + 1.0) return UNCERTAIN;
+    if (core_in_reset) return NOT_READY;
     if (now < core_rise_time + 5.0 * clock_period) return NOT_READY;
     if (now < core_rise_time + 6.0 * clock_period + 4.0 * ring_period + 2.0) return UNCERTAIN;
     return READY;
@@ -140,7 +142,10 @@ module irl_tb_ring (
           || ring_out_data[55:54] == 2'd3 || (progress_word[62] && ring_out_data[31:0] !== 32'd0)) begin
         report_error($sformatf("ring response %h does not answer request %h", ring_out_data, progress_word));
       end
+      // After a core reset during the request, a response that leaves after the bound is ERROR,
+      // unless the rst_n pulse was shorter than one ring_clk period.
       if (progress_time < core_fall_time && $realtime > core_fall_time + 4.0 * ring_period + 1.0
+          && !(core_rise_time > core_fall_time && core_rise_time - core_fall_time < ring_period)
           && ring_out_data[55:54] != 2'd1)
         report_error($sformatf("ring response %h after a core reset during the request is not ERROR", ring_out_data));
       results[progress_id].outcome = OUTCOME_RESPONSE;
