@@ -314,6 +314,28 @@ register still moves port paths through the clock path that it shares with the l
 The partition's func setup at TT reads +149.4, +155.0 and +149.3 ps with the register of 1.0, that
 of SS alone and that of sign-off's TT run.
 
+Top hold at FF on the release 2.3 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the build of commit ``6a6df1d`` (partition run 16, top run 32, the release 2.3 layouts) ``make
+handoff handoff-readback`` took 71 s, and the top read +11.5 ps of hold at FF against sign-off's
++13.0 ps. The two figures are on different paths:
+
+- The read-back's worst hold is at the partition pin ``u_pipe2/desc_class[2]``, timed against the
+  partition's FF view (298.65 ps required, 310.15 ps arrival, +11.51 ps). The next four lie
+  within 0.1 ps of it, each at a descriptor input of another copy.
+- Flat timing of the same layouts (``build/irl_top/flat/flat_FF_crossing.rpt``) reads the path
+  through that pin, from ``desc_class[8]`` to ``u_pipe2/desc_class_q[2]``, at +16.4 ps, and the
+  worst path through each copy's input pins at +16.4 to +17.2 ps.
+- Sign-off's and flat timing's worst hold, +13.02 ps, is inside the top, at
+  ``u_mbist_seq.fail[60]`` (scan input). The read-back, asked for that endpoint, gives the same
+  +13.02 ps.
+
+So the partition's view reads hold at its descriptor inputs about 4.9 ps more pessimistically than
+the partition's own cells and wires do, and that is the whole gap. The read-back loads SS, TT and FF
+in one session and reads the SPEF once: a copy that reads it once for each corner (``read_spef
+-corner``) gave the same figures to 0.01 ps.
+
 Still not checked
 ~~~~~~~~~~~~~~~~~
 
