@@ -113,7 +113,7 @@ $(PIPE_DIR)/cts/$(PIPE).odb: $(PIPE_DIR)/cts/inputs.sha256
 # EXTRACTION
 # OpenROAD extracts the DEF with the platform's via resistances, as sign-off does. The router's own
 # extraction of the same layout and rules put clock arrivals up to 22 ps away from sign-off's, and a
-# top that it passed missed hold at sign-off (run record flow_timing.rst). $(1) DEF, $(2) SPEF,
+# top that it passed missed hold at sign-off (run record "Flow timing against sign-off"). $(1) DEF, $(2) SPEF,
 # $(3) further settings.
 EXTRACT_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
 extract_command = DEF=$(1) SPEF=$(2) $(3) openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl \

@@ -227,7 +227,7 @@ Review of release 1.1
 Release 1.2 adds monitor mode (Solvang-IRL interface, section Monitor mode) after the RTL
 freeze, as a change in metal alone on release 1.1's layouts. Its reason is that functional
 change. The plan of the change was reviewed before the patch was made, and release 1.1 was read
-again as a release. Figures that rest on the release build are in ``runs/release_1_2.rst``.
+again as a release. Figures that rest on the release build are in the run record "Release 1.2".
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ again as a release. Figures that rest on the release build are in ``runs/release
      - The term goes before the verdict register. The register's input carries
        ``agg_grant_q`` from the east pins, so its slack was measured before and after.
      - ``make eco-paths``: ``agg_grant_q`` to ``verdict_allow`` at SS, setup 509.1 ps
-       before and 434.0 ps after, hold 131.9 and 165.6 ps (``runs/eco_1_2.rst``).
+       before and 434.0 ps after, hold 131.9 and 165.6 ps (run record "Release 1.2 change in metal").
    * - An incremental route of the patch can move clock trunks next to it, which
        ``[frozen]`` clock_tree does not see, while flat hold at FF has only +5.7 ps.
      - high
@@ -279,19 +279,19 @@ again as a release. Figures that rest on the release build are in ``runs/release
      - A ``make signoff`` in a fresh clone of ``07a2c21`` gave the same verdicts and
        figures (57 min, exit 0). For release 1.2 the verdicts come from one
        ``make signoff`` on the candidate commit itself, in a fresh clone.
-     - The release 1.2 build (``runs/release_1_2.rst``).
+     - The release 1.2 build (run record "Release 1.2").
    * - ``signoff run --release`` and ``make ci`` on a fresh clone were not run for
        release 1.1.
      - low
      - Both are run on the release 1.2 candidate. The release bars fail while
        ``signoff/pending`` has rows, which is expected and recorded.
      - ``make signoff-release`` and ``make ci`` in the release build
-       (``runs/release_1_2.rst``).
+       (run record "Release 1.2").
    * - The partition's VDD drop rose to 0.384% against its 0.4% share, at an SRAM clock
        buffer at (97.0, 32.1) um, which leaves less than 10% of the share as margin.
      - low
      - Not changed in release 1.2, whose base layers are fixed. What the grid would need
-       and whether metal alone can give it is in ``runs/release_1_2.rst``.
+       and whether metal alone can give it is in the run record "Release 1.2".
      - Sign-off's ir check in the release build.
    * - The release 1.1 record does not say whether ``v1.1`` was tagged.
      - low
@@ -308,7 +308,7 @@ is the fold of release 1.2 into the base layers: monitor mode, made in metal on 
 spares, goes into the RTL, and the revision moves to 3. The function is release 1.2's. Release
 1.2 was read again as a release, its plan for release 2.0 was reviewed, and the layouts of 2.0
 were read against release 1.1's. Figures that rest on the release build are in
-``runs/release_2_0.rst``.
+the run record "Release 2.0".
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +352,7 @@ were read against release 1.1's. Figures that rest on the release build are in
        and of every structure header (205 and 257 records of 6 differing bytes, which is
        1,230 and 1,542). Both merge scripts now write the dates as zero, so two writes of
        one DEF are byte-equal.
-     - The release build's GDS files against the main build's (``runs/release_2_0.rst``).
+     - The release build's GDS files against the main build's (run record "Release 2.0").
    * - The partition's patch of release 1.2 routed its tapped nets again whole, which
        changed M5 and M6, so the change cut M1 to M6 and V1 to V5.
      - low
@@ -378,7 +378,7 @@ were read against release 1.1's. Figures that rest on the release build are in
        half the M6 pitch, so no row runs more than 1.02 um past a strap of either net. M6,
        the pins and the SRAM places are unchanged. The bar of 0.36% is held by a goal on
        sign-off's figure (see the tool row below).
-     - Sign-off's ir check before and after (``runs/irl_pipe_ir_2_0.rst``): the figure stays
+     - Sign-off's ir check before and after (run record "Partition drop, release 2.0"): the figure stays
        0.274% VDD and 0.279% VSS at the destination profile SRAM, under the 0.36% bar, and the
        worst standard cell falls from 1.18 to 0.88 mV (VDD) and from 0.98 to 0.67 mV (VSS);
        ``sram_clock_buffer_4`` reads 0.87 mV, within 0.11 um of its release 1.1 place.
@@ -391,12 +391,12 @@ were read against release 1.1's. Figures that rest on the release build are in
        read the final databases of make and ``signoff/irl_pipe.toml`` and
        ``signoff/irl_top.toml``. The metal change stage keeps its own folder,
        ``build/change``, and loads no change.
-     - The release build's hand-off and read-back (``runs/release_2_0.rst``).
+     - The release build's hand-off and read-back (run record "Release 2.0").
    * - The top stated each partition's power as 83.2 mW (``macro_mw``), so its power and
        drop had not followed the partition since release 1.1.
      - medium
      - The setting is gone; the top draws the power of the partition's own sign-off run.
-     - The top's whole run (top run 27; ``runs/release_2_0.rst``).
+     - The top's whole run (top run 27; run record "Release 2.0").
    * - An IR fix that moves the partition's M6 straps would move its supply pins, which
        ``frozen`` holds, and the top's M7 to M6 vias.
      - high
@@ -419,7 +419,7 @@ were read against release 1.1's. Figures that rest on the release build are in
        +10.4 ps, since the aggregate requests carry hold cells (an HB3xp67 of 83 ps on
        ``agg_req_class[0]``): at FF the top's registers stand 0.2 ps after the partitions'
        registers, where release 1.1 had them 4.7 ps before. Both still meet.
-     - The top's whole run (top run 27; ``runs/release_2_0.rst``).
+     - The top's whole run (top run 27; run record "Release 2.0").
    * - With the new netlist the pin placer moved 284 of the partition's 292 pins and 1,564 of
        the top's 1,606, although the names, sides and layers' rules all still held, so the
        chip's floorplan would no longer fit.
@@ -449,7 +449,7 @@ Review of release 2.0
 Release 2.1 lowers the partition's power by clock gating, with release 2.0's function, ports,
 registers and testbench (Solvang-IRL plan, section Clock gating). Release 2.0 was read again as a
 release, and its plan for 2.1 was reviewed. Figures that rest on the release build are in
-``runs/release_2_1.rst``.
+the run record "Release 2.1".
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +488,12 @@ release, and its plan for 2.1 was reviewed. Figures that rest on the release bui
        RTL differs only in constants; 2.0's RTL with 1.1's partition view gives 8,314 cells
        and 1.1's RTL with 2.0's view 8,892, so synthesis maps the arithmetic two ways and the
        partition's pin timing picks one.
-     - ``runs/irl_top_cell_growth.rst``.
+     - Run record "irl_top cell growth by net class".
    * - Release 2.0's CI ran ``make ci`` directly, not through ``.ci/run``.
      - medium
      - ``.ci/run`` was run in a fresh clone of release 2.0 with an empty build folder and an
        empty HOME (1,440 s, 17 of 17), and again for release 2.1.
-     - ``runs/ci_time.rst``; ``runs/release_2_1.rst``.
+     - Run record "CI time"; run record "Release 2.1".
    * - ``irl_top``, ``irl_reset`` and ``irl_ring_bridge`` were proved with the checker's
        control rule off, so glitches on their clocks and resets went unchecked.
      - medium
@@ -509,7 +509,7 @@ release, and its plan for 2.1 was reviewed. Figures that rest on the release bui
        verdicts after it (about 530 s) run one after the other, and no schedule shortens them.
        The top's configuration sets ``patience = 2``, so a slow model is not cut off; a CI
        beside another large job can still lose one to memory.
-     - ``runs/ci_time.rst``.
+     - Run record "CI time".
    * - Plan review: power and drop averaged over a run four fifths without traffic, so a gate
        enabled by the stage valid could save in the idle part alone.
      - high
@@ -518,7 +518,7 @@ release, and its plan for 2.1 was reviewed. Figures that rest on the release bui
        measured again on it (83.49 mW, standard cells 17.20 mW; drop 0.279% and 1.137%,
        both under the specification's limits, so the earlier drop figures stand). The power
        at rest comes from its own run (``make power-rest``).
-     - Both levels' ``power`` and ``ir``; ``runs/power_2_0.rst``.
+     - Both levels' ``power`` and ``ir``; run record "Power by register group, release 2.0".
    * - Plan review: an MBIST collar gated on the active bit alone would keep ``check_q`` at 1
        after an abort on a read, and flag a good memory on the next run.
      - high
@@ -560,7 +560,7 @@ Review of release 2.1
 
 Release 2.2 is a verification and closure release with release 2.1's function, RTL, ports,
 registers and partition layout. Release 2.1 was read again as a release, and the plan for 2.2
-was reviewed. Figures that rest on the release build are in ``runs/release_2_2.rst``.
+was reviewed. Figures that rest on the release build are in the run record "Release 2.2".
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +666,7 @@ was reviewed. Figures that rest on the release build are in ``runs/release_2_2.r
        that a write cannot reach in the functional mode, and the ring bridge's request term,
        which no test was written for.
      - Both levels' whole runs (mutants, coverage); ``make mutants-compare``,
-       ``mutants-compare-bad``; ``runs/release_2_2.rst``.
+       ``mutants-compare-bad``; run record "Release 2.2".
    * - Plan review: a survivor sits in one instance, so a defect in ``u_pipe0``'s memories
        leaves a collar's mutant in another pipe alive.
      - high
@@ -703,7 +703,7 @@ Review of release 2.2
 
 Release 2.3 mends four faults that tests at the ports of release 2.2 found against the
 interface and the register map, and nothing else. Both levels are laid out again from the
-mended RTL. Figures that rest on the release build are in ``runs/release_2_3.rst``.
+mended RTL. Figures that rest on the release build are in the run record "Release 2.3".
 
 .. list-table::
    :header-rows: 1

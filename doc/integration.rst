@@ -11,11 +11,10 @@ the ports is specified in the Solvang-IRL interface, and the test program in the
 production test. These notes give what the chip team needs to place, supply, clock and test the
 block.
 
-Figures name the run that gave them. Top run 27 and partition run 12 are the whole sign-off runs
-of the release 2.0 layouts (run record "Runs"), whose final databases these notes describe, and
-top run 24 and partition run 9 those of release 1.1. Release 2.0 keeps release 1.1's outline,
-pins, SRAM places, partition places and bump feed points. The IR study of the top
-grid is the run "top: grid alone" of the run table.
+Figures name the run that gave them. Top run 32 and partition run 16 are the whole sign-off runs
+of the layouts whose final databases these notes describe (run record "Runs"). Those layouts keep
+the outline, pins, SRAM places, partition places and bump feed points of top run 24 and partition
+run 9. The IR study of the top grid is the run "top: grid alone" of the run table.
 
 Outline
 -------
@@ -239,20 +238,21 @@ IR check again.
      - 2.0% a rail
      - 1.22% VDD, 0.78% VSS
      - top: grid alone
-   * - routed top, each partition at its own run's 83.5 mW, sign-off
+   * - routed top, each partition at its own run's 79.40 mW, sign-off
      - 2.0% a rail
-     - 0.809% VDD, 1.137% VSS
-     - top run 27
+     - 0.813% VDD, 1.081% VSS
+     - top run 32
    * - partition alone at its workload, sign-off
      - 0.4% a rail (0.36% with 10% margin)
      - 0.274% VDD, 0.279% VSS
-     - partition run 12
+     - partition run 16
 
 The supply is the typical corner's 0.7 V. The two drops add, and the limit of 3% at 1.25 times
 the flood's power leaves 2.4% at the flood's power, of which the partitions have 0.4% and the top
-2.0%. Sign-off's power for the whole block at the workload is 674.4 mW (top run 27), of which
-668.0 mW are the eight partitions at the 83.5 mW of the partition's own sign-off run (partition
-run 12); the SRAMs' power is what their Liberty and the specification state, so it is an estimate.
+2.0%. Sign-off's power for the whole block over the workload's flood is 641.25 mW (top run 32),
+of which 635.2 mW are the eight partitions at the 79.40 mW of the partition's own sign-off run
+(partition run 16). The SRAMs' power is what their Liberty and the specification state, so it is
+an estimate.
 
 Clocks
 ------
@@ -284,9 +284,10 @@ word held stable under a synchronised handshake, and is bounded to one core cycl
 ``clk`` climbs the centre channel as a trunk of four buffers to a root between the two middle rows
 of partitions. The root drives a branch for each half of the die and a tap beside each row's pair
 of partition clock pins, so every partition pin is three equal stages below the root. The top's
-registers hang on a tree of their own, rooted beside the trunk root behind five delay buffers,
-which puts them about 26 ps after the partitions' registers at the slow corner and within 1 ps
-of them at the fast one (top run 27; release 1.1 had about 24 ps after and 5 ps before).
+registers hang on a tree of their own, rooted beside the trunk root behind delay buffers that the
+flow adds and sizes to meet the partitions' registers at the fast corner. In the routed top they
+come 2.1 ps before the partitions' registers on average at the slow corner and 15.5 ps before at
+the fast one (top run 32).
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +296,17 @@ of them at the fast one (top run 27; release 1.1 had about 24 ps after and 5 ps 
      - Value
      - Run
    * - latency from the ``clk`` port, skew and port-register skew at the top
-     - 566 ps, 20.3 ps, 12.1 ps
-     - top run 27
+     - 556 ps, 27.5 ps, 16.2 ps
+     - top run 32
    * - insertion inside a partition, skew and port-register skew
-     - 208 ps, 22.5 ps, 6.6 ps
-     - partition run 12
+     - 217 ps, 23.5 ps, 8.9 ps
+     - partition run 16
    * - ``clk`` at the registers of the chip's descriptor and verdict ports
-     - mean 573.4 ps, all within 11.6 ps of it
-     - top run 27, flat timing
+     - mean 587.9 ps, all within 7.4 ps of it
+     - top run 32, flat timing
 
 The port budgets below count from the clock edge at a reference register of the top's own tree,
-the one nearest the mean arrival, and not from the ``clk`` pin. At SS that edge comes about 600 ps
+the one nearest the mean arrival, and not from the ``clk`` pin. At SS that edge comes about 594 ps
 after the pin, so the chip must balance its clock to the block's registers rather than to the
 block's clock pin.
 
@@ -502,21 +503,21 @@ MBIST and the typical corner were timed on the views only.
      - Hold at FF
      - Run
    * - partition sign-off, worst over the modes
-     - +23.0 ps
-     - +14.2 ps
-     - partition run 12
+     - +29.9 ps
+     - +16.3 ps
+     - partition run 16
    * - top sign-off on the partition views, worst over the modes
-     - 0.0 ps, where ``scan_lockup_0_0`` borrows 23.4 ps; next path +10.4 ps
-     - +9.7 ps
-     - top run 27
+     - +80.8 ps
+     - +13.0 ps
+     - top run 32
    * - flat, functional mode
-     - +10.4 ps
-     - +9.7 ps
-     - top run 27
+     - +29.9 ps
+     - +13.0 ps
+     - top run 32
    * - port-register skew across both levels, furthest from the mean (limit 41.6 ps)
-     - 26.0 ps
-     - 10.6 ps
-     - top run 27, flat timing
+     - 12.6 ps
+     - 17.8 ps
+     - top run 32, flat timing
 
 SRAM views
 ----------
@@ -575,24 +576,18 @@ A metal-only change takes a spare by removing its input pins from the tie nets a
 and its output, to the logic that changes. Only the metal and via layers above the cells change.
 The spare flops need no change to the clock tree.
 
-Release 1.2 used 33 spares of clusters ``c06`` and ``c07`` in every partition for monitor mode.
-Release 2.0 has that logic in its RTL and renews every spare: all of them are unused, at the
-points that release 1.1 gave them, and the hand-off's ``spares.txt`` of each level lists them.
+Every spare is unused, at the points of partition run 9 and top run 24, and the hand-off's
+``spares.txt`` of each level lists them.
 
 The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bits 31 to 28) come
 from one tie cell per bit, ``u_regs.u_revision.g_bit[i]`` and ``u_tap.u_revision.g_bit[i]``, in the
 south strip. Each ``u_tie`` drives its bit, and the ``u_partner`` of the other value stands
 against it in the same row with its output open. A new revision moves the bit's wire from one
-cell's output to the other's. Release 1.2 moved bits 0 and 1 of both fields in metal. Release 2.0
-sets the values in the RTL, so ``ID`` reads ``0x1C1D0003`` and IDCODE ``0x31C1D001``, each bit
-again on its own tie cell with its partner beside it.
+cell's output to the other's. ``ID`` reads ``0x1C1D0003`` and IDCODE ``0x31C1D001``.
 
 Open items
 ----------
 
-The release is not signed off. Its open items stand in the pending list of the sign-off
-configuration:
-
-- the partition's mutant bar over all modules, 25 of 30 caught where 26 are needed (partition
-  run 9). The five survivors act only at a bucket age tick, 2^30 core cycles after reset,
-- the top's ``levels`` check, which waits for the partition's run to pass.
+The sign-off configuration lists no pending item, and both levels pass sign-off (partition run 16,
+top run 32). Every figure that involves the SRAMs rests on their typical-only views and is an
+estimate (section SRAM views).

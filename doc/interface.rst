@@ -188,8 +188,7 @@ The allow values in the table hold while monitor mode is off.
 Monitor mode
 ~~~~~~~~~~~~
 
-Monitor mode first appeared in release 1.2, made there in metal on release 1.1's base
-layers; from release 2.0 on it is part of the RTL. It lets an operator bring a new rate policy into
+Monitor mode lets an operator bring a new rate policy into
 service by first watching what the policy would deny, with no ICMP reply dropped. Each
 partition has a ``MONITOR`` bit of its own in ``VERDICT_CONTROL`` (Solvang-IRL register
 map). While the bit of pipe ``p`` is set, every verdict of that pipe has

@@ -243,8 +243,8 @@ channels and a south strip of about 16 um give 4 x 100 + 3 x 8 + 16 = 440 um.
 
 The first placement came to 26,700 cells at synthesis and 4,600 um2 of cells, so the partition
 outline is 108.0 x 105.84 um (56.9% with taps and memories, run record
-``irl_pipe_signoff.rst``). The die built on it is 239.98 x 463.86 um, with rows kept 1.08 um
-clear of the die edge (``irl_top_place.rst``).
+"irl_pipe sign-off of the routed partition"). The die built on it is 239.98 x 463.86 um, with rows kept 1.08 um
+clear of the die edge (run record "irl_top floorplan and placement").
 
 RTL freeze
 ~~~~~~~~~~
@@ -325,7 +325,7 @@ The planned size is therefore 26,800 cells a partition and 8,300 at the top at s
 within 1.1% of the estimate. The top's count at synthesis moves by about 1% with the partition's
 views, which it reads as a black box. Layout adds 11% to a partition and 104% to the top, whose growth is
 mostly the repeaters and hold cells of the long wires between the partitions, the aggregate and
-the south strip (run record ``irl_top_cell_growth.rst``).
+the south strip (run record "irl_top cell growth by net class").
 
 The specification's ``cells`` limit, 52,000 for the partition and 24,000 for the top, is a
 different figure. It is set at twice each level's estimate, because synthesis settings alone
@@ -336,7 +336,7 @@ The plan's rule for the sketch rows, three rows if the projected placed total mi
 more than one row's 22,000 cells, was made against the uncorrected estimate. At the first
 placement it pointed to three rows by about 3,750 cells, and we kept four, because three would
 leave 56 memories where the requirements fix 64 in the block's size, in the MBIST pass and in
-the eight macros of each partition (run record ``irl_pipe_trial_tree.rst``).
+the eight macros of each partition (run record "irl_pipe trial clock tree and size projection").
 
 IR drop
 ~~~~~~~
@@ -475,9 +475,8 @@ cluster and kind with its position.
 Metal changes
 ~~~~~~~~~~~~~
 
-Release 1.2 was such a change on release 1.1. From release 2.0 on, make keeps the stage
-for the next one with no change loaded (``flow/eco.mk``); ``make change-pipe`` or
-``make change-top`` without one stops and says so. A change brings:
+Make keeps the stage for such a change with no change loaded (``flow/eco.mk``), and
+``make change-pipe`` or ``make change-top`` without one stops and says so. A change brings:
 
 - its RTL, bench and model as patches (``CHANGE_PATCHES``), which make applies to a copy
   in ``build/change/src``; ``make change-synth`` synthesizes that copy, and
@@ -507,9 +506,8 @@ The revision field of ``ID`` (bits 15 to 0) and the version field of IDCODE (bit
 come from one kit tie cell per bit (module ``irl_revision``), instantiated in the RTL and
 kept by synthesis and layout. Beside each stands a tie cell of the other value with its
 output open, fixed in the same row after the first legalisation, so that moving the bit's
-wire from one cell to the other in the metal above them changes the bit. Release 1.2
-moved the values so; release 2.0 sets them in the RTL to ``ID`` = ``0x1C1D0003`` and
-IDCODE = ``0x31C1D001``, each bit again on its own tie cell with its partner beside it.
+wire from one cell to the other in the metal above them changes the bit. The RTL sets
+``ID`` = ``0x1C1D0003`` and IDCODE = ``0x31C1D001``.
 
 Clock tree
 ----------
@@ -539,9 +537,10 @@ for it.
 Clock gating
 ------------
 
-Release 2.0 clocked every flop at every edge, and the partition's standard cells drew 17.2 mW at
-the flood, most of it in the clock pins of flops that hold their value and in the tree that drives
-them (``runs/power_2_0.rst``). Release 2.1 gates the groups that hold their value in most cycles.
+With every flop clocked at every edge, the partition's standard cells drew 17.2 mW at the flood,
+most of it in the clock pins of flops that hold their value and in the tree that drives them (run
+record "Power by register group, release 2.0"). The partition therefore gates the groups that hold
+their value in most cycles.
 A gate is the kit's integrated clock gate ``ICGx2_ASAP7_75t_R``. Its test enable is ``scan_en``,
 so shift clocks every flop, and in capture the enables act as in function.
 

@@ -119,9 +119,7 @@ interface, section Profile writes), and is answered ERROR while MBIST runs or dr
 A verdict counter counts at the edge that registers the verdict. A read returns the
 counter as it stood at some edge while the request was in progress.
 
-``VERDICT_CONTROL`` first appeared in release 1.2, and is part of the RTL from release
-2.0 on. Before release 1.2, an access to offset ``0x005`` was
-answered ERROR. ``MONITOR`` puts the partition's pipe in monitor mode (Solvang-IRL
+``MONITOR`` puts the partition's pipe in monitor mode (Solvang-IRL
 interface, section Monitor mode), where the edge at which a write acts is also given.
 The bit is a register of its own, so no write of a policy register can change it, and a
 broadcast write sets or clears it in all eight partitions.

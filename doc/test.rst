@@ -8,10 +8,10 @@ C- pass that the MBIST sequencer at the top runs in all of them at once, started
 out through the TAP. The ports are given in the Solvang-IRL interface (section Ports). This
 note gives what the test program needs beyond them.
 
-Every figure here was read from the final netlists and DEFs of partition run 8 and top run
-23 (run record "Flow timing against sign-off"), or from simulations of those netlists
-(run record "Production test checks on the netlists"). The chain lengths and chain order of
-release 2.0 were read from its final DEFs by ``make chain-order``.
+The chains, their order and the register counts were read from the final netlists and DEFs of
+partition run 16 and top run 32 (``make chain-order``). ``make test-netlists`` shifts every chain
+and runs the reset checks on those netlists in each build (run record "Production test checks on
+the netlists").
 
 Scan
 ----
@@ -86,12 +86,10 @@ same AND gate and port buffer. Chain 64 starts with its ``ring_clk`` part:
 The other top chains hold ``clk`` flops only.
 
 The flops of the spare cell clusters (two a cluster, 32 in the partition and 24 in the top)
-are not on the chains. Their inputs are tied low and their outputs are open. Release 1.2
-took one of them into use as the ``MONITOR`` bit of ``VERDICT_CONTROL``. From release 2.0 the
-bit is a register of the RTL, ``u_regs.monitor``, stitched by placement like any other: it
-stands at bit 233 of the partition's chain 3, between
-``u_verdict.u_destination_collisions.value[3]`` and ``u_regs.threshold[5]``. Every spare flop
-of release 2.0 stays off the chains.
+are not on the chains. Their inputs are tied low and their outputs are open. The ``MONITOR``
+bit of ``VERDICT_CONTROL`` is a register of the RTL, ``u_regs.monitor``, stitched by placement
+like any other: it stands at bit 260 of the partition's chain 3, between ``u_regs.threshold[12]``
+and ``u_verdict.u_destination_collisions.value[6]``.
 
 A lockup latch is transparent while its clock is low, and its clock is that of the flop or
 port before it. It holds the bit through the high half of the cycle, so the flop after it
@@ -451,7 +449,7 @@ Because ``done`` reaches the TAP through two ``tck`` flops, every read but the o
 Monitor mode in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 the ``mbist`` run goes on after its MBIST checks with trials of monitor mode
+The ``mbist`` run goes on after its MBIST checks with trials of monitor mode
 (Solvang-IRL interface, section Monitor mode). Every pipe sends in every cycle from one script of
 512 cycles, with one hot key in three and a configuration under which each check can deny.
 Each verdict's reason is checked against the reference model. So is its allow bit, except

@@ -21,7 +21,7 @@ Cause
 
   ``top`` and ``signoff-top`` now depend on it.
 - ``record`` failed on the cell area (2,151.5 against 2,095.3 um2) and the setup slack (+18.4 ps
-  against 0). The recorded top was run 17 (``irl_top_views.rst``), which was built at four threads,
+  against 0). The recorded top was run 17 (run record "irl_top on partition views with free test inputs"), which was built at four threads,
   while the fresh builds ran at eight. From the same RTL and synthesis script the fresh builds gave
   8,169 cells at synthesis against run 17's 8,222. The thread count is the only difference in the
   build that we know of, but no top was built at four threads to show it, so the cause is not
@@ -88,7 +88,7 @@ without borrowing.
 
 Flat timing over both netlists gave +8.8 ps of setup at SS and +9.3 ps of hold at FF. The flat run
 now also writes the ``clk`` arrival at every register on a port path, traced through both levels,
-and ``make port-skew`` holds each set to 41.6 ps from its mean (``doc/test.rst``, section Checks):
+and ``make port-skew`` holds each set to 41.6 ps from its mean ("Solvang-IRL production test", section Checks):
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ and moves the revision to 2, on release 1.1's final layouts, by new wires and vi
 rebuilds release 1.1 first and then runs the change as a scripted stage on the final databases
 (``flow/irl_pipe/monitor_eco.tcl``, ``flow/irl_top/revision_eco.tcl``). The figures below come
 from the main build, with sign-off's whole runs of the changed configurations (partition ECO
-run 1, top ECO run 1 in ``runs.rst``). The release build repeats them in ``release_1_2.rst``.
+run 1, top ECO run 1 in run table "Runs"). The release build repeats them in the run record "Release 1.2".
 
 Deriving the patch
 ------------------

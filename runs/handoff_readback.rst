@@ -65,7 +65,7 @@ and FF loaded together, while sign-off chooses one for each corner, and the scan
 3 ns at the 10 ns shift clock shows the difference. It is on the safe side. On the earlier
 build of top run 18 it did not: the hand-off SPEF was then the router's own extraction, and the
 SDCs took their reference register from estimated wires, which left the top's hold 3.3 ps on the
-optimistic side. Both causes are gone from the flow (run record ``flow_timing.rst``), and the
+optimistic side. Both causes are gone from the flow (run record "Flow timing against sign-off"), and the
 hand-off SPEF is now OpenROAD's extraction, the same as sign-off's.
 
 Not checked
@@ -75,7 +75,7 @@ Not checked
 - The GDS files. They are the final GDS of each level, copied, and no layout check reads them back.
 - The LEF abstracts are read but not placed or routed against.
 - The chain order is not simulated from the hand-off netlists. The shift test runs on the build's
-  own netlists (``production_test.rst``), from which the hand-off netlists are copied.
+  own netlists (run record "Production test checks on the netlists"), from which the hand-off netlists are copied.
 - The top's Liberty view leaves out the exceptions with ``-through`` or ``-to`` (the setup false
   path through ``u_pipe*/scan_out*`` and the bounds between clocks), so it is tighter than the
   SDCs. The views are written with ``scan_en`` and ``test_mode`` free, as the partition's are.

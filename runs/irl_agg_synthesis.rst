@@ -25,7 +25,7 @@ where the rotating-order start register drives 19 loads unbuffered::
     ...          826.3578   arrival at grant[1]$_SDFF_PP0_/D
 
 and -32 ps into the level registers. Placement repairs that fan-out: in the placed top
-(``irl_top_place.rst``) the aggregate's worst paths, from its configuration registers into the
+(run record "irl_top floorplan and placement") the aggregate's worst paths, from its configuration registers into the
 level loop, have +29 ps at SS with ideal clocks.
 
 Before and after

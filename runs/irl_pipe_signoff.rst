@@ -1,7 +1,7 @@
 irl_pipe sign-off of the routed partition
 =========================================
 
-The routed and filled partition of ``irl_pipe_route.rst`` (route 3 with its ECO) went through
+The routed and filled partition of the run record "irl_pipe detailed route" (route 3 with its ECO) went through
 sign-off in parts and then twice whole. Sign-off read the DEF and the merged GDS in
 ``build/irl_pipe/final``. The configuration still names ``build/irl_pipe/final.def`` and
 ``final.gds``, so these runs used a copy of ``signoff/irl_pipe.toml`` that differs only in those

@@ -60,4 +60,4 @@ With ideal clocks and wires by fan-out, the worst path misses by 39.4 ps (total 
 
 The loop has 20 cell levels, two more than the plan's budget of about 18 gate levels a cycle. This
 timing has no placement and no repair, and after placement every path meets (see
-``irl_pipe_outline.rst``). The equivalence check of this netlist against the RTL passed.
+the run record "irl_pipe outline from the first placement"). The equivalence check of this netlist against the RTL passed.

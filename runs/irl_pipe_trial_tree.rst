@@ -10,7 +10,7 @@ Run
 ---
 
 Outline 108.0 x 105.84 um, RTL of 26,672 cells and 6,391 registers, eight scan chains of 798 and
-799 flops with a lockup latch each, the SRAM clocks tapped as in ``irl_pipe_sram_clock.rst``. The
+799 flops with a lockup latch each, the SRAM clocks tapped as in the run record "irl_pipe SRAM clock taps". The
 tree has four stages from ``clk`` with 213 to 218 ps of latency and 5 ps of skew as built.
 
 .. list-table::

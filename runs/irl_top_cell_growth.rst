@@ -458,7 +458,7 @@ Taken into the flow
 -------------------
 
 The tree allowance went into the flow at -20 ps, together with the OpenROAD extraction and the
-ECO's hold margin of 5 ps (run record ``flow_timing.rst``). The allowance had to grow from the
+ECO's hold margin of 5 ps (run record "Flow timing against sign-off"). The allowance had to grow from the
 trial's -10 ps, because with the partition views written from OpenROAD's extraction, -10 ps left
 the top's registers 15.2 ps before the partitions' at FF again (top run 21). The figures below are
 from the final databases of top run 18 and top run 23, with the same classes as above.

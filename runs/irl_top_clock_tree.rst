@@ -79,7 +79,7 @@ which crowded the channel mouth at the south strip so that the detailed route le
 The top tree is now rooted one trunk stage earlier, and the clock tree stage adds BUFx4f delay cells
 in front of it until the top's registers come no more than 5 ps before the partitions' at SS.
 Since top run 23 they must come 20 ps after them at SS, so that at FF the offset stays within a
-few ps (run record ``irl_top_cell_growth.rst``).
+few ps (run record "irl_top cell growth by net class").
 
 Sign-off of run D (timing group, ``build/signoff_t/timing``)::
 

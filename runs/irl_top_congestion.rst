@@ -1,7 +1,7 @@
 irl_top congestion: shared configuration bus and the aggregate crossing
 =======================================================================
 
-The placed top of ``irl_top_place.rst`` did not route globally. Run 6 there left an overflow of
+The placed top of the run record "irl_top floorplan and placement" did not route globally. Run 6 there left an overflow of
 57,240, about 27,000 of it in the gcells beside the partitions' east pin fields and 3,300 in the
 centre channel, peaking between y = 140 and 240 um. These runs found the cause and closed the global
 route. All of them start from the same partition views (build of 05:39) and place with the flow of
@@ -69,7 +69,7 @@ view, which the flow did not read before run 10, so they leave out every path at
      - WNS global route
      - Overflow
    * - 6
-     - per-partition configuration pipelines (``irl_top_place.rst``)
+     - per-partition configuration pipelines (run record "irl_top floorplan and placement")
      - +29.3
      - -235
      - 57,240
@@ -121,7 +121,7 @@ view, which the flow did not read before run 10, so they leave out every path at
 
 The global-route slack of a placed run is with ideal clocks and without the repair that the route
 stage makes on global routes, which took run 14 to -18.1 ps at global route and +4.0 ps on extracted
-wires, and run 15 to 0.0 ps on extracted wires with no router marker (``irl_top_route.rst``). Run 10 showed the worst path that the missing view had hidden, from the partitions'
+wires, and run 15 to 0.0 ps on extracted wires with no router marker (run record "irl_top from placement to GDS"). Run 10 showed the worst path that the missing view had hidden, from the partitions'
 aggregate requests through the aggregate's request count::
 
     -364.36 u_pipe0 agg_req_class -> u_agg.in_count[2]$_SDFF_PP0_/D   (ideal wires, before repair)

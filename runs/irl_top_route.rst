@@ -2,13 +2,13 @@ irl_top from placement to GDS
 =============================
 
 This record covers the top's first complete layout: the two crossing fixes in the top RTL, top scan,
-the clock tree of ``irl_top_clock_tree.rst``, repair, routing, fill and the GDS merge with the
+the clock tree of the run record "irl_top clock tree: trunk to the partitions and the top's own tree", repair, routing, fill and the GDS merge with the
 partition's own GDS. It was built on the partition views and GDS of the routed partition of 05:39
 (``build/irl_pipe/abstract`` and ``build/irl_pipe/final``), and the figures rest on those views.
 
 .. image:: irl_top_routed.png
 
-The picture has since been redrawn from the layout of top run 17 (``irl_top_views.rst``), whose
+The picture has since been redrawn from the layout of top run 17 (run record "irl_top on partition views with free test inputs"), whose
 floorplan is the same.
 
 Crossing fixes

@@ -1,7 +1,7 @@
 irl_top on partition views with free test inputs
 ================================================
 
-The whole top run of ``irl_top_route.rst`` failed ``constrained`` on the 64 partition scan
+The whole top run of the run record "irl_top from placement to GDS" failed ``constrained`` on the 64 partition scan
 outputs. The partition views had been written with ``scan_en`` held at 0, under which the gate at
 each chain end makes ``scan_out`` constant, so the views carried no arc to it::
 
@@ -11,7 +11,7 @@ each chain end makes ``scan_out`` constant, so the views carried no arc to it::
 
 The routed top: eight partitions, the aggregate and the clock trunk in the centre channel, port
 buffers in the edge strips, and the ring bridge, TAP and MBIST sequencer in the south strip. The
-picture has since been redrawn from the layout of top run 18 (``clean_signoff.rst``), which
+picture has since been redrawn from the layout of top run 18 (run record "make signoff from committed files"), which
 replaces run 17.
 
 Views
@@ -33,7 +33,7 @@ constraints therefore drop the setup check through ``u_pipe*/scan_out*`` in the 
 ``scan_en`` is 0 and keep hold. The four-state reset check asserts the fact it rests on: every
 scan output is 0 from the first edge with ``scan_en`` low, on the RTL, the partition and the top
 netlists, and ``scan-gate-bad`` fails on a partition netlist whose gates are ORs
-(``production_test.rst``). In shift mode the path is timed at 10 ns.
+(run record "Production test checks on the netlists"). In shift mode the path is timed at 10 ns.
 
 Layout
 ------
@@ -93,7 +93,7 @@ whole run under ``build/signoff/irl_pipe``, gave::
      - 16,193, 222,296
 
 - ``levels`` stays open: it needs the partition's whole run to say PASS, and that run is open on
-  its mutant bar over all modules (``irl_pipe_signoff.rst``).
+  its mutant bar over all modules (run record "irl_pipe sign-off of the routed partition").
 - ``record`` wrote the top's 16 figures into ``runs/signoff.csv``.
 - ``drc`` ran on 226 of the die's 1,128 windows, as sign-off draws them for this size.
 - The mutant proof of equivalence did not finish (``yosys exited with -9``), so the three

@@ -128,11 +128,11 @@ Open and not run
 
 - ``irl_pipe:mutants:all``: 24 of 30 caught, 26 needed. Five survivors change a bucket row's age
   only at an age tick, 2^30 core cycles after reset at the fastest refill setting, and one moves
-  every key of sketch row 3 from word w to w^2 (``irl_pipe_mutants.rst``). The design and the
+  every key of sketch row 3 from word w to w^2 (run record "irl_pipe mutant survivors"). The design and the
   draw are unchanged.
 - ``irl_top:levels``: waits for the partition's whole run to read PASS.
 - ``make ci`` was not part of the release build. Run afterwards on a fresh clone of the release
   commit with an empty home folder, it passed 17 of 17 steps in 23 min 54 s, over the 20-minute
-  aim (``ci_time.rst``).
+  aim (run record "CI time").
 - The hand-off GDS files are copies of the signed-off ones and were not read back; timing at TT
-  was not reported (``handoff_readback.rst``).
+  was not reported (run record "Read-back of the hand-off views").

@@ -34,7 +34,7 @@ The partition is open on its mutant bar over all modules, 25 of 30 caught where 
 (83.3% against 85%), and the top on ``levels``, which requires the partition's run to pass. The
 partition's figure rose from 24 of 30: mutant 9, which moved every key of sketch row 3 from word
 w to w^2, is now caught by ``mbist_fault`` with one defective sketch word
-(``irl_pipe_mutants.rst``). The five age-tick survivors stay as recorded.
+(run record "irl_pipe mutant survivors"). The five age-tick survivors stay as recorded.
 
 .. list-table::
    :header-rows: 1

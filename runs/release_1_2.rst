@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 adds monitor mode to the partition and moves the revision to 2, in metal alone on
-release 1.1's layouts (``eco_1_2.rst``). It is built from candidate commit ``1752931``. We cloned
+release 1.1's layouts (run record "Release 1.2 change in metal"). It is built from candidate commit ``1752931``. We cloned
 the repository afresh into a folder beside the specification's locked limits, so that
 sign-off's ``lock`` check is judged, linked an empty build folder, checked out the candidate and
 ran, one after the other, ``make signoff``, ``make handoff``, ``make handoff-readback`` and
@@ -149,7 +149,7 @@ partition mutants caught, and ``levels``, which reads the partition's run as OPE
 ``make ci`` in a second fresh clone of ``1752931``, with an empty build folder and an empty
 HOME, passed all 18 steps in 1,422 s (23 min 42 s). The top's function run took 1,422 s of it
 in its own lane and the partition's 625 s, so CI still misses its aim of 20 minutes by the
-top's mutant check, as in release 1.1 (``ci_time.rst``).
+top's mutant check, as in release 1.1 (run record "CI time").
 
 IR margin
 ---------

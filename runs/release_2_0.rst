@@ -175,7 +175,7 @@ sign-off run for each of the eight, 668.0 mW in all, where release 1.1 and 1.2 s
 IR drop
 -------
 
-``runs/irl_pipe_ir_2_0.rst`` gives the cause, the trials and the maps.
+The run record "Partition drop, release 2.0" gives the cause, the trials and the maps.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ Not run or open
 * Margins lost against release 1.1: the top's hold at FF (+9.7 ps against +10.2 ps), the lockup
   latch's borrow at SS (23.4 ps against 9.3 ps), the next path (+10.4 ps against +41.5 ps) and flat
   setup (+10.4 ps against +13.7 ps), for the reasons above. None was repaired.
-* The drop trials of ``irl_pipe_ir_2_0.rst`` ran with the pins still placed by the pin placer; the
+* The drop trials of the run record "Partition drop, release 2.0" ran with the pins still placed by the pin placer; the
   chosen grid was measured again with release 1.1's pins (partition run 12).
 * A tap that keeps a net's old wire in a metal change was counted, not routed (design review,
   section Review of release 1.2).
@@ -359,7 +359,7 @@ Not run or open
   installs its packages.
 * CI's time misses its 20-minute aim: 21 min 24 s, while the release build's ``make signoff``
   ran beside it; the top's function run is the whole of it (1,284 s), as in release 1.1 and 1.2
-  (``ci_time.rst``).
+  (run record "CI time").
 * Release 1.0, 1.1 and 1.2 were not rebuilt from their commits here, beyond release 1.1's final
   layouts, which ``make release-1.1`` builds.
 * The top's synthesis has 8,892 cells against 8,314 in release 1.1; the cause was not traced.

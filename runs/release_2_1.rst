@@ -225,7 +225,7 @@ top at the flood drew the partition's recorded whole-run 83.50 mW; with its floo
 83.49 mW it would read 674.26 mW.
 
 Where it was saved, by register group of the partition, sequential plus clock power in mW, from
-``make power-groups`` on the sign-off folders of both releases (``runs/power_2_0.rst`` has 2.0's
+``make power-groups`` on the sign-off folders of both releases (run record "Power by register group, release 2.0" has 2.0's
 tables in full):
 
 .. list-table::
@@ -284,7 +284,7 @@ write falls into its group in one edge of eight and the decay ticks open it besi
 
 The SRAMs' Liberty gives the same clock-pin energy for a read, a write and an idle edge, so
 qualifying their enables saves nothing on these views, and their clocks stay free-running
-(``runs/power_2_0.rst``); their share is unchanged.
+(run record "Power by register group, release 2.0"); their share is unchanged.
 
 IR drop
 -------

@@ -115,7 +115,7 @@ build's tables:
      - pipe 1, destination table: a row age's saturation test stuck at 1
      - stands: it shows at the first age tick, 2^30 = 1,073,741,824 core cycles after the core
        reset at the fastest refill (``REFILL_SHIFT`` = 0), against some 420,000 cycles that
-       the bench's 40 s allow (``runs/irl_pipe_mutants.rst``)
+       the bench's 40 s allow (run record "irl_pipe mutant survivors")
    * - top 109 (control)
      - pipe 4, destination table: a clear that does not block a row write
      - stands: the core reset holds the partition's reset low for at least two edges, and a

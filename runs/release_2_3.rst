@@ -103,7 +103,7 @@ Layout
 ------
 
 Both levels were rebuilt from RTL by the flow. Three partition layouts and two top layouts decided
-something (run table, ``runs.rst``):
+something (run table "Runs"):
 
 * Partition run 14, the first mends: the partition synthesized to 28,267 cells (release 2.2:
   25,633), placed at 58.8% of the frozen outline and failed the floorplan rules (56 +- 2%) in CI.

@@ -15,15 +15,15 @@ aggregate buckets, a register-ring bridge, an IEEE 1149.1 TAP and the MBIST sequ
 The routed partition of release 2.3 (partition run 16, drawn by `flow/picture.tcl` from its final
 DEF), and release 2.0's drop map at the
 workload on release 1.1's grid (M5 straps 2.16 um apart) and on its own (1.08 um), both rails, with
-the SRAMs outlined (partition run 12; `runs/irl_pipe_ir_2_0.rst`). The routed top is in
+the SRAMs outlined (partition run 12; run record "Partition drop, release 2.0"). The routed top is in
 `runs/irl_top_routed.png`, and release 1.1's spare clusters, which releases 2.0 and 2.1 place at
 the same points, in `runs/irl_pipe_spares.png` and `runs/irl_top_spares.png`.
 
 **Status: both levels are signed off.** In the release build of release 2.3, `irl_pipe` and
-`irl_top` read SIGNOFF PASS and both release bars pass (`runs/release_2_3.rst`). `signoff/pending`
+`irl_top` read SIGNOFF PASS and both release bars pass (run record "Release 2.3"). `signoff/pending`
 has no row.
 
-**Release 2.3** (candidate `9624342`, record `runs/release_2_3.rst`) mends four faults of the RTL
+**Release 2.3** (candidate `9624342`, record "Release 2.3") mends four faults of the RTL
 that tests at the ports of release 2.2 found, and lays both levels out again from the mended RTL.
 What changed since release 2.2:
 
@@ -58,7 +58,7 @@ no change loaded. What did not change: the ports, the register map, the revision
 constraints, the flow's settings, the specification's limits, the outline of both levels, every pin, the SRAM and
 partition places, the bump feed points, both grids and the modes.
 
-**Release 2.2** (candidate `273217f`, record `runs/release_2_2.rst`) is a verification and
+**Release 2.2** (candidate `273217f`, record "Release 2.2") is a verification and
 closure release, in which both levels read SIGNOFF PASS. The function, the RTL, the ports, the
 registers, the revision (3), the interface and the partition's layout are release 2.1's. What
 changed since release 2.1:
@@ -87,7 +87,7 @@ final DEF and GDS are byte-equal to a build of release 2.1's partition inputs), 
 both levels, every pin, the SRAM and partition places, the bump feed points, both grids and the
 modes.
 
-**Release 2.1** (candidate `da45de4`, record `runs/release_2_1.rst`) is a base-layer revision
+**Release 2.1** (candidate `da45de4`, record "Release 2.1") is a base-layer revision
 that lowers the block's power by clock gating. The function, the ports, the registers, the
 testbench and the revision (3; the tie-cell pairs let a tapeout of 2.1 move it in metal) are
 release 2.0's, and the interface is release 1.1's. What changed since release 2.0:
@@ -119,7 +119,7 @@ What did not change: the function, the ports, the registers and the testbench, t
 limits, the outline of both levels, every pin, the SRAM places, the partitions' places, the bump
 feed points, both grids, the modes and the constraints.
 
-**Release 2.0** (candidate `e96e79f`, record `runs/release_2_0.rst`) is a base-layer
+**Release 2.0** (candidate `e96e79f`, record "Release 2.0") is a base-layer
 revision. It folds release 1.2's monitor mode (Solvang-IRL interface, section Monitor mode)
 into the RTL, moves the revision to 3 (`ID` reads 0x1C1D0003 and IDCODE 0x31C1D001), renews
 every spare and rebuilds both levels from RTL to GDS, on the interface that the chip's floorplan
@@ -156,9 +156,8 @@ orientations, the bump feed points, the M6 straps, the clock plan, the modes and
 
 Older releases build from their release commits: `git checkout <commit> && make signoff`, with
 release 2.2 at `afc36b0` (candidate `273217f`), release 2.1 at `7318a74` (candidate `da45de4`), release 2.0 at `0871b37` (candidate `e96e79f`), release 1.2 at `3fe9426` (candidate `1752931`), release 1.1 at `07a2c21` (candidate `9aab161`)
-and release 1.0 at `10b6366` (candidate `76ed6ae`). Their records are `runs/release_2_0.rst`, `runs/release_1_2.rst`,
-`runs/release_1_1.rst` and `runs/release_1_0.rst`, with `runs/release_2_1.rst` and
-`runs/release_2_2.rst` for releases 2.1 and 2.2.
+and release 1.0 at `10b6366` (candidate `76ed6ae`). Their records are the run records "Release 2.0", "Release 1.2",
+"Release 1.1" and "Release 1.0", with "Release 2.1" and "Release 2.2" for releases 2.1 and 2.2.
 
 **RTL freeze** is declared on the RTL of commit `c1bcdf8`, with the partition outline of
 108.0 x 105.84 um and the die of 239.98 x 463.86 um that it fixes (Solvang-IRL plan,
@@ -168,9 +167,9 @@ its row in the design review (section Review of release 1.2).
 ## Targets and results
 
 "Partition run 16" and "top run 32" are the runs of release 2.3's layouts in the main build
-(`runs/runs.rst`). The release build of candidate `9624342` in a fresh clone gave both layouts
+(run table "Runs"). The release build of candidate `9624342` in a fresh clone gave both layouts
 again, byte for byte, and every figure below comes from its whole sign-off runs unless said
-(`runs/release_2_3.rst`). The release 2.2 column is partition run 13 and top run 30. Power and
+(run record "Release 2.3"). The release 2.2 column is partition run 13 and top run 30. Power and
 drop are over the flood's window unless said. Slacks and power rest on memory views that are
 typical-only, and are estimates.
 
@@ -211,7 +210,7 @@ typical-only, and are estimates.
 The requirements' 26,000 cells a partition and 12,000 at the top were estimates. The planned size
 was corrected from the measured counts by kind once both levels had routed (Solvang-IRL plan,
 section Sizing). The top's growth in layout is mostly repeaters and hold cells on the wires
-between the partitions, the aggregate and the south strip (`runs/irl_top_cell_growth.rst`). The
+between the partitions, the aggregate and the south strip (run record "irl_top cell growth by net class"). The
 same record traces the top's growth at synthesis since release 1.1 to the partition's timing view,
 not to the RTL.
 
@@ -223,7 +222,7 @@ not to the RTL.
 | `model/`, `tb/` | reference model and the self-checking top-level testbench; `tb/models/` memory models |
 | `sdc/` | constraints by level and mode (func, shift, capture, mbist) |
 | `flow/` | one Tcl script per layout stage, OpenROAD commands; `flow/*/pins.txt` release 1.1's pins |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see the tool notes "Tools") |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | plan, interface, register map, design review, integration notes, production test |
 | `runs/` | run table and run records |
@@ -233,7 +232,7 @@ not to the RTL.
 
 The build needs the ASAP7 platform of OpenROAD-flow-scripts (`/opt/orfs/flow/platforms/asap7`),
 OpenROAD, KLayout, Verilator, git and the synthesis, layout, simulation and equivalence tools
-named in `tools/README.rst`. Sign-off is the machine's `signoff` command, which the project needs
+named in the tool notes "Tools" in `tools/`. Sign-off is the machine's `signoff` command, which the project needs
 and does not contain. The project's own bars that are tighter than the specification's limits,
 the partition's drop of 0.36% and the power at the flood, stand as goals on the runs' figures in
 `signoff/irl_pipe.toml` and `signoff/irl_top.toml`, since a limit that a locked file sets cannot
@@ -270,7 +269,7 @@ placement with its gate checks, the equivalence of the placed netlist, the early
 runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run,
 through `.ci/run` on commit `a7aedf6` of release 2.3 with an empty build folder and an empty HOME,
 beside the release build's top sign-off run, passed all 18 steps in 21 min 10 s
-(`runs/release_2_3.rst`).
+(run record "Release 2.3").
 The top's mutant check sets the pace: its proof model is built on one thread, and on a loaded
 machine it can take longer or run out of memory, when the check passes without its proofs with a
-note only (`runs/ci_time.rst`).
+note only (run record "CI time").
