@@ -16,12 +16,30 @@ The routed partition of release 2.3 (partition run 16, drawn by `flow/picture.tc
 DEF), and release 2.0's drop map at the
 workload on release 1.1's grid (M5 straps 2.16 um apart) and on its own (1.08 um), both rails, with
 the SRAMs outlined (partition run 12; run record "Partition drop, release 2.0"). The routed top is in
-`runs/irl_top_routed.png`, and release 1.1's spare clusters, which releases 2.0 and 2.1 place at
+`runs/irl_top_routed.png`, and release 1.1's spare clusters, which every later release places at
 the same points, in `runs/irl_pipe_spares.png` and `runs/irl_top_spares.png`.
 
 **Status: both levels are signed off.** In the release build of release 2.3, `irl_pipe` and
 `irl_top` read SIGNOFF PASS and both release bars pass (run record "Release 2.3"). `signoff/pending`
 has no row.
+
+**Since release 2.3** the layouts, RTL, constraints and flow are unchanged, and `make signoff` on
+the release 2.3 layouts with the changed testbench reads SIGNOFF PASS at both levels (run record
+"Ring requests across a core reset"):
+
+- the interface states when a ring request is answered ERROR around a core reset: the core-ready
+  flag reaches the ring half through a synchroniser, so requests in the two ring cycles after the
+  core enters reset are still taken, and at an `rst_n` pulse shorter than one `ring_clk` period a
+  request may be carried out and answered OK. The testbench's ring checker follows both rules,
+  where it had failed on the second;
+- the integration notes give the figures of the signed-off layouts (partition run 16, top run 32)
+  and no longer list open items, the production test gives the `MONITOR` flop's chain place in
+  those layouts, and the documents cite records by title and leave the history of each feature to
+  the release records;
+- power at rest was measured on the release 2.3 layouts (79.08 mW a partition, 638.67 mW for the
+  block; run record "Power at rest, release 2.3 layouts"), the hand-off read-back's hold gap at
+  the top was traced to the partition view (run record "Read-back of the hand-off views"), and the
+  top's surviving mutant 94 is argued equivalent (run record "irl_top mutant survivor 94").
 
 **Release 2.3** (candidate `9624342`, record "Release 2.3") mends four faults of the RTL
 that tests at the ports of release 2.2 found, and lays both levels out again from the mended RTL.
@@ -179,14 +197,14 @@ typical-only, and are estimates.
 | Partition hold at FF, every mode | >= 0; keep 2.0's +14.2 ps | +16.3 ps | +16.3 ps | release build |
 | Partition DRC, LVS, routing, electrical | clean | pass | pass | release build |
 | Partition power at the flood | goal 81.42 mW | 79.40 mW | 79.20 mW | release build, goal `power_mw` |
-| Partition power at rest | 80.5 mW | not measured for 2.3 (2.1: 78.94 mW) | not measured | `make power-rest` of release 2.1 |
+| Partition power at rest | 80.5 mW | 79.08 mW | not measured | `make power-rest` on runs 16 and 32 after the release |
 | Partition IR drop at the flood | 0.36% a rail (goal), 0.4% limit | 0.274% VDD, 0.279% VSS | 0.274%, 0.279% | release build, goal `ir_drop_pct` |
 | Partition clock latency, skew, port skew | sign-off's clock limits | 217 ps, 23.5 ps, 8.9 ps | 219 ps, 33.2 ps, 13.7 ps | release build |
 | Top setup at SS, func, capture and mbist | goal +41.5 ps, no latch borrowing | +80.8 ps | +59.9 ps | release build, goals `setup_slack_*_SS_ns` |
 | Top hold at FF, every mode | goal +10.2 ps | +13.0 ps | +13.0 ps | release build, goal `hold_slack_ns` |
 | Top DRC, LVS, routing, electrical | clean | pass | pass | release build |
 | Top power at the flood | goal 657.73 mW | 641.25 mW (own 6.05 mW) | 639.94 mW (own 6.35 mW) | release build, goal `power_mw` |
-| Top power at rest | 8 x 80.5 + 6.36 = 650.36 mW | not measured for 2.3 (2.1: 637.48 mW) | not measured | `make power-rest` of release 2.1 |
+| Top power at rest | 8 x 80.5 + 6.36 = 650.36 mW | 638.67 mW (own 6.03 mW) | not measured | `make power-rest` on runs 16 and 32 after the release |
 | Top IR drop at the flood | 2.0% | 0.813% VDD, 1.081% VSS | 0.704%, 1.078% | release build |
 | Top clock latency, skew, port skew | sign-off's clock limits | 556 ps, 27.5 ps, 16.2 ps | 549 ps, 33.1 ps, 25.3 ps | release build |
 | Flat timing over both netlists | +13.7 ps setup at SS, +5.7 ps hold at FF | +29.9 ps, +13.0 ps | +27.6 ps, +13.0 ps | `make top-flat` |
