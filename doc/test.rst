@@ -480,16 +480,19 @@ Core reset during a ring read
 The ring half takes a read's answer at the third ``ring_clk`` edge after the core's acknowledge,
 about 40 ns after the request's slot. The ``reset`` run reads ``ID`` 61 times with a core reset of
 10 to 15 ``clk`` cycles that falls from the slot to 60 ns after it, in steps of 1 ns. Each answer
-must be ERROR or OK with 0x1C1D0003, and both must occur.
+must be ERROR or OK with 0x1C1D0003, and both must occur. It then reads ``ID`` 20 times around
+core resets of 1 to 5 ``clk`` cycles: ten that fall 0.2 to 1.6 ns after the read's slot, and ten
+of 1 or 2 cycles that rise 0.3 to 1.2 ns before it. Each answer must be ERROR or OK with
+0x1C1D0003, and each group must give OK at least once.
 
 In every run the bench's ring checker holds the node to the interface's section Register ring.
 A request in a slot within 41 ns after ``rst_n`` falls may be taken or answered ERROR. In a later
 slot it must be answered ERROR in its own slot while ``rst_n`` is low and until 5 ``clk`` cycles
 after it rises; after that either answer may come until 6 ``clk`` cycles and 42 ns after the
 rise. A response to a request taken before the fall that leaves more than 41 ns after it must be
-ERROR, unless the ``rst_n`` pulse was shorter than one ``ring_clk`` period. The ``reset``,
-``mbist``, ``mbist_fault`` and ``mbist_abort`` runs drive, among others, core resets of 10 to 12
-``clk`` cycles (8.33 to 9.996 ns), which are that short; no run drives a shorter one.
+ERROR, unless the ``rst_n`` pulse was shorter than one ``ring_clk`` period. Besides the
+1- to 5-cycle pulses above, the ``reset``, ``mbist``, ``mbist_fault`` and ``mbist_abort`` runs
+drive core resets of 10 to 12 ``clk`` cycles (8.33 to 9.996 ns), which are that short too.
 
 Sketch decay and class bucket writes in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -83,11 +83,31 @@ write that never completes), which the ``aggregate`` run now catches where it ti
 before; both count as caught. Bench time, with ``make power-rest`` and the hand-off beside it part
 of the time: 34.8 s at the partition and 28.6 s at the top.
 
+Committed test
+--------------
+
+The ``reset`` run now reads ``ID`` 20 times around pulses of 1 to 5 ``clk`` cycles, aligned like
+the bench's other resets a quarter period after a falling ``clk`` edge: ten falling 0.2 to 1.6 ns
+after the read's slot (case A) and ten of 1 or 2 cycles rising 0.3 to 1.2 ns before it (case B).
+Each answer must be ERROR or OK with 0x1C1D0003, and each group must give OK at least once::
+
+  ID reads around short core resets: 10 and 8 OK of 10
+
+With the checker of commit ``3137e33`` the run fails on both groups ("ring response bc00f0001c1d0003
+after a core reset during the request is not ERROR", "request 3c0af00000000000 for this node
+(in progress 0, readiness 0) answered in its slot"), so the checker's allowances are exercised.
+On a scratch copy of the RTL whose core-ready flag rises 16 ``clk`` cycles after reset, so that
+the ring half sees every short pulse, the run fails on the new check alone::
+
+  ID reads around short core resets: 0 and 0 OK of 10
+  ERROR no ID read with a short core reset after the slot was answered OK
+  ERROR no ID read with a short core reset before the slot was answered OK
+
 Not checked
 -----------
 
-- No committed run drives an ``rst_n`` pulse shorter than 8.33 ns. The bench's resets of 10 to 12
-  ``clk`` cycles (8.33 to 9.996 ns) in the ``reset``, ``mbist``, ``mbist_fault`` and
-  ``mbist_abort`` runs are shorter than one ``ring_clk`` period, so the bound on their responses is
-  no longer checked. The cases above rest on the scratch runs.
+- The bench's resets of 10 to 12 ``clk`` cycles (8.33 to 9.996 ns) in the ``reset``, ``mbist``,
+  ``mbist_fault`` and ``mbist_abort`` runs are shorter than one ``ring_clk`` period, so the bound
+  on their responses is no longer checked.
+- Cases B and C beyond the 20 committed reads rest on the scratch runs.
 - The bound of the 4th ``ring_clk`` edge was not simulated on the gate-level netlists.

@@ -332,6 +332,12 @@ package irl_tb_pkg;
       core_rise_time = $realtime;
     endtask
 
+    task core_reset_pulse(input int cycles);
+      core_reset_assert();
+      repeat (cycles - 1) @(posedge core_fall);
+      core_reset_release();
+    endtask
+
     // ring words, in the order queued
     function int send_word(bit [63:0] word);
       int id;

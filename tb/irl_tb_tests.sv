@@ -901,6 +901,7 @@ package irl_tb_tests_pkg;
       drain();
       for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
       read_reset_sweep();
+      short_reset_reads();
       age_sweep();
       age_edges();
       end_run();
@@ -947,6 +948,53 @@ package irl_tb_tests_pkg;
       note($sformatf("ID reads across a core reset: %0d OK, %0d ERROR", ok_answers, error_answers));
       if (ok_answers == 0 || error_answers == 0)
         report_error("the core resets across ID reads gave only one kind of answer");
+    endtask
+
+    // SHORT CORE RESETS AROUND A READ
+    // A pulse shorter than one ring cycle may leave the core ready for the ring, so a read in
+    // progress at it, or taken just after it, may be carried out and answered OK. Both cases must
+    // give an OK answer at least once, so that the ring checker's allowance for them is exercised.
+    task short_reset_reads();
+      int id;
+      int ok_answers [2];
+      int cycles;
+      string when [2] = '{"after the slot", "before the slot"};
+
+      ok_answers = '{0, 0};
+      for (int i = 0; i < 20; i++) begin
+        int after_pulse;
+        after_pulse = i / 10;
+        cycles = after_pulse ? 1 + i % 2 : 1 + i % 5;
+        @(posedge ring_fall);
+        #1.0;
+        fork
+          begin
+            if (after_pulse) #(22.6 - cycles * clock_period);
+            else #(14.0 + 0.5 * ((i / 5) % 2));
+            core_reset_pulse(cycles);
+          end
+          begin
+            if (after_pulse) #10.0;
+            id = send_word(request_word(0, 6'(i), top_address(ID), 0));
+          end
+        join
+        wait_outcome(id, 400);
+
+        if (results[id].outcome == OUTCOME_RESPONSE && results[id].status == STATUS_OK
+            && results[id].data == ID_VALUE)
+          ok_answers[after_pulse]++;
+        else if (results[id].outcome != OUTCOME_ERROR
+                 && !(results[id].outcome == OUTCOME_RESPONSE && results[id].status == STATUS_ERROR))
+          report_error($sformatf("ID read with a %0d-cycle core reset %s: outcome %0d status %0d data %h",
+                                 cycles, when[after_pulse], results[id].outcome, results[id].status,
+                                 results[id].data));
+        idle(20);
+        repeat (6) @(posedge ring_rise);
+      end
+
+      note($sformatf("ID reads around short core resets: %0d and %0d OK of 10", ok_answers[0], ok_answers[1]));
+      for (int k = 0; k < 2; k++)
+        if (ok_answers[k] == 0) report_error($sformatf("no ID read with a short core reset %s was answered OK", when[k]));
     endtask
 
     // AGE SWEEP
