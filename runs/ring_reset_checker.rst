@@ -103,6 +103,19 @@ the ring half sees every short pulse, the run fails on the new check alone::
   ERROR no ID read with a short core reset after the slot was answered OK
   ERROR no ID read with a short core reset before the slot was answered OK
 
+Sign-off's function group (``design``, ``bench``, ``coverage``, ``gatesim``, ``mutants``) on
+commit ``c20544c``, which adds these reads, with both levels side by side at seven threads each::
+
+  SIGNOFF PARTIAL irl_pipe (not signed off): 5 passed; not run: lock, size, equiv, ...
+  SIGNOFF PARTIAL irl_top (not signed off): 5 passed; not run: lock, size, equiv, ...
+
+Coverage reads 99.63% of lines and 99.53% of branches at the partition and 99.51% and 96.38% at
+the top. Every mutant verdict equals that of the whole run on ``6a6df1d`` but two of the
+partition's that swap between caught and hung (rows 20 and 108), both counted as caught. The bench
+took 33.3 s at the partition and 41.5 s at the top, where sign-off notes that over 40 s slows
+``gatesim`` and ``mutants``. The other checks read no part of the bench but the ``workload`` run,
+whose stimulus is unchanged, and were not run again on this commit.
+
 Not checked
 -----------
 

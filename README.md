@@ -31,7 +31,8 @@ the release 2.3 layouts with the changed testbench reads SIGNOFF PASS at both le
   flag reaches the ring half through a synchroniser, so requests in the two ring cycles after the
   core enters reset are still taken, and at an `rst_n` pulse shorter than one `ring_clk` period a
   request may be carried out and answered OK. The testbench's ring checker follows both rules,
-  where it had failed on the second;
+  where it had failed on the second, and the `reset` run reads `ID` around core resets of 1 to 5
+  `clk` cycles. Sign-off's function checks pass at both levels with it;
 - the integration notes give the figures of the signed-off layouts (partition run 16, top run 32)
   and no longer list open items, the production test gives the `MONITOR` flop's chain place in
   those layouts, and the documents cite records by title and leave the history of each feature to
