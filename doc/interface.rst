@@ -404,8 +404,8 @@ The three clocks are asynchronous to each other, and each reset can be applied a
      - the TMS value at the first rising ``tck`` edge after ``trst_n`` rises
 
 Any ``rst_n`` pulse resets the core. The ring half sees a pulse of at least one
-``ring_clk`` period. At a shorter one the core may stay ready for the ring throughout,
-and a request in progress or taken at it may be carried out after it and answered OK.
+``ring_clk`` period. At a shorter one the core may stay ready for the ring throughout
+(Register ring).
 
 A core reset clears all state: every sketch age and bucket age becomes 3, every
 profile becomes invalid, class and aggregate levels and all registers take their reset
@@ -467,15 +467,19 @@ node. The node answers each request it takes with exactly one response, with the
   sends answers in no other slot.
 
 A request is in progress from the slot that brought it until the slot that carries
-its response. If the core enters reset during a request, the request may or may not
-have been carried out. Its response is ERROR when it leaves after the 4th rising
-``ring_clk`` edge that follows the 4th rising ``clk`` edge after ``rst_n`` falls,
-unless the ``rst_n`` pulse is shorter than one ``ring_clk`` period. An earlier response is OK or ERROR, and an OK read response carries the register's
-value. A request whose response had not been sent when ``ring_rst_n`` fell may or may
-not have been carried out, and gets no response. Writes and reads through the ring
-complete in order, so a read after a write to the same register returns the new value. A profile write may take up to 256 core
-cycles plus the crossing. Any other access is answered within 12 ring cycles of its
-request's slot, given empty slots.
+its response. If the core enters reset during a request, or ``rst_n`` is low at its
+slot, the request may or may not have been carried out. Its response is ERROR when it
+leaves after the 4th rising ``ring_clk`` edge that follows the 4th rising ``clk`` edge
+after ``rst_n`` falls, unless the ``rst_n`` pulse is shorter than one ``ring_clk``
+period. An earlier response is OK or ERROR, and an OK read response carries the
+register's value. A request taken after ``rst_n`` rises and before the core-ready flag
+has crossed back may also be carried out and answered ERROR. A request taken after
+``rst_n`` falls and answered OK was carried out after the reset. A request whose
+response had not been sent when ``ring_rst_n`` fell may or may not have been carried
+out, and gets no response. Writes and reads through the ring complete in order, so a
+read after a write to the same register returns the new value. A profile write may take
+up to 256 core cycles plus the crossing. Any other access is answered within 12 ring
+cycles of its request's slot, given empty slots.
 
 Memory BIST through the TAP
 ---------------------------
