@@ -474,8 +474,8 @@ with all bits set and at random, reads a broadcast write back, and runs its stat
 with the odd pipes monitoring. Offset ``0x006`` takes the place of ``0x005`` among the
 offsets that must be answered ERROR.
 
-Core reset during a ring read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Core reset during a ring request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring half takes a read's answer at the third ``ring_clk`` edge after the core's acknowledge,
 about 40 ns after the request's slot. The ``reset`` run reads ``ID`` 61 times with a core reset of
@@ -484,6 +484,15 @@ must be ERROR or OK with 0x1C1D0003, and both must occur. It then reads ``ID`` 2
 core resets of 1 to 5 ``clk`` cycles: ten that fall 0.2 to 1.6 ns after the read's slot, and ten
 of 1 or 2 cycles that rise 0.3 to 1.2 ns before it. Each answer must be ERROR or OK with
 0x1C1D0003, and each group must give OK at least once.
+
+The ``reset`` run then writes ``SCRATCH`` 24 times with a core reset that falls 0.3 to 9.2 ns
+before the write's slot: 16 pulses of 1 to 12 ``clk`` cycles, shorter than one ``ring_clk``
+period, and 8 of 13 to 34 cycles. Before each, ``SCRATCH`` holds a value of its own, which the
+reset clears, and a read after the answer tells whether the write was carried out. The read must
+return 0 or the written value. A write answered OK must have been carried out, and one answered
+ERROR in its own slot must not; each slot comes before the core-ready flag falls, so no write of
+this sweep is answered in its own slot. OK, ERROR carried out and ERROR not carried out must each
+come at least once (run record "Ring writes across a core reset").
 
 In every run the bench's ring checker holds the node to the interface's section Register ring.
 A request in a slot within 41 ns after ``rst_n`` falls may be taken or answered ERROR. In a later

@@ -58,7 +58,7 @@ Fix
   simulation shows, since the synchroniser's first stage can miss a flag that falls just before
   a ``ring_clk`` edge. The reset table and the table of cases refer to it, and the reset section
   says that at a shorter pulse the core may stay ready for the ring throughout.
-- The production test describes what the checker allows (section Core reset during a ring read).
+- The production test describes what the checker allows (section Core reset during a ring request).
 
 Checks of the change
 --------------------

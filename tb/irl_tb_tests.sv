@@ -902,6 +902,7 @@ package irl_tb_tests_pkg;
       for (int p = 0; p < PIPES; p++) check_read(partition_address(p, VERDICT_COUNT + 6));
       read_reset_sweep();
       short_reset_reads();
+      short_reset_writes();
       age_sweep();
       age_edges();
       end_run();
@@ -995,6 +996,78 @@ package irl_tb_tests_pkg;
       note($sformatf("ID reads around short core resets: %0d and %0d OK of 10", ok_answers[0], ok_answers[1]));
       for (int k = 0; k < 2; k++)
         if (ok_answers[k] == 0) report_error($sformatf("no ID read with a short core reset %s was answered OK", when[k]));
+    endtask
+
+    // CORE RESETS AROUND A WRITE
+    // A write of SCRATCH is taken up to 9.2 ns after rst_n falls, with pulses of 1 to 12 clk cycles
+    // (shorter than one ring cycle) and of 13 to 34. The reset clears SCRATCH, so a read after it
+    // tells whether the write was carried out. Register ring: a write answered OK was carried out
+    // after the reset; one answered ERROR may or may not have been, and one answered ERROR in its own
+    // slot was not. Each of OK, ERROR carried out and ERROR not carried out must come at least once.
+    task short_reset_writes();
+      int id;
+      int status;
+      int count_request;
+      int count_response;
+      int cycles;
+      int ok_answers;
+      int error_done;
+      int error_dropped;
+      bit [31:0] value;
+      bit [31:0] read_value;
+      realtime slot;
+      real lead;
+
+      ok_answers = 0;
+      error_done = 0;
+      error_dropped = 0;
+      for (int i = 0; i < 24; i++) begin
+        cycles = (i < 16) ? 1 + i % 12 : 13 + 3 * (i - 16);
+        lead = 0.3 + 0.37 * ((i * 7) % 25);
+        write(top_address(SCRATCH), 32'hA5A5_0000 | 32'(i));
+        idle(random.below(13));
+        @(posedge ring_fall);
+        #1.0;
+        value = 32'hC0DE_0000 | 32'(i);
+        slot = $realtime + 14.0;
+        fork
+          begin
+            #(13.0 - lead);
+            core_reset_pulse(cycles);
+          end
+          id = send_word(request_word(1, 6'(i), top_address(SCRATCH), value));
+        join
+        wait_outcome(id, 400);
+        idle(20);
+        repeat (6) @(posedge ring_rise);
+        transact(0, top_address(SCRATCH), 0, status, read_value, count_request, count_response);
+
+        if (status != STATUS_OK || (read_value != value && read_value != 32'd0)) begin
+          report_error($sformatf("SCRATCH after a %0d-cycle core reset falling %.3f ns before a write: status %0d data %h",
+                                 cycles, slot - core_fall_time, status, read_value));
+        end else if (results[id].outcome == OUTCOME_RESPONSE && results[id].status == STATUS_OK) begin
+          ok_answers++;
+          if (read_value != value)
+            report_error($sformatf("write answered OK after a %0d-cycle core reset falling %.3f ns before its slot was not carried out",
+                                   cycles, slot - core_fall_time));
+        end else if (results[id].outcome == OUTCOME_RESPONSE && results[id].status == STATUS_ERROR
+                     || results[id].outcome == OUTCOME_ERROR) begin
+          if (read_value == value) error_done++;
+          else error_dropped++;
+          if (results[id].outcome == OUTCOME_ERROR && read_value == value)
+            report_error($sformatf("write answered ERROR in its own slot after a %0d-cycle core reset was carried out", cycles));
+        end else begin
+          report_error($sformatf("write with a %0d-cycle core reset falling %.3f ns before its slot: outcome %0d status %0d",
+                                 cycles, slot - core_fall_time, results[id].outcome, results[id].status));
+        end
+      end
+      write(top_address(SCRATCH), 32'h0000_5C2A);
+      check_read(top_address(SCRATCH));
+
+      note($sformatf("SCRATCH writes around core resets: %0d OK, %0d ERROR carried out, %0d ERROR not carried out",
+                     ok_answers, error_done, error_dropped));
+      if (ok_answers == 0 || error_done == 0 || error_dropped == 0)
+        report_error("the core resets around SCRATCH writes did not give each of the three outcomes");
     endtask
 
     // AGE SWEEP
