@@ -36,7 +36,9 @@ the release 2.3 layouts with the changed testbench reads SIGNOFF PASS at both le
 - the interface also gives the outcome of a ring request taken while `rst_n` is low or before
   the core-ready flag has crossed back: it may be carried out after the reset and still answered
   ERROR, and one answered OK was carried out after the reset. The design stays as it is: a core
-  reset clears every register, and the ERROR tells the master that a reset met the request;
+  reset clears every register, and the ERROR tells the master that a reset met the request. The
+  `reset` run writes `SCRATCH` 24 times around core resets and reads it back, so that a write
+  answered OK that was not carried out fails (run record "Ring writes across a core reset");
 - the integration notes give the figures of the signed-off layouts (partition run 16, top run 32)
   and no longer list open items, the production test gives the `MONITOR` flop's chain place in
   those layouts, and the documents cite records by title and leave the history of each feature to
