@@ -63,3 +63,29 @@ three outcomes above must each come at least once.
 The check judges what the written register holds after the reset. It does not see when, within
 the window, the core carried the write out, and no write of the sweep is answered ERROR in its
 own slot, so that line of the check never fires here.
+
+Sign-off
+--------
+
+Sign-off's function group (``--only function``, the two levels side by side at 7 cores each) on
+commit ``beaaedf``, which adds the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Coverage, lines / branches
+     - Mutants, all / control
+   * - ``irl_pipe``
+     - PARTIAL, the five function checks pass
+     - 99.625% / 99.528%
+     - 29 of 30 / 18 of 20
+   * - ``irl_top``
+     - PARTIAL, the five function checks pass
+     - 99.514% / 96.38%
+     - 30 of 30 / 17 of 20
+
+The mutant verdicts equal those of the whole run on ``6a6df1d`` row by row, except partition rows
+20 (caught there, hung here) and 108 (hung there, caught here); both count as caught. The
+partition's bench took 41 s in all, and sign-off notes that over 40 s slows gatesim and mutants.
