@@ -614,5 +614,6 @@ on the router's extraction, and the top's sign-off row gives sign-off's own slac
 The clean-checkout ``make signoff`` is recorded in the run record "make signoff from committed files".
 
 Work on the release 2.3 layouts after the release, with no new layout, is in the run records
-"Ring requests across a core reset", "Power at rest, release 2.3 layouts" and "irl_top mutant
-survivor 94", and in the run record "Read-back of the hand-off views".
+"Ring requests across a core reset", "Ring writes across a core reset", "Power at rest, release
+2.3 layouts" and "irl_top mutant survivor 94", and in the run record "Read-back of the hand-off
+views".
