@@ -89,3 +89,10 @@ commit ``beaaedf``, which adds the check:
 The mutant verdicts equal those of the whole run on ``6a6df1d`` row by row, except partition rows
 20 (caught there, hung here) and 108 (hung there, caught here); both count as caught. The
 partition's bench took 41 s in all, and sign-off notes that over 40 s slows gatesim and mutants.
+
+``make signoff`` in the main build on commit ``cc04db2`` (the testbench of ``beaaedf``, release
+2.3's layouts) took 3,957 s and exited 0: ``irl_pipe`` SIGNOFF PASS (30 checks), ``irl_top``
+SIGNOFF PASS (31), and every project check with its bad input. Slack, power and drop equal the
+release's: partition setup +29.9 ps and hold +16.3 ps, 79.40 mW, 0.279%; top +80.8 ps and
++13.0 ps, 641.25 mW, 1.081%. Partition mutant rows 2 and 20, hung in the function run above,
+were caught here; the counts are the same.

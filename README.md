@@ -24,8 +24,8 @@ the same points, in `runs/irl_pipe_spares.png` and `runs/irl_top_spares.png`.
 has no row.
 
 **Since release 2.3** the layouts, RTL, constraints and flow are unchanged, and `make signoff` on
-the release 2.3 layouts with the changed testbench reads SIGNOFF PASS at both levels (run record
-"Ring requests across a core reset"):
+the release 2.3 layouts with the changed testbench reads SIGNOFF PASS at both levels (run records
+"Ring requests across a core reset" and "Ring writes across a core reset"):
 
 - the interface states when a ring request is answered ERROR around a core reset: the core-ready
   flag reaches the ring half through a synchroniser, so requests in the two ring cycles after the
