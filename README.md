@@ -292,8 +292,8 @@ be set a second time.
 `make ci` runs the testbench, coverage and mutants at both levels, the partition through
 placement with its gate checks, the equivalence of the placed netlist, the early sign-off
 runs and the floorplan rules, and ends with a count of passed and failed steps. Its last run,
-through `.ci/run` in a fresh clone of commit `8d169f8` with an empty build folder and an empty
-HOME, alone on the machine, passed all 18 steps in 14 min 1 s. On the release build of release
+through `.ci/run` in a fresh clone of commit `ad37291` with an empty build folder and an empty
+HOME, alone on the machine, passed all 18 steps in 14 min 33 s. On the release build of release
 2.3, beside its top sign-off run, it took 21 min 10 s (run record "Release 2.3").
 The top's mutant check sets the pace: its proof model is built on one thread, and on a loaded
 machine it can take longer or run out of memory, when the check passes without its proofs with a
